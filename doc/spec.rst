@@ -1,0 +1,392 @@
+Disk registration engine: specification
+=======================================
+
+The engine sits behind one 256x256 hybrid-pixel sensor tile of a 4D-STEM detector. It takes a
+frame of 12-bit counts at one pixel per ``clk_pix`` cycle and, for every programmed disk window,
+returns one 64-bit record with the refined center to 1/64 px, the radius, the peak ring score and
+a status. A camera tiles four chips with one engine each. The block is ``dre``, one flat level in
+IHP SG13G2, with its core clock at 115 MHz.
+
+The ports, registers and record format are in doc/interface.rst. This page says what the engine
+computes and when, fully enough for the reference model (model/dre_model.py) to be bit-exact with
+the RTL.
+
+Data flow
+---------
+
+A frame streams through the front end in raster order. The Sobel unit turns pixels into an 8-bit
+gradient, and the ring correlator turns the gradient into a ring score for every center. The
+tracker keeps the peak score of every window and copies the gradient under each window into a
+patch store. When a frame's score stream has ended, its patch bank is complete, and the refinement
+lane fits a circle to each window's patch while the next frame is captured into the other bank.
+
+================================= ======================= =====================================
+Unit                              Module                  Memories
+================================= ======================= =====================================
+Input FIFO, 16 x 14 bits          ``dre_pix_fifo``        flops
+Sobel gradient                    ``dre_sobel``           ``u_lb_sobel`` (2P 256x32)
+Ring correlator                   ``dre_ring``            ``u_lb_ring0`` to ``u_lb_ring2`` (2P 256x32)
+Window tracker and patch capture  ``dre_track``           peak tables in flops, one per bank
+Patch store, two banks            ``dre_patch_store``     ``u_ps_b0m0``, ``u_ps_b0m1``,
+                                                          ``u_ps_b1m0``, ``u_ps_b1m1`` (1P 512x64)
+Refinement lane                   ``dre_lane``            flops
+Result port                       ``dre_result``          flops
+Register bridge and register file ``dre_cfg_bridge``,     flops
+                                  ``dre_regs``
+================================= ======================= =====================================
+
+The parameter ``WINDOWS`` sets the number of windows. The patch store has ceil(WINDOWS/16) macros
+per bank, so WINDOWS from 17 to 32 gives the eight macros of this floorplan. It is fixed at 32,
+the planned count (see runs/ for the first synthesis).
+
+Throughput
+----------
+
+A frame is 65,536 pixels, 655.36 us at 100 MHz or 1,526 frames/s. The core has 75,366 cycles of
+8.695 ns in that time, 1.15 for each pixel, so the front end keeps up with the sensor at one pixel
+per core cycle and never stalls. A disk takes six passes of 256 pixel cycles and at most 96 cycles
+between passes, 2,112 cycles in all. 32 disks take 67,584 cycles, which is 89.7% of a frame, so the
+lane finishes one bank before the next is complete. At full frame rate the lane keeps up with
+
+    floor(75,366 / 2,112) = 35 windows.
+
+Above 35 windows the sensor's frame period must be at least 2,112 x WINDOWS core cycles, plus the
+lane's start-up for each bank (the matrix inverse, under 100 cycles), and then no frame is
+skipped.
+
+Frames and banks
+----------------
+
+Capture
+~~~~~~~
+
+The engine captures a frame when a ``pix_sof`` pixel is popped from the FIFO while
+``CTRL.ENABLE`` is set. Pixels popped while disabled, or before the first ``pix_sof`` after the
+engine is enabled, are discarded. A frame has a number, the new value of ``FRAME_COUNT``.
+
+The two patch banks each have a state: free, capturing, complete (waiting for the lane) or fitting.
+At a frame's start the engine takes a free bank, bank 0 if both are free. If no bank is free the
+frame is skipped. It still counts in ``FRAME_COUNT`` and in ``FRAME_SKIP``, its pixels pass through
+the front end to keep the line buffers in step, and no record is made for it.
+
+A capture is aborted, its bank freed at once and no record made for it, when any of these happens
+before its 65,536th pixel has been popped:
+
+* ``CTRL.ENABLE`` is cleared,
+* the pixel reset's synchronized copy reaches the core domain,
+* a ``pix_sof`` pixel arrives (it starts the next frame),
+* a line error is seen (``pix_sol`` wrong for the column).
+
+``FRAME_ABORT`` counts aborted captures. A frame whose pixels have all arrived is never aborted,
+and its closing steps run to the end.
+
+Closing steps
+~~~~~~~~~~~~~
+
+The score for center (249, 249) needs gradient row 255, which the last pixel row produces. After a
+frame's last pixel, the front end steps through the 257 remaining zero positions on its own, one per
+core cycle, so that the last score row leaves the correlator without any pixel of the next frame.
+These steps overlap the next frame's row 0, which produces no gradient, so they never delay it. The
+bank is complete when the last score position has been seen by the tracker and every patch word is
+written.
+
+Settings and the load point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-frame settings are RADIUS, GRAD_SHIFT, MATRIX0, MATRIX1, WIN_ENABLE0/1 and the window
+origins. Every bank keeps its own copy, which the Sobel unit, the correlator and the tracker read
+while the bank captures and the lane reads while it fits. So a frame is fitted with exactly the
+settings it was captured with, whatever the host writes meanwhile.
+
+A frame's load point is the later of its start and the end of the previous frame's closing steps.
+It always comes before the frame's first nonzero gradient, which needs pixel row 2. At the load
+point the bank's copy takes the programmed settings if ``APPLY.PENDING`` is set, which then clears
+and sets ``APPLY_FRAME`` to the frame's number. Otherwise the bank's copy takes the settings of the
+last frame that loaded. A skipped frame loads nothing. The load clamps OUTER into 3 to 6, INNER
+into 1 to OUTER-1 and each origin coordinate into 6 to 234.
+
+The lane
+~~~~~~~~
+
+The lane takes a complete bank as soon as it is idle, so banks are fitted in the order they were
+captured. It fits every enabled window of the bank in index order and offers one record for each.
+When the last record of the bank has been accepted into the result port, the bank is free.
+
+Front end
+---------
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO has 16 entries of 14 bits (pixel, ``pix_sof``, ``pix_sol``) with Gray-coded 5-bit
+pointers, each synchronized by two flops. The read side pops one entry in every core cycle in
+which the synchronized write pointer shows one, so the FIFO holds only the synchronizer delay. It
+is never gated. A pixel that meets a full FIFO is dropped and sets the sticky overflow flag, whose
+crossing is a toggle through a synchronizer.
+
+Sobel gradient
+~~~~~~~~~~~~~~
+
+With p(x, y) the pixel in column x and row y, for 1 <= x <= 254 and 1 <= y <= 254
+
+    gx = p(x+1, y-1) + 2 p(x+1, y) + p(x+1, y+1) - p(x-1, y-1) - 2 p(x-1, y) - p(x-1, y+1)
+
+    gy = p(x-1, y+1) + 2 p(x, y+1) + p(x+1, y+1) - p(x-1, y-1) - 2 p(x, y-1) - p(x+1, y-1)
+
+    G(x, y) = min(255, (|gx| + |gy|) >> GRAD_SHIFT)
+
+and G is 0 on rows 0 and 255 and on columns 0 and 255. |gx| + |gy| is at most 8 x 4,095 = 32,760,
+so it needs 15 bits. The unit is the usual streaming 3x3 window: the line buffer ``u_lb_sobel``
+holds the two previous rows at one word per column (24 of 32 bits), read on port B and rewritten
+on port A as each pixel passes, and a 3x3 window of flops shifts by one column per pixel
+("FPGA-Based Accelerator for Convolutional Neural Networks", section 3.3, and "A
+Digits-Recognition Convolutional Neural Network on FPGA", section 3.3.1). The gradient for (x, y)
+leaves when pixel (x+1, y+1) arrives, so row 255 and column 255 come from the closing steps and the
+border rule.
+
+Ring correlator
+~~~~~~~~~~~~~~~
+
+The correlator keeps the gradient rows y-1 to y-12 in its three line buffers, four bytes per word
+(row y-1 in byte 0 of ``u_lb_ring0``, row y-12 in byte 3 of ``u_lb_ring2``), so one read of all
+three gives a 96-bit column and one write shifts that column down by a row. Rows above row 0 are
+fed as zero by a row mask, never read from the macros, whose contents are undefined after
+power-up. A 13x13 window of bytes shifts one column per position.
+
+For a radius R and a row offset dy with |dy| <= R the chord half-width is
+w(R, dy) = floor(sqrt(R^2 - dy^2)):
+
+===== ====== ====== ====== ====== ====== ====== ====== =========
+R     dy=0   |dy|=1 |dy|=2 |dy|=3 |dy|=4 |dy|=5 |dy|=6 pixels
+===== ====== ====== ====== ====== ====== ====== ====== =========
+1     1      0                                          5
+2     2      1      0                                   13
+3     3      2      2      0                            29
+4     4      3      3      2      0                     49
+5     5      4      4      4      3      0              81
+6     6      5      5      5      4      3      0       113
+===== ====== ====== ====== ====== ====== ====== ====== =========
+
+The disk sum of radius R around center (x, y) is the sum of G(x+dx, y+dy) over |dy| <= R and
+|dx| <= w(R, dy). The score is
+
+    S(x, y) = disk(OUTER, x, y) - disk(INNER, x, y)
+
+which is the sum over the annulus, never negative, and at most 113 x 255 = 28,815, so 15 bits.
+Scores exist for 6 <= x <= 249 and 6 <= y <= 249.
+
+Each window row keeps an outer and an inner running chord sum of 12 bits (13 x 255 at most). With
+window columns numbered 0 (oldest) to 12, a step adds the byte entering at column 7+w and subtracts
+the byte leaving at column 6-w, both picked by static selects from the radius settings. The window
+and all 26 sums clear at every line start, because a running sum never corrects itself. The score
+is the sum of the 13 outer chords minus the 13 inner chords through a registered adder tree.
+
+Tracker
+-------
+
+Window k has origin (OX_k, OY_k) and covers the 16x16 centers and pixels OX_k <= x <= OX_k+15 and
+OY_k <= y <= OY_k+15. Windows may overlap. For every enabled window the tracker keeps the peak
+score over its 256 centers and its position. The first center in raster order sets the peak, and a
+later center replaces it only with a strictly greater score, so ties keep the earliest. The peak
+position (PX_k, PY_k) is the coarse center. Every score position updates all windows that contain
+it, since each window has its own comparator and peak register. There is one peak table per bank,
+and it stays with the bank until the bank is free.
+
+The patch of window k is the 16x16 gradient G(OX_k + i, OY_k + j), packed eight bytes to a word:
+word 2j + h holds G(OX_k + 8h + b, OY_k + j) in bits 8b+7 to 8b for b = 0 to 7. Window k uses
+macro k / 16 of the bank (``m0`` for windows 0 to 15, ``m1`` for 16 to 31) at address
+
+    (k mod 16) x 32 + 2j + h.
+
+The tracker keeps the last eight gradient bytes of the stream, so a word is ready when the byte
+G(OX_k + 8h + 7, OY_k + j) passes. The word and its address then enter the write queue of that
+window's macro, which writes one word per cycle. Several windows can finish a word at the same
+pixel, so the queue needs a depth. A macro serves 16 windows and each finishes a word at two
+columns of a row. The worst case is all 16 windows at one OX: 16 words at column OX+7 and 16 more
+eight pixels later, when 8 have been written. At one pixel per cycle at most, the queue then holds
+24 words, so it is 24 deep. An assertion checks that it never overflows.
+
+Patch store
+-----------
+
+Each bank has ceil(WINDOWS/16) single-port 512x64 macros. A bank is written only while it
+captures and read only while it is fitted, so its port never sees both. The read path to the lane
+has three register stages: the macro's own output register at the macro's pin edge, the bank mux
+register, and one more stage before the lane, because the read path from the west leg to the lane
+is about 0.8 mm long.
+
+Refinement lane
+---------------
+
+Formats
+~~~~~~~
+
+Centers are Q8.6 (1/64 px), radii Q4.6, and the matrix entries M00, M01, M10 and M11 are signed
+Q2.14. Every shift written >> is arithmetic (toward minus infinity), and / is division truncated
+toward zero.
+
+Per bank
+~~~~~~~~
+
+When the lane takes a bank it inverts the bank's matrix once:
+
+    detM = M00 M11 - M01 M10
+
+and, if detM > 0,
+
+    N00 = sat16((M11 << 28) / detM)      N01 = sat16((-M01 << 28) / detM)
+    N10 = sat16((-M10 << 28) / detM)     N11 = sat16((M00 << 28) / detM)
+
+where sat16 clamps to -32,768 to 32,767. If detM <= 0 every record of the bank has status
+``singular``, the coarse center and the starting radius.
+
+Per disk
+~~~~~~~~
+
+The fit starts at cx = 64 PX_k, cy = 64 PY_k and r0 = 32 (OUTER + INNER), the middle of the annulus.
+Each of six passes walks the patch in raster order, pixel (i, j) with weight w = patch byte, at
+
+    dx = 64 (OX_k + i) - cx          dy = 64 (OY_k + j) - cy
+    u = (M00 dx + M01 dy) >> 14      v = (M10 dx + M11 dy) >> 14
+    e = (u u + v v - r r) >> 6
+
+so u and v are the ellipse-corrected offsets in Q.6 and e is the squared-radius residual in Q.6 of
+px^2. A pixel carries weight only inside a band of about 2 px around the current circle:
+
+    w' = w if |e| <= 4 r, else 0
+
+since |rho - r| is about |e| / 2r. Nine accumulators of 40 bits, cleared at the start of the pass,
+collect
+
+    A0 += w'                       A1 += w' u                    A2 += w' v
+    A3 += w' ((u u) >> 6)          A4 += w' ((u v) >> 6)         A5 += w' ((v v) >> 6)
+    A6 += w' e                     A7 += w' ((u e) >> 6)         A8 += w' ((v e) >> 6)
+
+Each term is held to 32 bits and a pass has 256 terms, so the accumulators grow by 8 bits to 40
+("A Digits-Recognition Convolutional Neural Network on FPGA", section 3.3.1, sizes a sum of products
+the same way). Inside the band |e| <= 2,048 and |u|, |v| <= 627, so the widest term, A7's, needs 25
+bits and the 40 bits have room. A pixel outside the band adds zero to every accumulator, whatever its
+u, v and e.
+
+After the pass the lane forms the normal equations in (u, v, r):
+
+    S00 = A3     S01 = A4     S11 = A5
+    S02 = (r A1) >> 6         S12 = (r A2) >> 6       S22 = ((r r) >> 6) A0
+    g0 = A7      g1 = A8      g2 = (r A6) >> 6
+
+It normalizes these nine values by the smallest shift s >= 0 that brings every value >> s into
+-131,072 to 131,071 (18 bits) and applies x >> s to each. It forms the cofactors
+
+    C00 = S11 S22 - S12 S12     C01 = S02 S12 - S01 S22     C02 = S01 S12 - S02 S11
+    C11 = S00 S22 - S02 S02     C12 = S01 S02 - S00 S12     C22 = S00 S11 - S01 S01
+
+and normalizes the six of them the same way to 18 bits. Then
+
+    det = S00 C00 + S01 C01 + S02 C02
+    n0 = C00 g0 + C01 g1 + C02 g2
+    n1 = C01 g0 + C11 g1 + C12 g2
+    n2 = C02 g0 + C12 g1 + C22 g2
+
+If det <= 0 the system is singular. Otherwise
+
+    t_k = clamp((64 n_k) / det, -2,047, 2,047)       for k = 0, 1, 2
+
+is the Gauss-Newton step in (u, v, r), in Q.6 px. The step in the fit is half of it, taken back
+through the inverse matrix and limited to 1 px a pass:
+
+    dcx = clamp((N00 t0 + N01 t1) >> 15, -64, 64)
+    dcy = clamp((N10 t0 + N11 t1) >> 15, -64, 64)
+    dr  = clamp(t2 >> 1, -64, 64)
+    cx += dcx     cy += dcy     r += dr
+
+The factor of one half comes from J = -2 (u, v, r) B with B = diag(M, 1), so
+(J^T W J)^-1 J^T W e = (1/2) B^-1 S^-1 g.
+
+After each pass the fit stops early, with the coarse center and r0 in the record, when
+
+* the system was singular (status ``singular``),
+* cx or cy left the window, cx < 64 OX_k or cx > 64 (OX_k + 15), likewise for cy (status ``outside``),
+* r < 64 or r > 512 (status ``range``).
+
+After six passes without a stop, the record carries cx, cy and r with status ``fitted``. The record's
+score field is the window's peak score, and frame_lsb is bit 0 of the frame number.
+
+Timing of a disk
+~~~~~~~~~~~~~~~~
+
+The lane reads a patch word every eight cycles and takes one pixel per cycle, so a pass is 256
+cycles. Between the last pixel of one pass and the first pixel of the next the accumulator pipeline
+drains, the solver runs with one shared multiplier and a sequential divider, and the first patch
+words of the next pass are read, in at most 96 cycles (drain 16, solve 64, refill 16). A disk is
+at most 6 x (256 + 96) = 2,112 cycles from the lane's first patch read to its record entering the
+result port. ``DISK_CYCLES_MAX`` and ``PASS_GAP_MAX`` record the longest of each since they were
+last cleared, measured in these terms, while the result port does not hold the lane.
+
+Result port
+-----------
+
+A two-entry skid buffer drives ``res_valid`` and ``res_data`` straight from flops. ``res_data`` is
+zero while ``res_valid`` is low. When both entries are full the lane stops before it offers the
+next record.
+
+Register bridge and register file
+---------------------------------
+
+The bridge holds the host's address, data and direction in ``clk_cfg`` flops, which have no reset,
+and passes a request toggle to ``clk_core`` through a two-flop synchronizer. The register file
+carries out the access and returns the read data, held in ``clk_core`` flops until the next access,
+with an acknowledge toggle through a synchronizer back to ``clk_cfg``. The ``clk_cfg`` side then
+raises ``reg_ack`` and drops it after ``reg_req`` falls.
+
+A core reset clears only the crossing state of the bridge. The ``clk_cfg`` side sees the core
+reset through a synchronizer. If the request was not yet acknowledged it is issued again when the
+core reset has ended, so it is carried out exactly once, after the reset. If ``reg_ack`` is already
+high it stays high until ``reg_req`` falls.
+
+Clocks, resets and crossings
+----------------------------
+
+============ ========== =============== ========== ==========================================
+Clock        Period     Shift period    Source     Domain
+============ ========== =============== ========== ==========================================
+clk_core     8.695 ns   40 ns           port       everything after the FIFO's read side
+clk_pix      10.0 ns    40 ns           port       FIFO write side
+clk_cfg      50.0 ns    40 ns           port       register bridge, host side
+============ ========== =============== ========== ==========================================
+
+The three clocks are asynchronous to each other. Each domain's reset is asserted asynchronously and
+released through ``dre_rst_sync``, which test mode bypasses. A reset's copy into another domain
+passes a two-flop synchronizer and clears the receiving side synchronously, never asynchronously,
+so a live domain never sees a clear inside a setup window.
+
+================================ ========================================================
+Crossing                         Scheme
+================================ ========================================================
+FIFO write pointer to core       Gray code, two-flop synchronizer
+FIFO read pointer to pixel       Gray code, two-flop synchronizer
+FIFO words                       qualified by the synchronized write pointer
+FIFO overflow flag               toggle, two-flop synchronizer
+Bridge request                   toggle, two-flop synchronizer; address, data and direction
+                                 held in clk_cfg flops and qualified by it
+Bridge acknowledge               toggle, two-flop synchronizer; read data held in clk_core
+                                 flops and qualified by it
+Core reset to pixel and cfg      two-flop synchronizer, synchronous clear
+Pixel reset to core              two-flop synchronizer, synchronous clear
+Cfg reset to core                two-flop synchronizer, synchronous clear
+================================ ========================================================
+
+Every reset must stay low for at least 250 ns with all three clocks running. That is five
+``clk_cfg`` cycles, enough for a two-flop synchronizer in the slowest domain plus the one cycle
+that the receiving side takes to clear. It is also 29 core cycles and 25 pixel cycles, far more
+than any pipeline needs, because every pipeline register with state is cleared directly.
+
+Test
+----
+
+Full scan with ten chains: scan_in[0] to scan_in[7] on ``clk_core``, scan_in[8] on ``clk_pix`` and
+scan_in[9] on ``clk_cfg``, stitched by location after global placement. No chain mixes clocks or
+ends on a synchronizer's first stage. In shift mode ``scan_en`` and ``test_mode`` are 1 and all
+three clocks run at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind ``dre_clk_gate``, with the
+test enable on ``scan_en``. Unit gates cover the Sobel unit, the correlator and the tracker (engine
+enabled), the lane (a disk in flight) and the register file (write strobe). The FIFO's read side is
+never gated.
