@@ -47,6 +47,8 @@ A frame is 65,536 pixels, 655.36 us at 100 MHz or 1,526 frames/s. The core has 7
 per core cycle and never stalls. A disk takes six passes of 256 pixel cycles and at most 96 cycles
 between passes, 2,112 cycles in all. 32 disks take 67,584 cycles, which is 89.7% of a frame, so the
 lane finishes one bank before the next is complete. At full frame rate the lane keeps up with
+::
+
 
     floor(75,366 / 2,112) = 35 windows.
 
@@ -128,6 +130,8 @@ Sobel gradient
 ~~~~~~~~~~~~~~
 
 With p(x, y) the pixel in column x and row y, for 1 <= x <= 254 and 1 <= y <= 254
+::
+
 
     gx = p(x+1, y-1) + 2 p(x+1, y) + p(x+1, y+1) - p(x-1, y-1) - 2 p(x-1, y) - p(x-1, y+1)
 
@@ -135,7 +139,7 @@ With p(x, y) the pixel in column x and row y, for 1 <= x <= 254 and 1 <= y <= 25
 
     G(x, y) = min(255, (|gx| + |gy|) >> GRAD_SHIFT)
 
-and G is 0 on rows 0 and 255 and on columns 0 and 255. |gx| + |gy| is at most 8 x 4,095 = 32,760,
+and G is 0 on rows 0 and 255 and on columns 0 and 255. ``|gx|`` + ``|gy|`` is at most 8 x 4,095 = 32,760,
 so it needs 15 bits. The unit is the usual streaming 3x3 window: the line buffer ``u_lb_sobel``
 holds the two previous rows at one word per column (24 of 32 bits), read on port B and rewritten
 on port A as each pixel passes, and a 3x3 window of flops shifts by one column per pixel
@@ -153,11 +157,11 @@ three gives a 96-bit column and one write shifts that column down by a row. Rows
 fed as zero by a row mask, never read from the macros, whose contents are undefined after
 power-up. A 13x13 window of bytes shifts one column per position.
 
-For a radius R and a row offset dy with |dy| <= R the chord half-width is
+For a radius R and a row offset dy with ``|dy|`` <= R the chord half-width is
 w(R, dy) = floor(sqrt(R^2 - dy^2)):
 
 ===== ====== ====== ====== ====== ====== ====== ====== =========
-R     dy=0   |dy|=1 |dy|=2 |dy|=3 |dy|=4 |dy|=5 |dy|=6 pixels
+R     dy 0   dy 1   dy 2   dy 3   dy 4   dy 5   dy 6   pixels
 ===== ====== ====== ====== ====== ====== ====== ====== =========
 1     1      0                                          5
 2     2      1      0                                   13
@@ -167,8 +171,10 @@ R     dy=0   |dy|=1 |dy|=2 |dy|=3 |dy|=4 |dy|=5 |dy|=6 pixels
 6     6      5      5      5      4      3      0       113
 ===== ====== ====== ====== ====== ====== ====== ====== =========
 
-The disk sum of radius R around center (x, y) is the sum of G(x+dx, y+dy) over |dy| <= R and
-|dx| <= w(R, dy). The score is
+The disk sum of radius R around center (x, y) is the sum of G(x+dx, y+dy) over ``|dy|`` <= R and
+``|dx|`` <= w(R, dy). The score is
+::
+
 
     S(x, y) = disk(OUTER, x, y) - disk(INNER, x, y)
 
@@ -195,6 +201,8 @@ and it stays with the bank until the bank is free.
 The patch of window k is the 16x16 gradient G(OX_k + i, OY_k + j), packed eight bytes to a word:
 word 2j + h holds G(OX_k + 8h + b, OY_k + j) in bits 8b+7 to 8b for b = 0 to 7. Window k uses
 macro k / 16 of the bank (``m0`` for windows 0 to 15, ``m1`` for 16 to 31) at address
+::
+
 
     (k mod 16) x 32 + 2j + h.
 
@@ -228,11 +236,13 @@ toward zero.
 Per bank
 ~~~~~~~~
 
-When the lane takes a bank it inverts the bank's matrix once:
+When the lane takes a bank it inverts the bank's matrix once::
 
     detM = M00 M11 - M01 M10
 
 and, if detM > 0,
+::
+
 
     N00 = sat16((M11 << 28) / detM)      N01 = sat16((-M01 << 28) / detM)
     N10 = sat16((-M10 << 28) / detM)     N11 = sat16((M00 << 28) / detM)
@@ -245,18 +255,22 @@ Per disk
 
 The fit starts at cx = 64 PX_k, cy = 64 PY_k and r0 = 32 (OUTER + INNER), the middle of the annulus.
 Each of six passes walks the patch in raster order, pixel (i, j) with weight w = patch byte, at
+::
+
 
     dx = 64 (OX_k + i) - cx          dy = 64 (OY_k + j) - cy
     u = (M00 dx + M01 dy) >> 14      v = (M10 dx + M11 dy) >> 14
     e = (u u + v v - r r) >> 6
 
 so u and v are the ellipse-corrected offsets in Q.6 and e is the squared-radius residual in Q.6 of
-px^2. A pixel carries weight only inside a band of about 2 px around the current circle:
+px^2. A pixel carries weight only inside a band of about 2 px around the current circle::
 
     w' = w if |e| <= 4 r, else 0
 
-since |rho - r| is about |e| / 2r. Nine accumulators of 40 bits, cleared at the start of the pass,
+since ``|rho - r|`` is about ``|e|`` / 2r. Nine accumulators of 40 bits, cleared at the start of the pass,
 collect
+::
+
 
     A0 += w'                       A1 += w' u                    A2 += w' v
     A3 += w' ((u u) >> 6)          A4 += w' ((u v) >> 6)         A5 += w' ((v v) >> 6)
@@ -264,11 +278,11 @@ collect
 
 Each term is held to 32 bits and a pass has 256 terms, so the accumulators grow by 8 bits to 40
 ("A Digits-Recognition Convolutional Neural Network on FPGA", section 3.3.1, sizes a sum of products
-the same way). Inside the band |e| <= 2,048 and |u|, |v| <= 627, so the widest term, A7's, needs 25
+the same way). Inside the band ``|e|`` <= 2,048 and ``|u|``, ``|v|`` <= 627, so the widest term, A7's, needs 25
 bits and the 40 bits have room. A pixel outside the band adds zero to every accumulator, whatever its
 u, v and e.
 
-After the pass the lane forms the normal equations in (u, v, r):
+After the pass the lane forms the normal equations in (u, v, r)::
 
     S00 = A3     S01 = A4     S11 = A5
     S02 = (r A1) >> 6         S12 = (r A2) >> 6       S22 = ((r r) >> 6) A0
@@ -276,11 +290,15 @@ After the pass the lane forms the normal equations in (u, v, r):
 
 It normalizes these nine values by the smallest shift s >= 0 that brings every value >> s into
 -131,072 to 131,071 (18 bits) and applies x >> s to each. It forms the cofactors
+::
+
 
     C00 = S11 S22 - S12 S12     C01 = S02 S12 - S01 S22     C02 = S01 S12 - S02 S11
     C11 = S00 S22 - S02 S02     C12 = S01 S02 - S00 S12     C22 = S00 S11 - S01 S01
 
 and normalizes the six of them the same way to 18 bits. Then
+::
+
 
     det = S00 C00 + S01 C01 + S02 C02
     n0 = C00 g0 + C01 g1 + C02 g2
@@ -288,11 +306,13 @@ and normalizes the six of them the same way to 18 bits. Then
     n2 = C02 g0 + C12 g1 + C22 g2
 
 If det <= 0 the system is singular. Otherwise
+::
+
 
     t_k = clamp((64 n_k) / det, -2,047, 2,047)       for k = 0, 1, 2
 
 is the Gauss-Newton step in (u, v, r), in Q.6 px. The step in the fit is half of it, taken back
-through the inverse matrix and limited to 1 px a pass:
+through the inverse matrix and limited to 1 px a pass::
 
     dcx = clamp((N00 t0 + N01 t1) >> 15, -64, 64)
     dcy = clamp((N10 t0 + N11 t1) >> 15, -64, 64)

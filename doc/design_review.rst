@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases through it, and again
+through a second set of cases against the specification. Each row below is a fault that was shown
+with a failing case, the fix that the specification now carries, and the test or run that covers
+it. Severity is high where ordinary use breaks function or a target, medium where it breaks only
+at limits or in closure. The testbench runs are named as in tb/README.rst.
+
+First review
+------------
+
+==== ============================================ ====== ============================================ ==========================================
+Row  Failing case                                 Sev.   Fix                                          Covered by
+==== ============================================ ====== ============================================ ==========================================
+R1   With one peak table, the next frame's scores high    One peak table per bank, kept with the       bench ``workload``: three back-to-back
+     restart the entries of windows in low rows           bank until it is free.                       frames, 32 windows over all rows, every
+     before the lane has read them.                                                                    record compared with the model.
+R2   Chord sums that add the entering byte for    high   Each row adds the byte at column 7+w and     bench ``review`` (frame edge), records
+     every row score only the left half of the           subtracts the byte at column 6-w, selected   with their peak score compared with the
+     annulus.                                            statically from the radius settings.         model.
+R3   The last score row leaves the correlator     high   257 closing steps after the last pixel. A    bench ``change``: an isolated frame with a
+     only with the next frame's pixels, so an            bank is complete when its score stream       window at origin (234, 234), all records
+     isolated frame never finishes.                      ends.                                        without further pixels.
+R4   Running sums carry a radius change across    high   Settings load per frame at the load point,   bench ``change`` (work then work_b), the
+     frames, and undefined macro contents make           sums and window clear at every line start,   four-state reset simulation (not yet    
+     every score unknown in four-state                   rows above row 0 are masked to zero.         written).  
+     simulation.
+R5   Above 35 windows the lane misses every       medium The lane takes a complete bank whenever it   bench ``skip``: one frame skipped,
+     other bank swap.                                    is idle; a frame is skipped only when no     FRAME_SKIP is 1, later records right.
+                                                         bank is free at its start.                   ``workload`` prints dropped_frames.
+R6   WINDOWS chosen over 16 to 48 can need ten    medium WINDOWS is chosen within 17 to 32.           First synthesis, runs/.
+     macros, which do not fit the west leg.
+R7   A lane with about 18 full multipliers per    medium Nine weighted moments, M and r applied in    First synthesis, cells per unit in runs/.
+     pixel is too large and too dense.                   the solve, u and v stepped along the row.
+R8   A clipped ring or a hot pixel drives the     high   Band weight of about 2 px, step limited to   bench ``review`` (frame clip), compared
+     fit out of the patch with a clean status.           1 px a pass, stops on center outside the     with the model.
+                                                         window and radius outside 1 to 8 px.
+R9   An asynchronous clear from another domain    high   Reset copies pass a two-flop synchronizer    bench ``reset_core``, ``reset_pix``,
+     lands inside a live domain's setup window;          and clear synchronously; bridge hold flops   ``reset_cfg``, ``reset_min``.
+     a write lands half applied.                         have no reset.
+R10  Gating the front end while disabled lets     high   The FIFO's read side is never gated and      bench ``disable``.
+     the FIFO overwrite unread pixels.                   discards while disabled.
+R11  An early macro clock of 0.8 ns does not      medium Planned lead of about 1.0 ns at slow,        Own skew-schedule and hold-buffer scripts,
+     cover DIN hold at the slow corner.                  stated at both corners, delay cells on       sign-off hold in both modes (not yet   
+                                                         inputs still short.                          run).              
+R12  The whole 2.5% drop limit given to the       medium The block takes 1.5%, the chip grid 1.0%.    Sign-off IR check fed at the assumed chip
+     block leaves nothing for the chip's grid.                                                         grid crossings (not yet run).
+==== ============================================ ====== ============================================ ==========================================
+
+Second review
+-------------
+
+==== ============================================ ====== ============================================ ==========================================
+Row  Failing case                                 Sev.   Fix                                          Covered by
+==== ============================================ ====== ============================================ ==========================================
+C1   The lane fitted frame N with the settings    high   Every bank keeps its own settings copy,      bench ``change``: new matrix and origins
+     loaded for frame N+1.                               loaded at its frame's load point; the lane   applied while frame N is captured, frame N
+                                                         reads only that copy.                        fitted with the old ones.
+C2   Windows closer than 16 px were dropped as    high   Windows may overlap. Every window has its    bench ``change`` on the lattice frame with
+     overlapping, so a lattice of small disks            own peak register, and each patch macro has  the overlap settings, 16 windows at one
+     lost most of its windows.                           a 24-deep write queue.                       OX; the queue's overflow assertion.
+C3   New settings took effect before the          high   The load point is the later of the frame's   bench ``change``: a window at origin row
+     previous frame's last score row was                 start and the end of the previous frame's    234 with settings changed for the next
+     captured.                                           closing steps.                               frame, back to back.
+C4   A capture cut short by a pixel reset or a    high   A pixel reset, a disable, an early start of  bench ``reset_pix``, ``disable``,
+     disable left its bank never complete.               frame or a line error aborts the capture     ``frame_errors``.
+                                                         and frees its bank at once, with no record.
+C5   A start of frame could load half of a        high   APPLY: a frame loads the programmed copy     bench ``regs`` and ``change``.
+     two-register matrix update.                         only when APPLY is pending; writes while it
+                                                         is pending are ignored and flagged.
+C6   A core reset dropped reg_ack while reg_req   high   A core reset clears only the crossing        bench ``reset_core``, ``reset_min``, and
+     was high and could replay a changed request         state; reg_ack stays high until reg_req      the bridge's protocol assertions.
+     to a wrong address.                                 falls; an unacknowledged request is issued
+                                                         again after the reset, once.
+==== ============================================ ====== ============================================ ==========================================
