@@ -104,8 +104,9 @@ A frame's load point is the later of its start and the end of the previous frame
 It always comes before the frame's first nonzero gradient, which needs pixel row 2. At the load
 point the bank's copy takes the programmed settings if ``APPLY.PENDING`` is set, which then clears
 and sets ``APPLY_FRAME`` to the frame's number. Otherwise the bank's copy takes the settings of the
-last frame that loaded. A skipped frame loads nothing. The load clamps OUTER into 3 to 6, INNER
-into 1 to OUTER-1 and each origin coordinate into 6 to 234.
+last frame that loaded. A skipped frame loads nothing. The load clamps OUTER into 3 to 6, then
+INNER into 1 to the clamped OUTER minus 1, and each origin coordinate into 6 to 234. GRAD_SHIFT
+takes every value from 0 to 7.
 
 The lane
 ~~~~~~~~
@@ -172,7 +173,7 @@ R     dy 0   dy 1   dy 2   dy 3   dy 4   dy 5   dy 6   pixels
 ===== ====== ====== ====== ====== ====== ====== ====== =========
 
 The disk sum of radius R around center (x, y) is the sum of G(x+dx, y+dy) over ``|dy|`` <= R and
-``|dx|`` <= w(R, dy). The score is
+``|dx|`` <= w(R, dy). This is the set of offsets with dx^2 + dy^2 <= R^2, the round disk. The score is
 ::
 
 
@@ -247,7 +248,8 @@ and, if detM > 0,
     N00 = sat16((M11 << 28) / detM)      N01 = sat16((-M01 << 28) / detM)
     N10 = sat16((-M10 << 28) / detM)     N11 = sat16((M00 << 28) / detM)
 
-where sat16 clamps to -32,768 to 32,767. If detM <= 0 every record of the bank has status
+where sat16 clamps to -32,768 to 32,767. The negations are taken at 17 bits, so that M01 = -32,768
+gives +32,768 before the division. If detM <= 0 every record of the bank has status
 ``singular``, the coarse center and the starting radius.
 
 Per disk
@@ -276,7 +278,7 @@ collect
     A3 += w' ((u u) >> 6)          A4 += w' ((u v) >> 6)         A5 += w' ((v v) >> 6)
     A6 += w' e                     A7 += w' ((u e) >> 6)         A8 += w' ((v e) >> 6)
 
-Each term is held to 32 bits and a pass has 256 terms, so the accumulators grow by 8 bits to 40
+Each term fits in 32 bits and a pass has 256 terms, so the accumulators grow by 8 bits to 40
 ("A Digits-Recognition Convolutional Neural Network on FPGA", section 3.3.1, sizes a sum of products
 the same way). Inside the band ``|e|`` <= 2,048 and ``|u|``, ``|v|`` <= 627, so the widest term, A7's, needs 25
 bits and the 40 bits have room. A pixel outside the band adds zero to every accumulator, whatever its
@@ -322,13 +324,17 @@ through the inverse matrix and limited to 1 px a pass::
 The factor of one half comes from J = -2 (u, v, r) B with B = diag(M, 1), so
 (J^T W J)^-1 J^T W e = (1/2) B^-1 S^-1 g.
 
-After each pass the fit stops early, with the coarse center and r0 in the record, when
+After each pass the fit stops early, with the coarse center and r0 in the record, when one of
+these holds, and the first that holds gives the status:
 
 * the system was singular (status ``singular``),
 * cx or cy left the window, cx < 64 OX_k or cx > 64 (OX_k + 15), likewise for cy (status ``outside``),
 * r < 64 or r > 512 (status ``range``).
 
-After six passes without a stop, the record carries cx, cy and r with status ``fitted``. The record's
+After six passes without a stop, the record carries cx, cy and r with status ``fitted``. Note that
+``fitted`` says only that the fit converged numerically. There is no minimum weight, so a window
+over background noise is fitted to a small circle, and on a flat frame every score ties and the
+coarse center is the window origin. The record's
 score field is the window's peak score, and frame_lsb is bit 0 of the frame number.
 
 Timing of a disk
