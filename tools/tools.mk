@@ -1,0 +1,54 @@
+# Tool commands of the flow, included by the Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+LEC ?= eqcheck
+OPENROAD ?= openroad
+CONVERT ?= convert
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+SIGNOFF_SDC_DIR ?= /opt/signoff
+export FLOW_HOME PDK_ROOT
+export TMPDIR = /tmp
+
+# Synthesis
+# RTL_LIST, SYNTH_DIR, WINDOWS and SDC come from the Makefile.
+SYNTH_SCRIPT = tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	@mkdir -p $(SYNTH_DIR)
+	RTL_LIST=$(RTL_LIST) SYNTH_DIR=$(SYNTH_DIR) WINDOWS=$(WINDOWS) NUM=$(NUM) SDC=$(SDC) \
+	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/dre.units.rpt
+
+# A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB)
+define run_layout
+	@mkdir -p $(2)
+	NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
+	  /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/time.txt \
+	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1 \
+	  || { tail -30 $(2)/dre.log; exit 1; }
+	@cat $(2)/time.txt
+endef
+
+# Picture of a stage's DEF: $(call run_picture,SCRIPT,DEF,PNG)
+# Eight colours keep the file small enough to commit.
+define run_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(2)) PICTURE_PNG=$(abspath $(3)) \
+	  $(OPENROAD) -no_splash -exit $(1) > $(dir $(3))picture.log 2>&1 \
+	  || { tail -20 $(dir $(3))picture.log; exit 1; }
+	$(CONVERT) $(3) -colors 8 -strip $(3)
+endef
+
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) -version
+	@$(SIM) --version
+	@$(LEC) --version
+	@$(OPENROAD) -version
+
+.PHONY: tool-versions
