@@ -1,0 +1,83 @@
+# Disk registration engine, block dre
+
+NUM ?= 8
+WINDOWS ?= 32
+SDC ?= constraints/dre_func.sdc
+
+BUILD = build/dre
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/dre.synth.v
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+RTL_LIST = $(SYNTH_DIR)/rtl.f
+
+# Packages first, then the rest in name order
+RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl
+
+all: place
+
+include tools/tools.mk
+
+# Content stamps
+# A stage depends on a file of its inputs' checksums, which is rewritten only when a
+# checksum or a setting changes, so that new dates alone redo nothing.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "settings: $(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(RTL_LIST).new
+	@if cmp -s $(RTL_LIST).new $(RTL_LIST); then rm $(RTL_LIST).new; else mv $(RTL_LIST).new $(RTL_LIST); fi
+	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),WINDOWS=$(WINDOWS))
+
+$(BUILD)/floorplan/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC),)
+
+$(BUILD)/place_global/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/floorplan/dre.odb $(PLACE_GLOBAL_SCRIPTS) $(SDC),)
+
+$(BUILD)/place/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/place_global/dre.odb $(PLACE_SCRIPTS) $(SDC),)
+
+# Stages
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
+$(BUILD)/floorplan/dre.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan,)
+
+$(BUILD)/place_global/inputs.sha256: $(BUILD)/floorplan/dre.odb
+$(BUILD)/place_global/dre.odb: $(BUILD)/place_global/inputs.sha256
+	$(call run_layout,flow/place_global.tcl,$(BUILD)/place_global,$(BUILD)/floorplan/dre.odb)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/place_global/dre.odb
+$(BUILD)/place/dre.odb: $(BUILD)/place/inputs.sha256
+	$(call run_layout,flow/place.tcl,$(BUILD)/place,$(BUILD)/place_global/dre.odb)
+
+floorplan: $(BUILD)/floorplan/dre.odb
+place_global: $(BUILD)/place_global/dre.odb
+place: $(BUILD)/place/dre.odb
+
+# Layout picture of the placed design
+$(BUILD)/place/dre.png: $(BUILD)/place/dre.odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/place/dre.def,$@)
+
+picture: $(BUILD)/place/dre.png
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place/dre.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def \
+	  --flow-dir flow --report $(BUILD)/place/check_floorplan.rpt
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+.PHONY: all synth floorplan place_global place picture check-floorplan clean FORCE

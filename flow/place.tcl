@@ -1,0 +1,41 @@
+# Placement with the scan chains, repair and legal placement
+
+source flow/setup.tcl
+
+set placement_density 0.60
+global_placement -incremental -timing_driven -routability_driven -density $placement_density
+
+# Electrical repair, then setup at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports at the slow corner
+estimate_parasitics -placement
+set report [open $output_dir/timing.rpt w]
+puts $report [format "%-10s %12s %12s" clock "setup (ns)" "hold (ns)"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_group $name -path_delay $delay -corner slow]
+    if {[llength $paths] == 0} {
+      lappend slacks -
+    } else {
+      lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+  }
+  puts $report [format "%-10s %12s %12s" $name {*}$slacks]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  > $output_dir/setup_paths.rpt
+report_design_area > $output_dir/area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output_dir/electrical.rpt
+
+write_stage dre
+write_verilog $output_dir/dre.v

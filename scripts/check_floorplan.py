@@ -1,0 +1,552 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF of dre and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+UTILIZATION_TARGET = 52.0
+HALO = 10.0
+NOTCH_KEEPOUT = 5.0
+CORNER_REACH = 20.0
+CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_pix", "clk_cfg"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+
+
+class CheckError(Exception):
+    pass
+
+
+# LEF views
+
+def read_lef(path, masters):
+    text = open(path).read()
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        name, body = match.group(1), match.group(2)
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        kind = re.search(r"CLASS\s+(\w+)", body)
+        pins = {}
+        pin_ys = []
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            if not use or use.group(1) == "SIGNAL":
+                for rect in re.findall(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", pin.group(2)):
+                    pin_ys.append((float(rect[1]) + float(rect[3])) / 2)
+        masters[name] = {
+            "width": float(size.group(1)),
+            "height": float(size.group(2)),
+            "class": kind.group(1) if kind else "CORE",
+            "pins": pins,
+            "pin_y": sum(pin_ys) / len(pin_ys) if pin_ys else None,
+        }
+
+
+# DEF
+
+def statements(section):
+    return [part.strip() for part in section.split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise CheckError("DEF has no UNITS")
+    scale = float(units.group(1))
+    design["scale"] = scale
+
+    die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text)
+    if not die:
+        raise CheckError("DEF has no DIEAREA")
+    design["die"] = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not found:
+            raise CheckError(f"DEF has no {name} section")
+        return found.group(1)
+
+    components = {}
+    for item in statements(section("COMPONENTS")):
+        words = item.split()
+        name, master = words[1], words[2]
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        components[name] = {
+            "master": master,
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": int(placed.group(2)) / scale if placed else None,
+            "y": int(placed.group(3)) / scale if placed else None,
+            "orient": placed.group(4) if placed else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for item in statements(section("PINS")):
+        name = item.split()[1]
+        net = re.search(r"\+ NET (\S+)", item)
+        direction = re.search(r"\+ DIRECTION (\w+)", item)
+        placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        layers = re.findall(r"\+ LAYER (\S+)(?: MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        shape = None
+        if placed and layers:
+            x, y = int(placed.group(2)), int(placed.group(3))
+            layer, x1, y1, x2, y2 = layers[0]
+            shape = (layer, (x + int(x1)) / scale, (y + int(y1)) / scale, (x + int(x2)) / scale, (y + int(y2)) / scale)
+        pins[name] = {
+            "net": net.group(1) if net else None,
+            "direction": direction.group(1) if direction else None,
+            "special": "+ SPECIAL" in item,
+            "shape": shape,
+            "layers": sorted({layer[0] for layer in layers}),
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for item in statements(section("NETS")):
+        name = item.split()[1]
+        head = item.split("+")[0]
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
+        nets[name] = {"terms": terms, "layers": routed_layers}
+    design["nets"] = nets
+
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", special.group(1))) if special else set()
+    return design
+
+
+# Geometry
+
+def snap_down(value, step):
+    return round(int(value / step + 1e-6) * step, 3)
+
+
+def snap_up(value, step):
+    steps = value / step - 1e-6
+    return round((int(steps) + (1 if steps > int(steps) else 0)) * step, 3)
+
+
+def polygon_area(points):
+    total = 0.0
+    for index, (x1, y1) in enumerate(points):
+        x2, y2 = points[(index + 1) % len(points)]
+        total += x1 * y2 - x2 * y1
+    return abs(total) / 2
+
+
+def read_settings(flow_dir):
+    settings = {}
+    for name in ("setup.tcl", "floorplan.tcl", "pdn.tcl", "scan_stitch.tcl"):
+        path = os.path.join(flow_dir, name)
+        if not os.path.exists(path):
+            raise CheckError(f"no flow script {path}")
+        settings[name] = open(path).read()
+
+    def value(script, variable):
+        found = re.search(rf"^set {variable} (\S+)", settings[script], re.M)
+        if not found:
+            raise CheckError(f"{script} sets no {variable}")
+        return found.group(1)
+
+    result = {
+        "edge_margin": float(value("floorplan.tcl", "edge_margin")),
+        "notch_margin": float(value("floorplan.tcl", "notch_margin")),
+        "site_width": float(value("floorplan.tcl", "site_width")),
+        "row_height": float(value("floorplan.tcl", "row_height")),
+        "halo": float(value("floorplan.tcl", "halo")),
+        "routing_layers": value("setup.tcl", "routing_layers"),
+    }
+    supply_pins = re.search(r"define_pdn_grid -name core .*?-pins (\S+)", settings["pdn.tcl"])
+    result["supply_pin_layers"] = supply_pins.group(1) if supply_pins else None
+    chains = re.search(r"set chain_clocks \{(.*?)\n\}", settings["scan_stitch.tcl"], re.S)
+    if not chains:
+        raise CheckError("scan_stitch.tcl sets no chain_clocks")
+    order = {}
+    for clock, indexes in re.findall(r"(\w+) \{([\d ]+)\}", chains.group(1)):
+        for index in indexes.split():
+            order[int(index)] = clock
+    result["chain_clocks"] = [order.get(index) for index in range(len(order))]
+    return result
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def item(self, name, passed, detail):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--report")
+    parser.add_argument("--utilization-tolerance", type=float, default=2.0,
+                        help="points either side of the target")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        check(args, report)
+    except (CheckError, OSError, KeyError, ValueError, IndexError, AttributeError) as error:
+        report.item("run", False, f"the check could not run: {error!r}")
+    verdict = "FAIL" if report.failed else "PASS"
+    report.lines.append(f"{verdict} floorplan and scan: {report.failed} item(s) failed")
+    text = "\n".join(report.lines) + "\n"
+    sys.stdout.write(text)
+    if args.report:
+        with open(args.report, "w") as output:
+            output.write(text)
+    return 1 if report.failed else 0
+
+
+def check(args, report):
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    platform = os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    masters = {}
+    for path in (os.path.join(platform, "sg13g2_stdcell.lef"),
+                 os.path.join(platform, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
+                 os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")):
+        read_lef(path, masters)
+
+    design = read_def(args.def_file)
+    settings = read_settings(args.flow_dir)
+    components = design["components"]
+    pins = design["pins"]
+
+    # L outline and its core
+    die = design["die"]
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        raise CheckError(f"die is not an L: {die}")
+    die_width, die_height = xs[2], ys[2]
+    joint_x, joint_y = xs[1], ys[1]
+    if (die_width, joint_y) not in die or (joint_x, die_height) not in die or (joint_x, joint_y) not in die:
+        raise CheckError(f"die's notch is not in the northeast: {die}")
+    site, row = settings["site_width"], settings["row_height"]
+    edge, notch = settings["edge_margin"], settings["notch_margin"]
+    left, bottom = snap_up(edge, site), snap_up(edge, row)
+    right, top = snap_down(die_width - edge, site), snap_down(die_height - edge, row)
+    core_joint_x, core_joint_y = snap_down(joint_x - notch, site), snap_down(joint_y - notch, row)
+    core = [(left, bottom), (right, bottom), (right, core_joint_y), (core_joint_x, core_joint_y),
+            (core_joint_x, top), (left, top)]
+    core_area = polygon_area(core)
+
+    # Utilization in the L
+    cell_area = 0.0
+    macro_area = 0.0
+    unplaced = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError(f"no LEF view of {component['master']}")
+        if component["status"] == "UNPLACED":
+            unplaced.append(name)
+        if re.match(r"sg13g2_(fill|decap)_", component["master"]):
+            continue
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        else:
+            cell_area += area
+    utilization = 100 * (cell_area + macro_area) / core_area
+    bounding_area = (right - left) * (top - bottom)
+    report.item("placement", not unplaced, f"{len(unplaced)} unplaced instance(s)" + (f", such as {unplaced[0]}" if unplaced else ""))
+    report.item("utilization", abs(utilization - UTILIZATION_TARGET) <= args.utilization_tolerance,
+                f"{utilization:.1f}% of the L's core ({core_area / 1e6:.3f} mm2): cells {cell_area / 1e6:.3f} mm2, "
+                f"macros {macro_area / 1e6:.3f} mm2, target {UTILIZATION_TARGET:.0f}% +/- {args.utilization_tolerance:g} "
+                f"({100 * (cell_area + macro_area) / bounding_area:.1f}% over the core's bounding box)")
+
+    # Macros
+    def box(component):
+        master = masters[component["master"]]
+        width, height = master["width"], master["height"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    macros = {name: component for name, component in components.items() if masters[component["master"]]["class"] == "BLOCK"}
+    two_port = sorted((name for name in macros if "_2P_" in macros[name]["master"]), key=lambda name: box(macros[name])[1])
+    one_port = [name for name in macros if "_1P_" in macros[name]["master"]]
+    report.item("macro count", len(two_port) == 4 and len(one_port) == 4,
+                f"{len(two_port)} two-port and {len(one_port)} single-port macros")
+    grid_faults = [name for name, component in macros.items()
+                   if round(component["x"] * design["scale"]) % 5 or round(component["y"] * design["scale"]) % 5]
+    report.item("macro grid", not grid_faults, f"{len(grid_faults)} macro(s) off the 0.005 um grid")
+    overlaps = []
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = box(macros[first]), box(macros[second])
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                overlaps.append((first, second))
+    report.item("macro overlap", not overlaps, f"{len(overlaps)} overlapping pair(s)")
+
+    def inside_core(rect):
+        x1, y1, x2, y2 = rect
+        if x1 < left or y1 < bottom or x2 > right or y2 > top:
+            return False
+        return not (x2 > core_joint_x and y2 > core_joint_y)
+
+    outside = [name for name in macros if not inside_core(box(macros[name]))]
+    report.item("macro in core", not outside, f"{len(outside)} macro(s) outside the L's core" + (f": {outside}" if outside else ""))
+
+    # Pin edges: a macro's pins are on its south edge in R0 (N), and the orientation moves them
+    def pin_edge(component):
+        master = masters[component["master"]]
+        south_in_r0 = master["pin_y"] < master["height"] / 2
+        flipped = component["orient"] in ("FS", "S")
+        return "south" if south_in_r0 != flipped else "north"
+
+    if len(two_port) == 4:
+        lower, upper = two_port[:2], two_port[2:]
+        faults = [name for name in lower if pin_edge(macros[name]) != "north"]
+        faults += [name for name in upper if pin_edge(macros[name]) != "south"]
+        channel = min(box(macros[name])[1] for name in upper) - max(box(macros[name])[3] for name in lower)
+        report.item("line buffer orientation", not faults,
+                    f"lower pair pins up, upper pair pins down, channel {channel:.0f} um" + (f"; wrong: {faults}" if faults else ""))
+        lower_boxes = sorted(box(macros[name]) for name in lower)
+        gap = (lower_boxes[0][2], lower_boxes[1][0])
+        report.item("line buffer rows", all(abs(box(macros[name])[1] - bottom) < 1 for name in lower)
+                    and all(box(macros[name])[3] <= core_joint_y for name in upper) and gap[1] > gap[0],
+                    f"lower pair on the south edge, upper pair under the notch, pixel gap {gap[1] - gap[0]:.0f} um")
+    else:
+        gap = None
+
+    if len(one_port) == 4:
+        faults = []
+        for bank in ("0", "1"):
+            pair = sorted((name for name in one_port if re.search(rf"_b{bank}m[01]", name)), key=lambda name: box(macros[name])[1])
+            if len(pair) != 2 or not re.search(r"m0", pair[0]) \
+                    or pin_edge(macros[pair[0]]) != "north" or pin_edge(macros[pair[1]]) != "south":
+                faults.append(f"bank {bank}")
+        west = all(abs(box(macros[name])[0] - left) < 1 for name in one_port)
+        report.item("patch store orientation", not faults and west,
+                    "each bank a facing pair against the west edge" + (f"; wrong: {faults}" if faults else "")
+                    + ("" if west else "; not against the west edge"))
+        patch_bottom = min(box(macros[name])[1] for name in one_port)
+    else:
+        patch_bottom = None
+
+    # Keep-outs
+    halo = settings["halo"]
+    macro_boxes = [box(macros[name]) for name in macros]
+    in_halo = []
+    near_notch = []
+    for name, component in components.items():
+        if name in macros or component["status"] == "UNPLACED":
+            continue
+        x1, y1, x2, y2 = box(component)
+        for mx1, my1, mx2, my2 in macro_boxes:
+            if x1 < mx2 + HALO - 1e-3 and mx1 - HALO + 1e-3 < x2 and y1 < my2 + HALO - 1e-3 and my1 - HALO + 1e-3 < y2:
+                in_halo.append(name)
+                break
+        if (x2 > joint_x - NOTCH_KEEPOUT + 1e-3 and y2 > joint_y - NOTCH_KEEPOUT + 1e-3):
+            near_notch.append(name)
+    report.item("macro halo", halo >= HALO and not in_halo,
+                f"flow halo {halo:g} um, {len(in_halo)} cell(s) within {HALO:g} um of a macro" + (f", such as {in_halo[0]}" if in_halo else ""))
+    report.item("notch keep-out", not near_notch,
+                f"{len(near_notch)} instance(s) within {NOTCH_KEEPOUT:g} um of the notch edges" + (f", such as {near_notch[0]}" if near_notch else ""))
+
+    # Pin sides
+    def side(name):
+        shape = pins[name]["shape"]
+        if shape is None:
+            return None, None
+        layer, x1, y1, x2, y2 = shape
+        if abs(y1) < 1e-3:
+            return "south", (x1 + x2) / 2
+        if abs(x1) < 1e-3:
+            return "west", (y1 + y2) / 2
+        if abs(x2 - joint_x) < 1e-3 and y1 >= joint_y:
+            return "notch", (y1 + y2) / 2
+        return "other", None
+
+    def group(patterns):
+        return sorted(name for name in pins if not pins[name]["special"]
+                      and any(re.fullmatch(pattern, name) for pattern in patterns))
+
+    pixel = group([r"pix_.*", r"clk_pix", r"rst_pix_n"])
+    result = group([r"res_.*", r"clk_core", r"rst_core_n"])
+    register = group([r"reg_.*", r"clk_cfg", r"rst_cfg_n"])
+    test = group([r"scan_en", r"test_mode", r"scan_in.*", r"scan_out.*"])
+    covered = set(pixel + result + register + test)
+    stray = [name for name in pins if not pins[name]["special"] and name not in covered]
+    report.item("port table", not stray and all((pixel, result, register, test)),
+                f"{len(covered)} signal ports in four interfaces" + (f"; not in the table: {stray}" if stray else ""))
+
+    faults = [name for name in pixel if side(name)[0] != "south" or gap is None or not gap[0] < side(name)[1] < gap[1]]
+    report.item("pixel pins", not faults, "south edge, in the gap of the lower line buffer pair" + (f"; wrong: {faults[:4]}" if faults else ""))
+    faults = [name for name in result if side(name)[0] != "notch"]
+    faults += [name for name in ("clk_core", "rst_core_n") if name in pins and side(name)[0] == "notch"
+               and side(name)[1] - joint_y > CORNER_REACH]
+    report.item("result pins", not faults, f"notch edge, clk_core and rst_core_n within {CORNER_REACH:g} um of the inner corner"
+                + (f"; wrong: {faults[:4]}" if faults else ""))
+    faults = [name for name in register if side(name)[0] != "west" or (patch_bottom is not None and side(name)[1] >= patch_bottom)]
+    report.item("register pins", not faults, "west edge, below the patch store" + (f"; wrong: {faults[:4]}" if faults else ""))
+    register_low = min((side(name)[1] for name in register if side(name)[0] == "west"), default=0)
+    faults = [name for name in test if side(name)[0] != "west" or side(name)[1] >= register_low]
+    report.item("test pins", not faults, "west edge, below the register pins" + (f"; wrong: {faults[:4]}" if faults else ""))
+
+    # Layers
+    low, high = settings["routing_layers"].split("-")
+    layers_ok = low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1]
+    routed = set()
+    for net in design["nets"].values():
+        routed |= net["layers"]
+    pin_layers = {layer for name in pins if not pins[name]["special"] for layer in pins[name]["layers"]}
+    high_wires = sorted((routed | pin_layers) - set(SIGNAL_LAYERS))
+    report.item("signal layers", layers_ok and not high_wires,
+                f"flow routes on {settings['routing_layers']}, wires and pins on {sorted(routed | pin_layers)}")
+    supply_pins = {layer for name in pins if pins[name]["special"] for layer in pins[name]["layers"]}
+    report.item("supply layers", settings["supply_pin_layers"] == TOP_SUPPLY_LAYER and supply_pins == {TOP_SUPPLY_LAYER}
+                and CHIP_LAYER not in design["special_layers"] and TOP_SUPPLY_LAYER in design["special_layers"],
+                f"grid pins on {sorted(supply_pins)}, grid layers {sorted(design['special_layers'])}")
+
+    check_chains(design, masters, settings, report)
+
+
+def check_chains(design, masters, settings, report):
+    components = design["components"]
+    pins = design["pins"]
+    connections = {}
+    loads = {}
+    drivers = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["terms"]:
+            if instance == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    drivers[net_name] = ("PIN", pin)
+                else:
+                    loads.setdefault(net_name, []).append(("PIN", pin))
+                continue
+            connections.setdefault(instance, {})[pin] = net_name
+            direction = masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
+            if direction == "OUTPUT":
+                drivers[net_name] = (instance, pin)
+            else:
+                loads.setdefault(net_name, []).append((instance, pin))
+
+    def master_of(instance):
+        return components[instance]["master"]
+
+    def clock_of(instance):
+        net = connections[instance].get("CLK")
+        inversions = 0
+        for _ in range(200):
+            if net is None or net not in drivers:
+                return None
+            source, pin = drivers[net]
+            if source == "PIN":
+                return pin if inversions % 2 == 0 else f"~{pin}"
+            master = master_of(source)
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                inversions += master.startswith("sg13g2_inv")
+                net = connections[source].get("A")
+            elif re.match(r"sg13g2_s?lgcp_", master):
+                net = connections[source].get("CLK")
+            else:
+                return None
+        return None
+
+    def data_source(instance):
+        net = connections[instance].get("D")
+        for _ in range(200):
+            if net is None or net not in drivers:
+                return None
+            source, _pin = drivers[net]
+            if source == "PIN" or not re.match(r"sg13g2_(buf|inv)_", master_of(source)):
+                return source
+            net = connections[source].get("A")
+        return None
+
+    scan_flops = [name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")]
+    plain_flops = [name for name, component in components.items() if re.match(r"sg13g2_df", component["master"])]
+    clocks = {name: clock_of(name) for name in scan_flops}
+
+    def first_stage(instance):
+        source = data_source(instance)
+        if source is None or source == "PIN":
+            return False
+        if source in clocks:
+            if clocks[source] == clocks[instance]:
+                return False
+        elif not master_of(source).startswith("sg13g2_tie"):
+            return False
+        q_loads = [load for load in loads.get(connections[instance].get("Q"), []) if load[0] != instance]
+        return len(q_loads) == 1 and q_loads[0][1] == "D" and clocks.get(q_loads[0][0]) == clocks[instance]
+
+    expected = settings["chain_clocks"]
+    report.item("chain settings", expected == CHAIN_CLOCKS, f"flow chains by clock: {expected}")
+
+    # Scan inputs and outputs behind a net, through repair buffers and inverters
+    def reach(net):
+        scan_inputs, ports, pending = [], [], [net]
+        while pending:
+            current = pending.pop()
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    ports.append(pin)
+                elif pin == "SCD":
+                    scan_inputs.append(instance)
+                elif re.match(r"sg13g2_(buf|inv)_", master_of(instance)):
+                    pending.append(connections[instance].get("Y") or connections[instance].get("X"))
+        return scan_inputs, ports
+
+    on_chain = set()
+    lengths = {}
+    faults = []
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        net = pins.get(f"scan_in[{index}]", {}).get("net")
+        members = []
+        while True:
+            scan_inputs, ports = reach(net)
+            if len(scan_inputs) != 1:
+                break
+            flop = scan_inputs[0]
+            if flop in on_chain or flop in members:
+                faults.append(f"chain {index} loops at {flop}")
+                break
+            members.append(flop)
+            net = connections[flop].get("Q")
+        chain_clocks = {clocks.get(flop) for flop in members}
+        if not members:
+            faults.append(f"chain {index} is empty")
+        elif scan_inputs or ports != [f"scan_out[{index}]"]:
+            faults.append(f"chain {index} does not end at scan_out[{index}] alone")
+        if members and chain_clocks != {clock}:
+            faults.append(f"chain {index} runs on {sorted(map(str, chain_clocks))}, not {clock}")
+        if members and first_stage(members[-1]):
+            faults.append(f"chain {index} ends on the synchronizer first stage {members[-1]}")
+        on_chain.update(members)
+        lengths[index] = len(members)
+
+    report.item("chains", not faults, f"{len(CHAIN_CLOCKS)} chains, lengths {[lengths[index] for index in sorted(lengths)]}"
+                + (f"; {'; '.join(faults[:5])}" if faults else ""))
+    off_chain = [name for name in scan_flops if name not in on_chain]
+    report.item("full scan", not plain_flops and not off_chain,
+                f"{len(scan_flops)} scan flops, {len(off_chain)} off every chain, {len(plain_flops)} plain flops")
+    spread = []
+    for clock in sorted(set(CHAIN_CLOCKS)):
+        sizes = [lengths[index] for index, name in enumerate(CHAIN_CLOCKS) if name == clock]
+        if max(sizes) - min(sizes) > 2:
+            spread.append(f"{clock} {min(sizes)} to {max(sizes)}")
+    report.item("chain balance", not spread, "chains of one clock within two flops of each other"
+                + (f"; {', '.join(spread)}" if spread else ""))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
