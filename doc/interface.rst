@@ -101,8 +101,8 @@ and, for a write, ``reg_wdata``, then raises ``reg_req``. These inputs must stay
 the host must not raise ``reg_req`` again before ``reg_ack`` is low. ``reg_rdata`` holds the read
 value while ``reg_ack`` is high after a read, and is zero at every other time.
 
-A transfer takes about eight ``clk_cfg`` cycles from ``reg_req`` rising to ``reg_ack`` rising,
-since the request and its acknowledge each pass a two-flop synchronizer.
+A transfer takes 4 to 5 ``clk_cfg`` cycles from ``reg_req`` rising to ``reg_ack`` rising, since
+the request and its acknowledge each pass a two-flop synchronizer.
 
 Addresses not listed read as zero and ignore writes. Fields not listed read as zero.
 
@@ -118,7 +118,7 @@ Address Name             Access Reset     Fields
 0x04    FRAME_COUNT      R      0         frames started
 0x05    FRAME_SKIP       R      0         frames skipped because no bank was free
 0x06    FRAME_ABORT      R      0         frames aborted
-0x07    RECORD_COUNT     R      0         records accepted by the reader
+0x07    RECORD_COUNT     R      0         records accepted by the reader, one cycle late
 0x08    APPLY_FRAME      R      0         frame number that took the last APPLY
 0x09    WINDOWS          R      WINDOWS   number of windows built
 0x0A    DISK_CYCLES_MAX  R/WC   0         longest fit of one disk, core cycles
@@ -178,10 +178,19 @@ Register transfer during rst_core_n        The request waits without acknowledge
                                            applied after the register file is reset.
 rst_core_n while reg_ack is high           reg_ack stays high until reg_req falls. The transfer is
                                            not repeated.
-rst_core_n after reg_req rose, before      The request is issued again after the reset and is
-reg_ack                                    carried out once, after the reset.
+rst_core_n after reg_req rose, before      The request is carried out once, after the reset. If
+reg_ack                                    the reset starts less than two clk_cfg cycles before
+                                           reg_ack rises, the access may already be done: reg_ack
+                                           rises, and a write is then cleared by the reset.
 rst_cfg_n during a transfer                reg_ack falls. A write whose request had reached the core
-                                           domain is applied whole, otherwise not at all.
+                                           domain is applied whole, otherwise not at all. A reg_req
+                                           still high after the reset is a new transfer.
+APPLY written 1 and apply taken in the     The write wins, so APPLY stays pending.
+same cycle
+Clearing write to DISK_CYCLES_MAX or       The new measurement is kept.
+PASS_GAP_MAX and a new measurement
+Settings write while APPLY is pending      Any address 0x10 to 0x6F, including unused ones and
+                                           windows at or above WINDOWS, sets LOCKED_WRITE.
 res_ready low and a frame's start          The frame is skipped if both banks are still capturing
                                            or waiting for the lane. FRAME_SKIP counts it, no
                                            record is made for it, and later frames are unaffected.
@@ -206,11 +215,11 @@ Reset       Effect
 rst_core_n  Clears the core domain: the register file to its reset values, the front end,
             the banks, the lane and the result port. The FIFO's write side is cleared and
             discards pixels until the core reset has ended. The register bridge keeps its
-            host handshake and re-issues an unacknowledged request afterwards.
+            host handshake and carries out an unacknowledged request afterwards.
 rst_pix_n   Clears the FIFO's write side. The FIFO's read side is cleared through a
             synchronizer, and the frame being captured is aborted. Everything else runs on.
-rst_cfg_n   Clears the bridge's clk_cfg side, so reg_ack falls. The core side finishes a
-            request it has already seen. The register file is not reset.
+rst_cfg_n   Clears the bridge's clk_cfg side, so reg_ack falls. The core side finishes an
+            access it has already started. The register file is not reset.
 =========== ============================================================================
 
 In test mode (``test_mode`` high) each reset reaches its domain directly, without the

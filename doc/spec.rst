@@ -359,15 +359,25 @@ Register bridge and register file
 ---------------------------------
 
 The bridge holds the host's address, data and direction in ``clk_cfg`` flops, which have no reset,
-and passes a request toggle to ``clk_core`` through a two-flop synchronizer. The register file
-carries out the access and returns the read data, held in ``clk_core`` flops until the next access,
-with an acknowledge toggle through a synchronizer back to ``clk_cfg``. The ``clk_cfg`` side then
-raises ``reg_ack`` and drops it after ``reg_req`` falls.
+and raises a request level that crosses to ``clk_core`` through a two-flop synchronizer. The core
+side copies the held transfer into its own flops when it sees the request, the register file carries
+out the access, and an acknowledge level crosses back through a synchronizer, with the read data
+held in ``clk_core`` flops. The ``clk_cfg`` side then raises ``reg_ack``, drops its request, and
+drops ``reg_ack`` after ``reg_req`` falls. The core side drops its acknowledge when the request is
+gone. The host sees ``reg_ack`` 4 to 5 ``clk_cfg`` cycles after it raises ``reg_req``.
 
-A core reset clears only the crossing state of the bridge. The ``clk_cfg`` side sees the core
-reset through a synchronizer. If the request was not yet acknowledged it is issued again when the
-core reset has ended, so it is carried out exactly once, after the reset. If ``reg_ack`` is already
-high it stays high until ``reg_req`` falls.
+We use levels that return to zero rather than toggles because every reset value of a level means
+idle. A toggle cleared by a reset in one domain can look like a real event to the other domain a
+cycle before the reset's own synchronized copy arrives, which either acknowledges a transfer that
+was never carried out or carries one out twice. With levels, a request that is pending during a
+core reset simply stays high and is carried out once when the core side leaves reset, and an
+acknowledge that has already reached ``clk_cfg`` keeps ``reg_ack`` high until ``reg_req`` falls. So
+the bridge needs no copy of one domain's reset in the other.
+
+One window is inherent to any synchronized handshake. A core reset that starts less than about
+two ``clk_cfg`` cycles before ``reg_ack`` rises (up to 101 ns) can find the access already done. The
+acknowledge is still given and the transfer is not repeated, so a write in that window is applied
+and then cleared by the reset.
 
 Clocks, resets and crossings
 ----------------------------
@@ -392,13 +402,12 @@ FIFO write pointer to core       Gray code, two-flop synchronizer
 FIFO read pointer to pixel       Gray code, two-flop synchronizer
 FIFO words                       qualified by the synchronized write pointer
 FIFO overflow flag               toggle, two-flop synchronizer
-Bridge request                   toggle, two-flop synchronizer; address, data and direction
+Bridge request                   level, two-flop synchronizer; address, data and direction
                                  held in clk_cfg flops and qualified by it
-Bridge acknowledge               toggle, two-flop synchronizer; read data held in clk_core
+Bridge acknowledge               level, two-flop synchronizer; read data held in clk_core
                                  flops and qualified by it
-Core reset to pixel and cfg      two-flop synchronizer, synchronous clear
+Core reset to pixel              two-flop synchronizer, synchronous clear
 Pixel reset to core              two-flop synchronizer, synchronous clear
-Cfg reset to core                two-flop synchronizer, synchronous clear
 ================================ ========================================================
 
 Every reset must stay low for at least 250 ns with all three clocks running. That is five
