@@ -1,8 +1,9 @@
 # Disk registration engine, block dre
 
 NUM ?= 8
-WINDOWS ?= 32
+WINDOWS ?= 17
 SDC ?= constraints/dre_func.sdc
+FUNCTIONAL_SDC = constraints/dre_func.sdc
 
 BUILD = build/dre
 SYNTH_DIR = $(BUILD)/synth
@@ -16,6 +17,9 @@ RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wild
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl
+CTS_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/cts.tcl
+ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl
+FINAL_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/final.tcl
 
 all: place
 
@@ -45,6 +49,15 @@ $(BUILD)/place_global/inputs.sha256: FORCE
 $(BUILD)/place/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/place_global/dre.odb $(PLACE_SCRIPTS) $(SDC),)
 
+$(BUILD)/cts/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/place/dre.odb $(CTS_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+
+$(BUILD)/route/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/cts/dre.odb $(ROUTE_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+
+$(BUILD)/final/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(FINAL_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+
 # Stages
 synth: $(SYNTH_NETLIST)
 
@@ -60,13 +73,37 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/place_global/dre.odb
 $(BUILD)/place/dre.odb: $(BUILD)/place/inputs.sha256
 	$(call run_layout,flow/place.tcl,$(BUILD)/place,$(BUILD)/place_global/dre.odb)
 
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/dre.odb
+$(BUILD)/cts/dre.odb: $(BUILD)/cts/inputs.sha256
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(BUILD)/place/dre.odb)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/dre.odb
+$(BUILD)/route/dre.odb: $(BUILD)/route/inputs.sha256
+	$(call run_layout,flow/route.tcl,$(BUILD)/route,$(BUILD)/cts/dre.odb)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/dre.odb
+$(BUILD)/final/dre.odb: $(BUILD)/final/inputs.sha256
+	$(call run_layout,flow/final.tcl,$(BUILD)/final,$(BUILD)/route/dre.odb)
+
+# GDS of the final DEF with the kit's cell and SRAM layouts
+$(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
+	$(call run_gds,flow/gds.py,$(BUILD)/final/dre.def,$@)
+
 floorplan: $(BUILD)/floorplan/dre.odb
 place_global: $(BUILD)/place_global/dre.odb
 place: $(BUILD)/place/dre.odb
+cts: $(BUILD)/cts/dre.odb
+route: $(BUILD)/route/dre.odb
+final: $(BUILD)/final/dre.odb $(BUILD)/final/dre.gds $(BUILD)/final/dre.png
+gds: $(BUILD)/final/dre.gds
 
 # Layout picture of the placed design
 $(BUILD)/place/dre.png: $(BUILD)/place/dre.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(BUILD)/place/dre.def,$@)
+
+# Picture of the routed layout
+$(BUILD)/final/dre.png: $(BUILD)/final/dre.odb flow/picture_routed.tcl
+	$(call run_picture,flow/picture_routed.tcl,$(BUILD)/final/dre.def,$@)
 
 picture: $(BUILD)/place/dre.png
 
@@ -80,4 +117,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place_global place picture check-floorplan clean FORCE
+.PHONY: all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE

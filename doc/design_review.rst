@@ -59,7 +59,7 @@ C1   The lane fitted frame N with the settings    high   Every bank keeps its ow
                                                          reads only that copy.                        fitted with the old ones.
 C2   Windows closer than 16 px were dropped as    high   Windows may overlap. Every window has its    bench ``change`` on the lattice frame with
      overlapping, so a lattice of small disks            own peak register, and each patch macro has  the overlap settings, 16 windows at one
-     lost most of its windows.                           a 24-deep write queue.                       OX; the queue's overflow assertion.
+     lost most of its windows.                           pending flags for every window half.         OX; the tracker's wait and age assertions.
 C3   New settings took effect before the          high   The load point is the later of the frame's   bench ``change``: a window at origin row
      previous frame's last score row was                 start and the end of the previous frame's    234 with settings changed for the next
      captured.                                           closing steps.                               frame, back to back.

@@ -36,8 +36,11 @@ Register bridge and register file ``dre_cfg_bridge``,     flops
 ================================= ======================= =====================================
 
 The parameter ``WINDOWS`` sets the number of windows. The patch store has ceil(WINDOWS/16) macros
-per bank, so WINDOWS from 17 to 32 gives the eight macros of this floorplan. It is fixed at 32,
-the planned count (see runs/ for the first synthesis).
+per bank, so WINDOWS from 17 to 32 gives the eight macros of this floorplan. It was set at the
+first synthesis to the value within 17 to 32 whose cell count comes nearest the planned 32,000
+cells. Every value gave more (56,500 cells at 17 and 66,500 at 32, where the count also passes the
+specification's ceiling of 64,000), so WINDOWS is 17, and the planned size is corrected to about
+56,500 cells (runs/first_synthesis.rst).
 
 Throughput
 ----------
@@ -82,6 +85,19 @@ before its 65,536th pixel has been popped:
 ``FRAME_ABORT`` counts aborted captures. A frame whose pixels have all arrived is never aborted,
 and its closing steps run to the end.
 
+A few cases at the edges are settled as follows.
+
+* A ``pix_sof`` pixel without ``pix_sol`` starts a frame, which counts and takes a bank, and the
+  line error aborts it at once.
+* A line error is flagged for a wrong ``pix_sol`` inside a captured frame and for pixels after the
+  65,536th while enabled. After an abort, a disable or a pixel reset, pixels are discarded without
+  a flag until the next ``pix_sof``.
+* A frame aborted before its load point loads nothing, and APPLY stays pending.
+* A bank freed by an abort or by the lane in the same cycle as a frame's start counts as free.
+* ``FRAME_ABORT`` counts one cycle after the abort.
+* After ``rst_pix_n`` rises, about four more ``clk_pix`` cycles of pixels are discarded, the time
+  for the reset's copy to reach the core domain and the release to come back.
+
 Closing steps
 ~~~~~~~~~~~~~
 
@@ -96,9 +112,11 @@ Settings and the load point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The per-frame settings are RADIUS, GRAD_SHIFT, MATRIX0, MATRIX1, WIN_ENABLE0/1 and the window
-origins. Every bank keeps its own copy, which the Sobel unit, the correlator and the tracker read
-while the bank captures and the lane reads while it fits. So a frame is fitted with exactly the
-settings it was captured with, whatever the host writes meanwhile.
+origins. There are two settings copies, and each bank points at the copy that its frame loaded.
+The Sobel unit, the correlator and the tracker read the capturing bank's copy, and the lane reads
+the copy of the bank it fits. A frame without APPLY points at the last loaded copy, and an APPLY
+fills the copy that the other bank does not use. So a frame is fitted with exactly the settings it
+was captured with, whatever the host writes meanwhile.
 
 A frame's load point is the later of its start and the end of the previous frame's closing steps.
 It always comes before the frame's first nonzero gradient, which needs pixel row 2. At the load
@@ -207,22 +225,26 @@ macro k / 16 of the bank (``m0`` for windows 0 to 15, ``m1`` for 16 to 31) at ad
 
     (k mod 16) x 32 + 2j + h.
 
-The tracker keeps the last eight gradient bytes of the stream, so a word is ready when the byte
-G(OX_k + 8h + 7, OY_k + j) passes. The word and its address then enter the write queue of that
-window's macro, which writes one word per cycle. Several windows can finish a word at the same
-pixel, so the queue needs a depth. A macro serves 16 windows and each finishes a word at two
-columns of a row. The worst case is all 16 windows at one OX: 16 words at column OX+7 and 16 more
-eight pixels later, when 8 have been written. At one pixel per cycle at most, the queue then holds
-24 words, so it is 24 deep. An assertion checks that it never overflows.
+A word is ready when the byte G(OX_k + 8h + 7, OY_k + j) passes. Up to 16 windows of one macro can
+finish a word at the same pixel, and a macro writes one word per cycle, so words wait. A queue of
+whole words would need 16 write ports or about 1,750 flops per macro. Instead the tracker keeps the
+last 42 gradient bytes of the row and, per macro, one pending flag for each window half (32 flags).
+Each cycle the lowest pending flag is written, and its word is cut from the history at the offset
+where it finished.
+
+The flags cannot overflow, because a window half finishes once per row. A macro has at most 32
+pending words per row, and the worst case is all 16 windows at one OX: 16 words at column OX+7 and
+16 more eight pixels later, when 8 have been written. So a word waits at most 31 cycles and is at
+most 34 bytes old when it is cut, inside the 42-byte history. Assertions check both bounds.
 
 Patch store
 -----------
 
 Each bank has ceil(WINDOWS/16) single-port 512x64 macros. A bank is written only while it
-captures and read only while it is fitted, so its port never sees both. The read path to the lane
-has three register stages: the macro's own output register at the macro's pin edge, the bank mux
-register, and one more stage before the lane, because the read path from the west leg to the lane
-is about 0.8 mm long.
+captures and read only while it is fitted, so its port never sees both. A lane read returns its
+word three cycles later: the macro access, a read register at the macro's pin edge, and the bank
+mux register. The lane registers the word on arrival, which is the third stage of the 0.8 mm path
+from the west leg to the lane.
 
 Refinement lane
 ---------------
