@@ -15,11 +15,12 @@ proc snap_up {value step} {
 }
 
 # L outline
-# The serializer's notch takes the northeast corner of the bounding box.
-set die_width 2550.0
-set die_height 1820.0
-set notch_width 1500.0
-set notch_height 930.0
+# The serializer's notch takes the northeast corner, 30% of the bounding box. The L is sized for
+# 52% utilization of its core by the scan netlist's cells and the macros.
+set die_width 2820.0
+set die_height 2010.0
+set notch_width 1660.0
+set notch_height 1030.0
 set joint_x [expr {$die_width - $notch_width}]
 set joint_y [expr {$die_height - $notch_height}]
 set die_polygon [list 0 0 $die_width 0 $die_width $joint_y $joint_x $joint_y \
@@ -121,8 +122,8 @@ if {[llength $patch_macros] != 4} {
   error "expected four single-port patch macros, found [llength $patch_macros]"
 }
 lassign [block_size [lindex $patch_macros 0]] patch_width patch_height
-set patch_bottom 400.0
-set patch_top 1360.0
+set patch_bottom 440.0
+set patch_top 1500.0
 set pair_gap [expr {2 * $halo}]
 set bank_y [snap_up $patch_bottom $row_height]
 
