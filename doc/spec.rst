@@ -447,3 +447,57 @@ three clocks run at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind ``dre_clk_
 test enable on ``scan_en``. Unit gates cover the Sobel unit, the correlator and the tracker (engine
 enabled), the lane (a disk in flight) and the register file (write strobe). The FIFO's read side is
 never gated.
+
+Floorplan
+---------
+
+The outline is an L. The readout serializer and its bias reference sit in the northeast notch,
+which is 30% of the bounding box. Data runs east to west along the south leg and then north up the
+west leg, so the long buses stay inside one leg.
+
+=============================== ============================= ==========================================
+Item                            Figure                        Derivation
+=============================== ============================= ==========================================
+Bounding box                    2,820 x 2,010 um, 5.668 mm2
+Notch                           1,660 x 1,030 um, 1.710 mm2   30.2% of the bounding box
+L                               3.958 mm2                     bounding box less notch
+Core                            3.865 mm2                     10 um from the outer edges, 5 um from
+                                                              the notch edges
+Macros                          0.985 mm2                     4 x 702.83 x 136.97 + 4 x 784.48 x 191.34
+Cells after scan and placement  1.026 mm2                     placed netlist at WINDOWS 17
+Utilization                     52.0%                         (cells + macros) / core
+South leg                       2,820 x 980 um
+West leg                        1,160 x 2,010 um
+=============================== ============================= ==========================================
+
+The first cut of 2,550 x 1,820 um came from the plan's estimate of 32,000 cells and gave 63.5% with
+the real netlist, so the L was scaled by 1.105 in both directions. The outline is fixed at RTL
+freeze from the scan netlist's area.
+
+* South leg, east of the west leg: the four line buffers two by two, with their pin edges facing a
+  channel about 680 um tall. The lower pair is flipped (pins up) on the south edge with an 80 um gap
+  between them, where the pixel pins enter. The upper pair (pins down) sits against the notch. The
+  FIFO, the Sobel unit and the correlator window sit in the channel.
+* Joint, south of y = 440 um: the tracker, the frame sequencer, the register file and the west edge's
+  register and test pins.
+* West leg, y = 440 to 1,500 um: the patch store as two facing pairs, one per bank, against the west
+  edge, with a strip of about 360 um on their east side for patch writes, read registers and the bank
+  mux.
+* West leg, above y = 1,500 um: the lane and the result port, with the result pins on the notch's
+  inner east-facing edge and ``clk_core`` and ``rst_core_n`` at its inner corner.
+
+Macros have a 10 um halo, and no cell stands within 5 um of the notch edges. Only Metal5 runs over a
+macro, east to west. Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which are the block's supply
+pins. TopMetal2 belongs to the chip.
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_core`` enters at the L's inner corner, near the L's centroid. The flops get one tree with
+skew under 0.6 ns and insertion delay under 2.7 ns. The group ``sram_clk`` holds the clock pins of
+the eight macros. It is planned 1.0 ns ahead of the flops' mean latency at the slow corner, so that
+macro reads gain that time and the early edge covers most of the hold at the macro inputs (up to
+1.03 ns at slow). The tree is built with the macro pins detached, and they are hung on a branch of
+the planned latency afterwards. The planned and achieved latencies at both corners are kept in
+doc/skew_schedule.rst. ``clk_pix`` and ``clk_cfg`` get trees of their own.
