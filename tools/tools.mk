@@ -6,6 +6,7 @@ SIM ?= poppy
 LEC ?= eqcheck
 OPENROAD ?= openroad
 CONVERT ?= convert
+KLAYOUT ?= klayout
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -25,10 +26,14 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/dre.units.rpt
 
+# Settings of the place-and-route tool's own, for the stages from the clock tree on
+LAYOUT_SETTINGS = tools/layout_settings.tcl
+
 # A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB)
 define run_layout
 	@mkdir -p $(2)
 	NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
+	  FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) SHIFT_SDC=$(SHIFT_SDC) TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
 	  /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/time.txt \
 	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1 \
 	  || { tail -30 $(2)/dre.log; exit 1; }
@@ -44,11 +49,19 @@ define run_picture
 	$(CONVERT) $(3) -colors 8 -strip $(3)
 endef
 
+# GDS of a DEF merged with the kit's layouts: $(call run_gds,SCRIPT,DEF,GDS)
+define run_gds
+	$(KLAYOUT) -zz -r $(1) -rd def_file=$(abspath $(2)) -rd gds_file=$(abspath $(3)) \
+	  > $(dir $(3))gds.log 2>&1 || { tail -20 $(dir $(3))gds.log; exit 1; }
+	@tail -3 $(dir $(3))gds.log
+endef
+
 tool-versions:
 	@$(SYNTH) --version
 	@$(PNR) -version
 	@$(SIM) --version
 	@$(LEC) --version
 	@$(OPENROAD) -version
+	@$(KLAYOUT) -v
 
 .PHONY: tool-versions
