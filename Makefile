@@ -4,6 +4,7 @@ NUM ?= 8
 WINDOWS ?= 17
 SDC ?= constraints/dre_func.sdc
 FUNCTIONAL_SDC = constraints/dre_func.sdc
+SHIFT_SDC = constraints/dre_shift.sdc
 
 BUILD = build/dre
 SYNTH_DIR = $(BUILD)/synth
@@ -50,13 +51,13 @@ $(BUILD)/place/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/place_global/dre.odb $(PLACE_SCRIPTS) $(SDC),)
 
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/place/dre.odb $(CTS_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/place/dre.odb $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/route/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/cts/dre.odb $(ROUTE_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/cts/dre.odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/final/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(FINAL_SCRIPTS) $(SDC) $(FUNCTIONAL_SDC) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 # Stages
 synth: $(SYNTH_NETLIST)

@@ -142,6 +142,18 @@ foreach bank {0 1} {
   set upper_bank_y [snap_up [expr {$bank_y + $patch_height + $patch_channel}] $row_height]
   place_block $lower $core_left $bank_y MX
   place_block $upper $core_left $upper_bank_y R0
+
+  # The placer would fill the pair's channel with logic from all over, whose wires then need
+  # more tracks through the channel's east mouth than the macros' own buses leave. Only a few
+  # rows along each pin edge take cells, for the read registers, ties and write drivers.
+  set pin_rows 5
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round(($halo + $pin_rows * $row_height) * $dbu)}]
+  odb::dbBlockage_create $block [$lower_box xMin] [expr {[$lower_box yMax] + $band}] \
+    [expr {[$lower_box xMax] + round($halo * $dbu)}] [expr {[$upper_box yMin] - $band}]
+
   set patch_end [expr {$upper_bank_y + $patch_height}]
   set bank_y [snap_up [expr {$patch_end + $pair_gap}] $row_height]
 }
