@@ -34,11 +34,12 @@ reg_ack        out   1      clk_cfg   four-phase acknowledge
 scan_en        in    1      all       scan shift enable, 0 in functional mode
 test_mode      in    1      all       test mode, bypasses the reset synchronizers, 0 in functional mode
 scan_in        in    10     all       scan chain inputs
-scan_out       out   10     all       scan chain outputs, 0 in functional mode
+scan_out       out   10     all       scan chain outputs, tied to 0 in the RTL
 ============== ===== ====== ========= ===================================================
 
-All inputs are sampled on the rising edge of their clock. ``scan_out`` is driven by the last
-flop of each chain after scan insertion; in the RTL it is tied to zero.
+All inputs are sampled on the rising edge of their clock. After scan insertion ``scan_out`` is
+driven by the last flop of each chain, so in functional mode it follows that flop's state and
+carries no meaning. In the RTL it is tied to zero.
 
 Pixel input
 -----------
@@ -60,7 +61,8 @@ The engine checks each frame as it arrives:
   value of ``FRAME_COUNT``.
 * A pixel in column 0 without ``pix_sol``, or ``pix_sol`` on another column, is a line error.
 * A ``pix_sof`` pixel before the 65,536th pixel of the current frame ends the current frame
-  early and starts a new one.
+  early and starts a new one. The ``pix_sof`` pixel is column 0 of the new frame, so it carries
+  ``pix_sol`` and is no line error wherever the old frame stood.
 * Pixels after the 65,536th and before the next ``pix_sof`` are discarded and are a line error.
 
 Result output
@@ -114,7 +116,8 @@ Address Name             Access Reset     Fields
 0x02    APPLY            RW     0         [0] PENDING, write 1 to set, write 0 does nothing
 0x03    STATUS           R/W1C  0         [0] FIFO_OVERFLOW, [1] LINE_ERROR, [2] LOCKED_WRITE
                                           (sticky, write 1 to clear), [8] BANK0_BUSY,
-                                          [9] BANK1_BUSY, [10] LANE_BUSY (live)
+                                          [9] BANK1_BUSY (bank not free), [10] LANE_BUSY
+                                          (a bank is being fitted), live
 0x04    FRAME_COUNT      R      0         frames started
 0x05    FRAME_SKIP       R      0         frames skipped because no bank was free
 0x06    FRAME_ABORT      R      0         frames aborted
@@ -182,6 +185,8 @@ rst_core_n after reg_req rose, before      The request is carried out once, afte
 reg_ack                                    the reset starts less than two clk_cfg cycles before
                                            reg_ack rises, the access may already be done: reg_ack
                                            rises, and a write is then cleared by the reset.
+All three resets during a write            The write is lost, unless its request rose after the
+                                           resets were released.
 rst_cfg_n during a transfer                reg_ack falls. A write whose request had reached the core
                                            domain is applied whole, otherwise not at all. A reg_req
                                            still high after the reset is a new transfer.

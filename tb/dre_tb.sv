@@ -1,0 +1,1704 @@
+// Top-level testbench of the disk registration engine
+
+`timescale 1ns/1ps
+
+module dre_tb;
+
+  // Cases
+  localparam int IMAGES = 8;
+  localparam int IMAGE_WORK0 = 0;
+  localparam int IMAGE_WORK1 = 1;
+  localparam int IMAGE_WORK2 = 2;
+  localparam int IMAGE_EDGE = 3;
+  localparam int IMAGE_CLIP = 4;
+  localparam int IMAGE_CORNER = 5;
+  localparam int IMAGE_FLAT = 6;
+  localparam int IMAGE_LATTICE = 7;
+
+  localparam int SETTINGS = 8;
+  localparam int SET_WORK = 0;
+  localparam int SET_WORK_B = 1;
+  localparam int SET_EDGE = 2;
+  localparam int SET_CLIP = 3;
+  localparam int SET_CORNER = 4;
+  localparam int SET_OVERLAP = 5;
+  localparam int SET_BADMATRIX = 6;
+  localparam int SET_CLAMPME = 7;
+
+  localparam string CASES = "tests/cases";
+  string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
+                                  "lattice"};
+  string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
+                                       "badmatrix", "clampme"};
+
+  localparam int PIXELS = 65536;
+  localparam int MAX_RECORDS = 64;
+  localparam int MAX_WRITES = 128;
+
+  // Registers
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_APPLY = 8'h02;
+  localparam logic [7:0] ADDR_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] ADDR_FRAME_SKIP = 8'h05;
+  localparam logic [7:0] ADDR_FRAME_ABORT = 8'h06;
+  localparam logic [7:0] ADDR_RECORD_COUNT = 8'h07;
+  localparam logic [7:0] ADDR_APPLY_FRAME = 8'h08;
+  localparam logic [7:0] ADDR_WINDOWS = 8'h09;
+  localparam logic [7:0] ADDR_DISK_CYCLES_MAX = 8'h0A;
+  localparam logic [7:0] ADDR_PASS_GAP_MAX = 8'h0B;
+  localparam logic [7:0] ADDR_RADIUS = 8'h10;
+  localparam logic [7:0] ADDR_GRAD_SHIFT = 8'h11;
+  localparam logic [7:0] ADDR_MATRIX0 = 8'h12;
+  localparam logic [7:0] ADDR_MATRIX1 = 8'h13;
+  localparam logic [7:0] ADDR_WIN_ENABLE0 = 8'h14;
+  localparam logic [7:0] ADDR_WIN_ENABLE1 = 8'h15;
+  localparam logic [7:0] ADDR_WIN_ORIGIN = 8'h40;
+  localparam logic [7:0] ADDR_SETTINGS_LAST = 8'h6F;
+
+  localparam logic [31:0] ID_VALUE = 32'h44524531;
+  localparam int SPEC_WINDOWS = 17;
+
+  localparam int STATUS_FIFO_OVERFLOW = 0;
+  localparam int STATUS_LINE_ERROR = 1;
+  localparam int STATUS_LOCKED_WRITE = 2;
+
+  // Pixel faults
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_NO_SOL = 1;
+  localparam int FAULT_EXTRA_SOL = 2;
+
+  // Reader modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Clocks, in ps; clk_core takes +period_ns
+  localparam longint CORE_PHASE_PS = 1300;
+  localparam longint PIX_PHASE_PS = 3700;
+  localparam longint CFG_PHASE_PS = 11100;
+  localparam longint PIX_HALF_PS = 5000;
+  localparam longint CFG_HALF_PS = 25000;
+  localparam longint CFG_PERIOD_PS = 2 * CFG_HALF_PS;
+  localparam longint RESET_MIN_PS = 250000;
+
+  longint core_half_ps = 4348;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        clk_pix = 1'b0;
+  logic        rst_pix_n = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        pix_valid = 1'b0;
+  logic [11:0] pix_data = 12'h0;
+  logic        pix_sof = 1'b0;
+  logic        pix_sol = 1'b0;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        res_ready = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = 8'h0;
+  logic [31:0] reg_wdata = 32'h0;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [9:0]  scan_in = 10'h0;
+  logic [9:0]  scan_out;
+
+  dre dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_pix    (clk_pix),
+    .rst_pix_n  (rst_pix_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .pix_valid  (pix_valid),
+    .pix_data   (pix_data),
+    .pix_sof    (pix_sof),
+    .pix_sol    (pix_sol),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_ready  (res_ready),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Port monitors
+  logic armed = 1'b0;
+  int   register_port_errors;
+  int   result_port_errors;
+
+  dre_reg_monitor u_reg_monitor (
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .rst_core_n (rst_core_n),
+    .armed      (armed),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .errors     (register_port_errors)
+  );
+
+  dre_result_monitor u_result_monitor (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .armed      (armed),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .errors     (result_port_errors)
+  );
+
+  // Bench state
+  string       test_name;
+  int          errors = 0;
+  int          windows = SPEC_WINDOWS;
+  realtime     deadline_ns = 6.0e6;
+
+  logic [11:0] images [IMAGES][PIXELS];
+  bit          image_loaded [IMAGES];
+  logic [63:0] records [IMAGES][SETTINGS][MAX_RECORDS];
+  int          record_total [IMAGES][SETTINGS];
+  logic [39:0] settings_writes [SETTINGS][MAX_WRITES];
+  int          settings_total [SETTINGS];
+
+  typedef struct {
+    int number;
+    int image;
+  } frame_t;
+
+  frame_t      expected_frames [$];
+  int          expected_index = 0;
+  int          load_frames [$];
+  int          load_settings [$];
+  int          records_accepted = 0;
+  int          records_checked = 0;
+  int          fitted_records = 0;
+
+  int          ready_mode = READY_LOW;
+  int          ready_percent = 50;
+
+  int          pixel_frame = 0;
+  int          pixel_position = 0;
+  bit          stop_frame = 1'b0;
+
+  event        request_raised;
+  event        ack_seen;
+  event        reset_released;
+  realtime     request_time;
+  realtime     ack_time;
+  realtime     reset_assert_time;
+  realtime     reset_release_time;
+  int          cfg_resets = 0;
+  int          reset_pulses = 0;
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %0.3f us %s: %s", $realtime / 1000.0, test_name, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f us %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  function automatic string describe(logic [63:0] record);
+    return $sformatf("window %0d x %0d.%02d y %0d.%02d r %0d.%02d score %0d lsb %0d status %b",
+                     record[63:58], record[57:50], record[49:44], record[43:36], record[35:30],
+                     record[29:26], record[25:20], record[19:5], record[4], record[3:0]);
+  endfunction
+
+  // Clocks
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_half_ps = longint'(period_ns * 500.0 + 0.5);
+    #(CORE_PHASE_PS / 1000.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_half_ps / 1000.0);
+      clk_core = 1'b0;
+      #(core_half_ps / 1000.0);
+    end
+  end
+
+  initial begin
+    #(PIX_PHASE_PS / 1000.0);
+    forever begin
+      clk_pix = 1'b1;
+      #(PIX_HALF_PS / 1000.0);
+      clk_pix = 1'b0;
+      #(PIX_HALF_PS / 1000.0);
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_PS / 1000.0);
+    forever begin
+      clk_cfg = 1'b1;
+      #(CFG_HALF_PS / 1000.0);
+      clk_cfg = 1'b0;
+      #(CFG_HALF_PS / 1000.0);
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic bit near_clock(longint t, longint phase, longint half);
+    longint rest;
+    if (t < phase)
+      return 1'b0;
+    rest = (t - phase) % half;
+    return rest < 40 || rest > half - 40;
+  endfunction
+
+  function automatic bit near_edge(longint t);
+    return near_clock(t, CORE_PHASE_PS, core_half_ps) || near_clock(t, PIX_PHASE_PS, PIX_HALF_PS) ||
+           near_clock(t, CFG_PHASE_PS, CFG_HALF_PS);
+  endfunction
+
+  // Reader
+  always @(posedge clk_core) begin
+    case (ready_mode)
+      READY_HIGH: res_ready <= 1'b1;
+      READY_LOW: res_ready <= 1'b0;
+      default: res_ready <= ($urandom % 100) < ready_percent;
+    endcase
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > deadline_ns) begin
+        fail($sformatf("watchdog: run still going at %0.1f us", $realtime / 1000.0));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Case files
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_image(input int image);
+    logic [15:0] buffer [PIXELS];
+    string       path;
+    if (image_loaded[image])
+      return;
+    path = {CASES, "/frames/", image_names[image], ".hex"};
+    if (!file_exists(path)) begin
+      fail({"missing frame file ", path});
+      return;
+    end
+    for (int i = 0; i < PIXELS; i++)
+      buffer[i] = 16'hF000;
+    $readmemh(path, buffer);
+    for (int i = 0; i < PIXELS; i++) begin
+      if (buffer[i][15:12] != 4'h0) begin
+        fail($sformatf("frame file %s has no pixel %0d", path, i));
+        return;
+      end
+      images[image][i] = buffer[i][11:0];
+    end
+    image_loaded[image] = 1'b1;
+  endtask
+
+  task automatic load_cases();
+    logic [63:0] record_buffer [MAX_RECORDS];
+    logic [39:0] write_buffer [MAX_WRITES];
+    string       path;
+    for (int f = 0; f < IMAGES; f++)
+      image_loaded[f] = 1'b0;
+    for (int s = 0; s < SETTINGS; s++) begin
+      path = {CASES, "/settings/", settings_names[s], ".hex"};
+      settings_total[s] = -1;
+      if (!file_exists(path)) begin
+        fail({"missing settings file ", path});
+        continue;
+      end
+      for (int i = 0; i < MAX_WRITES; i++)
+        write_buffer[i] = 40'h0;
+      $readmemh(path, write_buffer);
+      for (int i = 0; i < MAX_WRITES; i++) begin
+        settings_writes[s][i] = write_buffer[i];
+        if (write_buffer[i] == {40{1'b1}}) begin
+          settings_total[s] = i;
+          break;
+        end
+      end
+      if (settings_total[s] < 0)
+        fail({"settings file without end marker ", path});
+    end
+    for (int f = 0; f < IMAGES; f++) begin
+      for (int s = 0; s < SETTINGS; s++) begin
+        path = {CASES, "/records/", image_names[f], ".", settings_names[s], ".hex"};
+        record_total[f][s] = -1;
+        if (!file_exists(path)) begin
+          fail({"missing records file ", path});
+          continue;
+        end
+        for (int i = 0; i < MAX_RECORDS; i++)
+          record_buffer[i] = 64'h0;
+        $readmemh(path, record_buffer);
+        for (int i = 0; i < MAX_RECORDS; i++) begin
+          records[f][s][i] = record_buffer[i];
+          if (record_buffer[i] == {64{1'b1}}) begin
+            record_total[f][s] = i;
+            break;
+          end
+        end
+        if (record_total[f][s] < 0)
+          fail({"records file without end marker ", path});
+      end
+    end
+  endtask
+
+  // The case files hold records for every window the model builds; a window at or above
+  // WINDOWS is never enabled, so its records are dropped
+  function automatic void select_windows();
+    int kept;
+    for (int f = 0; f < IMAGES; f++)
+      for (int s = 0; s < SETTINGS; s++) begin
+        kept = 0;
+        for (int i = 0; i < record_total[f][s]; i++)
+          if (int'(records[f][s][i][63:58]) < windows) begin
+            records[f][s][kept] = records[f][s][i];
+            kept++;
+          end
+        if (record_total[f][s] >= 0)
+          record_total[f][s] = kept;
+      end
+  endfunction
+
+  // Register values
+  function automatic logic [31:0] enable_mask(int half);
+    int count;
+    count = windows - 32 * half;
+    if (count <= 0)
+      return 32'h0;
+    if (count >= 32)
+      return 32'hFFFFFFFF;
+    return (32'h1 << count) - 32'h1;
+  endfunction
+
+  function automatic bit is_origin(logic [7:0] address);
+    return address >= ADDR_WIN_ORIGIN && address <= ADDR_SETTINGS_LAST;
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [7:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_WINDOWS: return windows;
+      ADDR_RADIUS: return 32'h00000305;
+      ADDR_GRAD_SHIFT: return 32'h4;
+      ADDR_MATRIX0: return 32'h00004000;
+      ADDR_MATRIX1: return 32'h40000000;
+      default: begin
+        if (is_origin(address) && address - ADDR_WIN_ORIGIN < windows)
+          return 32'h00000606;
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  // Bits that a read returns of a programmed value
+  function automatic logic [31:0] writable_mask(logic [7:0] address);
+    case (address)
+      ADDR_CTRL: return 32'h1;
+      ADDR_RADIUS: return 32'h00000707;
+      ADDR_GRAD_SHIFT: return 32'h7;
+      ADDR_MATRIX0: return 32'hFFFFFFFF;
+      ADDR_MATRIX1: return 32'hFFFFFFFF;
+      ADDR_WIN_ENABLE0: return enable_mask(0);
+      ADDR_WIN_ENABLE1: return enable_mask(1);
+      default: begin
+        if (is_origin(address) && address - ADDR_WIN_ORIGIN < windows)
+          return 32'h0000FFFF;
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit is_settings(logic [7:0] address);
+    return address >= ADDR_RADIUS && address <= ADDR_SETTINGS_LAST;
+  endfunction
+
+  // Programmed value of a settings address after a settings file
+  function automatic logic [31:0] settings_value(int set, logic [7:0] address);
+    logic [31:0] value;
+    value = reset_value(address);
+    for (int i = 0; i < settings_total[set]; i++)
+      if (settings_writes[set][i][39:32] == address)
+        value = settings_writes[set][i][31:0] & writable_mask(address);
+    return value;
+  endfunction
+
+  // The bench observes the outputs and drives the inputs 1 ns after each rising edge
+  task automatic cfg_cycle();
+    @(posedge clk_cfg);
+    #1;
+  endtask
+
+  task automatic pix_cycle();
+    @(posedge clk_pix);
+    #1;
+  endtask
+
+  // Register port host
+  task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit completed,
+                          input bit immediate = 1'b0, input int hold_cycles = 0);
+    int resets_at_start;
+    int pulses_at_start;
+    int waited;
+    int edges;
+    completed = 1'b0;
+    read_data = 32'h0;
+
+    // The host never raises a request while its own reset is low
+    if (rst_cfg_n !== 1'b1)
+      wait (rst_cfg_n === 1'b1);
+    else if (!immediate)
+      cfg_cycle();
+    if (reg_ack !== 1'b0) begin
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < 20) begin
+        cfg_cycle();
+        waited++;
+      end
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack still high before a new request");
+        return;
+      end
+    end
+
+    resets_at_start = cfg_resets;
+    pulses_at_start = reset_pulses;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    ->request_raised;
+
+    // Acknowledge; a core reset holds it back
+    waited = 0;
+    edges = 0;
+    forever begin
+      cfg_cycle();
+      edges++;
+      if (cfg_resets != resets_at_start)
+        return;
+      if (reg_ack === 1'b1)
+        break;
+      if (rst_core_n === 1'b1)
+        waited++;
+      if (waited > 100) begin
+        if (write)
+          fail($sformatf("no reg_ack for a write of address %h", address));
+        else
+          fail($sformatf("no reg_ack for a read of address %h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    ack_time = $realtime;
+    read_data = reg_rdata;
+    completed = 1'b1;
+    if (!immediate && reset_pulses == pulses_at_start && request_time > reset_release_time + 200.0 &&
+        (edges < 4 || edges > 5))
+      fail($sformatf("reg_ack rose %0d clk_cfg cycles after reg_req, not 4 to 5", edges));
+    ->ack_seen;
+
+    repeat (hold_cycles) begin
+      cfg_cycle();
+      if (cfg_resets != resets_at_start)
+        return;
+    end
+    reg_req = 1'b0;
+
+    waited = 0;
+    forever begin
+      cfg_cycle();
+      if (cfg_resets != resets_at_start)
+        return;
+      if (reg_ack === 1'b0)
+        break;
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("reg_ack stays high after reg_req fell, address %h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          completed;
+    transfer(1'b1, address, data, unused, completed);
+    if (!completed)
+      fail($sformatf("write of address %h not completed", address));
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    transfer(1'b0, address, 32'h0, data, completed);
+    if (!completed)
+      fail($sformatf("read of address %h not completed", address));
+  endtask
+
+  task automatic reg_check(input logic [7:0] address, input logic [31:0] expected,
+                           input string what, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: address %h reads %h, expected %h (mask %h)", what, address, data,
+                     expected, mask));
+  endtask
+
+  task automatic check_status_bit(input int position, input bit expected, input string what);
+    reg_check(ADDR_STATUS, expected << position, what, 32'h1 << position);
+  endtask
+
+  // Settings and APPLY
+  task automatic write_settings(input int set);
+    for (int i = 0; i < settings_total[set]; i++)
+      reg_write_word(settings_writes[set][i][39:32], settings_writes[set][i][31:0]);
+  endtask
+
+  task automatic apply_settings(input int set);
+    write_settings(set);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b0, "settings written while APPLY was clear");
+    reg_write_word(ADDR_APPLY, 32'h1);
+    load_settings.push_back(set);
+    load_frames.push_back(-1);
+  endtask
+
+  // Polls APPLY until a frame has loaded, and notes which one
+  task automatic await_load(input int expected_frame = -1, input int low = -1, input int high = -1);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    forever begin
+      reg_read_word(ADDR_APPLY, data);
+      if (data[0] === 1'b0)
+        break;
+      polls++;
+      if (polls > 2000) begin
+        fail("APPLY.PENDING never clears");
+        return;
+      end
+      #2000;
+    end
+    reg_read_word(ADDR_APPLY_FRAME, data);
+    if (load_frames.size() == 0 || load_frames[$] != -1) begin
+      fail("APPLY cleared with no APPLY outstanding");
+      return;
+    end
+    if (load_frames.size() > 1 && int'(data) <= load_frames[$-1])
+      fail($sformatf("APPLY_FRAME %0d is not after the previous load %0d", data,
+                     load_frames[$-1]));
+    if (expected_frame >= 0 && int'(data) != expected_frame)
+      fail($sformatf("APPLY_FRAME is %0d, expected %0d", data, expected_frame));
+    if (low >= 0 && (int'(data) < low || int'(data) > high))
+      fail($sformatf("APPLY_FRAME is %0d, expected %0d to %0d", data, low, high));
+    load_frames[$] = int'(data);
+    note($sformatf("settings %s loaded by frame %0d", settings_names[load_settings[$]], data));
+  endtask
+
+  function automatic int settings_of(int number);
+    int set;
+    set = -1;
+    for (int i = 0; i < load_frames.size(); i++)
+      if (load_frames[i] >= 0 && load_frames[i] <= number)
+        set = load_settings[i];
+    return set;
+  endfunction
+
+  // Expected records
+  function automatic void expect_frame(int number, int image);
+    frame_t frame;
+    frame.number = number;
+    frame.image = image;
+    expected_frames.push_back(frame);
+  endfunction
+
+  function automatic int head_total();
+    int set;
+    set = settings_of(expected_frames[0].number);
+    if (set < 0)
+      return -1;
+    return record_total[expected_frames[0].image][set];
+  endfunction
+
+  function automatic void check_record(logic [63:0] got);
+    frame_t      frame;
+    int          set;
+    logic [63:0] expected;
+    records_accepted++;
+    if (got[0])
+      fitted_records++;
+    while (expected_frames.size() > 0 && head_total() == 0)
+      void'(expected_frames.pop_front());
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("unexpected record %h (%s)", got, describe(got)));
+      return;
+    end
+    frame = expected_frames[0];
+    set = settings_of(frame.number);
+    if (set < 0) begin
+      fail($sformatf("record for frame %0d, which loaded no settings", frame.number));
+      return;
+    end
+    expected = records[frame.image][set][expected_index];
+    expected[4] = frame.number[0];
+    if (got !== expected)
+      fail($sformatf("frame %0d (%s.%s) record %0d: got %h (%s), expected %h (%s)",
+                     frame.number, image_names[frame.image], settings_names[set], expected_index,
+                     got, describe(got), expected, describe(expected)));
+    expected_index++;
+    records_checked++;
+    if (expected_index >= record_total[frame.image][set]) begin
+      note($sformatf("frame %0d (%s.%s): %0d records checked", frame.number,
+                     image_names[frame.image], settings_names[set], expected_index));
+      void'(expected_frames.pop_front());
+      expected_index = 0;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (armed && rst_core_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1)
+      check_record(res_data);
+  end
+
+  // Pixels
+  task automatic drive_pixel(input int image, input int index, input bit sof, input bit sol);
+    if (sof)
+      pixel_frame++;
+    pixel_position = index;
+    pix_valid = 1'b1;
+    pix_data = images[image][index];
+    pix_sof = sof;
+    pix_sol = sol;
+  endtask
+
+  task automatic drive_idle();
+    pix_valid = 1'b0;
+    pix_data = 12'h0;
+    pix_sof = 1'b0;
+    pix_sol = 1'b0;
+  endtask
+
+  task automatic send_frame(input int image, input int first = 0, input int last = PIXELS - 1,
+                            input int fault = FAULT_NONE, input int fault_index = -1,
+                            input int gap_percent = 0);
+    bit sol;
+    load_image(image);
+    stop_frame = 1'b0;
+    for (int index = first; index <= last && !stop_frame; index++) begin
+      if (gap_percent > 0) begin
+        while (($urandom % 100) < gap_percent) begin
+          drive_idle();
+          pix_cycle();
+        end
+      end
+      sol = index % 256 == 0;
+      if (index == fault_index && fault == FAULT_NO_SOL)
+        sol = 1'b0;
+      if (index == fault_index && fault == FAULT_EXTRA_SOL)
+        sol = 1'b1;
+      drive_pixel(image, index, index == 0, sol);
+      pix_cycle();
+    end
+    drive_idle();
+  endtask
+
+  task automatic send_trailing(input int count);
+    for (int i = 0; i < count; i++) begin
+      pix_valid = 1'b1;
+      pix_data = 12'h123;
+      pix_sof = 1'b0;
+      pix_sol = 1'b0;
+      pix_cycle();
+    end
+    drive_idle();
+  endtask
+
+  task automatic wait_pixel(input int serial, input int position);
+    wait (pixel_frame > serial || (pixel_frame == serial && pixel_position >= position));
+  endtask
+
+  // Resets
+  task automatic pulse_reset(input bit core, input bit pixel, input bit bridge,
+                             input longint length_ps);
+    longint start;
+    start = now_ps();
+    while (near_edge(start) || near_edge(start + length_ps))
+      start += 17;
+    #((start - now_ps()) / 1000.0);
+    if (bridge) begin
+      rst_cfg_n = 1'b0;
+      reg_req = 1'b0;
+      cfg_resets++;
+    end
+    if (pixel)
+      rst_pix_n = 1'b0;
+    if (core) begin
+      rst_core_n = 1'b0;
+      records_accepted = 0;
+      load_frames.delete();
+      load_settings.delete();
+    end
+    reset_assert_time = $realtime;
+    reset_pulses++;
+    #(length_ps / 1000.0);
+    if (bridge)
+      rst_cfg_n = 1'b1;
+    if (pixel)
+      rst_pix_n = 1'b1;
+    if (core)
+      rst_core_n = 1'b1;
+    reset_release_time = $realtime;
+    ->reset_released;
+  endtask
+
+  // Power-up reset, then a second one. In a two-state simulation the reset synchronizers
+  // start at zero, so only the second gives flops with a gated clock the falling edge of
+  // their asynchronous reset.
+  task automatic power_up();
+    logic [31:0] data;
+    #100;
+    armed = 1'b1;
+    #200.537;
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    #200;
+    pulse_reset(1'b1, 1'b1, 1'b1, 300000);
+    repeat (4) cfg_cycle();
+    reg_read_word(ADDR_WINDOWS, data);
+    windows = int'(data);
+    if (windows < 17 || windows > 48) begin
+      fail($sformatf("WINDOWS reads %0d", windows));
+      windows = SPEC_WINDOWS;
+    end
+    select_windows();
+  endtask
+
+  // End of a run
+  task automatic drain(input realtime limit_ns = 2.0e6);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (expected_frames.size() > 0 && $realtime < give_up) begin
+      if (head_total() == 0)
+        void'(expected_frames.pop_front());
+      else
+        #1000;
+    end
+    if (expected_frames.size() > 0)
+      fail($sformatf("frame %0d: %0d records received before the time limit",
+                     expected_frames[0].number, expected_index));
+    // Room for one more disk, which must not come
+    #30000;
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] data;
+    reg_check(ADDR_RECORD_COUNT, records_accepted, "RECORD_COUNT against records taken");
+    reg_read_word(ADDR_STATUS, data);
+    if (data[STATUS_FIFO_OVERFLOW] !== 1'b0)
+      fail("STATUS.FIFO_OVERFLOW is set");
+    if (data[10:8] !== 3'b000)
+      fail($sformatf("banks or lane still busy at the end, STATUS %h", data));
+    errors += register_port_errors + result_port_errors;
+    note($sformatf("%0d records checked", records_checked));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Cross-thread steps of a run
+  bit          frame_gate = 1'b0;
+  int          host_step = 0;
+  bit          traffic_on = 1'b0;
+  bit          restart_frame = 1'b0;
+  logic [31:0] origin_shadow [64];
+  logic [31:0] grad_expected;
+  int          outcomes [4][4];
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      0: return "rst_pix_n";
+      1: return "rst_cfg_n";
+      2: return "rst_core_n";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  task automatic check_registers(input string what, input logic [7:0] skip_address = 8'hFF,
+                                 input int set = -1);
+    logic [31:0] expected;
+    for (int a = 0; a < 256; a++) begin
+      if (a > ADDR_WIN_ENABLE1 && a < ADDR_WIN_ORIGIN)
+        continue;
+      if (a >= ADDR_WIN_ORIGIN + windows && a <= ADDR_SETTINGS_LAST)
+        continue;
+      if (a > ADDR_SETTINGS_LAST)
+        continue;
+      if (a == skip_address || a == ADDR_STATUS || a == ADDR_CTRL || a == ADDR_APPLY ||
+          (a >= ADDR_FRAME_COUNT && a <= ADDR_APPLY_FRAME) || a == ADDR_DISK_CYCLES_MAX ||
+          a == ADDR_PASS_GAP_MAX)
+        continue;
+      expected = set >= 0 && is_settings(a) ? settings_value(set, a) : reset_value(a);
+      reg_check(a, expected, what);
+    end
+  endtask
+
+  // Three back-to-back frames at full rate, every window enabled
+  task automatic run_workload();
+    logic [31:0] disk_cycles;
+    logic [31:0] pass_gap;
+    logic [31:0] skipped;
+    deadline_ns = 4.0e6;
+    for (int f = 0; f < 3; f++)
+      load_image(IMAGE_WORK0 + f);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_WORK);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        for (int f = 0; f < 3; f++) begin
+          expect_frame(f + 1, IMAGE_WORK0 + f);
+          send_frame(IMAGE_WORK0 + f);
+        end
+      end
+      begin
+        await_load(1);
+
+        // Same settings again, with APPLY landing close to frame 2's load point
+        write_settings(SET_WORK);
+        wait_pixel(2, 160);
+        reg_write_word(ADDR_APPLY, 32'h1);
+        load_settings.push_back(SET_WORK);
+        load_frames.push_back(-1);
+        await_load(-1, 2, 3);
+      end
+    join
+    drain();
+
+    reg_read_word(ADDR_DISK_CYCLES_MAX, disk_cycles);
+    reg_read_word(ADDR_PASS_GAP_MAX, pass_gap);
+    reg_read_word(ADDR_FRAME_SKIP, skipped);
+    $display("FIGURE disk_cycles %0d", disk_cycles);
+    $display("FIGURE pass_gap_cycles %0d", pass_gap);
+    $display("FIGURE dropped_frames %0d", skipped);
+    if (fitted_records > 0 && disk_cycles < 6 * 256)
+      fail($sformatf("DISK_CYCLES_MAX %0d is shorter than six passes", disk_cycles));
+    if (disk_cycles > 2112)
+      fail($sformatf("DISK_CYCLES_MAX %0d is over 2,112", disk_cycles));
+    if (pass_gap == 0 || pass_gap > 96)
+      fail($sformatf("PASS_GAP_MAX %0d is not within 1 to 96", pass_gap));
+    reg_check(ADDR_FRAME_COUNT, 3, "frames started");
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted");
+  endtask
+
+  // Reset values, access types, APPLY and the clamps
+  task automatic run_regs();
+    logic [31:0] expected;
+    logic [31:0] pattern;
+    logic [31:0] data;
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_WORK0);
+    if (windows != SPEC_WINDOWS)
+      fail($sformatf("WINDOWS is %0d, the specification fixes %0d", windows, SPEC_WINDOWS));
+
+    // Reset values
+    for (int a = 0; a < 256; a++)
+      reg_check(a, reset_value(a), "reset value");
+
+    // All ones to every address but APPLY
+    for (int a = 0; a < 256; a++)
+      if (a != ADDR_APPLY)
+        reg_write_word(a, 32'hFFFFFFFF);
+    for (int a = 0; a < 256; a++) begin
+      expected = writable_mask(a);
+      if (a == ADDR_ID || a == ADDR_WINDOWS)
+        expected = reset_value(a);
+      reg_check(a, expected, "after all ones");
+    end
+
+    // Both polarities of a pattern on the programmed registers
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      for (int a = 0; a < 256; a++) begin
+        pattern = (32'hA5C3_5A3C ^ {4{8'(a)}}) ^ {32{polarity[0]}};
+        if (writable_mask(a) != 0)
+          reg_write_word(a, pattern);
+      end
+      for (int a = 0; a < 256; a++) begin
+        pattern = (32'hA5C3_5A3C ^ {4{8'(a)}}) ^ {32{polarity[0]}};
+        if (writable_mask(a) != 0)
+          reg_check(a, pattern & writable_mask(a), "pattern");
+      end
+    end
+    reg_write_word(ADDR_CTRL, 32'h0);
+
+    // APPLY, LOCKED_WRITE and W1C
+    reg_write_word(ADDR_APPLY, 32'h0);
+    reg_check(ADDR_APPLY, 32'h0, "APPLY after writing 0");
+    write_settings(SET_CLAMPME);
+    reg_write_word(ADDR_APPLY, 32'h1);
+    load_settings.push_back(SET_CLAMPME);
+    load_frames.push_back(-1);
+    reg_check(ADDR_APPLY, 32'h1, "APPLY after writing 1");
+    reg_write_word(ADDR_APPLY, 32'h0);
+    reg_check(ADDR_APPLY, 32'h1, "APPLY after writing 0 while pending");
+    reg_write_word(ADDR_CTRL, 32'h0);
+    reg_write_word(8'h70, 32'hFFFFFFFF);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b0, "writes outside 0x10 to 0x6F while pending");
+    reg_write_word(8'h20, 32'hFFFFFFFF);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b1, "write to unused 0x20 while pending");
+    reg_write_word(ADDR_STATUS, 32'h4);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b0, "LOCKED_WRITE after W1C");
+    reg_write_word(ADDR_SETTINGS_LAST, 32'hFFFFFFFF);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b1, "write to the last origin address while pending");
+    reg_write_word(ADDR_STATUS, 32'h4);
+    reg_write_word(ADDR_RADIUS, 32'h00000204);
+    reg_write_word(ADDR_WIN_ORIGIN + 5, 32'h00001234);
+    reg_write_word(ADDR_WIN_ENABLE0, 32'h0);
+    reg_write_word(ADDR_MATRIX1, 32'h12345678);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b1, "settings writes while pending");
+    check_registers("settings after locked writes", 8'hFF, SET_CLAMPME);
+    reg_write_word(ADDR_STATUS, 32'h0);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b1, "STATUS after writing 0");
+    reg_write_word(ADDR_STATUS, 32'hFFFFFFFB);
+    check_status_bit(STATUS_LOCKED_WRITE, 1'b1, "STATUS after writing 1 to other bits");
+    reg_write_word(ADDR_STATUS, 32'h4);
+    reg_check(ADDR_STATUS, 32'h0, "STATUS after clearing LOCKED_WRITE");
+
+    // One frame with the clamped settings, read back as written
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+      end
+      begin
+        await_load(1);
+        check_registers("settings after the load", 8'hFF, SET_CLAMPME);
+        wait_pixel(1, 40000);
+        reg_check(ADDR_STATUS, 32'h100, "STATUS while bank 0 captures", 32'h707);
+        wait_pixel(1, PIXELS - 1);
+        #20000;
+        reg_check(ADDR_STATUS, 32'h500, "STATUS while bank 0 is fitted", 32'h707);
+      end
+    join
+    drain();
+
+    reg_check(ADDR_FRAME_COUNT, 1, "frames started");
+    reg_check(ADDR_FRAME_SKIP, 0, "frames skipped");
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted");
+    reg_check(ADDR_APPLY_FRAME, 1, "APPLY_FRAME");
+    reg_check(ADDR_APPLY, 0, "APPLY after the load");
+    reg_read_word(ADDR_DISK_CYCLES_MAX, data);
+    if (data == 0)
+      fail("DISK_CYCLES_MAX is zero after a frame");
+    reg_write_word(ADDR_DISK_CYCLES_MAX, 32'h5A5A5A5A);
+    reg_check(ADDR_DISK_CYCLES_MAX, 0, "DISK_CYCLES_MAX after a write");
+    reg_read_word(ADDR_PASS_GAP_MAX, data);
+    if (data == 0)
+      fail("PASS_GAP_MAX is zero after a frame");
+    reg_write_word(ADDR_PASS_GAP_MAX, 32'h0);
+    reg_check(ADDR_PASS_GAP_MAX, 0, "PASS_GAP_MAX after a write");
+    reg_check(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  // Core reset in mid-frame and mid-transfer
+  task automatic run_reset_core();
+    logic [31:0] data;
+    bit          completed;
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_WORK1);
+    load_image(IMAGE_CORNER);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_CORNER);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        send_frame(IMAGE_WORK1, 0, 49999);
+        wait (frame_gate);
+        expect_frame(1, IMAGE_CORNER);
+        send_frame(IMAGE_CORNER);
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 30000);
+
+        // The write waits through the reset and is carried out after it
+        fork
+          transfer(1'b1, ADDR_WIN_ORIGIN + 3, 32'h00003A2B, data, completed);
+          begin
+            @(request_raised);
+            #13.3;
+            pulse_reset(1'b1, 1'b0, 1'b0, 1000000);
+          end
+        join
+        if (!completed)
+          fail("write across rst_core_n not completed");
+        else if (ack_time < reset_release_time)
+          fail("write across rst_core_n acknowledged before the reset ended");
+        note("register readback after rst_core_n");
+        reg_check(ADDR_WIN_ORIGIN + 3, 32'h00003A2B, "write carried out after rst_core_n");
+        check_registers("reset values after rst_core_n", ADDR_WIN_ORIGIN + 3);
+        for (int a = ADDR_CTRL; a <= ADDR_PASS_GAP_MAX; a++)
+          if (a != ADDR_WINDOWS)
+            reg_check(a, 0, "control and counters after rst_core_n");
+
+        // A read raised as the reset ends
+        fork
+          pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
+          begin
+            @(reset_released);
+            transfer(1'b0, ADDR_WIN_ORIGIN + 3, 32'h0, data, completed, 1'b1);
+          end
+        join
+        if (!completed || data !== 32'h00000606)
+          fail($sformatf("read in the first cycle after rst_core_n returned %h", data));
+        check_registers("reset values after the second rst_core_n");
+        reg_check(ADDR_STATUS, 0, "STATUS after the second rst_core_n");
+
+        // A good frame, isolated, with the corner windows
+        apply_settings(SET_CORNER);
+        reg_write_word(ADDR_CTRL, 32'h1);
+        frame_gate = 1'b1;
+        await_load(1);
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_COUNT, 1, "frames started");
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted");
+  endtask
+
+  // Pixel reset in mid-frame and mid-transfer
+  task automatic run_reset_pix();
+    logic [31:0] data;
+    bit          completed;
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_CLIP);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    apply_settings(SET_CLIP);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        send_frame(IMAGE_CLIP);
+        send_frame(IMAGE_CLIP, 1);
+        if (restart_frame) begin
+          expect_frame(2, IMAGE_CLIP);
+          send_frame(IMAGE_CLIP);
+        end
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 30000);
+
+        // Frame 1 is cut by the reset, and the next frame starts as it ends
+        fork
+          transfer(1'b1, ADDR_WIN_ORIGIN + 12, 32'h00005C17, data, completed);
+          begin
+            @(request_raised);
+            #107.1;
+            pulse_reset(1'b0, 1'b1, 1'b0, 1000000);
+            stop_frame = 1'b1;
+            drive_pixel(IMAGE_CLIP, 0, 1'b1, 1'b1);
+          end
+        join
+        if (!completed)
+          fail("write across rst_pix_n not completed");
+        reg_check(ADDR_WIN_ORIGIN + 12, 32'h00005C17, "write across rst_pix_n");
+        reg_check(ADDR_CTRL, 1, "CTRL after rst_pix_n");
+        reg_check(ADDR_APPLY_FRAME, 1, "APPLY_FRAME after rst_pix_n");
+        check_registers("settings after rst_pix_n", ADDR_WIN_ORIGIN + 12, SET_CLIP);
+
+        // Whether the frame that starts in the first cycle is taken
+        wait_pixel(2, 3000);
+        reg_read_word(ADDR_FRAME_COUNT, data);
+        // Pixels in the first clk_pix cycles after the release are discarded
+        if (data == 2) begin
+          fail("frame starting in the first clk_pix cycle after rst_pix_n was captured");
+          expect_frame(2, IMAGE_CLIP);
+        end else begin
+          if (data != 1)
+            fail($sformatf("FRAME_COUNT is %0d after rst_pix_n", data));
+          restart_frame = 1'b1;
+          stop_frame = 1'b1;
+        end
+        reg_check(ADDR_FRAME_ABORT, 1, "frame cut by rst_pix_n");
+        check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, "pixels during rst_pix_n");
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "pixels discarded after rst_pix_n");
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_COUNT, 2, "frames started");
+    reg_check(ADDR_FRAME_ABORT, 1, "frames aborted");
+  endtask
+
+  // Register reset in mid-frame and mid-transfer
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] readback;
+    bit          completed;
+    bit          read_completed;
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_EDGE);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_EDGE);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_EDGE);
+        send_frame(IMAGE_EDGE);
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 20000);
+
+        // Reset before the acknowledge, then a read as it ends
+        old_value = settings_value(SET_EDGE, ADDR_WIN_ORIGIN + 7);
+        fork
+          transfer(1'b1, ADDR_WIN_ORIGIN + 7, 32'h00004D21, data, completed);
+          begin
+            @(request_raised);
+            #159.1;
+            pulse_reset(1'b0, 1'b0, 1'b1, 1000000);
+            transfer(1'b0, ADDR_WIN_ORIGIN + 7, 32'h0, readback, read_completed, 1'b1);
+          end
+        join
+        if (!read_completed)
+          fail("read in the first cycle after rst_cfg_n not completed");
+        else if (completed && readback !== 32'h00004D21)
+          fail($sformatf("acknowledged write lost by rst_cfg_n, reads %h", readback));
+        else if (readback !== 32'h00004D21 && readback !== old_value)
+          fail($sformatf("write cut by rst_cfg_n left %h, expected %h or %h", readback,
+                         old_value, 32'h00004D21));
+        else
+          note($sformatf("write cut by rst_cfg_n was %s", readback === old_value ?
+                         "dropped" : "applied"));
+
+        // Reset while reg_ack is high, then a write as it ends
+        fork
+          transfer(1'b1, ADDR_WIN_ORIGIN + 8, 32'h00006E42, data, completed, 1'b0, 6);
+          begin
+            @(ack_seen);
+            #61.7;
+            pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
+            transfer(1'b1, ADDR_WIN_ORIGIN + 9, 32'h00007F53, data, read_completed, 1'b1);
+          end
+        join
+        if (!read_completed)
+          fail("write in the first cycle after rst_cfg_n not completed");
+        reg_check(ADDR_WIN_ORIGIN + 8, 32'h00006E42, "write acknowledged before rst_cfg_n");
+        reg_check(ADDR_WIN_ORIGIN + 9, 32'h00007F53, "write in the first cycle after rst_cfg_n");
+
+        // The register file keeps its contents
+        for (int a = ADDR_RADIUS; a <= ADDR_WIN_ENABLE1; a++)
+          reg_check(a, settings_value(SET_EDGE, a), "settings after rst_cfg_n");
+        for (int k = 10; k < windows; k++)
+          reg_check(ADDR_WIN_ORIGIN + k, settings_value(SET_EDGE, ADDR_WIN_ORIGIN + k),
+                    "settings after rst_cfg_n");
+        reg_check(ADDR_CTRL, 1, "CTRL after rst_cfg_n");
+        reg_check(ADDR_APPLY, 0, "APPLY after rst_cfg_n");
+        reg_check(ADDR_APPLY_FRAME, 1, "APPLY_FRAME after rst_cfg_n");
+        reg_check(ADDR_FRAME_COUNT, 1, "FRAME_COUNT after rst_cfg_n");
+        reg_check(ADDR_ID, ID_VALUE, "ID after rst_cfg_n");
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted");
+  endtask
+
+  // One reset trial of the sweep: a write, a reset of the minimum length, the first access
+  task automatic reset_trial(input int kind, input int position, input int trial);
+    bit          core;
+    bit          pixel;
+    bit          bridge;
+    int          window;
+    int          other;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] observed;
+    bit          completed;
+    bit          first_completed;
+    bit          host_done;
+    bit          first_done;
+    bit          allow_old;
+    bit          allow_value;
+    bit          allow_reset;
+    realtime     write_request;
+    realtime     write_ack;
+    longint      phase_ps;
+
+    core = kind >= 2;
+    pixel = kind == 0 || kind == 3;
+    bridge = kind == 1 || kind == 3;
+    window = trial % windows;
+    other = (trial + 7) % windows;
+    old_value = origin_shadow[window];
+    value = {16'h0, 8'(8'h20 + trial), 8'(8'h90 + trial)};
+    other_value = {16'h0, 8'(8'h60 + trial), 8'(8'h31 + trial)};
+    phase_ps = (longint'(trial) * 13370) % CFG_PERIOD_PS;
+    host_done = 1'b0;
+    first_done = 1'b0;
+    completed = 1'b0;
+    write_ack = 0.0;
+
+    cfg_cycle();
+    fork
+      begin
+        if (position < 0)
+          repeat (-position) cfg_cycle();
+        transfer(1'b1, ADDR_WIN_ORIGIN + window, value, data, completed);
+        write_request = request_time;
+        write_ack = ack_time;
+        host_done = 1'b1;
+      end
+      begin
+        if (position >= 0) begin
+          @(request_raised);
+          #((position * CFG_PERIOD_PS + phase_ps) / 1000.0);
+        end else begin
+          #(phase_ps / 1000.0);
+        end
+        pulse_reset(core, pixel, bridge, RESET_MIN_PS);
+        if (host_done) begin
+          if (trial % 2 == 0)
+            transfer(1'b0, ADDR_WIN_ORIGIN + window, 32'h0, first_data, first_completed, 1'b1);
+          else
+            transfer(1'b1, ADDR_WIN_ORIGIN + other, other_value, first_data, first_completed,
+                     1'b1);
+          first_done = 1'b1;
+        end
+      end
+    join
+    if (!first_done) begin
+      if (trial % 2 == 0)
+        transfer(1'b0, ADDR_WIN_ORIGIN + window, 32'h0, first_data, first_completed);
+      else
+        transfer(1'b1, ADDR_WIN_ORIGIN + other, other_value, first_data, first_completed);
+    end
+    if (!first_completed)
+      fail($sformatf("trial %0d: first access after %s not completed", trial,
+                     reset_name(kind)));
+
+    // Outcomes allowed for the write
+    allow_old = 1'b0;
+    allow_value = 1'b0;
+    allow_reset = 1'b0;
+    case (kind)
+      0: begin
+        allow_value = 1'b1;
+        if (!completed)
+          fail($sformatf("trial %0d: write across rst_pix_n not completed", trial));
+      end
+      1: begin
+        allow_value = 1'b1;
+        allow_old = !completed;
+      end
+      2: begin
+        // An acknowledge seen before the reset ends means the access was done before it
+        if (!completed)
+          fail($sformatf("trial %0d: write across rst_core_n not completed", trial));
+        if (write_ack > reset_release_time)
+          allow_value = 1'b1;
+        else
+          allow_reset = 1'b1;
+      end
+      default: begin
+        if (completed && write_request >= reset_release_time)
+          allow_value = 1'b1;
+        else
+          allow_reset = 1'b1;
+      end
+    endcase
+
+    if (core) begin
+      for (int k = 0; k < 64; k++)
+        origin_shadow[k] = k < windows ? 32'h00000606 : 32'h0;
+      grad_expected = 32'h4;
+    end
+    if (trial % 2 == 0) begin
+      observed = first_data;
+    end else begin
+      origin_shadow[other] = other_value;
+      reg_read_word(ADDR_WIN_ORIGIN + window, observed);
+      reg_check(ADDR_WIN_ORIGIN + other, other_value, $sformatf(
+                "trial %0d: write in the first cycle after the reset", trial));
+    end
+    if (!((allow_value && observed === value) || (allow_old && observed === old_value) ||
+          (allow_reset && observed === 32'h00000606)))
+      fail($sformatf("trial %0d (%s, position %0d): origin %0d reads %h; allowed %s%s%s",
+                     trial, reset_name(kind), position, window, observed,
+                     allow_value ? $sformatf("written %h ", value) : "",
+                     allow_old ? $sformatf("old %h ", old_value) : "",
+                     allow_reset ? "reset 00000606" : ""));
+    origin_shadow[window] = observed;
+    if (observed === value)
+      outcomes[kind][0]++;
+    else if (allow_reset)
+      outcomes[kind][2]++;
+    else
+      outcomes[kind][1]++;
+    if (completed && write_ack > reset_assert_time && write_ack < reset_release_time)
+      outcomes[kind][3]++;
+
+    // Registers that only a core reset clears
+    reg_check(ADDR_GRAD_SHIFT, grad_expected, $sformatf("trial %0d: GRAD_SHIFT", trial));
+    if (core) begin
+      reg_check(ADDR_CTRL, 0, $sformatf("trial %0d: CTRL after the reset", trial));
+      reg_write_word(ADDR_GRAD_SHIFT, 32'h6);
+      reg_write_word(ADDR_CTRL, 32'h1);
+      grad_expected = 32'h6;
+    end
+    check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, $sformatf("trial %0d: no overflow", trial));
+  endtask
+
+  // Resets at the minimum length, swept across a register transfer
+  task automatic run_reset_min();
+    logic [31:0] data;
+    int          trial;
+    int          started;
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_LATTICE);
+    load_image(IMAGE_WORK2);
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 64; k++)
+      origin_shadow[k] = k < windows ? 32'h00000606 : 32'h0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int i = 0; i < 4; i++)
+        outcomes[kind][i] = 0;
+    reg_write_word(ADDR_GRAD_SHIFT, 32'h6);
+    grad_expected = 32'h6;
+    reg_write_word(ADDR_CTRL, 32'h1);
+    traffic_on = 1'b1;
+    fork
+      begin
+        while (traffic_on)
+          send_frame(IMAGE_LATTICE, 0, 256 * (2 + $urandom % 12) - 1);
+      end
+      begin
+        trial = 0;
+        for (int kind = 0; kind < 4; kind++)
+          for (int position = -4; position < 12; position++) begin
+            reset_trial(kind, position, trial);
+            trial++;
+          end
+        for (int kind = 0; kind < 4; kind++)
+          note($sformatf("%s: write applied %0d, dropped %0d, cleared %0d, acknowledged in reset %0d",
+                         reset_name(kind), outcomes[kind][0], outcomes[kind][1],
+                         outcomes[kind][2], outcomes[kind][3]));
+        traffic_on = 1'b0;
+      end
+    join
+
+    // A good frame afterwards
+    #5000;
+    reg_read_word(ADDR_FRAME_COUNT, data);
+    started = int'(data);
+    apply_settings(SET_CLIP);
+    fork
+      begin
+        expect_frame(started + 1, IMAGE_WORK2);
+        send_frame(IMAGE_WORK2);
+      end
+      await_load(started + 1);
+    join
+    drain();
+  endtask
+
+  // Reader held off so that exactly one frame finds no free bank
+  task automatic run_skip();
+    deadline_ns = 5.0e6;
+    load_image(IMAGE_WORK0);
+    load_image(IMAGE_WORK1);
+    load_image(IMAGE_WORK2);
+    load_image(IMAGE_CORNER);
+    ready_mode = READY_LOW;
+    apply_settings(SET_WORK);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+        expect_frame(2, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
+        send_frame(IMAGE_WORK2);
+        expect_frame(4, IMAGE_CORNER);
+        send_frame(IMAGE_CORNER);
+      end
+      begin
+        await_load(1);
+
+        // Pending through the skipped frame, so frame 4 loads it
+        wait_pixel(2, 1000);
+        apply_settings(SET_CORNER);
+
+        wait_pixel(3, 1500);
+        reg_check(ADDR_STATUS, 32'h700, "STATUS as frame 3 starts", 32'h700);
+        reg_check(ADDR_FRAME_SKIP, 1, "frame 3 skipped");
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        await_load(4);
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_SKIP, 1, "frames skipped");
+    reg_check(ADDR_FRAME_COUNT, 4, "frames started");
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted");
+  endtask
+
+  // ENABLE cleared in mid-frame and set again, then cleared after a frame's last pixel
+  task automatic run_disable();
+    deadline_ns = 4.0e6;
+    load_image(IMAGE_WORK0);
+    load_image(IMAGE_WORK1);
+    load_image(IMAGE_LATTICE);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    apply_settings(SET_WORK_B);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        send_frame(IMAGE_WORK0, 0, 39999);
+        expect_frame(2, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
+        wait (frame_gate);
+        send_frame(IMAGE_LATTICE, 0, 4999);
+        host_step = 1;
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 15000);
+        reg_write_word(ADDR_CTRL, 32'h0);
+        #3000;
+        reg_check(ADDR_FRAME_ABORT, 1, "capture aborted by ENABLE");
+        reg_check(ADDR_STATUS, 32'h0, "bank freed by the abort", 32'h707);
+        wait_pixel(1, 25000);
+        reg_write_word(ADDR_CTRL, 32'h1);
+
+        // Frame 2's pixels have all arrived, so it is not aborted
+        wait_pixel(2, PIXELS - 1);
+        repeat (3) pix_cycle();
+        reg_write_word(ADDR_CTRL, 32'h0);
+        frame_gate = 1'b1;
+        wait (host_step == 1);
+        #3000;
+        reg_check(ADDR_FRAME_COUNT, 2, "frames started, none while disabled");
+        reg_check(ADDR_FRAME_ABORT, 1, "frames aborted");
+      end
+    join
+    drain();
+    check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, "after disable and enable");
+    check_status_bit(STATUS_LINE_ERROR, 1'b0, "pixels discarded while disabled");
+  endtask
+
+  // Cases from the design review: an edge, clipped rings and hot pixels, singular fits
+  task automatic run_review();
+    deadline_ns = 4.0e6;
+    load_image(IMAGE_EDGE);
+    load_image(IMAGE_CLIP);
+    load_image(IMAGE_FLAT);
+    load_image(IMAGE_WORK0);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_EDGE);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_EDGE);
+        send_frame(IMAGE_EDGE);
+        expect_frame(2, IMAGE_CLIP);
+        send_frame(IMAGE_CLIP);
+        expect_frame(3, IMAGE_FLAT);
+        send_frame(IMAGE_FLAT);
+        expect_frame(4, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+        send_trailing(7);
+        host_step = 1;
+      end
+      begin
+        await_load(1);
+        apply_settings(SET_CLIP);
+        await_load(2);
+        apply_settings(SET_WORK);
+        await_load(3);
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "three clean back-to-back frames");
+        apply_settings(SET_BADMATRIX);
+        await_load(4);
+        wait (host_step == 1);
+        #3000;
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pixels past the end of frame 4");
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_ABORT, 0, "complete frames not aborted");
+  endtask
+
+  // Settings changed between frames by APPLY in mid-frame
+  task automatic run_change();
+    deadline_ns = 4.0e6;
+    load_image(IMAGE_WORK0);
+    load_image(IMAGE_WORK1);
+    load_image(IMAGE_LATTICE);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    apply_settings(SET_WORK);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+        expect_frame(2, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
+        expect_frame(3, IMAGE_LATTICE);
+        send_frame(IMAGE_LATTICE);
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 30000);
+        apply_settings(SET_WORK_B);
+        await_load(2);
+        wait_pixel(2, 30000);
+        apply_settings(SET_OVERLAP);
+        await_load(3);
+      end
+    join
+    drain();
+  endtask
+
+  // Early pix_sof, wrong pix_sol and pixels past the end of a frame
+  task automatic run_frame_errors();
+    deadline_ns = 3.0e6;
+    load_image(IMAGE_LATTICE);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_CORNER);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        send_frame(IMAGE_LATTICE, 0, 78 * 256 - 1);
+        send_frame(IMAGE_LATTICE, 0, 4095, FAULT_NO_SOL, 10 * 256);
+        wait (host_step == 1);
+        send_frame(IMAGE_LATTICE, 0, 5999, FAULT_EXTRA_SOL, 12 * 256 + 100);
+        wait (host_step == 2);
+        send_frame(IMAGE_LATTICE, 0, 599, FAULT_NO_SOL, 0);
+        wait (host_step == 3);
+        expect_frame(5, IMAGE_LATTICE);
+        send_frame(IMAGE_LATTICE, 0, PIXELS - 1, FAULT_NONE, -1, 10);
+        send_frame(IMAGE_LATTICE, 0, 99, FAULT_EXTRA_SOL, 3);
+        host_step = 4;
+      end
+      begin
+        await_load(1);
+
+        // Frame 1 ended by frame 2's pix_sof at a row start
+        wait_pixel(2, 100);
+        #2000;
+        reg_check(ADDR_FRAME_ABORT, 1, "frame ended by an early pix_sof");
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "early pix_sof at a row start");
+
+        // Frame 2: row 10 without pix_sol
+        wait_pixel(2, 4095);
+        #2000;
+        reg_check(ADDR_FRAME_ABORT, 2, "frame with a missing pix_sol");
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "missing pix_sol");
+        reg_write_word(ADDR_STATUS, 32'h2);
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "LINE_ERROR after W1C");
+        host_step = 1;
+
+        // Frame 3: pix_sol on column 100
+        wait_pixel(3, 5999);
+        #2000;
+        reg_check(ADDR_FRAME_ABORT, 3, "frame with pix_sol on column 100");
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pix_sol on column 100");
+        reg_write_word(ADDR_STATUS, 32'h2);
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "LINE_ERROR after W1C");
+        host_step = 2;
+
+        // Frame 4: pix_sof without pix_sol counts and is aborted at once
+        wait_pixel(4, 599);
+        #2000;
+        reg_check(ADDR_FRAME_COUNT, 4, "pix_sof without pix_sol starts a frame");
+        reg_check(ADDR_FRAME_ABORT, 4, "pix_sof without pix_sol");
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pix_sof without pix_sol");
+        reg_write_word(ADDR_STATUS, 32'h2);
+        host_step = 3;
+
+        // Frame 6 follows frame 5 at once and is aborted before its load point, so the
+        // APPLY written during frame 5 stays pending
+        wait_pixel(5, 20000);
+        apply_settings(SET_EDGE);
+        wait (host_step == 4);
+        #3000;
+        reg_check(ADDR_FRAME_COUNT, 6, "frames started");
+        reg_check(ADDR_FRAME_ABORT, 5, "frame aborted before its load point");
+        reg_check(ADDR_APPLY, 1, "APPLY after a frame aborted before its load point");
+        reg_check(ADDR_APPLY_FRAME, 1, "APPLY_FRAME after a frame aborted before its load point");
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pix_sol on column 3");
+      end
+    join
+    drain();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    load_cases();
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "regs": run_regs();
+      "reset_core": run_reset_core();
+      "reset_pix": run_reset_pix();
+      "reset_cfg": run_reset_cfg();
+      "reset_min": run_reset_min();
+      "skip": run_skip();
+      "disable": run_disable();
+      "review": run_review();
+      "change": run_change();
+      "frame_errors": run_frame_errors();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
