@@ -272,6 +272,16 @@ def settings_clampme():
     return register_writes(7, 0, 4, WORK_MATRIX, enable_first(32), origins)
 
 
+def settings_wide():
+    origins = [centered_origin(point) for point in work_lattice()]
+    return register_writes(6, 5, 2, WORK_MATRIX, enable_first(32), origins)
+
+
+def settings_narrow():
+    origins = [centered_origin(point) for point in work_lattice()]
+    return register_writes(3, 2, 5, WORK_MATRIX, enable_first(32), origins)
+
+
 SETTINGS = {
     "work": settings_work,
     "work_b": settings_work_b,
@@ -281,6 +291,8 @@ SETTINGS = {
     "overlap": settings_overlap,
     "badmatrix": settings_badmatrix,
     "clampme": settings_clampme,
+    "wide": settings_wide,
+    "narrow": settings_narrow,
 }
 
 
@@ -396,6 +408,10 @@ badmatrix The work windows with the matrix (0.5, 1.25, 1.0, 0.75), whose determi
 clampme   RADIUS with OUTER 7 and INNER 0, and windows 0 to 7 with origin coordinates 2
           and 250. The load clamps them to OUTER 6, INNER 1 and coordinates 6 and 234.
           Windows 8 to 31 are the work windows.
+wide      The work windows with OUTER 6, INNER 5 and GRAD_SHIFT 2, the largest inner
+          radius.
+narrow    The work windows with OUTER 3, INNER 2 and GRAD_SHIFT 5, the smallest outer
+          radius.
 ========= ==================================================================================
 
 Statuses

@@ -15,7 +15,7 @@ module dre_tb;
   localparam int IMAGE_FLAT = 6;
   localparam int IMAGE_LATTICE = 7;
 
-  localparam int SETTINGS = 8;
+  localparam int SETTINGS = 10;
   localparam int SET_WORK = 0;
   localparam int SET_WORK_B = 1;
   localparam int SET_EDGE = 2;
@@ -24,12 +24,14 @@ module dre_tb;
   localparam int SET_OVERLAP = 5;
   localparam int SET_BADMATRIX = 6;
   localparam int SET_CLAMPME = 7;
+  localparam int SET_WIDE = 8;
+  localparam int SET_NARROW = 9;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
                                   "lattice"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
-                                       "badmatrix", "clampme"};
+                                       "badmatrix", "clampme", "wide", "narrow"};
 
   localparam int PIXELS = 65536;
   localparam int MAX_RECORDS = 64;
@@ -1111,7 +1113,7 @@ module dre_tb;
   task automatic run_reset_pix();
     logic [31:0] data;
     bit          completed;
-    deadline_ns = 3.0e6;
+    deadline_ns = 4.0e6;
     load_image(IMAGE_CLIP);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -1169,6 +1171,57 @@ module dre_tb;
     drain();
     reg_check(ADDR_FRAME_COUNT, 2, "frames started");
     reg_check(ADDR_FRAME_ABORT, 1, "frames aborted");
+    run_test_mode_resets();
+  endtask
+
+  // Resets in test mode, where they bypass the synchronizers
+  task automatic run_test_mode_resets();
+    logic [31:0] data;
+    bit          completed;
+    int          serial;
+    test_mode = 1'b1;
+    reg_check(ADDR_ID, ID_VALUE, "ID in test mode");
+    reg_check(ADDR_CTRL, 1, "CTRL in test mode");
+
+    // rst_cfg_n, then a read in the first cycle after it
+    pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
+    transfer(1'b0, ADDR_APPLY_FRAME, 32'h0, data, completed, 1'b1);
+    if (!completed || data !== 32'h1)
+      fail($sformatf("read in the first cycle after rst_cfg_n in test mode returned %h", data));
+    reg_check(ADDR_CTRL, 1, "CTRL after rst_cfg_n in test mode");
+
+    // rst_pix_n in mid-frame aborts the capture, and the next frame is captured
+    serial = pixel_frame + 1;
+    frame_gate = 1'b0;
+    fork
+      begin
+        send_frame(IMAGE_CLIP, 0, 39999);
+        wait (frame_gate);
+        expect_frame(4, IMAGE_CLIP);
+        send_frame(IMAGE_CLIP);
+      end
+      begin
+        wait_pixel(serial, 30000);
+        pulse_reset(1'b0, 1'b1, 1'b0, 1000000);
+        wait_pixel(serial, 39999);
+        #2000;
+        reg_check(ADDR_FRAME_COUNT, 3, "frames started in test mode");
+        reg_check(ADDR_FRAME_ABORT, 2, "capture cut by rst_pix_n in test mode");
+        reg_check(ADDR_STATUS, 32'h0, "STATUS after rst_pix_n in test mode", 32'h703);
+        frame_gate = 1'b1;
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_COUNT, 4, "frames started in test mode");
+    reg_check(ADDR_FRAME_ABORT, 2, "frames aborted in test mode");
+
+    // rst_core_n clears the register file and the counters
+    pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
+    check_registers("reset values after rst_core_n in test mode");
+    for (int a = ADDR_CTRL; a <= ADDR_PASS_GAP_MAX; a++)
+      if (a != ADDR_WINDOWS)
+        reg_check(a, 0, "control and counters after rst_core_n in test mode");
+    test_mode = 1'b0;
   endtask
 
   // Register reset in mid-frame and mid-transfer
@@ -1576,10 +1629,11 @@ module dre_tb;
 
   // Settings changed between frames by APPLY in mid-frame
   task automatic run_change();
-    deadline_ns = 4.0e6;
+    deadline_ns = 5.5e6;
     load_image(IMAGE_WORK0);
     load_image(IMAGE_WORK1);
     load_image(IMAGE_LATTICE);
+    load_image(IMAGE_WORK2);
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     apply_settings(SET_WORK);
@@ -1592,6 +1646,10 @@ module dre_tb;
         send_frame(IMAGE_WORK1);
         expect_frame(3, IMAGE_LATTICE);
         send_frame(IMAGE_LATTICE);
+        expect_frame(4, IMAGE_WORK2);
+        send_frame(IMAGE_WORK2);
+        expect_frame(5, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
       end
       begin
         await_load(1);
@@ -1601,6 +1659,14 @@ module dre_tb;
         wait_pixel(2, 30000);
         apply_settings(SET_OVERLAP);
         await_load(3);
+
+        // The two radii that no other case uses, INNER 5 and OUTER 3
+        wait_pixel(3, 30000);
+        apply_settings(SET_WIDE);
+        await_load(4);
+        wait_pixel(4, 30000);
+        apply_settings(SET_NARROW);
+        await_load(5);
       end
     join
     drain();
