@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 LEC ?= eqcheck
 OPENROAD ?= openroad
+STA ?= sta
 CONVERT ?= convert
 KLAYOUT ?= klayout
 
@@ -56,12 +57,22 @@ define run_gds
 	@tail -3 $(dir $(3))gds.log
 endef
 
+# Simulation of the own checks
+# The checks fill in {files}, {top}, {seed} and {plusargs}. A netlist runs on the kit's cell
+# models without their timing, from X, and the SRAM models need FUNCTIONAL.
+SIM_RTL = $(SIM) sim --threads 4 -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
+SIM_NETLIST = $(SIM) sim --threads 4 -nospecify -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
+
+# Timer of the own checks, running a Tcl file
+STA_RUN = $(STA) -no_splash -threads 4 -exit
+
 tool-versions:
 	@$(SYNTH) --version
 	@$(PNR) -version
 	@$(SIM) --version
 	@$(LEC) --version
 	@$(OPENROAD) -version
+	@$(STA) -version
 	@$(KLAYOUT) -v
 
 .PHONY: tool-versions
