@@ -113,9 +113,75 @@ check-floorplan: $(BUILD)/place/dre.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def \
 	  --flow-dir flow --report $(BUILD)/place/check_floorplan.rpt
 
+# Own checks beside the sign-off command, on the routed design
+# The sign-off run's own extraction is used where it is of this build.
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+OWN_DIR = $(BUILD)/own
+SIGNOFF_PARASITICS = $(if $(filter build/dre,$(BUILD)),build/signoff/dre/parasitics,none)
+SEED ?= 1
+CHECK_OPTIONS ?=
+
+scan-shift: $(BUILD)/final/dre.odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/dre.v --chains $(BUILD)/place_global/scan_chains.rpt \
+	  --models $(KIT_MODELS) --simulator '$(SIM_NETLIST)' --seed $(SEED) --work $(OWN_DIR)/scan_shift \
+	  $(CHECK_OPTIONS)
+
+reset-xcheck: $(BUILD)/final/dre.odb
+	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(BUILD)/final/dre.v \
+	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) \
+	  --work $(OWN_DIR)/reset_xcheck $(CHECK_OPTIONS)
+
+clock-report: $(BUILD)/final/dre.odb
+	python3 scripts/clock_report.py --netlist $(BUILD)/final/dre.v --spef $(BUILD)/final/dre.spef \
+	  --parasitics $(SIGNOFF_PARASITICS) --sdc $(FUNCTIONAL_SDC) --schedule doc/skew_schedule.rst \
+	  --sta '$(STA_RUN)' --work $(OWN_DIR)/clock_report $(CHECK_OPTIONS)
+
+check-floorplan-final: $(BUILD)/final/dre.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/dre.def \
+	  --flow-dir flow --report $(BUILD)/final/check_floorplan.rpt
+
+# Every own check runs, and any failure fails the target
+OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final
+
+own-checks: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# Each own check on its bad inputs
+own-checks-selftest: final
+	@failed=""; \
+	for check in scan-shift reset-xcheck clock-report; do \
+	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
+
+# Sign-off: the command, then the own checks, all run whatever fails
+# The command's exit status waits in a file, so that its line holds no recursive make and a dry
+# run never starts it.
+SIGNOFF ?= signoff
+
+signoff: final
+	@test "$(BUILD)" = build/dre || { echo "signoff/dre.toml reads build/dre, not $(BUILD)"; exit 1; }
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.status
+	$(SIGNOFF) run signoff/dre.toml; echo $$? > $(OWN_DIR)/signoff.status
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo missing); \
+	echo "sign-off command exit $$command, own checks exit $$checks"; \
+	test "$$command" = 0 && test "$$checks" = 0
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE
+.PHONY: all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
+  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff
