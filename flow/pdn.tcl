@@ -13,13 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # TopMetal1 straps are the block's supply pins, where the chip's TopMetal2 grid lands, and the
 # rails reach them through stacked vias. Metal5 straps tie the TopMetal1 straps together east to
-# west. They run along the rails, so each is centred between two rails and kept to 1.4 um: a wider
-# one, or one over a rail, touches the Metal5 landing of that rail's stack and cuts it off.
+# west. They run along the rails, so each is kept to 1.4 um and centred midway between two rails:
+# a rail's stack lands on a Metal5 pad 0.62 um tall, and a strap closer than 0.21 um to it breaks
+# Metal5 spacing. The offset gives the strap's centre line from the core's lower edge.
 # The TopMetal1 pitch keeps a strap of each net over the rows in the pixel gap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch [expr {20 * $row_height}] \
-  -offset [expr {6.5 * $row_height - 0.7}]
+  -offset [expr {6.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.4 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

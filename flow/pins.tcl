@@ -18,7 +18,11 @@ proc ports_matching {args} {
 }
 
 # Lays pins out along one edge, from a start point in steps along the edge
+# The router takes the notch for an obstruction, so pins on the notch edge stand one spacing of
+# their layer inside it. Pins on the outer edges reach the die's boundary.
 proc place_pin_row {names layer edge start step} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set notch_gap [expr {[$tech_layer getSpacing] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set position $start
   foreach name $names {
     switch $edge {
@@ -31,7 +35,7 @@ proc place_pin_row {names layer edge start step} {
         set size {0.72 0.20}
       }
       notch {
-        set location [list [expr {$::joint_x - 0.36}] $position]
+        set location [list [expr {$::joint_x - $notch_gap - 0.36}] $position]
         set size {0.72 0.20}
       }
     }

@@ -27,8 +27,15 @@ if {[catch {global_route -congestion_report_file $output_dir/congestion.rpt} mes
 # Timing on global routes
 estimate_parasitics -global_routing
 write_slack_report $output_dir/timing_global_route.rpt
+
+# Repair on global routes
+# Nets from the patch store's first bank to the second go round the macros, about 2 mm of wire
+# where the placement saw 0.5 mm, so they get repeaters every millimetre. Limits keep a margin for
+# the detailed route and for the typical and fast corners, where the SRAMs' input slew limits are
+# tighter than the slow corner's by more than the cells gain.
+set electrical_margins {-slew_margin 20 -cap_margin 10 -max_wire_length 1000}
 global_route -start_incremental
-repair_design
+repair_design {*}$electrical_margins
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -53,6 +60,19 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+detailed_route -output_drc $output_dir/drc.rpt -verbose 1
+
+# Repair on routed wires
+# Round the joint the router takes detours that global routing did not foresee, and a small
+# driver into an SRAM pin there can still break its slew limit. Such nets are repaired on
+# extracted wires and routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output_dir/routed.spef
+read_spef $output_dir/routed.spef
+global_route -start_incremental
+repair_design {*}$electrical_margins
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 
 # Fillers

@@ -18,12 +18,15 @@ if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
 }
 
 # Timing views, slow and fast corners
+# Both SRAMs' views come from the kit. The platform's copy of the single-port one limits A_DOUT
+# to 6.4e-14 pF, a unit slip for 0.064 pF that no cell meets, and repair then buffers every
+# A_DOUT net in vain.
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 if {![info exists ::env(INPUT_DB)] || $::env(INPUT_DB) eq ""} {
