@@ -76,3 +76,28 @@ tool-versions:
 	@$(KLAYOUT) -v
 
 .PHONY: tool-versions
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through symbolic links and inputs in its working folder, so it runs
+# in the real build folder with its inputs one folder below. The scan outputs leave both sides,
+# and scan_en is held at 0 in the job file. Only exit 0 passes.
+EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+equiv: $(BUILD)/place/dre.odb tools/equiv_place.yaml scripts/drop_port.py
+	@mkdir -p $(BUILD)/equiv
+	@set -e; dir=$$(realpath $(BUILD)/equiv); test -n "$$dir"; \
+	rm -rf "$$dir/in" "$$dir/out"; mkdir -p "$$dir/in" "$$dir/out"; \
+	cp $(EQUIV_LIBS) "$$dir/in/"; \
+	echo "reference of the RTL"; \
+	$(SYNTH) ref --top dre $(addprefix --lib ,$(EQUIV_LIBS)) -G WINDOWS=$(WINDOWS) --remove-port scan_out \
+	  --findings "$$dir/in/findings.txt" -o "$$dir/in/ref.v" $(RTL_FILES) \
+	  > "$$dir/out/ref.log" 2>&1 || { tail -20 "$$dir/out/ref.log"; exit 1; }; \
+	python3 scripts/drop_port.py scan_out < $(BUILD)/place/dre.v > "$$dir/in/dre.place.v"; \
+	cp tools/equiv_place.yaml "$$dir/job.yaml"; \
+	echo "equivalence of the placed netlist in $$dir"; \
+	status=0; (cd "$$dir" && $(LEC) --config job.yaml > out/run.log 2>&1) || status=$$?; \
+	tail -5 "$$dir/out/run.log"; echo "equivalence exit $$status"; test $$status = 0
+
+.PHONY: equiv
