@@ -113,6 +113,10 @@ check-floorplan: $(BUILD)/place/dre.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def \
 	  --flow-dir flow --report $(BUILD)/place/check_floorplan.rpt
 
+# The same check on bad copies of the placed DEF, each of which must fail
+check-floorplan-selftest: $(BUILD)/place/dre.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def --flow-dir flow --selftest
+
 # Own checks beside the sign-off command, on the routed design
 # The sign-off run's own extraction is used where it is of this build.
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -184,4 +188,5 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
-  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff
+  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
+  check-floorplan-selftest

@@ -10,6 +10,8 @@ UTILIZATION_TARGET = 52.0
 HALO = 10.0
 NOTCH_KEEPOUT = 5.0
 CORNER_REACH = 20.0
+# Metal3 spacing: the pins on the notch edge stand this far inside it
+NOTCH_SETBACK = 0.21
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_pix", "clk_cfg"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_SUPPLY_LAYER = "TopMetal1"
@@ -193,7 +195,11 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--utilization-tolerance", type=float, default=2.0,
                         help="points either side of the target")
+    parser.add_argument("--selftest", action="store_true",
+                        help="run on bad copies of the DEF, each of which must fail its item")
     args = parser.parse_args()
+    if args.selftest:
+        return selftest(args)
 
     report = Report()
     try:
@@ -208,6 +214,61 @@ def main():
         with open(args.report, "w") as output:
             output.write(text)
     return 1 if report.failed else 0
+
+
+def run_check(args, def_file):
+    report = Report()
+    local = argparse.Namespace(**vars(args))
+    local.def_file = def_file
+    try:
+        check(local, report)
+    except (CheckError, OSError, KeyError, ValueError, IndexError, AttributeError) as error:
+        report.item("run", False, f"the check could not run: {error!r}")
+    return report
+
+
+def selftest(args):
+    """Each bad copy must fail the named item; the good DEF must pass."""
+    import tempfile
+    text = open(args.def_file).read()
+
+    def flip_macro(source):
+        found = re.search(r"(- \S*u_lb_sobel\S* RM_\S+ \+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) )(\w+)", source)
+        orient = "N" if found.group(2) != "N" else "FS"
+        return source[:found.start(2)] + orient + source[found.end(2):]
+
+    def move_pin(source):
+        # A result pin moved from the notch edge to the west edge
+        found = re.search(r"(- res_valid \+ NET.*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", source, re.S)
+        return source[:found.start(2)] + "0" + source[found.end(2):]
+
+    def break_chain(source):
+        # The scan input of the first flop found taken off its net
+        found = re.search(r"\( (\S+) SCD \)", source)
+        return source[:found.start()] + source[found.end():]
+
+    cases = [("macro orientation", flip_macro, "line buffer orientation"),
+             ("result pin on the west edge", move_pin, "result pins"),
+             ("chain cut", break_chain, "chains")]
+    faults = []
+    good = run_check(args, args.def_file)
+    print(f"{'PASS' if not good.failed else 'FAIL'} selftest good DEF: {good.failed} item(s) failed")
+    if good.failed:
+        faults.append("the good DEF fails")
+    with tempfile.TemporaryDirectory() as folder:
+        for label, mutate, item in cases:
+            bad = os.path.join(folder, "bad.def")
+            with open(bad, "w") as output:
+                output.write(mutate(text))
+            report = run_check(args, bad)
+            failed_items = [line for line in report.lines if line.startswith(f"FAIL {item}:")]
+            caught = bool(failed_items)
+            print(f"{'PASS' if caught else 'FAIL'} selftest {label}: "
+                  + (failed_items[0] if caught else f"item '{item}' did not fail"))
+            if not caught:
+                faults.append(label)
+    print(f"{'FAIL' if faults else 'PASS'} floorplan selftest: {len(faults)} case(s) wrong")
+    return 1 if faults else 0
 
 
 def check(args, report):
@@ -371,7 +432,8 @@ def check(args, report):
             return "south", (x1 + x2) / 2
         if abs(x1) < 1e-3:
             return "west", (y1 + y2) / 2
-        if abs(x2 - joint_x) < 1e-3 and y1 >= joint_y:
+        # Notch pins stand up to one Metal3 spacing inside the edge, clear of the corner's rule
+        if -NOTCH_SETBACK - 1e-3 <= x2 - joint_x < 1e-3 and y1 >= joint_y:
             return "notch", (y1 + y2) / 2
         return "other", None
 
@@ -502,7 +564,7 @@ def check_chains(design, masters, settings, report):
                     ports.append(pin)
                 elif pin == "SCD":
                     scan_inputs.append(instance)
-                elif re.match(r"sg13g2_(buf|inv)_", master_of(instance)):
+                elif re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master_of(instance)):
                     pending.append(connections[instance].get("Y") or connections[instance].get("X"))
         return scan_inputs, ports
 
