@@ -149,8 +149,15 @@ check-floorplan-final: $(BUILD)/final/dre.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/dre.def \
 	  --flow-dir flow --report $(BUILD)/final/check_floorplan.rpt
 
+# IR feed points of the sign-off configuration against the layout's TopMetal1 straps
+power-sources: $(BUILD)/final/dre.odb
+	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def
+
+power-sources-check: $(BUILD)/final/dre.odb
+	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def --check signoff/dre.toml
+
 # Every own check runs, and any failure fails the target
-OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final
+OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
 
 own-checks: final
 	@failed=""; \
@@ -172,11 +179,12 @@ own-checks-selftest: final
 # The command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
 SIGNOFF ?= signoff
+SIGNOFF_OPTIONS ?=
 
 signoff: final
 	@test "$(BUILD)" = build/dre || { echo "signoff/dre.toml reads build/dre, not $(BUILD)"; exit 1; }
 	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.status
-	$(SIGNOFF) run signoff/dre.toml; echo $$? > $(OWN_DIR)/signoff.status
+	$(SIGNOFF) run signoff/dre.toml $(SIGNOFF_OPTIONS); echo $$? > $(OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo missing); \
 	echo "sign-off command exit $$command, own checks exit $$checks"; \
@@ -189,4 +197,4 @@ FORCE:
 
 .PHONY: all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
-  check-floorplan-selftest
+  check-floorplan-selftest power-sources power-sources-check

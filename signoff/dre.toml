@@ -87,9 +87,8 @@ workload = "test=workload"
 # The chip's TopMetal2 grid is assumed to cross the block east to west every 100 um,
 # alternating VDD (y = 100, 300, ... um) and VSS (y = 200, 400, ... um), so 200 um per net.
 # It feeds us wherever a stripe crosses one of our TopMetal1 straps of its net, at least 5 um
-# from the strap's end. The straps are 6 um wide at a 50.4 um pitch per net, centred at
-# x = 55.28 + 50.4 k um (VDD) and x = 30.08 + 50.4 k um (VSS), and those east of the joint end
-# below the notch (y = 978 um), so this list follows the outline and the grid script.
+# from the strap's end. The lists below are generated from the layout's straps by
+# scripts/power_sources.py (make power-sources prints them, make power-sources-check compares).
 sources.VDD = [
   ["TopMetal1", 55.28, 100.0], ["TopMetal1", 105.68, 100.0], ["TopMetal1", 156.08, 100.0], ["TopMetal1", 206.48, 100.0],
   ["TopMetal1", 256.88, 100.0], ["TopMetal1", 307.28, 100.0], ["TopMetal1", 357.68, 100.0], ["TopMetal1", 408.08, 100.0],

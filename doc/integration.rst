@@ -1,0 +1,103 @@
+Integration of the disk registration engine
+===========================================
+
+This page is for the chip's integrator: what the block ``dre`` expects of the chip around it and
+what it hands over. Port meanings are in the interface document, the behaviour in the
+specification. Figures name the run that made them; the run table is in runs/.
+
+Outline and pins
+----------------
+
+The block is an L: a bounding box of 2,820 x 2,010 um (5.668 mm2) with a notch of 1,660 x 1,030 um
+in its northeast corner, left for the readout serializer and its bias reference. The die area is
+the polygon (0,0), (0,2010), (1160,2010), (1160,980), (2820,980), (2820,0) in um, 3.958 mm2. The
+core stands 10 um inside the outer edges and 5 um inside the notch edges.
+
+==================== ============ ========== ================================================
+Ports                Edge         Layer      Where
+==================== ============ ========== ================================================
+pix_*, clk_pix,      south        Metal2     in the 80 um gap between the two lower line
+rst_pix_n                                    buffers, x = 2,051 to 2,082 um
+res_*, clk_core,     notch, east  Metal3     on the notch's inner edge (x = 1,160 um);
+rst_core_n           facing                  clk_core and rst_core_n at y = 986 um, within
+                                             20 um of the inner corner, the results at
+                                             y = 1,540 to 1,813 um
+reg_*, clk_cfg,      west         Metal3     y = 121 to 408 um, below the patch store and
+rst_cfg_n                                    above the test ports
+scan_*, test_mode    west         Metal3     y = 30 to 98 um
+VDD, VSS             top          TopMetal1  north-south straps, 6 um wide, 50.4 um pitch
+                                             per net, over the whole L
+==================== ============ ========== ================================================
+
+Pins on the notch edge stand one Metal3 spacing (0.21 um) inside the edge, so that a wire of the
+chip meets them without a spacing fault at the corner. No signal pin uses TopMetal1 or TopMetal2.
+
+Supply and the chip's grid
+--------------------------
+
+The block has one supply, VDD at 1.2 V nominal with VSS, for cells and macros alike (the macros'
+VDD!, VDDARRAY! and VSS! join VDD and VSS inside the block). Its grid is Metal1 rails, Metal5
+straps every 20 rows that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which
+are the block's supply pins. TopMetal2 is left to the chip.
+
+The chip is assumed to lay its TopMetal2 grid east to west across the block every 100 um,
+alternating VDD (y = 100, 300, 500 ... um) and VSS (y = 200, 400 ... um), 200 um per net, and to
+drop a via stack wherever a stripe crosses a TopMetal1 strap of its net. The IR check of the
+sign-off run is fed at exactly these crossings (724 points, listed in the sign-off configuration
+and generated from the layout's straps by scripts/power_sources.py). A chip grid that is sparser,
+or that leaves out the stripes over the notch's south edge, raises the block's drop and must be
+checked again.
+
+The supply-drop budget is split 1.5% inside the block (from the TopMetal2 crossings to any cell)
+and 1.0% in the chip (from the pads to the crossings). The block's own figure at the workload's
+activity is in the run table.
+
+Clocks
+------
+
+============ ========== ============= ====================================================
+Clock        Period     Shift period  Pin
+============ ========== ============= ====================================================
+clk_core     8.695 ns   40 ns         notch edge, at the inner corner
+clk_pix      10.0 ns    40 ns         south edge, pixel gap
+clk_cfg      50.0 ns    40 ns         west edge, register pins
+============ ========== ============= ====================================================
+
+The three clocks are asynchronous; every crossing is inside the block. Each clock has its own
+tree in the block. The block's insertion delay and skew, and the schedule that clocks the eight
+SRAM macros ahead of the flops, are in the skew schedule document; the chip balances its own
+clock at the block's pin and needs nothing of the block's inner latencies.
+
+Constraints by mode
+-------------------
+
+The block is timed in two modes, each with its own constraint file:
+
+* ``func`` (constraints/dre_func.sdc): the three clocks at their periods, ``scan_en`` and
+  ``test_mode`` held at 0, port budgets on each interface in its own clock, and every crossing
+  bounded with ``set_max_delay -ignore_clock_latency`` and freed of hold with
+  ``set_false_path -hold``. Each exception carries its reason beside it.
+* ``shift`` (constraints/dre_shift.sdc): all three clocks at 25 MHz from the tester, ``scan_en``
+  and ``test_mode`` held at 1, a 16 ns budget on every port.
+
+Port budgets are set from the clock's mean arrival at the block's sinks, so an integrator who
+times the block flat needs only its own clock latency. The external delays assumed, of the
+period, are: pixel inputs 4.5 ns, ``res_ready`` and the result outputs 3.5 ns, the register port
+20 ns each way. Inputs are driven by a 4x buffer and outputs see 20 fF.
+
+Scan
+----
+
+Ten chains, stitched by location: scan_in[0] to scan_in[7] and scan_out[0] to scan_out[7] on
+``clk_core`` (about 1,028 flops each), scan_in[8] / scan_out[8] on ``clk_pix`` (254) and
+scan_in[9] / scan_out[9] on ``clk_cfg`` (79). The tester holds ``test_mode`` at 1 through shift
+and capture, which bypasses the reset synchronizers, and shifts all three clocks at 25 MHz.
+
+Hand-off views
+--------------
+
+``make final`` writes, under build/dre/final/: the GDS (dre.gds, the kit's cell and SRAM layouts
+merged in), the DEF (dre.def), the routed netlist without fill cells (dre.v) and its parasitics
+(dre.spef). With the two constraint files these are the whole hand-off. No abstract LEF or
+Liberty timing view of the block is written yet; a chip that needs them for a hierarchical run
+should ask for them, written one corner a session.
