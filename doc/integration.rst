@@ -96,8 +96,27 @@ and capture, which bypasses the reset synchronizers, and shifts all three clocks
 Hand-off views
 --------------
 
-``make final`` writes, under build/dre/final/: the GDS (dre.gds, the kit's cell and SRAM layouts
-merged in), the DEF (dre.def), the routed netlist without fill cells (dre.v) and its parasitics
-(dre.spef). With the two constraint files these are the whole hand-off. No abstract LEF or
-Liberty timing view of the block is written yet; a chip that needs them for a hierarchical run
-should ask for them, written one corner a session.
+``make views`` writes the hand-off set into build/dre/views/:
+
+================= ==============================================================================
+File              Contents
+================= ==============================================================================
+dre.gds           the routed block with the kit's cell and SRAM layouts merged in
+dre.lef           abstract: pins, obstructions cut to the L, and the L itself on the OVERLAP layer
+dre_slow.lib      timing model at the slow corner (1.08 V, 125 C) on extracted wires
+dre_fast.lib      timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
+dre.v             routed netlist without filler cells
+dre.spef          parasitics of the final extraction (nominal rules)
+dre.def           the routed block
+dre_func.sdc      functional constraints
+dre_shift.sdc     scan shift constraints
+================= ==============================================================================
+
+Each timing model is written in a session that has only its own corner loaded, since with both
+loaded the fast model took the slow corner's clock-to-output. The models are written from the
+functional constraints without their ``set_driving_cell`` line, so that the chip's own driver is
+not counted twice. The place-and-route tool's abstract covers the bounding box, and
+scripts/lef_outline.py cuts its obstructions to the L, so that the notch stays free for the
+chip's logic. The timing models leave out path exceptions with ``-through`` or ``-to``, which
+makes them slightly tighter than the block's own timing; the crossings inside the block are
+timed there.

@@ -1,0 +1,40 @@
+# Hand-off views of the routed block at one corner: Liberty, and the abstract LEF
+# Each corner is written in a session of its own. With two corners loaded, the fast view took the
+# slow corner's clock-to-output, which would hide hold misses at the chip level.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set output_dir $::env(OUTPUT_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $output_dir
+set_thread_count $::env(NUM)
+
+read_db $::env(INPUT_DB)
+
+# One corner's timing views
+if {$corner eq "slow"} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+} elseif {$corner eq "fast"} {
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+} else {
+  error "VIEW_CORNER must be slow or fast, not $corner"
+}
+
+# Extracted wires and the functional constraints
+# The view's SDC has no driving cell on the inputs, because the chip's own driver would then be
+# counted twice in every arc from a port.
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name dre_$corner -cell_name dre $output_dir/dre_$corner.lib
+
+# Abstract, once
+if {$corner eq "slow"} {
+  write_abstract_lef $output_dir/dre.lef
+}
