@@ -170,7 +170,7 @@ proc tune_chains {chains} {
     }
   }
 
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set best [dict create]
   foreach size $sizes {
     foreach chain $chains {
@@ -292,11 +292,18 @@ if {$root_delay > 0} {
 set sram_target [expr {$tree_mean + $root_shift - $sram_lead}]
 puts [format "root delay %.3f ns, sram_clk planned at %.3f ns at slow" $root_shift $sram_target]
 
+# Branch target after routing
+# From this stage to sign-off's slow extraction, with its 1.12 times the capacitance, the flops'
+# mean latency rose 0.15 ns and the branches only about 0.07 ns, so the branches landed 0.07 ns
+# early against the plan on average (run of commit f8342fd). They are tuned that much later here.
+set sram_route_shift 0.07
+set sram_tuned [expr {$sram_target + $sram_route_shift}]
+
 # Branches and pads to their latency
 set chains {}
 foreach chain $sram_chains {
   lassign $chain cells pins tap
-  lappend chains [list $cells $pins $sram_target $tap]
+  lappend chains [list $cells $pins $sram_tuned $tap]
 }
 foreach chain $pads {
   lassign $chain cells pins latency tap
@@ -313,8 +320,9 @@ set_dont_touch $clock_cells
 estimate_parasitics -placement
 foreach pin $sram_pins {
   set latency [mean_latency $pin clk_core slow]
-  puts [format "sram_clk %s: %.3f ns at slow, planned %.3f" [get_full_name $pin] $latency $sram_target]
-  if {abs($latency - $sram_target) > 0.1} {
+  puts [format "sram_clk %s: %.3f ns at slow, planned %.3f, tuned to %.3f" [get_full_name $pin] $latency \
+    $sram_target $sram_tuned]
+  if {abs($latency - $sram_tuned) > 0.1} {
     error "sram_clk pin [get_full_name $pin] lands over 100 ps from its planned latency"
   }
 }
