@@ -9,4 +9,19 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 2026-12-22  e66c40a   synthesis     n/a       n/a      n/a     n/a        n/a   0.861     first_synthesis.rst
 2026-12-22  820dd98   placement     +1.225    0.0      -0.652  n/a        n/a   1.026     first_synthesis.rst
+2026-12-23  f8342fd   final         +1.715    0.0      +0.075  not kept   0     1.056     first_whole_signoff.rst
+2026-12-23  f8342fd   sign-off      +1.689    0.0      +0.029  n/a        0     1.056     first_whole_signoff.rst
+2026-12-23  05ec618   clock tree    +1.974    0.0      +0.100  n/a        n/a   1.050     first_whole_signoff.rst
+2026-12-23  05ec618   global route  see note  0.0      n/a     0          n/a   1.055     first_whole_signoff.rst
+2026-12-23  05ec618   final         +1.903    0.0      +0.086  0          0     1.055     first_whole_signoff.rst
+2026-12-23  05ec618   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
+
+Hold is the worst of the slow and fast corners, which is always the fast one here. Stage figures
+come from the flow's own reports (placement estimates, then the flow's extraction with the
+platform's nominal rules); sign-off rows from the sign-off command's extraction. The overflow
+column is the global router's overflow against the layers' real capacity. With the layer
+adjustments of the route stage (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) the 05ec618 run
+used 1,781 tracks over the adjusted capacity on 881 gcell edges, all with free tracks left, and
+detailed routing converged to 0 violations in seven passes. The route log of f8342fd was not
+kept.

@@ -1,0 +1,46 @@
+Second whole sign-off: SIGNOFF PASS
+===================================
+
+``make NUM=8 signoff SIGNOFF_OPTIONS="--record -j 12"`` on commit 05ec618, after the SRAM
+branches were tuned for sign-off's slow extraction (see the first whole sign-off's record) and
+with the pending row of the record removed. The command took 37 minutes, DRC most of it, and the
+own checks passed after it::
+
+    PASS  slack        42 of 42 items passed, 194 s
+    PASS  mutants      2 of 2 items passed, 633 s
+    PASS  ir           2 of 2 items passed, 690 s
+    PASS  lvs          11 of 11 items passed, 759 s
+    PASS  drc          3 of 3 items passed, 2199 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own checks passed: scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
+
+=============================== ============= ============= ============= =============
+Figure                          func slow     func fast     shift slow    shift fast
+=============================== ============= ============= ============= =============
+Setup slack                     +1.921 ns     +3.884 ns     +16.644 ns    +20.483 ns
+Hold slack                      +0.266 ns     +0.051 ns     +0.266 ns     +0.051 ns
+=============================== ============= ============= ============= =============
+
+=================================== ================ ================
+Figure                              First run        This run
+                                    (f8342fd)        (05ec618)
+=================================== ================ ================
+Worst setup slack, func slow        +1.689 ns        +1.921 ns
+Worst hold slack, fast              +0.029 ns        +0.051 ns
+Worst SRAM clock pin against plan   -0.115 ns        -0.026 ns
+clk_core latency / skew, slow       2.111 / 0.392    2.112 / 0.292
+Static drop, worst net              0.061%           0.117%
+Power on the workload               67.9 mW          67.9 mW
+DRC / router violations             0 / 0            0 / 0
+=================================== ================ ================
+
+The static drop roughly doubled between the runs, from 0.73 to 1.40 mV, on layouts that differ
+only in the clock tree and its repairs; it stays below a tenth of the block's 1.5%. The cause was
+not looked into.
+
+What the command leaves out is unchanged from the first run: density in DRC, the inside of the
+SRAM macros in DRC and LVS, 192 of 28,148 compare points of the RTL check that rest on random
+cycles, glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the shift mode's raw
+reset entry of the crossing check, which is listed but not verified. Mutants 32 and 93 still
+survive (96.7% and 95.0% caught).
