@@ -23,8 +23,8 @@ R3   The last score row leaves the correlator     high   257 closing steps after
      only with the next frame's pixels, so an            bank is complete when its score stream       window at origin (234, 234), all records
      isolated frame never finishes.                      ends.                                        without further pixels.
 R4   Running sums carry a radius change across    high   Settings load per frame at the load point,   bench ``change`` (work then work_b), the
-     frames, and undefined macro contents make           sums and window clear at every line start,   four-state reset simulation (not yet    
-     every score unknown in four-state                   rows above row 0 are masked to zero.         written).  
+     frames, and undefined macro contents make           sums and window clear at every line start,   four-state reset simulation of the RTL    
+     every score unknown in four-state                   rows above row 0 are masked to zero.         and the final netlist (own check).
      simulation.
 R5   Above 35 windows the lane misses every       medium The lane takes a complete bank whenever it   bench ``skip``: one frame skipped,
      other bank swap.                                    is idle; a frame is skipped only when no     FRAME_SKIP is 1, later records right.
@@ -42,10 +42,10 @@ R9   An asynchronous clear from another domain    high   Reset copies pass a two
 R10  Gating the front end while disabled lets     high   The FIFO's read side is never gated and      bench ``disable``.
      the FIFO overwrite unread pixels.                   discards while disabled.
 R11  An early macro clock of 0.8 ns does not      medium Planned lead of about 1.0 ns at slow,        Own skew-schedule and hold-buffer scripts,
-     cover DIN hold at the slow corner.                  stated at both corners, delay cells on       sign-off hold in both modes (not yet   
-                                                         inputs still short.                          run).              
+     cover DIN hold at the slow corner.                  stated at both corners, delay cells on       sign-off hold in both modes at slow and
+                                                         inputs still short.                          fast, first whole run in runs/.   
 R12  The whole 2.5% drop limit given to the       medium The block takes 1.5%, the chip grid 1.0%.    Sign-off IR check fed at the assumed chip
-     block leaves nothing for the chip's grid.                                                         grid crossings (not yet run).
+     block leaves nothing for the chip's grid.                                                         grid crossings, first whole run in runs/.
 ==== ============================================ ====== ============================================ ==========================================
 
 Second review

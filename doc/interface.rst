@@ -4,7 +4,7 @@ Interface of the disk registration engine
 The engine ``dre`` has four interfaces: a pixel input on ``clk_pix``, a result output on
 ``clk_core``, a register port on ``clk_cfg`` and the test ports. This page gives what is seen at
 the ports, fully enough to build a testbench from it. The processing behind the ports is in the
-specification (doc/spec.rst).
+specification.
 
 Ports
 -----

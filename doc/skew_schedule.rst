@@ -28,7 +28,7 @@ up to 1.03 ns of hold at slow, and their launching flops are clocked 1.0 ns afte
 hold repair adds few buffers on the wide buses into the macros. The lead is built from the same
 buffers as the flops' tree, so its delay shrinks with the tree's at the fast corner. The offset at
 fast is therefore planned as 1.00 ns scaled by the ratio of the flops' mean latencies at the clock
-tree stage, 0.873 ns at fast against 1.996 ns at slow (0.44), in the run named below.
+tree stage, 0.873 ns at fast against 1.996 ns at slow (0.44), in a run of commit ebdef80.
 
 Every ``clk_core`` sink, the macro pins included, must stay within 2.7 ns of insertion delay, and
 the flops must stay within 0.6 ns of skew. Each ``sram_clk`` pin must land within 100 ps of the
@@ -39,14 +39,21 @@ How the schedule is built
 
 The clock tree stage detaches the macro clock pins and builds the flops' tree first. It then
 measures the flops' mean latency at slow and hangs each macro on a buffer chain from its clock
-source, tuned with delay buffers to the planned latency. Where the slowest macro branch cannot reach
-a full 1.0 ns ahead of the flops, a delay chain between the clock port and the tree's first buffers
-moves the whole flops' tree later by the difference (0.56 ns in the run below).
+source, tuned with delay buffers and the size of its last driver to the planned latency. Where the
+slowest macro branch cannot reach a full 1.0 ns ahead of the flops, a delay chain between the clock
+port and the tree's first buffers moves the whole flops' tree later by the difference (0.62 ns in
+the run below).
+
+The branches are tuned 0.07 ns later than the plan. From the tree stage's wire estimates to the
+sign-off command's slow extraction, which takes 1.12 times the capacitance, the flops' mean latency
+rose 0.15 ns and the branches, whose delay is mostly in cells, only about 0.07 ns. Tuned to the
+plan itself, every branch landed early, by 0.074 ns on average and 0.115 ns at worst (first whole
+sign-off, commit f8342fd).
 
 Four macros (the patch store) take their clock straight from the port. The Sobel line buffer and the
 three correlator line buffers take theirs from the Sobel and correlator clock gates, which sat
-inside the tree. In the run below their outputs arrived at 0.89 and 0.68 ns at slow, only 0.52 and
-0.73 ns ahead of the flops' mean of 1.42 ns, and a branch of two stages adds about 0.35 ns. A
+inside the tree. In the run below their subtrees arrived at 0.84 and 0.62 ns at slow, only 0.50 and
+0.72 ns ahead of the flops' mean of 1.34 ns, and a branch of two stages adds about 0.35 ns. A
 branch from there could never lead the flops by 1.0 ns, so both gates were moved to take their
 clock from the root and stand next to the clock port. Their macros now hang 1.0 ns early on
 branches from the gate outputs, and a buffer chain from each gate output gives the gated flops
@@ -56,38 +63,34 @@ earlier, because the gates are clocked at the root.
 Achieved latencies
 ------------------
 
-The figures below come from ``make final NUM=4 BUILD=build/ownchk`` and
-``make clock-report BUILD=build/ownchk``, built from commit ebdef80 with the floorplan, grid,
-placement, routing and setup scripts and the constraints as they stood uncommitted in the work
-tree. The timer read the final stage's extraction (the platform's nominal rules) at both corners.
-Sign-off extracts the slow corner with more capacitance and the fast one with less, and
-``make signoff`` runs the same check on that extraction. Latencies are midway between the early and
-late arrival of the 5% derates, and insertion delay is the late arrival.
+The figures below come from ``make final NUM=8`` at commit 05ec618 and the clock report
+(scripts/clock_report.py) on the sign-off command's own extraction of that layout, slow with
+1.12 times and fast with 0.88 times the nominal capacitance. Latencies are midway between the
+early and late arrival of the 5% derates, and insertion delay is the late arrival.
 
 ====== ============= ================ ================ ================= =================
 Corner Flops' mean   sram_clk planned sram_clk mean    Worst pin against Offset achieved
                                                        the plan
 ====== ============= ================ ================ ================= =================
-slow   2.022 ns      1.022 ns         1.008 ns         -0.060 ns         -1.014 ns
-fast   0.883 ns      0.443 ns         0.444 ns         -0.025 ns         -0.439 ns
+slow   2.112 ns      1.112 ns         1.100 ns         -0.026 ns         -1.012 ns
+fast   0.910 ns      0.470 ns         0.466 ns         +0.025 ns         -0.444 ns
 ====== ============= ================ ================ ================= =================
 
-The worst pin at both corners is the clock of ``u_patch_store.u_ps_b1m1``. The two ports of each
-line buffer share one branch and arrive together.
+The two ports of each line buffer share one branch and arrive together.
 
 ============================== ========== ==========
 Macro                          Slow       Fast
 ============================== ========== ==========
-``u_sobel.u_lb_sobel``         1.029 ns   0.454 ns
-``u_ring.u_lb_ring0``          1.014 ns   0.454 ns
-``u_ring.u_lb_ring1``          1.010 ns   0.434 ns
-``u_ring.u_lb_ring2``          1.017 ns   0.465 ns
-``u_patch_store.u_ps_b0m0``    1.006 ns   0.435 ns
-``u_patch_store.u_ps_b0m1``    0.971 ns   0.422 ns
-``u_patch_store.u_ps_b1m0``    1.018 ns   0.439 ns
-``u_patch_store.u_ps_b1m1``    0.961 ns   0.418 ns
+``u_sobel.u_lb_sobel``         1.092 ns   0.457 ns
+``u_ring.u_lb_ring0``          1.105 ns   0.465 ns
+``u_ring.u_lb_ring1``          1.086 ns   0.446 ns
+``u_ring.u_lb_ring2``          1.129 ns   0.495 ns
+``u_patch_store.u_ps_b0m0``    1.097 ns   0.469 ns
+``u_patch_store.u_ps_b0m1``    1.087 ns   0.455 ns
+``u_patch_store.u_ps_b1m0``    1.095 ns   0.468 ns
+``u_patch_store.u_ps_b1m1``    1.104 ns   0.473 ns
 ============================== ========== ==========
 
-In the same run the latest ``clk_core`` sink arrived at 2.297 ns at slow and 1.013 ns at fast, the
-flops' skew was 0.278 ns at slow and 0.143 ns at fast, and the 144 hold buffers took 0.12% of the
+In the same run the latest ``clk_core`` sink arrived at 2.425 ns at slow and 1.093 ns at fast, the
+flops' skew was 0.292 ns at slow and 0.179 ns at fast, and the 163 hold buffers took 0.13% of the
 standard-cell area.

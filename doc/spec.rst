@@ -7,9 +7,9 @@ returns one 64-bit record with the refined center to 1/64 px, the radius, the pe
 a status. A camera tiles four chips with one engine each. The block is ``dre``, one flat level in
 IHP SG13G2, with its core clock at 115 MHz.
 
-The ports, registers and record format are in doc/interface.rst. This page says what the engine
-computes and when, fully enough for the reference model (model/dre_model.py) to be bit-exact with
-the RTL.
+The ports, registers and record format are in the interface description. This page says what the
+engine computes and when, fully enough for the reference model (model/dre_model.py) to be
+bit-exact with the RTL.
 
 Data flow
 ---------
@@ -500,4 +500,14 @@ the eight macros. It is planned 1.0 ns ahead of the flops' mean latency at the s
 macro reads gain that time and the early edge covers most of the hold at the macro inputs (up to
 1.03 ns at slow). The tree is built with the macro pins detached, and they are hung on a branch of
 the planned latency afterwards. The planned and achieved latencies at both corners are kept in
-doc/skew_schedule.rst. ``clk_pix`` and ``clk_cfg`` get trees of their own.
+the skew schedule. ``clk_pix`` and ``clk_cfg`` get trees of their own.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``WINDOWS`` = 17. The first routed pass in both modes asked for no RTL
+change, the review's cases are all in the RTL and the testbench, and the testbench covers more than
+90% of the RTL's lines and branches. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. The outline above was computed at the
+freeze from the scan netlist's cells, taps and macros over the L's core, measured by the
+floorplan check over the L rather than over its bounding box.
