@@ -49,8 +49,9 @@ or that leaves out the stripes over the notch's south edge, raises the block's d
 checked again.
 
 The supply-drop budget is split 1.5% inside the block (from the TopMetal2 crossings to any cell)
-and 1.0% in the chip (from the pads to the crossings). The block's own figure at the workload's
-activity is in the run table.
+and 1.0% in the chip (from the pads to the crossings). At the workload's activity (67.9 mW) the
+block's own static drop was 0.117% (1.40 mV) on its worst net in the signed-off run of commit
+05ec618.
 
 Clocks
 ------
