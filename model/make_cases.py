@@ -119,6 +119,9 @@ CORNER_OTHERS = [(64.3, 40.7), (128.6, 30.2), (190.2, 60.9), (40.5, 128.3), (128
                  (210.7, 128.4), (70.9, 200.6), (140.3, 215.2), (190.6, 180.3), (100.4, 90.6),
                  (170.2, 110.5), (30.8, 180.2)]
 
+# Centered past the score range, so each corner window peaks at its center nearest the disk
+RIM_DISKS = [(251.2, 249.4), (4.6, 5.3), (250.7, 4.8), (5.4, 251.3)]
+
 
 def centered_origin(point):
     return (int(round(point[0])) - 7, int(round(point[1])) - 7)
@@ -170,6 +173,14 @@ def frame_corner():
     return frame.pixels()
 
 
+def frame_rim():
+    rng = random.Random(25)
+    frame = Frame(rng, level=40.0, halo=250.0)
+    for x, y in RIM_DISKS + CORNER_OTHERS:
+        frame.disk(x, y, rng.uniform(3.8, 4.4), rng.uniform(800.0, 2000.0))
+    return frame.pixels()
+
+
 def frame_flat():
     return [1000] * (model.SIZE * model.SIZE)
 
@@ -189,6 +200,7 @@ FRAMES = {
     "edge": frame_edge,
     "clip": frame_clip,
     "corner": frame_corner,
+    "rim": frame_rim,
     "flat": frame_flat,
     "lattice": frame_lattice,
 }
@@ -381,6 +393,10 @@ clip      Two rings and two disks centered 3 to 3.5 px outside their windows, th
           window and the third next to a disk.
 corner    Disks in the four corner windows, the last at origin (234, 234) reaching row 249,
           and twelve disks elsewhere.
+rim       The corner frame's layout with the four corner disks centered up to 2.3 px past
+          the score range, so that each corner window peaks at its center nearest the
+          disk. The disk at (251.2, 249.4) scores higher at center (250, 249), just past
+          the range, than at any center of its window.
 flat      Every pixel 1000, so every gradient is zero and every fit is singular.
 lattice   A square lattice of disks 14 px apart over the whole frame.
 ========= ==================================================================================

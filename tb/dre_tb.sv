@@ -5,7 +5,7 @@
 module dre_tb;
 
   // Cases
-  localparam int IMAGES = 8;
+  localparam int IMAGES = 9;
   localparam int IMAGE_WORK0 = 0;
   localparam int IMAGE_WORK1 = 1;
   localparam int IMAGE_WORK2 = 2;
@@ -14,6 +14,7 @@ module dre_tb;
   localparam int IMAGE_CORNER = 5;
   localparam int IMAGE_FLAT = 6;
   localparam int IMAGE_LATTICE = 7;
+  localparam int IMAGE_RIM = 8;
 
   localparam int SETTINGS = 10;
   localparam int SET_WORK = 0;
@@ -29,11 +30,12 @@ module dre_tb;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
-                                  "lattice"};
+                                  "lattice", "rim"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
                                        "badmatrix", "clampme", "wide", "narrow"};
 
   localparam int PIXELS = 65536;
+  localparam int CLOSING_STEPS = 257;
   localparam int MAX_RECORDS = 64;
   localparam int MAX_WRITES = 128;
 
@@ -207,6 +209,9 @@ module dre_tb;
   realtime     reset_release_time;
   int          cfg_resets = 0;
   int          reset_pulses = 0;
+  longint      pix_edges = 0;
+  longint      core_edges = 0;
+  longint      first_record_edge [int];
 
   // Reporting
   function automatic void fail(string message);
@@ -677,6 +682,8 @@ module dre_tb;
       fail($sformatf("record for frame %0d, which loaded no settings", frame.number));
       return;
     end
+    if (expected_index == 0)
+      first_record_edge[frame.number] = core_edges;
     expected = records[frame.image][set][expected_index];
     expected[4] = frame.number[0];
     if (got !== expected)
@@ -694,6 +701,7 @@ module dre_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    core_edges++;
     if (armed && rst_core_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1)
       check_record(res_data);
   end
@@ -749,6 +757,25 @@ module dre_tb;
       pix_cycle();
     end
     drive_idle();
+  endtask
+
+  // Rising edges since time zero
+  always @(posedge clk_pix)
+    pix_edges++;
+
+  // clk_core edges up to and including clk_pix edge number pix_edge
+  function automatic longint core_edges_at(longint pix_edge);
+    return (PIX_PHASE_PS - CORE_PHASE_PS + 2 * PIX_HALF_PS * pix_edge) / (2 * core_half_ps) + 1;
+  endfunction
+
+  // Holds the pixel port idle until the next pixel would reach the engine at least `cycles`
+  // core cycles after the one taken at clk_pix edge `last_edge`. A clk_pix cycle holds one or
+  // two clk_core edges, so the distance is `cycles` or one more.
+  task automatic idle_core_cycles(input longint last_edge, input int cycles);
+    while (core_edges_at(pix_edges) - core_edges_at(last_edge) < cycles)
+      pix_cycle();
+    note($sformatf("next pixel %0d core cycles after the last one",
+                   core_edges_at(pix_edges) - core_edges_at(last_edge)));
   endtask
 
   task automatic wait_pixel(input int serial, input int position);
@@ -1586,45 +1613,75 @@ module dre_tb;
     check_status_bit(STATUS_LINE_ERROR, 1'b0, "pixels discarded while disabled");
   endtask
 
-  // Cases from the design review: an edge, clipped rings and hot pixels, singular fits
+  // Cases from the design review: disks past the score range, an edge, clipped rings and hot
+  // pixels, singular fits
   task automatic run_review();
-    deadline_ns = 4.0e6;
+    longint last_edge [2];
+    longint latency [2];
+    deadline_ns = 5.5e6;
+    load_image(IMAGE_RIM);
     load_image(IMAGE_EDGE);
     load_image(IMAGE_CLIP);
     load_image(IMAGE_FLAT);
     load_image(IMAGE_WORK0);
     ready_mode = READY_HIGH;
-    apply_settings(SET_EDGE);
+    apply_settings(SET_CORNER);
     reg_write_word(ADDR_CTRL, 32'h1);
     fork
       begin
-        expect_frame(1, IMAGE_EDGE);
+        expect_frame(1, IMAGE_RIM);
+        send_frame(IMAGE_RIM);
+        last_edge[0] = pix_edges - 1;
+
+        // The first pixel of frame 2 comes in the first or second cycle after the closing steps
+        idle_core_cycles(last_edge[0], CLOSING_STEPS + 1);
+        expect_frame(2, IMAGE_RIM);
+        send_frame(IMAGE_RIM);
+        last_edge[1] = pix_edges - 1;
+        expect_frame(3, IMAGE_EDGE);
         send_frame(IMAGE_EDGE);
-        expect_frame(2, IMAGE_CLIP);
+        expect_frame(4, IMAGE_CLIP);
         send_frame(IMAGE_CLIP);
-        expect_frame(3, IMAGE_FLAT);
+        expect_frame(5, IMAGE_FLAT);
         send_frame(IMAGE_FLAT);
-        expect_frame(4, IMAGE_WORK0);
+        expect_frame(6, IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
         send_trailing(7);
         host_step = 1;
       end
       begin
         await_load(1);
-        apply_settings(SET_CLIP);
-        await_load(2);
-        apply_settings(SET_WORK);
+        wait_pixel(2, 1000);
+        apply_settings(SET_EDGE);
         await_load(3);
-        check_status_bit(STATUS_LINE_ERROR, 1'b0, "three clean back-to-back frames");
-        apply_settings(SET_BADMATRIX);
+        apply_settings(SET_CLIP);
         await_load(4);
+        apply_settings(SET_WORK);
+        await_load(5);
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "four clean frames");
+        apply_settings(SET_BADMATRIX);
+        await_load(6);
         wait (host_step == 1);
         #3000;
-        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pixels past the end of frame 4");
+        check_status_bit(STATUS_LINE_ERROR, 1'b1, "pixels past the end of frame 6");
       end
     join
     drain();
     reg_check(ADDR_FRAME_ABORT, 0, "complete frames not aborted");
+
+    // Frames 1 and 2 are alike and each finds the lane idle, so their first records must
+    // come equally soon after their last pixels
+    if (!first_record_edge.exists(1) || !first_record_edge.exists(2)) begin
+      fail("no record of frame 1 or 2 to time");
+      return;
+    end
+    for (int f = 0; f < 2; f++)
+      latency[f] = first_record_edge[f + 1] - core_edges_at(last_edge[f]);
+    note($sformatf("first record %0d and %0d core cycles after the last pixel of frames 1 and 2",
+                   latency[0], latency[1]));
+    if (latency[0] != latency[1])
+      fail($sformatf("first records of frames 1 and 2 %0d and %0d core cycles after their last pixels",
+                     latency[0], latency[1]));
   endtask
 
   // Settings changed between frames by APPLY in mid-frame
