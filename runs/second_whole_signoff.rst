@@ -44,3 +44,15 @@ SRAM macros in DRC and LVS, 192 of 28,148 compare points of the RTL check that r
 cycles, glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the shift mode's raw
 reset entry of the crossing check, which is listed but not verified. Mutants 32 and 93 still
 survive (96.7% and 95.0% caught).
+
+Bench after the rim frames
+--------------------------
+
+Commit 607d3d8 added the rim frames to the testbench's ``review`` run, and changed neither the RTL
+nor the layout. ``signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants,gatesim``
+on it passed all six checks: 24.8 s of RTL simulation for the eleven runs, lines 99.6% and
+branches 99.2% covered, mutants 96.7% (all) and 100% (control) caught, with mutant 32 the only
+survivor::
+
+    PASS  mutants      2 of 2 items passed, 312 s
+            note: survivor 32 (all): rtl/dre_frame.sv:270: u_frame.start stuck at 0 as the condition of 'if (start) begin', in the logic of u_frame.step_capture

@@ -57,7 +57,7 @@ nominal wire capacitance, fast is 1.32 V and -40 C with 0.88 times; both with 5%
 | Power on the workload | (no limit) | 67.9 mW | sign-off, 05ec618 |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | sign-off, 05ec618 |
 | Line and branch coverage | >= 90% | 99.6%, 99.2% | sign-off, 05ec618 |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | sign-off, 05ec618 |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 100% | `signoff run --only lock,design,bench,coverage,mutants,gatesim`, 607d3d8 (see Status) |
 | Scan chains | 10, none mixing clocks | 10, lengths 1,028 to 1,029, 254, 79 | `make scan-shift`, 05ec618 |
 | Control outputs after reset | no X | none | `make reset-xcheck` (four-state), 05ec618 |
 
@@ -72,7 +72,13 @@ named in its commit. The outline is fixed at 2,820 x 2,010 um with the 1,660 x 1
 
 Open and unchecked:
 
-* Mutants 32 and 93 survive the testbench (the rule asks for a better test for each).
+* Mutant 32 of the sign-off draw survives. As drawn it changes no port; the argument is in the
+  testbench README, and the wider fault of the same line is caught. Mutant 93 survived the signed-off
+  run and is caught since the rim frames were added to the `review` run, in a later commit. The bench,
+  coverage, gate-level and mutant checks were run again on that commit and passed; the whole sign-off
+  run was not repeated, since neither the RTL nor the layout changed.
+* Under Verilator the testbench's reset timing works from rounded times, and one hand-over latency
+  is not specified or checked (both listed in the testbench README).
 * The sign-off command leaves out, by its own notes: DRC density, the inside of the SRAM macros
   in DRC and LVS, 192 of 28,148 RTL compare points that rest on random cycles rather than a proof,
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
@@ -90,4 +96,4 @@ Open and unchecked:
 * Skew schedule: [doc/skew_schedule.rst](doc/skew_schedule.rst)
 * Integration notes and hand-off views: [doc/integration.rst](doc/integration.rst)
 * Testbench: [tb/README.rst](tb/README.rst); reference model: [model/README.rst](model/README.rst)
-* Runs and their records: [runs/README.rst](runs/README.rst)
+* Runs and their records: [runs/README.rst](runs/README.rst); worst paths of the signed-off layout: [runs/worst_paths.rst](runs/worst_paths.rst)
