@@ -35,9 +35,12 @@ Power on the workload               67.9 mW          67.9 mW
 DRC / router violations             0 / 0            0 / 0
 =================================== ================ ================
 
-The static drop roughly doubled between the runs, from 0.73 to 1.40 mV, on layouts that differ
-only in the clock tree and its repairs; it stays below a tenth of the block's 1.5%. The cause was
-not looked into.
+The worst static drop roughly doubled between the runs, from 0.73 to 1.40 mV on VDD, while the
+average stayed at 0.056 mV. In both runs the worst cells are the clock root's delay buffers
+(``clock_delay*``), which the tree stage places together at the ``clk_core`` pin in the notch's
+inner corner, where the straps east of the joint end. In this run they stand at y = 983 um
+against 990 um before, nearer the straps' ends. The drop stays below a tenth of the block's
+1.5%.
 
 What the command leaves out is unchanged from the first run: density in DRC, the inside of the
 SRAM macros in DRC and LVS, 192 of 28,148 compare points of the RTL check that rest on random

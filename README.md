@@ -84,8 +84,10 @@ Open and unchecked:
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
   shift mode's raw resets, which is listed with its reason but not verified.
 * Hold at the fast corner has 51 ps of margin (flop to flop inside the patch store).
-* The static drop doubled between the two whole runs (0.061% to 0.117%) for a reason not yet
-  looked into; it stays far below the 1.5% share.
+* The static drop's worst point doubled between the two whole runs (0.061% to 0.117%, average
+  unchanged). In both it lies at the clock root's delay buffers, which stand together at the
+  `clk_core` pin in the notch's inner corner, where the grid's straps end; the new tree put them
+  7 um lower, nearer the straps' ends. It stays far below the 1.5% share.
 * The hand-off timing models leave out exceptions with `-through` or `-to` (doc/integration.rst).
 
 ## Documents
