@@ -15,6 +15,7 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  05ec618   global route  see note  0.0      n/a     0          n/a   1.055     first_whole_signoff.rst
 2026-12-23  05ec618   final         +1.903    0.0      +0.086  0          0     1.055     first_whole_signoff.rst
 2026-12-23  05ec618   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
+2026-12-23  fd01e68   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. Stage figures

@@ -59,3 +59,15 @@ survivor::
 
     PASS  mutants      2 of 2 items passed, 312 s
             note: survivor 32 (all): rtl/dre_frame.sv:270: u_frame.start stuck at 0 as the condition of 'if (start) begin', in the logic of u_frame.step_capture
+
+Third whole run
+---------------
+
+``make NUM=8 signoff SIGNOFF_OPTIONS="-j 12"`` on commit fd01e68 (the same RTL and layout, the
+bench with the rim frames, no ``--record``) gave the same verdict, now with the record compared::
+
+    PASS  mutants      2 of 2 items passed, 566 s
+    PASS  drc          3 of 3 items passed, 2057 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks passed: scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check

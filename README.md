@@ -19,7 +19,7 @@ scan with ten chains, clock gating and a written skew schedule, on an L-shaped o
 signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` calls it, then builds through placement (`make place`), proves the placed netlist equal to
+`.ci/run` calls it (about ten minutes on 4 cores from a clean clone with an empty HOME), then builds through placement (`make place`), proves the placed netlist equal to
 the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the placed DEF and holds the
 placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
 inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
@@ -63,7 +63,7 @@ nominal wire capacitance, fast is 1.32 V and -40 C with 0.88 times; both with 5%
 
 ## Status
 
-The block is signed off: the whole sign-off run on commit 05ec618 gave `SIGNOFF PASS` in both
+The block is signed off: the whole sign-off runs on commits 05ec618 and fd01e68 gave `SIGNOFF PASS` in both
 modes at the slow, typical and fast corners, and every own check passed after it. signoff/pending
 is empty. **RTL freeze** is declared at `WINDOWS` = 17 (see the specification's RTL freeze
 section): from here on an RTL change needs a reason from a report, a review or a failing test,
@@ -74,9 +74,10 @@ Open and unchecked:
 
 * Mutant 32 of the sign-off draw survives. As drawn it changes no port; the argument is in the
   testbench README, and the wider fault of the same line is caught. Mutant 93 survived the signed-off
-  run and is caught since the rim frames were added to the `review` run, in a later commit. The bench,
-  coverage, gate-level and mutant checks were run again on that commit and passed; the whole sign-off
-  run was not repeated, since neither the RTL nor the layout changed.
+  run and is caught since the rim frames were added to the `review` run, in a later commit. A
+  third whole run (`make signoff`, commit fd01e68, same RTL and layout) gave `SIGNOFF PASS` with 30
+  checks passed, the record within 2% of runs/signoff.csv, mutant 32 the only survivor, and every
+  own check passing.
 * Under Verilator the testbench's reset timing works from rounded times, and one hand-over latency
   is not specified or checked (both listed in the testbench README).
 * The sign-off command leaves out, by its own notes: DRC density, the inside of the SRAM macros
