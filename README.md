@@ -19,12 +19,13 @@ scan with ten chains, clock gating and a written skew schedule, on an L-shaped o
 signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` calls it (about ten minutes on 4 cores from a clean clone with an empty HOME), then builds through placement (`make place`), proves the placed netlist equal to
-the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the placed DEF and holds the
+`.ci/run` calls it, then builds through placement (`make place`), proves the placed netlist equal
+to the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the placed DEF and holds the
 placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
 inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
 then the project's own checks (scan shift, four-state reset, clock latencies and skew schedule,
-floorplan on the routed design, IR feed points). `make views` writes the hand-off views.
+floorplan on the routed design, IR feed points). `make views` writes the hand-off views. From a
+clean clone with an empty HOME, `.ci/run` took about ten minutes on 4 cores.
 
 ## Tools
 
@@ -63,8 +64,8 @@ nominal wire capacitance, fast is 1.32 V and -40 C with 0.88 times; both with 5%
 
 ## Status
 
-The block is signed off: the whole sign-off runs on commits 05ec618 and fd01e68 gave `SIGNOFF PASS` in both
-modes at the slow, typical and fast corners, and every own check passed after it. signoff/pending
+The block is signed off: the whole sign-off runs on commits 05ec618 and fd01e68 gave
+`SIGNOFF PASS` in both modes at the slow, typical and fast corners, and every own check passed after it. signoff/pending
 is empty. **RTL freeze** is declared at `WINDOWS` = 17 (see the specification's RTL freeze
 section): from here on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The outline is fixed at 2,820 x 2,010 um with the 1,660 x 1,030 um notch
@@ -73,8 +74,8 @@ named in its commit. The outline is fixed at 2,820 x 2,010 um with the 1,660 x 1
 Open and unchecked:
 
 * Mutant 32 of the sign-off draw survives. As drawn it changes no port; the argument is in the
-  testbench README, and the wider fault of the same line is caught. Mutant 93 survived the signed-off
-  run and is caught since the rim frames were added to the `review` run, in a later commit. A
+  testbench README, and the wider fault of the same line is caught. Mutant 93 survived the
+  signed-off run of 05ec618 and is caught since the rim frames were added to the `review` run, in a later commit. A
   third whole run (`make signoff`, commit fd01e68, same RTL and layout) gave `SIGNOFF PASS` with 30
   checks passed, the record within 2% of runs/signoff.csv, mutant 32 the only survivor, and every
   own check passing.
@@ -84,7 +85,8 @@ Open and unchecked:
   in DRC and LVS, 192 of 28,148 RTL compare points that rest on random cycles rather than a proof,
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
   shift mode's raw resets, which is listed with its reason but not verified.
-* Hold at the fast corner has 51 ps of margin (flop to flop inside the patch store).
+* Hold at the fast corner has 51 ps of margin (flop to flop, register write data into the
+  programmed registers; see runs/worst_paths.rst).
 * The static drop's worst point doubled between the two whole runs (0.061% to 0.117%, average
   unchanged). In both it lies at the clock root's delay buffers, which stand together at the
   `clk_core` pin in the notch's inner corner, where the grid's straps end; the new tree put them
