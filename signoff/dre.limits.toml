@@ -81,3 +81,9 @@ max = 96
 [[goal]]
 figure = "bench_dropped_frames"    # FIGURE dropped_frames: frames skipped at full rate, every window enabled
 max = 0
+
+# outline, fixed at RTL freeze for 52% utilization: an L of 2,820 x 2,010 um
+# with a 1,660 x 1,030 um notch in the northeast; the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 5668200
