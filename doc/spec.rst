@@ -133,6 +133,13 @@ The lane takes a complete bank as soon as it is idle, so banks are fitted in the
 captured. It fits every enabled window of the bank in index order and offers one record for each.
 When the last record of the bank has been accepted into the result port, the bank is free.
 
+Hand-over latency: a bank is complete from the core cycle after its closing steps end, and it is
+being fitted from the cycle after the lane takes it until the cycle after the lane releases it.
+The lane takes the oldest complete bank in the second core cycle after the first cycle in which
+that bank is complete and no bank is being fitted, whichever of the two comes last, and whichever
+bank was captured or aborted before. The settings and the window lookup of the bank are used from
+the second cycle after the take.
+
 Front end
 ---------
 

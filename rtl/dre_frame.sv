@@ -488,8 +488,7 @@ module dre_frame #(
       lane_frame_lsb <= 1'b0;
     end else begin
       lane_bank      <= fitting_any ? fitting_bank : fit_next;
-      bank_ready     <= ~fitting_any & ~bank_take & (lane_bank == fit_next)
-                      & (bank_state[lane_bank] == BANK_COMPLETE);
+      bank_ready     <= ~fitting_any & ~bank_take & (bank_state[fit_next] == BANK_COMPLETE);
       lane_outer     <= copy_outer[lane_copy];
       lane_inner     <= copy_inner[lane_copy];
       lane_m00       <= copy_m00[lane_copy];
@@ -499,6 +498,19 @@ module dre_frame #(
       lane_frame_lsb <= frame_lsb[lane_bank];
     end
   end
+
+  // Hand-over latency
+  // A complete bank is taken in the second cycle after the first one in which it is complete
+  // and no bank is being fitted (specification, "The lane").
+  handover_on_time: assert property (@(posedge clk) disable iff (!rst_n)
+    !fitting_any && !bank_take && (bank_state[0] == BANK_COMPLETE || bank_state[1] == BANK_COMPLETE)
+    && $past(!fitting_any && !bank_take
+             && (bank_state[0] == BANK_COMPLETE || bank_state[1] == BANK_COMPLETE))
+    |=> bank_take);
+  handover_not_early: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_take |-> $past(!fitting_any && (bank_state[lane_bank] == BANK_COMPLETE), 1)
+                  && $past(!fitting_any && !bank_take
+                           && (bank_state[0] == BANK_COMPLETE || bank_state[1] == BANK_COMPLETE), 2));
 
   // Window lookup, two cycles from window_select
   logic [5:0]  select;
