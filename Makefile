@@ -19,7 +19,9 @@ FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pi
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl
 CTS_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/cts.tcl
-ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl
+ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
+ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
+ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/final.tcl
 
 all: place
@@ -56,8 +58,17 @@ $(BUILD)/cts/inputs.sha256: FORCE
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/cts/dre.odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
 
+$(BUILD)/eco/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(ECO_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+
+$(BUILD)/eco/before/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+
+$(BUILD)/eco/after/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/eco/dre.odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+
 $(BUILD)/final/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/eco/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 # Stages
 synth: $(SYNTH_NETLIST)
@@ -82,9 +93,30 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/dre.odb
 $(BUILD)/route/dre.odb: $(BUILD)/route/inputs.sha256
 	$(call run_layout,flow/route.tcl,$(BUILD)/route,$(BUILD)/cts/dre.odb)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/dre.odb
-$(BUILD)/final/dre.odb: $(BUILD)/final/inputs.sha256
-	$(call run_layout,flow/final.tcl,$(BUILD)/final,$(BUILD)/route/dre.odb)
+# ECO on the routed database, with slack of both modes at the sign-off corners before and after
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/dre.odb
+$(BUILD)/eco/dre.odb: $(BUILD)/eco/inputs.sha256
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco,$(BUILD)/route/dre.odb)
+
+$(BUILD)/eco/before/slack_before.rpt: export ECO_STAGE = before
+$(BUILD)/eco/before/inputs.sha256: $(BUILD)/route/dre.odb
+$(BUILD)/eco/before/slack_before.rpt: $(BUILD)/eco/before/inputs.sha256
+	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/before,$(BUILD)/route/dre.odb)
+
+$(BUILD)/eco/after/slack_after.rpt: export ECO_STAGE = after
+$(BUILD)/eco/after/inputs.sha256: $(BUILD)/eco/dre.odb
+$(BUILD)/eco/after/slack_after.rpt: $(BUILD)/eco/after/inputs.sha256
+	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/after,$(BUILD)/eco/dre.odb)
+
+$(BUILD)/eco/eco.rpt: $(BUILD)/eco/before/slack_before.rpt $(BUILD)/eco/after/slack_after.rpt
+	{ printf '%-6s %-5s %-6s %9s %9s %8s %9s %9s %8s\n' stage mode corner "setup WNS" "setup TNS" \
+	    failing "hold WNS" "hold TNS" failing; \
+	  cat $^; grep -v '^added\|^resized' $(BUILD)/eco/changes.rpt; } > $@
+	@cat $@
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/dre.odb
+$(BUILD)/final/dre.odb: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/eco.rpt
+	$(call run_layout,flow/final.tcl,$(BUILD)/final,$(BUILD)/eco/dre.odb)
 
 # GDS of the final DEF with the kit's cell and SRAM layouts
 $(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
@@ -126,6 +158,7 @@ place_global: $(BUILD)/place_global/dre.odb
 place: $(BUILD)/place/dre.odb
 cts: $(BUILD)/cts/dre.odb
 route: $(BUILD)/route/dre.odb
+eco: $(BUILD)/eco/eco.rpt
 final: $(BUILD)/final/dre.odb $(BUILD)/final/dre.gds $(BUILD)/final/dre.png
 gds: $(BUILD)/final/dre.gds
 
@@ -226,6 +259,6 @@ clean:
 
 FORCE:
 
-.PHONY: views all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
+.PHONY: views all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
   check-floorplan-selftest power-sources power-sources-check

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source $::env(TOOL_SETTINGS)
 source flow/reports.tcl
+source flow/fill.tcl
 
 set block [ord::get_db_block]
 
@@ -59,7 +60,8 @@ repair_antennas [lindex $diodes 0]
 global_connect
 check_placement -verbose
 
-# Detailed route
+# Detailed route, with the fillers and decap cells in place
+place_fillers
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 
 # Repair on routed wires
@@ -69,25 +71,13 @@ detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $output_dir/routed.spef
 read_spef $output_dir/routed.spef
+remove_fillers
 global_route -start_incremental
 repair_design {*}$electrical_margins
 detailed_placement
+place_fillers
 global_route -end_incremental
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
-
-# Fillers
-# The kit's decap cells break its Metal1 rule M1.b, so only the plain fillers go in.
-set fillers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[string match sg13g2_fill_* [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # Route report, with the router's markers that touch only the power grid counted apart
 set supplies {}
