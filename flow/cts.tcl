@@ -97,7 +97,9 @@ foreach iterm [$root_net getITerms] {
 # Chain from a tap to loads on the tap's net: a line driver at the tap where the loads are far,
 # repeaters on the way and a driver at the loads. It returns the cells from the tap on.
 # A stage takes about 0.2 ns at the slow corner whatever it drives, so repeaters stand far apart.
-set repeater_spacing 1500.0
+# At 1,500 um the branch to u_lb_ring0 ran 1.38 mm unrepeated around u_lb_ring1, and its routed
+# wire landed it 0.10 ns late at sign-off, while the placement estimate saw only 0.03.
+set repeater_spacing 1000.0
 proc build_chain {tap iterms prefix} {
   set pins {}
   set x 0.0
