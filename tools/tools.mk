@@ -41,6 +41,17 @@ define run_layout
 	@cat $(2)/time.txt
 endef
 
+# A layout script on a bad input, which must fail and print the message given:
+# $(call run_layout_fails,SCRIPT,OUTPUT_DIR,INPUT_DB,MESSAGE,ENVIRONMENT)
+define run_layout_fails
+	@mkdir -p $(2)
+	@if NUM=$(NUM) OUTPUT_DIR=$(2) INPUT_DB=$(3) SHIFT_SDC=$(SHIFT_SDC) $(5) \
+	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1; then \
+	  echo "$(2): passed on a bad input"; exit 1; fi; \
+	grep -F -e '$(4)' $(2)/dre.log || { echo "$(2): failed without '$(4)'"; tail -10 $(2)/dre.log; exit 1; }; \
+	echo "$(2): failed as it must"
+endef
+
 # Picture of a stage's DEF: $(call run_picture,SCRIPT,DEF,PNG)
 # Eight colours keep the file small enough to commit.
 define run_picture
