@@ -113,7 +113,32 @@ $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_CORNER = fast
 $(VIEWS_DIR)/fast/dre_fast.lib: $(BUILD)/final/dre.odb $(VIEW_SDC_FILE) flow/views.tcl
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/fast,$(BUILD)/final/dre.odb)
 
-views: $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib $(BUILD)/final/dre.gds
+# Scan chain list, traced through the final database and held to the stitch report
+SCAN_LIST = $(VIEWS_DIR)/dre_scan_chains.txt
+STITCH_REPORT = $(BUILD)/place_global/scan_chains.rpt
+
+$(SCAN_LIST): export SCAN_LIST_FILE = $(SCAN_LIST)
+$(SCAN_LIST): export STITCH_REPORT := $(STITCH_REPORT)
+$(SCAN_LIST): $(BUILD)/final/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
+	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(BUILD)/final/dre.odb)
+	@tail -12 $(VIEWS_DIR)/scan_list/dre.log
+
+scan-list: $(SCAN_LIST)
+
+# The list on bad copies of the database and the stitch report, each of which must fail
+SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
+
+scan-list-selftest: export SCAN_LIST_FILE = $(SCAN_LIST)
+scan-list-selftest: export STITCH_REPORT := $(STITCH_REPORT)
+scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
+	$(call run_layout,flow/scan_defects.tcl,$(SCAN_LIST_SELFTEST),$(BUILD)/final/dre.odb)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/cut,$(SCAN_LIST_SELFTEST)/bad_cut.odb,breaks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/cut/list.txt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/loop,$(SCAN_LIST_SELFTEST)/bad_loop.odb,form a loop,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/loop/list.txt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(BUILD)/final/dre.odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
+	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed"
+
+views: $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib $(BUILD)/final/dre.gds $(SCAN_LIST)
 	cp $(BUILD)/final/dre.gds $(BUILD)/final/dre.v $(BUILD)/final/dre.spef $(BUILD)/final/dre.def \
 	  $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
 	  $(FUNCTIONAL_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
@@ -161,8 +186,8 @@ SIGNOFF_PARASITICS = $(if $(filter build/dre,$(BUILD)),build/signoff/dre/parasit
 SEED ?= 1
 CHECK_OPTIONS ?=
 
-scan-shift: $(BUILD)/final/dre.odb
-	python3 scripts/scan_shift.py --netlist $(BUILD)/final/dre.v --chains $(BUILD)/place_global/scan_chains.rpt \
+scan-shift: $(BUILD)/final/dre.odb $(SCAN_LIST)
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/dre.v --chains $(SCAN_LIST) \
 	  --models $(KIT_MODELS) --simulator '$(SIM_NETLIST)' --seed $(SEED) --work $(OWN_DIR)/scan_shift \
 	  $(CHECK_OPTIONS)
 
@@ -226,6 +251,6 @@ clean:
 
 FORCE:
 
-.PHONY: views all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
+.PHONY: views scan-list scan-list-selftest all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
   check-floorplan-selftest power-sources power-sources-check

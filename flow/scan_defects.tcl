@@ -1,0 +1,79 @@
+# Bad copies of the final database and the stitch report, on which the scan list must fail
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set output_dir $::env(OUTPUT_DIR)
+
+# Flops by chain and position, from the list of the good database
+set flop_at [dict create]
+set file [open $::env(SCAN_LIST_FILE)]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 0] eq "cell" && [lindex $line 3] eq "flop"} {
+    dict set flop_at [lindex $line 1] [lindex $line 2] [lindex $line 6]
+  }
+}
+close $file
+
+proc flop {chain position} {
+  set name [dict get $::flop_at $chain $position]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# Writes the database with the SCD pins given moved to new nets, then puts them back
+proc write_moved {name moves} {
+  set undo {}
+  foreach {iterm net} $moves {
+    lappend undo $iterm [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  write_db $::output_dir/$name.odb
+  foreach {iterm net} $undo {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+}
+
+# Cut: the middle flop of chain 3 loses its scan input
+set cut [flop 3 514]
+write_moved bad_cut [list [$cut findITerm SCD] NULL]
+puts "bad_cut: SCD of [$cut getName] open"
+
+# Loop: positions 600 to 700 of chain 3 close on themselves, and 599 goes on to 701
+set head [flop 3 600]
+set tail [flop 3 700]
+set after [flop 3 701]
+set before [flop 3 599]
+write_moved bad_loop [list [$head findITerm SCD] [[$tail findITerm Q] getNet] \
+  [$after findITerm SCD] [[$before findITerm Q] getNet]]
+puts "bad_loop: SCD of [$head getName] on Q of [$tail getName]"
+
+# Fork: position 500 of chain 4 takes the scan input of position 500 of chain 3
+set joined [flop 4 500]
+set shared [[[flop 3 500] findITerm SCD] getNet]
+write_moved bad_fork [list [$joined findITerm SCD] $shared]
+puts "bad_fork: SCD of [$joined getName] on net [$shared getName]"
+
+# Length: the stitch report claims one flop more on chain 5
+set file [open $::env(STITCH_REPORT)]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+set out [open $output_dir/bad_length.rpt w]
+foreach line $lines {
+  if {[regexp {^5(\s+\S+\s+)(\d+)(.*)$} $line -> middle flops rest]} {
+    set line "5$middle[expr {$flops + 1}]$rest"
+  }
+  puts $out $line
+}
+close $out
+puts "bad_length: chain 5 stitched with one flop more"
