@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of the routed netlist and shifts a pattern through every chain in the simulator."""
+"""Holds the scan chain list to the routed netlist and shifts a pattern through every chain in the simulator."""
 
 import argparse
 import os
@@ -13,6 +13,9 @@ SIM_TIMEOUT = 1800
 BUFFER_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf\w+$")
+LATCH_CELL = re.compile(r"^sg13g2_dl[hl]r?q?_\d+$")
+FLOP_CHECKS = 16
+BENCH_PINS = ("scan_en", "test_mode", "rst_core_n", "rst_pix_n", "rst_cfg_n")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_\w*lgcp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
@@ -155,124 +158,198 @@ class Netlist:
         raise CheckError(f"loop behind net {net}")
 
 
-# Chains
+# Chain list
 
-def read_stitch_report(path):
+def read_scan_list(path):
+    periods = {}
+    holds = {}
     chains = {}
-    with open(path) as report:
-        lines = report.read().splitlines()
-    if not lines or not lines[0].split()[:3] == ["chain", "clock", "flops"]:
-        raise CheckError(f"{path}: no chain table")
-    for line in lines[1:]:
-        if not line.strip():
-            continue
+    names = set()
+    header = {}
+    end = None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
         fields = line.split()
-        if len(fields) < 5 or not fields[0].isdigit():
-            raise CheckError(f"{path}: unparsed line: {line}")
-        last = fields[-1].replace("\\", "")
-        chains[int(fields[0])] = {"clock": fields[1], "flops": int(fields[2]), "last": last}
+        if not fields or fields[0].startswith("#"):
+            continue
+        where = f"{path}, line {number}"
+        if end is not None:
+            raise CheckError(f"{where}: text after the end line")
+        key = fields[0]
+        try:
+            if key in ("format", "design") and len(fields) >= 2:
+                header[key] = fields[1:]
+            elif key == "shift_clock" and len(fields) == 3:
+                periods[fields[1]] = float(fields[2])
+            elif key == "hold" and len(fields) == 4 and set(fields[2:]) <= {"0", "1"}:
+                holds[fields[1]] = (int(fields[2]), int(fields[3]))
+            elif key == "chain" and len(fields) == 9:
+                index = int(fields[1])
+                if index in chains:
+                    raise CheckError(f"{where}: chain {index} twice")
+                chains[index] = {"index": index, "in": fields[2], "out": fields[3], "clock": fields[4],
+                                 "edge": fields[5], "length": int(fields[6]), "lockups": int(fields[7]),
+                                 "inverted": int(fields[8]), "cells": []}
+            elif key == "cell" and len(fields) == 7 and fields[3] in ("flop", "lockup"):
+                index, position = int(fields[1]), int(fields[2])
+                if index not in chains:
+                    raise CheckError(f"{where}: cell of chain {index}, which has no chain line")
+                cells = chains[index]["cells"]
+                if position != len(cells) + 1:
+                    raise CheckError(f"{where}: position {position} after {len(cells)}")
+                if fields[6] in names:
+                    raise CheckError(f"{where}: {fields[6]} is listed twice")
+                names.add(fields[6])
+                cells.append({"kind": fields[3], "inverted": int(fields[4]), "cell": fields[5], "name": fields[6]})
+            elif key == "end" and len(fields) == 5 and fields[2] == "flops" and fields[4] == "lockups":
+                end = (int(fields[1]), int(fields[3]))
+            else:
+                raise CheckError(f"{where}: unparsed line: {line}")
+        except ValueError:
+            raise CheckError(f"{where}: unparsed line: {line}")
+    if header.get("format") != ["dre_scan_chains", "1"] or header.get("design") != ["dre"]:
+        raise CheckError(f"{path}: no format 1 header for design dre")
+    if end is None:
+        raise CheckError(f"{path}: no end line, the list is cut short")
     if sorted(chains) != list(range(CHAIN_COUNT)):
         raise CheckError(f"{path}: chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
-    return chains
+    for chain in chains.values():
+        chain["flops"] = [cell["name"] for cell in chain["cells"] if cell["kind"] == "flop"]
+        if len(chain["flops"]) != chain["length"] or len(chain["cells"]) != chain["length"] + chain["lockups"]:
+            raise CheckError(f"{path}: chain {chain['index']} has {len(chain['cells'])} cell lines for "
+                             f"length {chain['length']} and {chain['lockups']} lockups")
+    totals = (sum(chain["length"] for chain in chains.values()), sum(chain["lockups"] for chain in chains.values()))
+    if totals != end:
+        raise CheckError(f"{path}: end line counts {end}, chains hold {totals}")
+    missing = [pin for pin in BENCH_PINS if pin not in holds]
+    unknown = [pin for pin in holds if pin not in BENCH_PINS]
+    if missing or unknown:
+        raise CheckError(f"{path}: held pins differ from the bench's: missing {missing}, unknown {unknown}")
+    clocks = {chain["clock"] for chain in chains.values()}
+    if set(periods) != clocks or len(set(periods.values())) != 1:
+        raise CheckError(f"{path}: shift clocks {periods} do not match the chains' clocks {sorted(clocks)} "
+                         f"at one period")
+    return {"path": path, "periods": periods, "holds": holds, "chains": chains}
 
+
+# Chains of the netlist
 
 def trace_chain(netlist, index):
     port_in = f"scan_in[{index}]"
     port_out = f"scan_out[{index}]"
-    flops = []
-    parities = []
+    items = []
     problems = []
     net = port_in
     parity = 0
     visited = set()
     while True:
         reached = netlist.reach(net, parity)
-        scan_pins = [(item[0], link) for kind, item, link in reached
-                     if kind == "pin" and item[1] == "SCD" and SCAN_FLOP_CELL.match(netlist.cells[item[0]][0])]
+        scan_pins = []
+        for kind, item, link in reached:
+            if kind != "pin":
+                continue
+            cell = netlist.cells[item[0]][0]
+            if item[1] == "SCD" and SCAN_FLOP_CELL.match(cell):
+                scan_pins.append((item[0], "flop", link))
+            elif item[1] == "D" and LATCH_CELL.match(cell):
+                scan_pins.append((item[0], "lockup", link))
         ports = [(item, link) for kind, item, link in reached if kind == "net" and item in netlist.outputs]
         scan_ports = [(item, link) for item, link in ports if item.startswith("scan_out[")]
         if len(scan_pins) + len(scan_ports) > 1:
-            targets = [name for name, _ in scan_pins] + [item for item, _ in scan_ports]
-            problems.append(f"forks after {len(flops)} flops into {', '.join(targets[:4])}")
+            targets = [name for name, _, _ in scan_pins] + [item for item, _ in scan_ports]
+            problems.append(f"forks after {len(items)} cells into {', '.join(targets[:4])}")
             break
         if scan_ports:
             item, link = scan_ports[0]
             if item != port_out:
                 problems.append(f"ends on {item}")
-            return flops, parities, link, problems
+            return items, link, problems
         if not scan_pins:
-            problems.append(f"breaks after {len(flops)} flops at net {net}")
+            problems.append(f"breaks after {len(items)} cells at net {net}")
             break
-        name, link = scan_pins[0]
+        name, kind, link = scan_pins[0]
         if name in visited:
             problems.append(f"loops back to {name}")
             break
         visited.add(name)
-        flops.append(name)
-        parities.append(link)
+        items.append({"name": name, "kind": kind, "inverted": link})
         net = netlist.cells[name][1].get("Q", "")
         parity = link
-    return flops, parities, None, problems
+    return items, None, problems
 
 
-def check_structure(netlist, report):
-    chains = []
+def check_structure(netlist, scan_list):
     problems = []
     on_chain = set()
+    results = {}
     for index in range(CHAIN_COUNT):
-        flops, parities, out_parity, chain_problems = trace_chain(netlist, index)
-        expected = report[index]
-        if len(flops) != expected["flops"]:
-            chain_problems.append(f"{len(flops)} flops traced, {expected['flops']} stitched")
-        if flops and flops[-1] != expected["last"]:
-            chain_problems.append(f"last flop {flops[-1]}, stitched {expected['last']}")
+        listed = scan_list["chains"][index]
+        items, out_parity, chain_problems = trace_chain(netlist, index)
+        if (listed["in"], listed["out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            chain_problems.append(f"listed on ports {listed['in']} and {listed['out']}")
+        for position, (traced, cell) in enumerate(zip(items, listed["cells"]), 1):
+            if (traced["name"], traced["kind"]) != (cell["name"], cell["kind"]):
+                chain_problems.append(f"position {position} is {traced['kind']} {traced['name']} in the netlist, "
+                                      f"{cell['kind']} {cell['name']} in the list")
+                break
+            if traced["inverted"] != cell["inverted"]:
+                chain_problems.append(f"position {position} ({cell['name']}) inverted {traced['inverted']}, "
+                                      f"listed {cell['inverted']}")
+                break
+        if len(items) != len(listed["cells"]):
+            chain_problems.append(f"{len(items)} cells traced, {len(listed['cells'])} listed")
+        if out_parity is not None and out_parity != listed["inverted"]:
+            chain_problems.append(f"scan_out inverted {out_parity}, listed {listed['inverted']}")
+        expected_clock = (listed["clock"], {"rising": 0, "falling": 1}.get(listed["edge"]))
         clocks = {}
-        for name in flops:
-            clock_net = netlist.cells[name][1].get("CLK", "")
-            kind, source, parity = netlist.source(clock_net)
-            key = source if kind == "port" and parity == 0 else f"{kind} {source}"
+        for item in items:
+            if item["kind"] != "flop":
+                continue
+            name = item["name"]
+            kind, source, parity = netlist.source(netlist.cells[name][1].get("CLK", ""))
+            key = (source, parity) if kind == "port" else (f"{kind} {source}", None)
             clocks[key] = clocks.get(key, 0) + 1
             enable = netlist.source(netlist.cells[name][1].get("SCE", ""))
-            if enable[:1] + enable[1:2] != ("port", "scan_en") or enable[2] != 0:
+            if enable[:2] != ("port", "scan_en") or enable[2] != 0:
                 chain_problems.append(f"{name} takes its shift enable from {enable[1]}")
-        if set(clocks) - {expected["clock"]}:
-            chain_problems.append(f"clocks {clocks}, stitched on {expected['clock']}")
-        on_chain.update(flops)
-        chains.append({
-            "index": index,
-            "flops": flops,
-            "parities": parities,
-            "out_parity": out_parity if out_parity is not None else 0,
-            "problems": chain_problems,
-        })
+        if set(clocks) - {expected_clock}:
+            chain_problems.append(f"clocks {clocks}, listed on {listed['clock']} {listed['edge']}")
+        on_chain.update(item["name"] for item in items)
+        results[index] = {"traced": len(items), "problems": chain_problems}
         problems += [f"chain {index}: {text}" for text in chain_problems]
     scan_flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP_CELL.match(cell)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
-    return chains, problems, len(scan_flops)
+    return results, problems, len(scan_flops)
 
 
 # Simulation
 
-def write_map(path, netlist, chains, report):
-    lengths = [report[index]["flops"] for index in range(CHAIN_COUNT)]
-    traced = [len(chain["flops"]) for chain in chains]
-    longest = max(lengths + traced + [1])
+def write_map(path, netlist, scan_list):
+    chains = [scan_list["chains"][index] for index in range(CHAIN_COUNT)]
+    lengths = [chain["length"] for chain in chains]
+    longest = max(lengths + [1])
+    period = next(iter(scan_list["periods"].values()))
 
     def bits(values):
         return f"{longest}'b" + "".join(str(value) for value in reversed(values + [0] * (longest - len(values))))
 
     with open(path, "w") as out:
-        out.write("// Generated by scripts/scan_shift.py from the routed netlist and the stitch report\n\n")
+        out.write("// Generated by scripts/scan_shift.py from the scan chain list and the routed netlist\n\n")
         out.write("package scan_shift_map;\n")
         out.write(f"  localparam int CHAINS = {CHAIN_COUNT};\n")
         out.write(f"  localparam int MAX_LENGTH = {longest};\n")
+        out.write(f"  localparam int FLOP_CHECKS = {FLOP_CHECKS};\n")
+        out.write(f"  localparam real HALF_PERIOD = {period / 2};\n")
+        for pin in BENCH_PINS:
+            out.write(f"  localparam bit SHIFT_{pin.upper()} = 1'b{scan_list['holds'][pin][0]};\n")
         out.write(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
-        out.write(f"  localparam int TRACED [CHAINS] = '{{{', '.join(map(str, traced))}}};\n")
-        out.write(f"  localparam bit OUT_INVERT [CHAINS] = '{{{', '.join(str(chain['out_parity']) for chain in chains)}}};\n")
+        out.write(f"  localparam bit OUT_INVERT [CHAINS] = '{{{', '.join(str(chain['inverted']) for chain in chains)}}};\n")
         out.write("  localparam bit [MAX_LENGTH-1:0] FLOP_INVERT [CHAINS] = '{\n    ")
-        out.write(",\n    ".join(bits(chain["parities"]) for chain in chains))
+        flop_inversions = [[cell["inverted"] for cell in chain["cells"] if cell["kind"] == "flop"] for chain in chains]
+        out.write(",\n    ".join(bits(values) for values in flop_inversions))
         out.write("\n  };\nendpackage\n\n")
         out.write("module scan_shift_probe (\n")
         out.write("  output logic [scan_shift_map::MAX_LENGTH-1:0] flop_bits [scan_shift_map::CHAINS]\n);\n")
@@ -280,17 +357,19 @@ def write_map(path, netlist, chains, report):
             index = chain["index"]
             out.write(f"\n  // chain {index}\n")
             for position, name in enumerate(chain["flops"]):
-                q_net = netlist.cells[name][1]["Q"]
-                out.write(f"  assign flop_bits[{index}][{position}] = scan_shift_tb.dut.{Netlist.reference(q_net)};\n")
+                # A listed name that the netlist lacks reads as X, so that its checks fail.
+                q_net = netlist.cells.get(name, (None, {}))[1].get("Q")
+                value = f"scan_shift_tb.dut.{Netlist.reference(q_net)}" if q_net else "1'bx"
+                out.write(f"  assign flop_bits[{index}][{position}] = {value};\n")
             for position in range(len(chain["flops"]), longest):
                 out.write(f"  assign flop_bits[{index}][{position}] = 1'b0;\n")
         out.write("endmodule\n")
 
 
-def simulate(args, netlist, chains, report, work, label):
+def simulate(args, netlist, scan_list, work, label):
     os.makedirs(work, exist_ok=True)
     map_path = os.path.join(work, "scan_shift_map.sv")
-    write_map(map_path, netlist, chains, report)
+    write_map(map_path, netlist, scan_list)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as out:
         for path in args.models + [netlist.path, map_path,
@@ -314,7 +393,7 @@ def simulate(args, netlist, chains, report, work, label):
     problems = []
     results = {}
     for match in re.finditer(r"^CHAIN (\d+) length (\d+) outputs (\d+) output_errors (\d+) "
-                             r"flops (\d+) flop_errors (\d+)$", text, re.M):
+                             r"flop_checks (\d+) flop_errors (\d+)$", text, re.M):
         results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
     mismatches = re.findall(r"^MISMATCH .*$", text, re.M)
     for line in mismatches[:10]:
@@ -323,37 +402,37 @@ def simulate(args, netlist, chains, report, work, label):
         problems.append(f"simulator exit {code}, see {log_path}")
     if "SCAN SHIFT DONE" not in text:
         problems.append("the bench did not finish clean")
-    for chain in chains:
-        index = chain["index"]
+    for index in range(CHAIN_COUNT):
+        chain = scan_list["chains"][index]
         if index not in results:
             problems.append(f"chain {index}: no result line in {log_path}")
             continue
-        length, outputs, output_errors, flops, flop_errors = results[index]
+        length, outputs, output_errors, flop_checks, flop_errors = results[index]
         if output_errors or flop_errors:
             problems.append(f"chain {index}: {output_errors} of {outputs} output bits and "
-                            f"{flop_errors} of {flops} flop bits wrong")
-        elif outputs < length or flops != len(chain["flops"]) or flops == 0:
-            problems.append(f"chain {index}: only {outputs} output bits and {flops} flops checked")
+                            f"{flop_errors} of {flop_checks} flop bits wrong")
+        elif length != chain["length"] or outputs < length or flop_checks != FLOP_CHECKS * length or length == 0:
+            problems.append(f"chain {index}: only {outputs} output bits and {flop_checks} flop bits checked")
     return problems, results
 
 
-def run_check(args, netlist_path, work, label):
+def run_check(args, netlist_path, list_path, work, label):
     netlist = Netlist(netlist_path)
-    report = read_stitch_report(args.chains)
-    chains, structure_problems, flop_count = check_structure(netlist, report)
-    sim_problems, results = simulate(args, netlist, chains, report, work, label)
+    scan_list = read_scan_list(list_path)
+    structure, structure_problems, flop_count = check_structure(netlist, scan_list)
+    sim_problems, results = simulate(args, netlist, scan_list, work, label)
 
-    print(f"{label}: {netlist_path}, {flop_count} scan flops")
-    print(f"{'chain':>5} {'clock':<9} {'stitched':>8} {'traced':>6} {'out bits':>8} {'flop bits':>9} {'errors':>6}  result")
-    for chain in chains:
-        index = chain["index"]
-        outputs, errors, flops = "-", "-", "-"
+    print(f"{label}: {netlist_path} against {list_path}, {flop_count} scan flops")
+    print(f"{'chain':>5} {'clock':<9} {'listed':>6} {'traced':>6} {'out bits':>8} {'flop bits':>9} {'errors':>6}  result")
+    for index in range(CHAIN_COUNT):
+        listed = scan_list["chains"][index]
+        outputs, errors, flop_checks = "-", "-", "-"
         if index in results:
-            _, outputs, output_errors, flops, flop_errors = results[index]
+            _, outputs, output_errors, flop_checks, flop_errors = results[index]
             errors = output_errors + flop_errors
-        failed = chain["problems"] or any(text.startswith(f"chain {index}:") for text in sim_problems)
-        print(f"{index:>5} {report[index]['clock']:<9} {report[index]['flops']:>8} {len(chain['flops']):>6} "
-              f"{outputs:>8} {flops:>9} {errors:>6}  {'FAIL' if failed else 'pass'}")
+        failed = structure[index]["problems"] or any(text.startswith(f"chain {index}:") for text in sim_problems)
+        print(f"{index:>5} {listed['clock']:<9} {listed['length']:>6} {structure[index]['traced']:>6} "
+              f"{outputs:>8} {flop_checks:>9} {errors:>6}  {'FAIL' if failed else 'pass'}")
     for text in structure_problems:
         print(f"  structure: {text}")
     for text in sim_problems:
@@ -379,29 +458,84 @@ def swap_scan_inputs(netlist, first, second, path):
         out.write(text)
 
 
+# Bad lists for the self-test, written from the good one
+def write_list_with(path, source, edit):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    with open(path, "w") as out:
+        out.write("\n".join(edit(lines)) + "\n")
+
+
+def swap_listed(lines, chain, position):
+    cells = [number for number, line in enumerate(lines)
+             if line.split()[:3] == ["cell", str(chain), str(position)]
+             or line.split()[:3] == ["cell", str(chain), str(position + 1)]]
+    if len(cells) != 2:
+        raise CheckError(f"self-test: no positions {position} and {position + 1} on chain {chain}")
+    first, second = (lines[number].split() for number in cells)
+    first[4:], second[4:] = second[4:], first[4:]
+    lines[cells[0]], lines[cells[1]] = " ".join(first), " ".join(second)
+    return lines
+
+
+def drop_last_listed(lines, chain):
+    cells = [number for number, line in enumerate(lines) if line.split()[:2] == ["cell", str(chain)]]
+    chain_line = [number for number, line in enumerate(lines) if line.split()[:2] == ["chain", str(chain)]]
+    end_line = [number for number, line in enumerate(lines) if line.split()[:1] == ["end"]]
+    if not cells or len(chain_line) != 1 or len(end_line) != 1:
+        raise CheckError(f"self-test: chain {chain} not found in the list")
+    fields = lines[chain_line[0]].split()
+    fields[6] = str(int(fields[6]) - 1)
+    lines[chain_line[0]] = " ".join(fields)
+    fields = lines[end_line[0]].split()
+    fields[1] = str(int(fields[1]) - 1)
+    lines[end_line[0]] = " ".join(fields)
+    del lines[cells[-1]]
+    return lines
+
+
 def selftest(args):
     netlist = Netlist(args.netlist)
-    report = read_stitch_report(args.chains)
-    chains, problems, _ = check_structure(netlist, report)
+    scan_list = read_scan_list(args.chains)
+    _, problems, _ = check_structure(netlist, scan_list)
     if problems:
-        raise CheckError("self-test needs a netlist whose chains pass: " + "; ".join(problems[:3]))
-    flops = {chain["index"]: chain["flops"] for chain in chains}
+        raise CheckError("self-test needs a netlist and list that agree: " + "; ".join(problems[:3]))
+    flops = {index: scan_list["chains"][index]["flops"] for index in range(CHAIN_COUNT)}
     same_length = [index for index in range(8) if len(flops[index]) == len(flops[0])]
     if len(same_length) < 2:
         raise CheckError("self-test: no two chains of one length")
+
+    # Netlists with two scan inputs swapped, against the good list
     cases = [
         ("within chain 3", flops[3][len(flops[3]) // 3], flops[3][2 * len(flops[3]) // 3]),
         (f"across chains 0 and {same_length[1]}", flops[0][len(flops[0]) // 2],
          flops[same_length[1]][len(flops[0]) // 2]),
     ]
-    survivors = []
+    runs = []
     for number, (label, first, second) in enumerate(cases, 1):
         work = os.path.join(args.work, f"selftest_{number}")
         os.makedirs(work, exist_ok=True)
         path = os.path.join(work, "dre_swapped.v")
         swap_scan_inputs(netlist, first, second, path)
-        print(f"\nself-test {number}: scan inputs of {first} and {second} swapped ({label})")
-        structure_problems, sim_problems = run_check(args, path, work, f"self-test {number}")
+        runs.append((label, f"scan inputs of {first} and {second} swapped in the netlist", path, args.chains, work))
+
+    # Bad lists against the good netlist
+    lists = [
+        ("list order", "positions 300 and 301 of chain 6 swapped in the list",
+         lambda lines: swap_listed(lines, 6, 300)),
+        ("list length", "the last flop of chain 8 left out of the list", lambda lines: drop_last_listed(lines, 8)),
+    ]
+    for number, (label, text, edit) in enumerate(lists, len(runs) + 1):
+        work = os.path.join(args.work, f"selftest_{number}")
+        os.makedirs(work, exist_ok=True)
+        path = os.path.join(work, "dre_scan_chains.txt")
+        write_list_with(path, args.chains, edit)
+        runs.append((label, text, args.netlist, path, work))
+
+    survivors = []
+    for number, (label, text, netlist_path, list_path, work) in enumerate(runs, 1):
+        print(f"\nself-test {number}: {text} ({label})")
+        structure_problems, sim_problems = run_check(args, netlist_path, list_path, work, f"self-test {number}")
         if not structure_problems:
             survivors.append(f"{label}: the chain trace passed")
         if not sim_problems:
@@ -411,21 +545,22 @@ def selftest(args):
         for text in survivors:
             print(f"SELF-TEST FAIL: {text}")
         return 1
-    print("SELF-TEST PASS: both swapped netlists failed the trace and the simulation")
+    print(f"SELF-TEST PASS: all {len(runs)} bad inputs failed the trace and the simulation")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain table of the stitch stage")
+    parser.add_argument("--chains", required=True, help="scan chain list of the final database")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {seed} and {plusargs} to fill in")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--shifts", type=int, default=0, help="shift cycles (default twice the longest chain)")
-    parser.add_argument("--selftest", action="store_true", help="run on two netlists with swapped scan inputs")
+    parser.add_argument("--selftest", action="store_true",
+                        help="run on two netlists with swapped scan inputs and on two bad lists")
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains] + args.models:
@@ -435,7 +570,7 @@ def main():
     try:
         if args.selftest:
             return selftest(args)
-        structure_problems, sim_problems = run_check(args, args.netlist, args.work, "scan shift")
+        structure_problems, sim_problems = run_check(args, args.netlist, args.chains, args.work, "scan shift")
     except CheckError as error:
         print(f"SCAN SHIFT FAIL: {error}")
         return 1

@@ -5,8 +5,6 @@
 module scan_shift_tb;
   import scan_shift_map::*;
 
-  localparam real HALF_PERIOD = 20.0;
-
   logic        clk_core = 1'b0;
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -20,11 +18,11 @@ module scan_shift_tb;
 
   dre dut (
     .clk_core   (clk_core),
-    .rst_core_n (1'b1),
+    .rst_core_n (SHIFT_RST_CORE_N),
     .clk_pix    (clk_pix),
-    .rst_pix_n  (1'b1),
+    .rst_pix_n  (SHIFT_RST_PIX_N),
     .clk_cfg    (clk_cfg),
-    .rst_cfg_n  (1'b1),
+    .rst_cfg_n  (SHIFT_RST_CFG_N),
     .pix_valid  (1'b0),
     .pix_data   (12'd0),
     .pix_sof    (1'b0),
@@ -38,15 +36,15 @@ module scan_shift_tb;
     .reg_wdata  (32'd0),
     .reg_rdata  (reg_rdata),
     .reg_ack    (reg_ack),
-    .scan_en    (1'b1),
-    .test_mode  (1'b1),
+    .scan_en    (SHIFT_SCAN_EN),
+    .test_mode  (SHIFT_TEST_MODE),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
   scan_shift_probe probe (.flop_bits(flop_bits));
 
-  // All three clocks at 25 MHz in shift
+  // All three clocks at the listed shift period, with the held pins at their shift values
   always #HALF_PERIOD begin
     clk_core = ~clk_core;
     clk_pix  = ~clk_pix;
@@ -56,7 +54,7 @@ module scan_shift_tb;
   bit pattern [CHAINS][$];
   int out_checked [CHAINS];
   int out_errors [CHAINS];
-  int flops_checked [CHAINS];
+  int flop_checks [CHAINS];
   int flop_errors [CHAINS];
   int reported;
 
@@ -80,10 +78,10 @@ module scan_shift_tb;
 
   task automatic check_flops(int shifts);
     for (int k = 0; k < CHAINS; k++) begin
-      for (int p = 0; p < TRACED[k]; p++) begin
+      for (int p = 0; p < LENGTH[k]; p++) begin
         bit expected;
         expected = pattern[k][shifts - 1 - p] ^ FLOP_INVERT[k][p];
-        flops_checked[k]++;
+        flop_checks[k]++;
         if (flop_bits[k][p] !== expected) begin
           flop_errors[k]++;
           if (reported < 40) begin
@@ -113,7 +111,8 @@ module scan_shift_tb;
     for (shifts = 1; shifts <= total; shifts++) begin
       @(negedge clk_core);
       check_outputs(shifts);
-      if (shifts == MAX_LENGTH + 8) begin
+      // Flops are read over several shifts, so that a wrong order shows even where two bits agree
+      if (shifts > MAX_LENGTH && shifts <= MAX_LENGTH + FLOP_CHECKS) begin
         check_flops(shifts);
       end
       for (int k = 0; k < CHAINS; k++) begin
@@ -124,8 +123,8 @@ module scan_shift_tb;
 
     errors = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      $display("CHAIN %0d length %0d outputs %0d output_errors %0d flops %0d flop_errors %0d",
-               k, LENGTH[k], out_checked[k], out_errors[k], flops_checked[k], flop_errors[k]);
+      $display("CHAIN %0d length %0d outputs %0d output_errors %0d flop_checks %0d flop_errors %0d",
+               k, LENGTH[k], out_checked[k], out_errors[k], flop_checks[k], flop_errors[k]);
       errors += out_errors[k] + flop_errors[k];
     end
     if (errors != 0) begin
