@@ -229,6 +229,7 @@ own-checks-selftest: final
 	for check in scan-shift reset-xcheck clock-report; do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # Sign-off: the command, then the own checks, all run whatever fails
