@@ -30,10 +30,10 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # Settings of the place-and-route tool's own, for the stages from the clock tree on
 LAYOUT_SETTINGS = tools/layout_settings.tcl
 
-# A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB)
+# A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB[,ENVIRONMENT])
 define run_layout
 	@mkdir -p $(2)
-	NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
+	$(4) NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
 	  FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) SHIFT_SDC=$(SHIFT_SDC) TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
 	  /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/time.txt \
 	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1 \
