@@ -125,7 +125,8 @@ $(SCAN_LIST): $(BUILD)/final/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_lis
 
 scan-list: $(SCAN_LIST)
 
-# The list on bad copies of the database and the stitch report, each of which must fail
+# The list on bad copies of the database and the stitch report, each of which must fail, and on a
+# good copy with a lockup latch, which it must list
 SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
 
 scan-list-selftest: export SCAN_LIST_FILE = $(SCAN_LIST)
@@ -136,7 +137,13 @@ scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/loop,$(SCAN_LIST_SELFTEST)/bad_loop.odb,form a loop,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/loop/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(BUILD)/final/dre.odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
-	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed"
+	$(call run_layout,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/lockup,$(SCAN_LIST_SELFTEST)/lockup.odb,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/lockup/list.txt)
+	@awk '$$1 == "chain" && $$2 == 8 && $$7 == 254 && $$8 == 1 { chain = 1 } \
+	  $$1 == "cell" && $$2 == 8 && $$3 == 101 && $$4 == "lockup" { cell = 1 } \
+	  END { exit !(chain && cell) }' $(SCAN_LIST_SELFTEST)/lockup/list.txt \
+	  || { echo "lockup case: no latch listed at position 101 of chain 8"; exit 1; }
+	@grep -E '^chain +8 |^cell +8 +10[012] ' $(SCAN_LIST_SELFTEST)/lockup/list.txt
+	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed, and the lockup case is listed"
 
 views: $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib $(BUILD)/final/dre.gds $(SCAN_LIST)
 	cp $(BUILD)/final/dre.gds $(BUILD)/final/dre.v $(BUILD)/final/dre.spef $(BUILD)/final/dre.def \

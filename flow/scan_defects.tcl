@@ -1,4 +1,5 @@
-# Bad copies of the final database and the stitch report, on which the scan list must fail
+# Bad copies of the final database and the stitch report, on which the scan list must fail, and
+# one good copy with a lockup latch
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -77,3 +78,18 @@ foreach line $lines {
 }
 close $out
 puts "bad_length: chain 5 stitched with one flop more"
+
+# Lockup: a latch between positions 100 and 101 of chain 8, open while their clock is low
+# This copy is good, and the list must show the latch at position 101 with the length unchanged.
+set before [flop 8 100]
+set after [flop 8 101]
+set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_test]
+[$latch findITerm D] connect [[$before findITerm Q] getNet]
+[$latch findITerm GATE_N] connect [[$before findITerm CLK] getNet]
+[$latch findITerm RESET_B] connect [[$before findITerm RESET_B] getNet]
+set latch_net [odb::dbNet_create $block scan_lockup_test_q]
+[$latch findITerm Q] connect $latch_net
+[$after findITerm SCD] disconnect
+[$after findITerm SCD] connect $latch_net
+write_db $output_dir/lockup.odb
+puts "lockup: [$latch getName] between [$before getName] and [$after getName]"
