@@ -316,7 +316,7 @@ def check_structure(netlist, scan_list):
         if set(clocks) - {expected_clock}:
             chain_problems.append(f"clocks {clocks}, listed on {listed['clock']} {listed['edge']}")
         on_chain.update(item["name"] for item in items)
-        results[index] = {"traced": len(items), "problems": chain_problems}
+        results[index] = {"traced": sum(item["kind"] == "flop" for item in items), "problems": chain_problems}
         problems += [f"chain {index}: {text}" for text in chain_problems]
     scan_flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP_CELL.match(cell)]
     off_chain = [name for name in scan_flops if name not in on_chain]
@@ -494,6 +494,46 @@ def drop_last_listed(lines, chain):
     return lines
 
 
+# A good pair for the self-test: a lockup latch after one flop of a chain, in the netlist and the list
+def insert_lockup(netlist, scan_list, chain, position, netlist_path, list_path):
+    flops = scan_list["chains"][chain]["flops"]
+    before, after = flops[position - 1], flops[position]
+    pins = netlist.cells[before][1]
+    text = netlist.text
+    start, end = netlist.spans[after]
+    statement, count = re.subn(r"\.SCD\s*\([^()]*\)", ".SCD(scan_lockup_test_q)", text[start:end])
+    wire = re.search(r"^\s*wire\b", text, re.M)
+    if count != 1 or not wire or wire.start() > start:
+        raise CheckError(f"self-test: cannot put a latch before {after}")
+    close = text.index("endmodule", end)
+    latch = (f" sg13g2_dllrq_1 scan_lockup_test (.D({Netlist.reference(pins['Q'])}), "
+             f".GATE_N({Netlist.reference(pins['CLK'])}), .RESET_B({Netlist.reference(pins['RESET_B'])}), "
+             f".Q(scan_lockup_test_q));\n")
+    with open(netlist_path, "w") as out:
+        out.write(text[:wire.start()] + "\n wire scan_lockup_test_q;" + text[wire.start():start] + statement
+                  + text[end:close] + latch + text[close:])
+
+    with open(scan_list["path"]) as handle:
+        lines = handle.read().splitlines()
+    edited = []
+    for line in lines:
+        fields = line.split()
+        if fields[:2] == ["chain", str(chain)]:
+            fields[7] = str(int(fields[7]) + 1)
+        elif fields[:1] == ["end"]:
+            fields[3] = str(int(fields[3]) + 1)
+        elif fields[:2] == ["cell", str(chain)] and int(fields[2]) > position:
+            fields[2] = str(int(fields[2]) + 1)
+        else:
+            edited.append(line)
+            if fields[:3] == ["cell", str(chain), str(position)]:
+                edited.append(f"cell {chain} {position + 1} lockup 0 sg13g2_dllrq_1 scan_lockup_test")
+            continue
+        edited.append(" ".join(fields))
+    with open(list_path, "w") as out:
+        out.write("\n".join(edited) + "\n")
+
+
 def selftest(args):
     netlist = Netlist(args.netlist)
     scan_list = read_scan_list(args.chains)
@@ -532,6 +572,13 @@ def selftest(args):
         write_list_with(path, args.chains, edit)
         runs.append((label, text, args.netlist, path, work))
 
+    # A latch that the list marks, which must pass
+    lockup_work = os.path.join(args.work, f"selftest_{len(runs) + 1}")
+    os.makedirs(lockup_work, exist_ok=True)
+    lockup_netlist = os.path.join(lockup_work, "dre_lockup.v")
+    lockup_list = os.path.join(lockup_work, "dre_scan_chains.txt")
+    insert_lockup(netlist, scan_list, 8, 100, lockup_netlist, lockup_list)
+
     survivors = []
     for number, (label, text, netlist_path, list_path, work) in enumerate(runs, 1):
         print(f"\nself-test {number}: {text} ({label})")
@@ -540,12 +587,19 @@ def selftest(args):
             survivors.append(f"{label}: the chain trace passed")
         if not sim_problems:
             survivors.append(f"{label}: the simulation passed")
+    number = len(runs) + 1
+    print(f"\nself-test {number}: a lockup latch after position 100 of chain 8, in the netlist and the list")
+    structure_problems, sim_problems = run_check(args, lockup_netlist, lockup_list, lockup_work,
+                                                 f"self-test {number}")
+    if structure_problems or sim_problems:
+        survivors.append("lockup latch: the good netlist and list failed")
     print()
     if survivors:
         for text in survivors:
             print(f"SELF-TEST FAIL: {text}")
         return 1
-    print(f"SELF-TEST PASS: all {len(runs)} bad inputs failed the trace and the simulation")
+    print(f"SELF-TEST PASS: all {len(runs)} bad inputs failed the trace and the simulation, "
+          f"and the netlist with a lockup latch passed")
     return 0
 
 
@@ -560,7 +614,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--shifts", type=int, default=0, help="shift cycles (default twice the longest chain)")
     parser.add_argument("--selftest", action="store_true",
-                        help="run on two netlists with swapped scan inputs and on two bad lists")
+                        help="run on two netlists with swapped scan inputs, two bad lists and a lockup latch")
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains] + args.models:
