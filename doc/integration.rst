@@ -89,29 +89,93 @@ period, are: pixel inputs 4.5 ns, ``res_ready`` and the result outputs 3.5 ns, t
 Scan
 ----
 
-Ten chains, stitched by location: scan_in[0] to scan_in[7] and scan_out[0] to scan_out[7] on
-``clk_core`` (about 1,028 flops each), scan_in[8] / scan_out[8] on ``clk_pix`` (254) and
-scan_in[9] / scan_out[9] on ``clk_cfg`` (79). The tester holds ``test_mode`` at 1 through shift
-and capture, which bypasses the reset synchronizers, and shifts all three clocks at 25 MHz.
+Ten chains are stitched by location after the first placement, each from scan_in[n] to
+scan_out[n]. Chains 0 to 7 run on ``clk_core`` with about 1,028 flops each, chain 8 on ``clk_pix``
+(254) and chain 9 on ``clk_cfg`` (79). No chain mixes clocks, so the chains need no lockup latch,
+and all three clocks shift at 25 MHz. The tester holds these pins:
+
+=============== ======= =========
+Pin             Shift   Capture
+=============== ======= =========
+``scan_en``     1       0
+``test_mode``   1       1
+``rst_core_n``  1       1
+``rst_pix_n``   1       1
+``rst_cfg_n``   1       1
+=============== ======= =========
+
+With ``test_mode`` at 1 each reset port drives the asynchronous resets of its domain directly,
+past the synchronizers, so a reset taken low in shift clears the chains. The clock gates take
+``scan_en`` as their test enable, so every gated branch shifts. The scan shift simulation
+(``make scan-shift``) drives the shift values from the chain list below. The capture values are
+not simulated.
+
+Scan chain list
+~~~~~~~~~~~~~~~
+
+``make views`` writes the chain list ``dre_scan_chains.txt`` beside the netlist, and
+``make scan-list`` writes it alone. flow/scan_list.tcl generates it from the final database. It
+follows each chain from scan_in through the SCD pins, through every buffer, delay cell and
+inverter that repair put on them and through any latch, to scan_out. It writes no list and fails
+when a chain breaks, forks or loops, when a scan flop is on no chain, when a flop's clock or edge
+differs from its chain's, when an SCE pin is not driven from ``scan_en``, and when a chain's length
+differs from the stitch report of the first placement. ``make scan-list-selftest`` runs it on a
+database with one SCD pin cut, one with a loop, one with a fork and on a stitch report with one
+length wrong, and passes only if each of them fails.
+
+The list is plain text, one record a line, with fields separated by blanks. Lines that begin with
+``#`` are comments.
+
+=============== ===================================================================================
+Record          Fields
+=============== ===================================================================================
+``format``      ``dre_scan_chains`` and the format version, 1
+``design``      ``dre``
+``shift_clock`` clock port, shift period in ns (from the shift constraints)
+``hold``        pin, value in shift, value in capture
+``chain``       index, scan-in port, scan-out port, clock port, active edge (``rising`` or
+                ``falling``), length in flops, lockup latches, inverted at scan-out
+``cell``        chain, position, kind (``flop`` or ``lockup``), inverted, cell, instance
+``end``         total flops, the word ``flops``, total lockup latches, the word ``lockups``
+=============== ===================================================================================
+
+Positions count from scan-in, so position 1 is the cell whose scan input scan_in reaches. A lockup
+latch has a position but takes no shift cycle, and a chain's length counts its flops only.
+Instance names are those of dre.v, written without the backslash and the closing blank of an
+escaped identifier: ``\u_sobel.bottom_sum[9]$_DFF_P_`` of the netlist is listed as
+``u_sobel.bottom_sum[9]$_DFF_P_``. The ``inverted`` field is 1 where the path from scan_in to the
+cell's scan input, or to scan_out on a chain record, passes an odd number of inverters, so that the
+flop holds, or scan_out shows, the complement of the bit shifted in. Every field is 0 in the
+current list.
+
+Call the bit on scan_in before rising edge k b(k). After n edges the flop at position p holds
+b(n - p + 1), and scan_out shows the flop at the last position. On chain 9 (79 flops) the first bit
+shifted in therefore reaches position 79 after 79 edges, so a pattern is loaded with the bit for
+position 79 first and the bit for position 1 last.
+
+In the build of the flow at commit 7d225a4 the list holds 8,561 flops and no lockup latch, with
+1,029 flops on chains 0, 2, 4 and 6, 1,028 on chains 1, 3, 5 and 7, 254 on chain 8 and 79 on
+chain 9 (runs/scan_chain_list.rst).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set into build/dre/views/:
 
-================= ==============================================================================
-File              Contents
-================= ==============================================================================
-dre.gds           the routed block with the kit's cell and SRAM layouts merged in
-dre.lef           abstract: pins, obstructions cut to the L, and the L itself on the OVERLAP layer
-dre_slow.lib      timing model at the slow corner (1.08 V, 125 C) on extracted wires
-dre_fast.lib      timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
-dre.v             routed netlist without filler cells
-dre.spef          parasitics of the final extraction (nominal rules)
-dre.def           the routed block
-dre_func.sdc      functional constraints
-dre_shift.sdc     scan shift constraints
-================= ==============================================================================
+==================== ============================================================================
+File                 Contents
+==================== ============================================================================
+dre.gds              the routed block with the kit's cell and SRAM layouts merged in
+dre.lef              abstract: pins, obstructions cut to the L, and the L itself on the OVERLAP layer
+dre_slow.lib         timing model at the slow corner (1.08 V, 125 C) on extracted wires
+dre_fast.lib         timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
+dre.v                routed netlist without filler cells
+dre.spef             parasitics of the final extraction (nominal rules)
+dre.def              the routed block
+dre_func.sdc         functional constraints
+dre_shift.sdc        scan shift constraints
+dre_scan_chains.txt  scan chain list, traced from the final database (see Scan chain list)
+==================== ============================================================================
 
 Each timing model is written in a session that has only its own corner loaded, since with both
 loaded the fast model took the slow corner's clock-to-output. The models are written from the

@@ -18,6 +18,9 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  fd01e68   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
+The scan chain list and the scan shift check that reads it were run on the build of 7d225a4
+without a new layout (scan_chain_list.rst).
+
 Hold is the worst of the slow and fast corners, which is always the fast one here. Stage figures
 come from the flow's own reports (placement estimates, then the flow's extraction with the
 platform's nominal rules); sign-off rows from the sign-off command's extraction. The overflow
