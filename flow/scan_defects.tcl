@@ -61,9 +61,9 @@ puts "bad_loop: SCD of [$head getName] on Q of [$tail getName]"
 
 # Fork: position 500 of chain 4 takes the scan input of position 500 of chain 3
 set joined [flop 4 500]
-set shared [[[flop 3 500] findITerm SCD] getNet]
-write_moved bad_fork [list [$joined findITerm SCD] $shared]
-puts "bad_fork: SCD of [$joined getName] on net [$shared getName]"
+set fork_net [[[flop 3 500] findITerm SCD] getNet]
+write_moved bad_fork [list [$joined findITerm SCD] $fork_net]
+puts "bad_fork: SCD of [$joined getName] on net [$fork_net getName]"
 
 # Length: the stitch report claims one flop more on chain 5
 set file [open $::env(STITCH_REPORT)]

@@ -237,6 +237,9 @@ foreach chain [lsort -integer [dict keys $stitched]] {
   if {$flop_count != $stitched_flops} {
     problem "chain $chain has $flop_count flops, stitched with $stitched_flops"
   }
+  if {![dict exists $shift_periods [lindex $clock_edge 0]]} {
+    problem "chain $chain: the shift constraints give [lindex $clock_edge 0] no period"
+  }
   dict set chains $chain [list $clock_edge $flop_count $out_inversion $items]
 }
 
@@ -291,6 +294,22 @@ if {$loose > 0} {
   }
 }
 
+# Pins the tester holds, with their shift and capture values
+# Resets stay high in both phases, because test_mode takes them straight to the flops' RESET_B,
+# past the synchronizers, and a low reset would clear the chain.
+set held_pins {
+  scan_en 1 0
+  test_mode 1 1
+  rst_core_n 1 1
+  rst_pix_n 1 1
+  rst_cfg_n 1 1
+}
+foreach {pin shift capture} $held_pins {
+  if {[$block findBTerm $pin] eq "NULL"} {
+    problem "no port $pin to hold"
+  }
+}
+
 if {[llength $problems] > 0} {
   puts "SCAN LIST FAIL: [llength $problems] problems, no list written"
   exit 1
@@ -310,20 +329,8 @@ foreach clock [lsort [dict keys $shift_periods]] {
   puts $out [format "shift_clock  %-12s %s" $clock [dict get $shift_periods $clock]]
 }
 
-# Pins the tester holds
-# Resets stay high in both phases, because test_mode takes them straight to the flops' RESET_B,
-# past the synchronizers, and a low reset would clear the chain.
 puts $out "#     pin          shift  capture"
-foreach {pin shift capture} {
-  scan_en 1 0
-  test_mode 1 1
-  rst_core_n 1 1
-  rst_pix_n 1 1
-  rst_cfg_n 1 1
-} {
-  if {[$block findBTerm $pin] eq "NULL"} {
-    error "no port $pin"
-  }
+foreach {pin shift capture} $held_pins {
   puts $out [format "hold  %-12s %-6s %s" $pin $shift $capture]
 }
 
