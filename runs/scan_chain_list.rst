@@ -7,14 +7,14 @@ although repair and the clock tree change the netlist after that point. The list
 from the final database by flow/scan_list.tcl, written into build/dre/views/ by ``make views``,
 and the scan shift check reads it in place of the stitch report.
 
-These runs were made on commit 84cc41a, with ``NUM=4``, on the routed build of the flow at commit
+These runs were made on commit ddb962c, with ``NUM=4``, on the routed build of the flow at commit
 7d225a4. Make found every stage stamp current and rebuilt no stage. The list was deleted first so
 that it was generated again.
 
 Result
 ------
 
-``make scan-list`` (0.7 s) found the ten chains, all rising-edge, with no lockup latch and no
+``make scan-list`` (0.8 s) found the ten chains, all rising-edge, with no lockup latch and no
 inversion::
 
     chain  clock      edge        flops  lockups  inverted
@@ -25,7 +25,7 @@ inversion::
     9      clk_cfg    rising         79        0         0
     scan list: 8561 flops and 0 lockups on 10 chains, build/dre/views/dre_scan_chains.txt
 
-``make scan-list-selftest`` (3.2 s) wrote bad copies of the final database and of the stitch
+``make scan-list-selftest`` (3.3 s) wrote bad copies of the final database and of the stitch
 report and ran the generator on each. Each run failed and wrote no list::
 
     scan list: chain 3 breaks after 513 flops at net u_ring.window[5][8][3]
@@ -39,7 +39,7 @@ puts position 500 of chain 4 on the scan net of chain 3. A fifth, good copy has 
 (``sg13g2_dllrq_1``) between positions 100 and 101 of chain 8, and the list showed it as a lockup
 at position 101 with the length still 254.
 
-``make scan-shift`` (3.9 s) passed against the list. The netlist trace agreed with the list at
+``make scan-shift`` (4.8 s) passed against the list. The netlist trace agreed with the list at
 every position, and the simulation found no wrong bit::
 
     chain clock     listed traced out bits flop bits errors  result
@@ -48,7 +48,7 @@ every position, and the simulation found no wrong bit::
         9 clk_cfg       79     79     1996      1264      0  pass
     SCAN SHIFT PASS
 
-``make scan-shift CHECK_OPTIONS=--selftest`` (19.1 s) failed the trace and the simulation on each
+``make scan-shift CHECK_OPTIONS=--selftest`` (24.8 s) failed the trace and the simulation on each
 of the four bad inputs and passed on the netlist and list with the lockup latch::
 
     structure: chain 6: position 300 is flop u_lane.u_solve.divisor[12]$_DFFE_PP0P_ in the netlist, flop u_lane.u_solve.divisor[7]$_DFFE_PP0P_ in the list
@@ -60,6 +60,16 @@ of the four bad inputs and passed on the netlist and list with the lockup latch:
 ``make views`` found the list and the Liberty views current and copied the netlist and the other
 views beside the list. An earlier ``make views`` on this branch (21 s) had written both Liberty
 views again, because the final database was newer than them.
+
+Fixes on the way
+----------------
+
+The first self-test runs of the generator showed two faults of its own. The loop search counted
+the last flop of a chain as a loop of one whenever the chain before it was broken, because the
+walk stopped on a flop that was still marked as on its path. It now reports a loop only where
+the walk steps onto its own path. The first loop copy also moved a single SCD pin, which gives a
+fork and a break but no loop, since a pin has one driver. The loop copy now closes a run of flops
+on itself and joins the flops on either side of it.
 
 Scan shift before and after
 ---------------------------
@@ -74,7 +84,7 @@ Flop bits read             once, after 1,037 shifts           after each of shif
 Held pins in the bench     fixed in the bench                 shift column of the list
 Self-test inputs           two swapped netlists               two swapped netlists, two bad lists,
                                                               one good lockup case
-Run time                   5.7 s                              3.9 s, self-test 19.1 s
+Run time                   5.7 s                              4.8 s, self-test 24.8 s
 ========================== ================================== =======================================
 
 A bench that reads the flops once cannot tell two neighbouring flops apart when their two bits
