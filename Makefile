@@ -117,6 +117,8 @@ $(VIEWS_DIR)/fast/dre_fast.lib: $(BUILD)/final/dre.odb $(VIEW_SDC_FILE) flow/vie
 SCAN_LIST = $(VIEWS_DIR)/dre_scan_chains.txt
 STITCH_REPORT = $(BUILD)/place_global/scan_chains.rpt
 
+$(STITCH_REPORT): $(BUILD)/place_global/dre.odb ;
+
 $(SCAN_LIST): export SCAN_LIST_FILE = $(SCAN_LIST)
 $(SCAN_LIST): export STITCH_REPORT := $(STITCH_REPORT)
 $(SCAN_LIST): $(BUILD)/final/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl

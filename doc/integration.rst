@@ -121,7 +121,8 @@ when a chain breaks, forks or loops, when a scan flop is on no chain, when a flo
 differs from its chain's, when an SCE pin is not driven from ``scan_en``, and when a chain's length
 differs from the stitch report of the first placement. ``make scan-list-selftest`` runs it on a
 database with one SCD pin cut, one with a loop, one with a fork and on a stitch report with one
-length wrong, and passes only if each of them fails.
+length wrong, each of which must fail, and on a database with a lockup latch inserted, which it
+must list.
 
 The list is plain text, one record a line, with fields separated by blanks. Lines that begin with
 ``#`` are comments.
@@ -145,8 +146,8 @@ Instance names are those of dre.v, written without the backslash and the closing
 escaped identifier: ``\u_sobel.bottom_sum[9]$_DFF_P_`` of the netlist is listed as
 ``u_sobel.bottom_sum[9]$_DFF_P_``. The ``inverted`` field is 1 where the path from scan_in to the
 cell's scan input, or to scan_out on a chain record, passes an odd number of inverters, so that the
-flop holds, or scan_out shows, the complement of the bit shifted in. Every field is 0 in the
-current list.
+flop holds, or scan_out shows, the complement of the bit shifted in. The current list has no
+inverted cell or chain.
 
 Call the bit on scan_in before rising edge k b(k). After n edges the flop at position p holds
 b(n - p + 1), and scan_out shows the flop at the last position. On chain 9 (79 flops) the first bit
