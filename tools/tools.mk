@@ -30,15 +30,26 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # Settings of the place-and-route tool's own, for the stages from the clock tree on
 LAYOUT_SETTINGS = tools/layout_settings.tcl
 
-# A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB)
+# A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB[,ENVIRONMENT])
 define run_layout
 	@mkdir -p $(2)
-	NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
+	$(4) NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
 	  FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) SHIFT_SDC=$(SHIFT_SDC) TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
 	  /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/time.txt \
 	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1 \
 	  || { tail -30 $(2)/dre.log; exit 1; }
 	@cat $(2)/time.txt
+endef
+
+# A layout script on a bad input, which must fail and print the message given:
+# $(call run_layout_fails,SCRIPT,OUTPUT_DIR,INPUT_DB,MESSAGE,ENVIRONMENT)
+define run_layout_fails
+	@mkdir -p $(2)
+	@if NUM=$(NUM) OUTPUT_DIR=$(2) INPUT_DB=$(3) SHIFT_SDC=$(SHIFT_SDC) $(5) \
+	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1; then \
+	  echo "$(2): passed on a bad input"; exit 1; fi; \
+	grep -F -e '$(4)' $(2)/dre.log || { echo "$(2): failed without '$(4)'"; tail -10 $(2)/dre.log; exit 1; }; \
+	echo "$(2): failed as it must"
 endef
 
 # Picture of a stage's DEF: $(call run_picture,SCRIPT,DEF,PNG)
