@@ -95,6 +95,8 @@ $(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
 # final GDS, netlist, parasitics and both constraint files beside them. The abstract covers the
 # bounding box, so its obstructions are cut to the L and the outline goes on the OVERLAP layer.
 VIEWS_DIR = $(BUILD)/views
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 VIEW_SDC_FILE = $(VIEWS_DIR)/dre_func_view.sdc
 
 $(VIEW_SDC_FILE): $(FUNCTIONAL_SDC)
@@ -118,8 +120,63 @@ views: $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib $(BUILD)/fi
 	  $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
 	  $(FUNCTIONAL_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 	python3 scripts/lef_outline.py --def $(BUILD)/final/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
-	  --out $(VIEWS_DIR)/dre.lef
+	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/dre.lef
 	@ls -l $(VIEWS_DIR)
+
+# Pin reach of the abstract
+# The abstract is placed in a small top with one port per signal pin outside the L, and the
+# router joins each port to its pin. Only a clean route with every pin joined passes.
+PIN_REACH_LEF ?= $(VIEWS_DIR)/dre.lef
+PIN_REACH_DIR ?= $(BUILD)/pin_reach
+PIN_REACH_CHECK = python3 scripts/pin_reach_check.py
+
+pin-reach: export PIN_REACH_LEF := $(PIN_REACH_LEF)
+pin-reach: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py
+	@rm -rf $(PIN_REACH_DIR)
+	$(call run_layout,flow/pin_reach.tcl,$(PIN_REACH_DIR),)
+	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
+	  --def $(PIN_REACH_DIR)/dre_pin_reach.def --drc $(PIN_REACH_DIR)/drc.rpt --report $(PIN_REACH_DIR)/check.rpt
+
+# The pin-reach check on bad inputs: an abstract with one pin under an obstruction, the good
+# route with one net's wires taken off or with its top port moved off the wire, and the lane cut
+# of the abstract with a foreign wire. Each must fail on the named pin.
+PIN_SELFTEST_DIR = $(BUILD)/pin_reach_selftest
+PIN_SELFTEST_PIN = res_data[5]
+
+pin-reach-selftest: pin-reach
+	@mkdir -p $(PIN_SELFTEST_DIR)
+	$(PIN_REACH_CHECK) cover --lef $(VIEWS_DIR)/dre.lef --pin '$(PIN_SELFTEST_PIN)' --out $(PIN_SELFTEST_DIR)/covered.lef
+	@if $(MAKE) --no-print-directory pin-reach PIN_REACH_LEF=$(PIN_SELFTEST_DIR)/covered.lef \
+	  PIN_REACH_DIR=$(PIN_SELFTEST_DIR)/covered > $(PIN_SELFTEST_DIR)/covered.log 2>&1; then \
+	  echo "FAIL selftest covered pin: the route passed"; exit 1; fi; \
+	grep -qF '$(PIN_SELFTEST_PIN)' $(PIN_SELFTEST_DIR)/covered/check.rpt \
+	  || { echo "FAIL selftest covered pin: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }; \
+	echo "PASS selftest covered pin: $$(tail -1 $(PIN_SELFTEST_DIR)/covered/check.rpt)"
+	$(PIN_REACH_CHECK) strip --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
+	  --out $(PIN_SELFTEST_DIR)/stripped.def
+	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/dre.lef \
+	  --def $(PIN_SELFTEST_DIR)/stripped.def --drc $(PIN_REACH_DIR)/drc.rpt \
+	  --report $(PIN_SELFTEST_DIR)/stripped.rpt > /dev/null; then \
+	  echo "FAIL selftest stripped net: the check passed"; exit 1; fi; \
+	grep -F '$(PIN_SELFTEST_PIN): not routed' $(PIN_SELFTEST_DIR)/stripped.rpt \
+	  || { echo "FAIL selftest stripped net: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
+	$(PIN_REACH_CHECK) detach --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
+	  --out $(PIN_SELFTEST_DIR)/detached.def
+	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/dre.lef \
+	  --def $(PIN_SELFTEST_DIR)/detached.def --drc $(PIN_REACH_DIR)/drc.rpt \
+	  --report $(PIN_SELFTEST_DIR)/detached.rpt > /dev/null; then \
+	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
+	grep -F '$(PIN_SELFTEST_PIN): open' $(PIN_SELFTEST_DIR)/detached.rpt \
+	  || { echo "FAIL selftest detached port: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
+	python3 scripts/lef_outline.py --def $(BUILD)/final/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
+	  --tech-lef $(TECH_LEF) --selftest
+
+# Pin table of the integration notes, from the routed DEF
+pin-table: $(BUILD)/final/dre.odb
+	python3 scripts/pin_table.py --def $(BUILD)/final/dre.def --out doc/pins.rst
+
+pin-table-check: $(BUILD)/final/dre.odb
+	python3 scripts/pin_table.py --def $(BUILD)/final/dre.def --check doc/pins.rst
 
 floorplan: $(BUILD)/floorplan/dre.odb
 place_global: $(BUILD)/place_global/dre.odb
@@ -228,4 +285,4 @@ FORCE:
 
 .PHONY: views all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
-  check-floorplan-selftest power-sources power-sources-check
+  check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check

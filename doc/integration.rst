@@ -24,13 +24,47 @@ rst_core_n           facing                  clk_core and rst_core_n at y = 986 
                                              y = 1,540 to 1,813 um
 reg_*, clk_cfg,      west         Metal3     y = 121 to 408 um, below the patch store and
 rst_cfg_n                                    above the test ports
-scan_*, test_mode    west         Metal3     y = 30 to 98 um
+scan_*, test_mode    west         Metal3     y = 30 to 101 um
 VDD, VSS             top          TopMetal1  north-south straps, 6 um wide, 50.4 um pitch
                                              per net, over the whole L
 ==================== ============ ========== ================================================
 
 Pins on the notch edge stand one Metal3 spacing (0.21 um) inside the edge, so that a wire of the
 chip meets them without a spacing fault at the corner. No signal pin uses TopMetal1 or TopMetal2.
+Every signal pin is 0.2 um wide and 0.72 um deep, measured across and into the edge, and lies on a
+routing track of the block's grid (Metal2 every 0.48 um in x, Metal3 every 0.42 um in y).
+
+Pin access
+----------
+
+We check that the chip can reach every signal pin from outside the L with ``make pin-reach``.
+It places the abstract (build/dre/views/dre.lef) fixed at (50.4, 50.4) um in a top of
+2,920.8 x 2,110.8 um and gives the top one port per signal pin, on the pin's layer and facing it:
+
+* south and west pins get a port on the top's die edge, 50.4 um away,
+* notch pins get a port 20 um into the notch, which lies outside the L.
+
+The router then routes the 184 nets (global route, then detailed route, Metal2 to Metal5, no
+supply nets). The check passes only if the router's violation report is empty and the routed DEF
+joins every block pin to its own port by metal (scripts/pin_reach_check.py). The router may add
+an antenna diode to a top net, which the check allows and counts.
+
+The abstract writer grows shapes until they merge and takes the notch for metal, so it closed the
+0.21 um gap between each notch pin and the notch edge. With that abstract 67 of the 68 notch pins
+could not be reached without a short. scripts/lef_outline.py now reopens a lane for every signal
+pin: the pin and the strip from it to the edge it faces, widened by 0.21 um on both sides, are cut
+out of the obstructions on the pin's layer. It first checks in the routed DEF that no metal of
+another net and no placement row lies in a lane. A chip wire to a notch pin therefore crosses the
+last 0.21 um of the L on Metal3, on the pin's track. On the layout of commit 7d225a4 the pin-reach
+route had no violations and every one of the 184 pins was joined (runs/pin_reach.rst).
+``make pin-reach-selftest`` shows that the check fails on a pin under an obstruction, a net
+without wires and a port moved off its wire.
+
+The table below is generated from the routed DEF by scripts/pin_table.py (``make pin-table``,
+and ``make pin-table-check`` compares it with the layout). Coordinates are pin centres in the
+block's frame. Where a bus stands in a row, one line gives its first and last pin and the step.
+
+.. include:: pins.rst
 
 Supply and the chip's grid
 --------------------------
@@ -103,7 +137,8 @@ Hand-off views
 File              Contents
 ================= ==============================================================================
 dre.gds           the routed block with the kit's cell and SRAM layouts merged in
-dre.lef           abstract: pins, obstructions cut to the L, and the L itself on the OVERLAP layer
+dre.lef           abstract: pins, obstructions cut to the L and clear of the pins' lanes, and the L
+                  itself on the OVERLAP layer
 dre_slow.lib      timing model at the slow corner (1.08 V, 125 C) on extracted wires
 dre_fast.lib      timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
 dre.v             routed netlist without filler cells
@@ -118,6 +153,6 @@ loaded the fast model took the slow corner's clock-to-output. The models are wri
 functional constraints without their ``set_driving_cell`` line, so that the chip's own driver is
 not counted twice. The place-and-route tool's abstract covers the bounding box, and
 scripts/lef_outline.py cuts its obstructions to the L, so that the notch stays free for the
-chip's logic. The timing models leave out path exceptions with ``-through`` or ``-to``, which
+chip's logic, and reopens each signal pin's lane to the edge (see Pin access). The timing models leave out path exceptions with ``-through`` or ``-to``, which
 makes them slightly tighter than the block's own timing; the crossings inside the block are
 timed there.

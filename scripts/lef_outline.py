@@ -4,14 +4,24 @@
 The abstract is written over the die's bounding box, so its obstructions also cover the notch of
 an L-shaped block, where the chip places other logic. This script reads the die polygon from the
 block's DEF, cuts every obstruction rectangle to the polygon, and adds the polygon as obstruction
-on the OVERLAP layer, which tells the chip's placer the block's real outline. Pins are left as
-they are; a pin outside the polygon stops the script.
+on the OVERLAP layer, which tells the chip's placer the block's real outline.
 
-  lef_outline.py --def BLOCK.def --lef IN.lef --out OUT.lef
+The abstract writer grows shapes until they merge, and it takes the notch for metal, so the gap
+between a notch pin and the notch edge comes out closed. Each signal pin therefore gets its lane
+back: the pin and the strip between it and the edge it faces, widened by the layer's spacing on
+both sides, are cut out of the obstructions on the pin's layer. The routed DEF must show no metal
+of another net and no row in a lane, or the script stops. A pin outside the polygon stops it too.
+
+  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef --out OUT.lef
+  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef --selftest
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_wires  # noqa: E402
 
 
 def die_polygon(def_text):
@@ -43,6 +53,145 @@ def clip(rect, slabs):
     return pieces
 
 
+def subtract(rect, hole):
+    x1, y1, x2, y2 = rect
+    hx1, hy1, hx2, hy2 = hole
+    if hx1 >= x2 or hx2 <= x1 or hy1 >= y2 or hy2 <= y1:
+        return [rect]
+    pieces = []
+    if hy1 > y1:
+        pieces.append((x1, y1, x2, hy1))
+    if hy2 < y2:
+        pieces.append((x1, hy2, x2, y2))
+    low, high = max(y1, hy1), min(y2, hy2)
+    if hx1 > x1:
+        pieces.append((x1, low, hx1, high))
+    if hx2 < x2:
+        pieces.append((hx2, low, x2, high))
+    return pieces
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def signal_pins(text):
+    pins = []
+    for match in re.finditer(r"^  PIN\s+(\S+)\n(.*?)^  END\s+\1\s*$", text, re.S | re.M):
+        name, body = match.groups()
+        use = re.search(r"USE\s+(\S+)\s*;", body)
+        if use and use.group(1) != "SIGNAL":
+            continue
+        layer = None
+        for line in body.split("\n"):
+            layer_match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            rect_match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if layer_match:
+                layer = layer_match.group(1)
+            elif rect_match:
+                pins.append((name, layer, tuple(float(value) for value in rect_match.groups())))
+    return pins
+
+
+def lane(pin, polygon, tech_layers):
+    """The pin and the strip from it to the nearest outline edge that it faces, widened by spacing."""
+    name, layer, (x1, y1, x2, y2) = pin
+    best = None
+    for (ax, ay), (bx, by) in zip(polygon, polygon[1:] + polygon[:1]):
+        if ax == bx and min(ay, by) <= y1 and y2 <= max(ay, by):
+            for distance, low, high in ((ax - x2, x1, ax), (x1 - ax, ax, x2)):
+                if distance >= -1e-6 and (best is None or distance < best[0]):
+                    best = (distance, "x", low, high)
+        elif ay == by and min(ax, bx) <= x1 and x2 <= max(ax, bx):
+            for distance, low, high in ((ay - y2, y1, ay), (y1 - ay, ay, y2)):
+                if distance >= -1e-6 and (best is None or distance < best[0]):
+                    best = (distance, "y", low, high)
+    if best is None or best[0] > 1.0:
+        sys.exit(f"lef_outline: pin {name} stands at no edge of the outline")
+    if layer not in tech_layers:
+        sys.exit(f"lef_outline: pin {name} is on {layer}, which is no routing layer")
+    _, axis, low, high = best
+    margin = def_wires.spacing(tech_layers[layer], high - low)
+    if axis == "x":
+        return (low, y1 - margin, high, y2 + margin)
+    return (x1 - margin, low, x2 + margin, high)
+
+
+class LaneError(Exception):
+    pass
+
+
+def check_lanes(def_text, lanes, tech_layers, tech_vias):
+    """Raises LaneError when a lane holds metal of another net or a placement row."""
+    scale = def_wires.def_scale(def_text)
+    nets = {}
+    for statement in def_wires.section(def_text, "PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+        if match:
+            nets[match.group(1)] = match.group(2)
+    vias = def_wires.def_vias(def_text, scale, tech_layers, tech_vias)
+    # Lanes by layer and 20 um tile, so that each wire is held against the few lanes near it
+    tile = 20.0
+    tiles = {}
+    for lane_entry in lanes:
+        _, layer, (x1, y1, x2, y2) = lane_entry
+        for column in range(int(x1 // tile), int(x2 // tile) + 1):
+            for row in range(int(y1 // tile), int(y2 // tile) + 1):
+                tiles.setdefault((layer, column, row), []).append(lane_entry)
+    for name, special in (("SPECIALNETS", True), ("NETS", False)):
+        for net, layer, rect, _ in def_wires.wires(def_wires.section(def_text, name), scale, tech_layers, vias,
+                                                   special):
+            near = set()
+            for column in range(int(rect[0] // tile), int(rect[2] // tile) + 1):
+                for row in range(int(rect[1] // tile), int(rect[3] // tile) + 1):
+                    near.update(tiles.get((layer, column, row), ()))
+            for pin, _, box in near:
+                if net != nets.get(pin) and overlaps(rect, box):
+                    raise LaneError(f"metal of net {net} lies in the lane of pin {pin} on {layer}")
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                             def_text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count * step) / scale))
+    heights = sorted({y for _, y, _ in rows})
+    if len(heights) < 2:
+        raise LaneError("the DEF has too few rows to tell their height")
+    height = min(b - a for a, b in zip(heights, heights[1:]))
+    for x, y, right in rows:
+        for pin, _, box in lanes:
+            if overlaps((x, y, right, y + height), box):
+                raise LaneError(f"the lane of pin {pin} reaches into the row at ({x} {y})")
+
+
+def selftest(def_text, lanes, tech_layers, tech_vias):
+    """The good DEF must pass, and a copy with a wire of res_data[4] across the lane of res_data[5]."""
+    faults = 0
+    try:
+        check_lanes(def_text, lanes, tech_layers, tech_vias)
+        print("PASS lane selftest good DEF")
+    except (LaneError, def_wires.ParseError) as error:
+        print(f"FAIL lane selftest good DEF: {error}")
+        faults += 1
+
+    scale = def_wires.def_scale(def_text)
+    x1, y1, x2, y2 = next(box for pin, _, box in lanes if pin == "res_data[5]")
+    middle = round((y1 + y2) / 2 * scale)
+    wire = f"NEW Metal3 ( {round((x1 - 2.0) * scale)} {middle} ) ( {round((x2 - 0.3) * scale)} * )"
+    statement = re.search(r"^    - res_data\[4\] \(.*?(?=;)", def_text[def_text.index("\nNETS "):], re.S | re.M)
+    start = def_text.index("\nNETS ") + statement.end()
+    bad_text = def_text[:start] + "\n      " + wire + " " + def_text[start:]
+    try:
+        check_lanes(bad_text, lanes, tech_layers, tech_vias)
+        print("FAIL lane selftest foreign wire: not caught")
+        faults += 1
+    except LaneError as error:
+        caught = "res_data[5]" in str(error)
+        print(f"{'PASS' if caught else 'FAIL'} lane selftest foreign wire: {error}")
+        faults += not caught
+    print(f"{'FAIL' if faults else 'PASS'} lane selftest: {faults} case(s) wrong")
+    return 1 if faults else 0
+
+
 def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
@@ -51,10 +200,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--selftest", action="store_true",
+                        help="check the lanes of the DEF and of a bad copy, and write nothing")
     args = parser.parse_args()
+    if not args.selftest and not args.out:
+        parser.error("--out is needed")
 
-    polygon = die_polygon(open(args.def_file).read())
+    def_text = open(args.def_file).read()
+    polygon = die_polygon(def_text)
     slabs = rectangles_of(polygon)
     if len(slabs) < 2:
         sys.exit("lef_outline: the die is a rectangle; nothing to cut")
@@ -70,16 +225,41 @@ def main():
                 (rect[2] - rect[0]) * (rect[3] - rect[1]) - 1e-6:
             sys.exit(f"lef_outline: pin shape {rect} lies outside the die")
 
+    try:
+        tech_layers, tech_vias = def_wires.read_tech(args.tech_lef)
+    except def_wires.ParseError as error:
+        sys.exit(f"lef_outline: {error}")
+    lanes = [(name, layer, lane((name, layer, rect), polygon, tech_layers))
+             for name, layer, rect in signal_pins(text[:start])]
+    if not lanes:
+        sys.exit("lef_outline: no signal pins")
+    if args.selftest:
+        return selftest(def_text, lanes, tech_layers, tech_vias)
+    try:
+        check_lanes(def_text, lanes, tech_layers, tech_vias)
+    except (LaneError, def_wires.ParseError) as error:
+        sys.exit(f"lef_outline: {error}")
+
     lines = ["  OBS"]
-    kept = cut = 0
+    kept = cut = opened = 0
+    layer = None
     for line in text[start:end].split("\n")[1:]:
+        layer_match = re.match(r"\s*LAYER\s+(\S+)", line)
+        if layer_match:
+            layer = layer_match.group(1)
         rect = re.match(r"(\s*)RECT\s+(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)\s*;", line)
         if not rect:
             lines.append(line)
             continue
         indent = rect.group(1)
-        pieces = clip(tuple(map(float, rect.groups()[1:])), slabs)
-        cut += len(pieces) != 1 or pieces[0] != tuple(map(float, rect.groups()[1:]))
+        original = tuple(map(float, rect.groups()[1:]))
+        pieces = clip(original, slabs)
+        cut += len(pieces) != 1 or pieces[0] != original
+        clipped = list(pieces)
+        for _, lane_layer, box in lanes:
+            if lane_layer == layer:
+                pieces = [part for piece in pieces for part in subtract(piece, box)]
+        opened += pieces != clipped
         for piece in pieces:
             lines.append(f"{indent}RECT {' '.join(number(v) for v in piece)} ;")
             kept += 1
@@ -92,8 +272,9 @@ def main():
     text = text[:start] + "\n".join(lines) + text[end:]
     with open(args.out, "w") as output:
         output.write(text)
-    print(f"lef_outline: {kept} obstruction rectangles, {cut} cut to the die polygon {polygon}")
+    print(f"lef_outline: {kept} obstruction rectangles, {cut} cut to the die polygon {polygon}, "
+          f"{opened} cut back from the lanes of {len(lanes)} signal pins")
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
