@@ -60,6 +60,12 @@ route had no violations and every one of the 184 pins was joined (runs/pin_reach
 ``make pin-reach-selftest`` shows that the check fails on a pin under an obstruction, a net
 without wires and a port moved off its wire.
 
+Several inputs use nearly all of their antenna allowance inside the block. The abstract gives
+pix_data[7] a cumulative area ratio of 195.7 on Metal2, against the kit's 200, and other inputs
+of the pixel and register ports come close. In the pin-reach route the router lifted ten of the
+50 um top wires to a higher layer for a stretch and put an antenna diode on pix_data[7]. The
+chip's router should be expected to do the same on these pins.
+
 The table below is generated from the routed DEF by scripts/pin_table.py (``make pin-table``,
 and ``make pin-table-check`` compares it with the layout). Coordinates are pin centres in the
 block's frame. Where a bus stands in a row, one line gives its first and last pin and the step.

@@ -16,6 +16,8 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  05ec618   final         +1.903    0.0      +0.086  0          0     1.055     first_whole_signoff.rst
 2026-12-23  05ec618   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
 2026-12-23  fd01e68   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
+2026-12-23  7d225a4   pin reach     n/a       n/a      n/a     0          263   n/a       pin_reach.rst
+2026-12-23  d88f887   pin reach     n/a       n/a      n/a     0          0     n/a       pin_reach.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. Stage figures
@@ -25,4 +27,6 @@ column is the global router's overflow against the layers' real capacity. With t
 adjustments of the route stage (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) the 05ec618 run
 used 1,781 tracks over the adjusted capacity on 881 gcell edges, all with free tracks left, and
 detailed routing converged to 0 violations in seven passes. The route log of f8342fd was not
-kept.
+kept. The pin reach rows route the block's abstract in a small top, and their DRC column is the
+router's violation count there. The 7d225a4 row used that commit's abstract, the d88f887 row the
+abstract with each pin's lane cut back, both of the same layout.

@@ -24,7 +24,9 @@ to the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the pl
 placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
 inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
 then the project's own checks (scan shift, four-state reset, clock latencies and skew schedule,
-floorplan on the routed design, IR feed points). `make views` writes the hand-off views. From a
+floorplan on the routed design, IR feed points). `make views` writes the hand-off views, and
+`make pin-reach` routes a wire from outside the L to every signal pin of the abstract
+(runs/pin_reach.rst). From a
 clean clone with an empty HOME, `.ci/run` took about ten minutes on 4 cores.
 
 ## Tools
@@ -92,6 +94,9 @@ Open and unchecked:
   `clk_core` pin in the notch's inner corner, where the grid's straps end; the new tree put them
   7 um lower, nearer the straps' ends. It stays far below the 1.5% share.
 * The hand-off timing models leave out exceptions with `-through` or `-to` (doc/integration.rst).
+* Several inputs use nearly all of their antenna allowance inside the block (pix_data[7] has a
+  ratio of 195.7 against 200 on Metal2). In the pin-reach route the router lifted ten top wires to
+  a higher layer for a stretch and put a diode on pix_data[7] (runs/pin_reach.rst).
 
 ## Documents
 
