@@ -312,7 +312,8 @@ power-sources-check: $(BUILD)/final/dre.odb
 	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def --check signoff/dre.toml
 
 # Every own check runs, and any failure fails the target
-OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
+OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
+  pin-table-check
 
 own-checks: final
 	@failed=""; \
