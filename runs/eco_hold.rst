@@ -50,8 +50,8 @@ On 59e97cc the ECO report gives:
     router violations 0, antenna violations 0
 
 The stage takes about 19 s, and the two reports 16 to 18 s each, on eight threads. The 838 cells
-are 820 ``sg13g2_buf_1``, 5 ``sg13g2_buf_2`` and 13 delay cells, and the 23 resized cells are
-repair's own inverters and buffers. The hold buffers of
+are 820 ``sg13g2_buf_1``, 5 ``sg13g2_buf_2`` and 13 delay cells, and of the 23 resized cells 16 are
+hold buffers of the clock tree stage made slower, the rest repair's own inverters and one buffer. The hold buffers of
 the clock tree stage and the ECO together are 0.75% of the cell area (own clock report on the
 sign-off extraction of 59e97cc).
 
