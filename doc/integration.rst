@@ -72,6 +72,15 @@ block's frame. Where a bus stands in a row, one line gives its first and last pi
 
 .. include:: pins.rst
 
+Keep-out around the notch
+-------------------------
+
+The notch is the chip's. The block has no cell within 5 um of the notch edges and no wire
+outside the L, and its abstract obstructs Metal1 to TopMetal1 over the whole L, apart from the
+lanes that lead to the notch pins. The chip keeps its own cells at least 5 um from the L's edges,
+so that 10 um separates the cells of the two, and routes over the block only on TopMetal2. Wires to
+the notch pins enter on Metal3 along the pin's track (see Pin access).
+
 Supply and the chip's grid
 --------------------------
 
@@ -104,10 +113,28 @@ clk_pix      10.0 ns    40 ns         south edge, pixel gap
 clk_cfg      50.0 ns    40 ns         west edge, register pins
 ============ ========== ============= ====================================================
 
-The three clocks are asynchronous; every crossing is inside the block. Each clock has its own
-tree in the block. The block's insertion delay and skew, and the schedule that clocks the eight
-SRAM macros ahead of the flops, are in the skew schedule document; the chip balances its own
-clock at the block's pin and needs nothing of the block's inner latencies.
+The three clocks are asynchronous, and every crossing is inside the block. Each clock has its own
+tree in the block. The schedule that clocks the eight SRAM macros ahead of the flops is in the
+skew schedule document.
+
+The port budgets of the block count from the mean arrival of each clock at the block's own
+registers, so the chip sees the block's ports as if they sat on registers clocked that much after
+the block's clock pin. To line the block's port registers up with its own, the chip brings each
+clock to the block's pin earlier than to its own registers by the block's mean insertion delay.
+On the sign-off extraction of the released layout these are:
+
+============ ============ ============ ===========================================
+Clock        Slow         Fast         Where it is measured
+============ ============ ============ ===========================================
+clk_core     2.187 ns     0.935 ns     mean over the 8,228 flops, from the pin
+clk_pix      0.483 ns     0.208 ns     mean over the 254 flops
+clk_cfg      0.543 ns     0.236 ns     mean over the 79 flops
+============ ============ ============ ===========================================
+
+The clk_core figures come from the own clock report on the sign-off extraction of commit 59e97cc,
+the clk_pix and clk_cfg figures from the final stage's nominal extraction of the same commit. The
+timing models carry the same latencies in their arcs, so a chip that times the block through its
+Liberty model gets them without this table.
 
 Constraints by mode
 -------------------
@@ -125,6 +152,36 @@ Port budgets are set from the clock's mean arrival at the block's sinks, so an i
 times the block flat needs only its own clock latency. The external delays assumed, of the
 period, are: pixel inputs 4.5 ns, ``res_ready`` and the result outputs 3.5 ns, the register port
 20 ns each way. Inputs are driven by a 4x buffer and outputs see 20 fF.
+
+Resets and bring-up
+-------------------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+Its minimum low time is 250 ns, and all three clocks must run while any reset is low. At power-up
+the chip holds all three resets low together for at least 250 ns and may release them in any
+order. A reset of one domain alone is allowed at any time, with the effects that the interface
+document lists: ``rst_core_n`` clears the register file, the banks, the lane and the result port,
+``rst_pix_n`` aborts the frame being captured, and ``rst_cfg_n`` clears only the register port's
+handshake. A register transfer started during ``rst_core_n`` waits until the reset has ended.
+
+Register programming
+--------------------
+
+Settings take effect only through APPLY, so that a frame never loads half of a new set:
+
+#. After the resets, read ID (0x00, 0x44524531) and WINDOWS (0x09).
+#. Write the settings: RADIUS, GRAD_SHIFT, MATRIX0, MATRIX1, WIN_ENABLE0 and WIN_ENABLE1, and
+   WIN_ORIGIN k for each enabled window.
+#. Write 1 to APPLY (0x02).
+#. Write 1 to CTRL.ENABLE (0x01). Capture starts at the next ``pix_sof``.
+#. Before the next set of settings, poll APPLY until it reads 0. APPLY_FRAME then gives the number
+   of the first frame that uses the set. A settings write while APPLY is pending is ignored and
+   sets STATUS.LOCKED_WRITE.
+#. Read STATUS for FIFO_OVERFLOW, LINE_ERROR and LOCKED_WRITE, and clear them by writing 1.
+
+Records leave in capture order, one for each enabled window of each fitted frame, and the reader
+may hold ``res_ready`` low as long as it likes. Frames that then find no free bank are skipped
+and counted in FRAME_SKIP.
 
 Scan
 ----
@@ -227,3 +284,18 @@ scripts/lef_outline.py cuts its obstructions to the L, so that the notch stays f
 chip's logic, and reopens each signal pin's lane to the edge (see Pin access). The timing models leave out path exceptions with ``-through`` or ``-to``, which
 makes them slightly tighter than the block's own timing; the crossings inside the block are
 timed there.
+
+Known limitations
+-----------------
+
+* Static drop was analysed with the chip's TopMetal2 grid assumed above. Dynamic drop was not
+  analysed, so the decap cells in the rows are not credited anywhere.
+* The sign-off DRC of the block leaves out the density rules, which belong to the chip's fill,
+  and the inside of the kit's SRAM macros, which are black boxes.
+* Several pixel and register inputs use nearly all of their antenna allowance inside the block
+  (see Pin access). The chip's router has to break or diode long wires to them.
+* Power (67.9 mW in the signed-off run of 05ec618) comes from the workload's activity and leaves
+  out glitches.
+* The place-and-route tool's timer reads hold up to about 26 ps more hopeful than the sign-off
+  timer on scan data inputs, which is why the ECO stage repairs hold with a margin of 0.11 ns
+  (runs/eco_hold.rst). The chip should time the block with its own sign-off timer.
