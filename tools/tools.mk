@@ -41,6 +41,17 @@ define run_layout
 	@cat $(2)/time.txt
 endef
 
+# Extraction of the hand-off views: $(call run_extract,SCRIPT,OUTPUT_DIR)
+# OpenROAD extracts from the final DEF, as the sign-off command does. The router's own
+# extraction gave 3.6% more wire capacitance than the sign-off's on the same layout.
+define run_extract
+	@mkdir -p $(2)
+	NUM=$(NUM) OUTPUT_DIR=$(2) /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/extract_time.txt \
+	  $(OPENROAD) -no_splash -threads $(NUM) -exit $(1) > $(2)/extract.log 2>&1 \
+	  || { tail -30 $(2)/extract.log; exit 1; }
+	@cat $(2)/extract_time.txt
+endef
+
 # Picture of a stage's DEF: $(call run_picture,SCRIPT,DEF,PNG)
 # Eight colours keep the file small enough to commit.
 define run_picture
