@@ -24,7 +24,7 @@ if {$corner eq "slow"} {
   error "VIEW_CORNER must be slow or fast, not $corner"
 }
 
-# Extracted wires and the functional constraints
+# The corner's own extracted wires and the functional constraints
 # The view's SDC has no driving cell on the inputs, because the chip's own driver would then be
 # counted twice in every arc from a port.
 read_spef $::env(VIEW_SPEF)

@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Compares each corner's timing model with the routed block's own timing at its ports."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+CORNERS = ["slow", "fast"]
+GROUPS = ["pix_", "res_", "reg_"]
+STA_TIMEOUT = 1800
+TCL = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "views_ports.tcl")
+
+# Model and block may differ by the table error, and by more where the chip's driver sits on a
+# clock port. The model's arcs are tables over the slews at its pins, which the timer
+# interpolates (under 7 ps here with ideal clock ports). It also gives each clock port one lumped
+# capacitance, so a driver there sees none of the port wire's resistance. On clk_cfg, whose port
+# wire is the longest (98 fF at the slow corner), that moved setup and hold by up to 27 ps.
+TABLE_TOLERANCE_NS = 0.010
+CLOCK_PORT_ALLOWANCE_NS = 0.020
+
+# Constraints that both sides share; port delays and uncertainty are left out and set below
+SHARED = ("create_clock", "set_propagated_clock", "set_case_analysis", "set_driving_cell", "set_load",
+          "set_timing_derate")
+
+
+class CheckError(Exception):
+    pass
+
+
+def statements(text):
+    """The SDC's statements, continuation lines joined."""
+    found = []
+    pending = ""
+    for line in text.splitlines():
+        if pending:
+            line = pending + " " + line.strip()
+            pending = ""
+        if line.endswith("\\"):
+            pending = line[:-1].rstrip()
+            continue
+        if line.strip() and not line.lstrip().startswith("#"):
+            found.append(line.strip())
+    return found
+
+
+def port_clocks(lines):
+    clocks = {}
+    for line in lines:
+        match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^}]+)\}\]$", line)
+        if match and match.group(3).startswith(tuple(GROUPS)):
+            clocks[match.group(3)] = match.group(2)
+    return clocks
+
+
+def periods(lines):
+    found = {}
+    for line in lines:
+        match = re.match(r"create_clock -name (\w+) -period ([0-9.]+)", line)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    return found
+
+
+def zero_delays(clocks, directions):
+    lines = []
+    for port, clock in sorted(clocks.items()):
+        kind = "input" if directions[port] == "input" else "output"
+        lines.append(f"set_{kind}_delay 0.0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
+    return lines
+
+
+def wrapper(netlist, path):
+    """A top that holds the model as one instance, with the block's own ports."""
+    with open(netlist) as file:
+        text = file.read(400000)
+    match = re.search(r"module dre \((.*?)\);", text, re.S)
+    if not match:
+        raise CheckError(f"{netlist}: no module dre")
+    ports = [port.strip() for port in match.group(1).split(",")]
+    declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", text, re.M)
+    if {name for _, _, name in declarations} != set(ports):
+        raise CheckError(f"{netlist}: port declarations do not match the port list")
+    lines = [f"module dre_model_top ({', '.join(ports)});"]
+    lines += [f" {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
+    lines.append(f" dre u_model ({', '.join(f'.{port}({port})' for port in ports)});")
+    lines.append("endmodule")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def run_side(args, name, libraries, netlist, top, spef, sdc, work):
+    out = os.path.join(work, f"{name}.tsv")
+    if os.path.exists(out):
+        os.remove(out)
+    environment = dict(os.environ, TMPDIR="/tmp", PORTS_LIBS=" ".join(os.path.abspath(path) for path in libraries),
+                       PORTS_NETLIST=os.path.abspath(netlist), PORTS_TOP=top,
+                       PORTS_SPEF=os.path.abspath(spef) if spef else "", PORTS_SDC=os.path.abspath(sdc),
+                       PORTS_NAMES=" ".join(f"{group}*" for group in GROUPS), PORTS_OUT=os.path.abspath(out))
+    log_path = os.path.join(work, f"{name}.log")
+    try:
+        with open(log_path, "w") as log:
+            code = subprocess.run(shlex.split(args.sta) + [TCL], stdout=log, stderr=subprocess.STDOUT,
+                                  env=environment, timeout=STA_TIMEOUT).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"timer timed out after {STA_TIMEOUT} s, see {log_path}")
+    except OSError as error:
+        raise CheckError(f"timer did not start: {error}")
+    errors = [line for line in open(log_path) if re.search(r"\b(warning|error)\b", line, re.I)]
+    if code != 0 or errors or not os.path.isfile(out):
+        raise CheckError(f"{name} session failed or warned (exit {code}), see {log_path}")
+    slacks = {}
+    for line in open(out):
+        port, direction, late, early = line.rstrip("\n").split("\t")
+        slacks[port] = (direction, float(late), float(early))
+    return slacks
+
+
+def figures(slacks, clocks, clock_periods):
+    """Setup and hold at the inputs, latest and earliest clock to output at the outputs, in ns."""
+    found = {}
+    for port, clock in clocks.items():
+        if port not in slacks:
+            raise CheckError(f"no slack at {port}")
+        direction, late, early = slacks[port]
+        if max(abs(late), abs(early)) > 1e3:
+            raise CheckError(f"{port} is not timed (slack {late}, {early})")
+        period = clock_periods[clock]
+        if direction == "input":
+            found[port] = {"setup": period - late, "hold": -early}
+        else:
+            found[port] = {"clock to output, late": period - late, "clock to output, early": early}
+    return found
+
+
+def compare_corner(args, corner, model_lib, lines, clocks, clock_periods, directions, work):
+    os.makedirs(work, exist_ok=True)
+    if args.ideal_clock_ports:
+        clock_ports = re.findall(r"^create_clock .*\[get_ports \{(\w+)\}\]$", "\n".join(lines), re.M)
+        driven = tuple(f"[get_ports {{{port}}}]" for port in clock_ports)
+        lines = [line for line in lines if not (line.startswith("set_driving_cell") and line.endswith(driven))]
+    shared = [line for line in lines if line.startswith(SHARED)]
+    kept = [line for line in lines if not line.startswith(("set_input_delay", "set_output_delay", "set_clock_uncertainty"))]
+    delays = zero_delays(clocks, directions)
+    model_sdc = os.path.join(work, "model.sdc")
+    block_sdc = os.path.join(work, "block.sdc")
+    with open(model_sdc, "w") as file:
+        file.write("\n".join(shared + delays) + "\n")
+    with open(block_sdc, "w") as file:
+        file.write("\n".join(kept + delays) + "\n")
+    top = os.path.join(work, "model_top.v")
+    wrapper(os.path.join(args.views, "dre.v"), top)
+    libraries = args.slow_libs if corner == "slow" else args.fast_libs
+    model = run_side(args, "model", [libraries[0], model_lib], top, "dre_model_top", None, model_sdc, work)
+    block = run_side(args, "block", libraries, os.path.join(args.views, "dre.v"), "dre", 
+                     os.path.join(args.views, f"dre_{corner}.spef"), block_sdc, work)
+    model_figures = figures(model, clocks, clock_periods)
+    block_figures = figures(block, clocks, clock_periods)
+    rows = []
+    for port in sorted(clocks):
+        for kind, value in model_figures[port].items():
+            rows.append((corner, port, kind, value, block_figures[port][kind]))
+    with open(os.path.join(work, "ports.tsv"), "w") as file:
+        file.write("corner\tport\tfigure\tmodel_ns\tblock_ns\tdifference_ns\n")
+        for corner_name, port, kind, model_value, block_value in rows:
+            file.write(f"{corner_name}\t{port}\t{kind}\t{model_value:.4f}\t{block_value:.4f}\t"
+                       f"{model_value - block_value:+.4f}\n")
+    return rows
+
+
+def summary(rows):
+    """Per bus and figure: the worst of each side and the largest difference."""
+    groups = {}
+    for corner, port, kind, model, block in rows:
+        bus = re.sub(r"\[\d+\]$", "[*]", port)
+        key = (corner, bus, kind)
+        worst = max if kind in ("setup", "hold", "clock to output, late") else min
+        if key not in groups:
+            groups[key] = [model, block, model - block, 0]
+        entry = groups[key]
+        entry[0] = worst(entry[0], model)
+        entry[1] = worst(entry[1], block)
+        if abs(model - block) > abs(entry[2]):
+            entry[2] = model - block
+        entry[3] += 1
+    return groups
+
+
+def print_summary(groups, tolerance):
+    print(f"{'corner':6} {'ports':14} {'figure':23} {'model':>8} {'block':>8} {'largest diff':>12}  result")
+    failed = False
+    for (corner, bus, kind), (model, block, difference, count) in groups.items():
+        passed = abs(difference) <= tolerance
+        failed |= not passed
+        print(f"{corner:6} {bus:14} {kind:23} {model:8.4f} {block:8.4f} {difference:+12.4f}  "
+              f"{'pass' if passed else 'FAIL'}")
+    return not failed
+
+
+def load(args):
+    sdc = os.path.join(args.views, "dre_func.sdc")
+    for path in [TCL, sdc, os.path.join(args.views, "dre.v")] + args.slow_libs + args.fast_libs + \
+            [os.path.join(args.views, f"dre_{corner}.spef") for corner in CORNERS] + \
+            [os.path.join(args.models or args.views, f"dre_{corner}.lib") for corner in CORNERS]:
+        if not os.path.isfile(path):
+            raise CheckError(f"no file {path}")
+    lines = statements(open(sdc).read())
+    clocks = port_clocks(lines)
+    clock_periods = periods(lines)
+    if not clocks or set(clocks.values()) - set(clock_periods):
+        raise CheckError(f"{sdc}: no port budgets on the pixel, result and register ports, or a clock without a period")
+    with open(os.path.join(args.views, "dre.v")) as file:
+        head = file.read(400000)
+    directions = {}
+    for direction, _, name in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", head, re.M):
+        directions[name] = direction
+    directions = {port: directions[re.sub(r"\[\d+\]$", "", port)] for port in clocks}
+    return lines, clocks, clock_periods, directions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--slow-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")
+    parser.add_argument("--fast-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")
+    parser.add_argument("--sta", required=True, help="timer command that runs a Tcl file")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--models", help="folder of other models to compare, in place of the views' own")
+    parser.add_argument("--ideal-clock-ports", action="store_true",
+                        help="leave the driver off the clock ports on both sides, and the tolerance at the table error")
+    parser.add_argument("--selftest", action="store_true",
+                        help="compare each corner's block with the other corner's model, which must fail")
+    args = parser.parse_args()
+
+    try:
+        lines, clocks, clock_periods, directions = load(args)
+        rows = []
+        folders = []
+        for corner in CORNERS:
+            model_corner = corner
+            if args.selftest:
+                model_corner = "fast" if corner == "slow" else "slow"
+            model_lib = os.path.join(args.models or args.views, f"dre_{model_corner}.lib")
+            suffix = ("_ideal_clock_ports" if args.ideal_clock_ports else "") + ("_selftest" if args.selftest else "")
+            work = os.path.join(args.work, corner + suffix)
+            folders.append(os.path.join(work, "ports.tsv"))
+            rows += compare_corner(args, corner, model_lib, lines, clocks, clock_periods, directions, work)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"VIEWS LIB FAIL: {error}")
+        return 1
+    tolerance = TABLE_TOLERANCE_NS + (0 if args.ideal_clock_ports else CLOCK_PORT_ALLOWANCE_NS)
+    passed = print_summary(summary(rows), tolerance)
+    print(f"\n{len(rows)} figures on {len(clocks)} ports, tolerance {1000 * tolerance:.0f} ps; "
+          f"per port in {' and '.join(folders)}")
+    if args.selftest:
+        if passed:
+            print("\nVIEWS LIB SELF-TEST FAIL: the other corner's models passed")
+            return 1
+        print("\nVIEWS LIB SELF-TEST PASS: the other corner's models fail")
+        return 0
+    print("\nVIEWS LIB PASS" if passed else "\nVIEWS LIB FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
