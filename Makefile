@@ -261,7 +261,7 @@ power-sources-check: $(BUILD)/final/dre.odb
 	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def --check signoff/dre.toml
 
 # Every own check runs, and any failure fails the target
-OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
+OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check views-check-sdc views-check-lib
 
 own-checks: final
 	@failed=""; \
@@ -274,7 +274,7 @@ own-checks: final
 # Each own check on its bad inputs
 own-checks-selftest: final
 	@failed=""; \
-	for check in scan-shift reset-xcheck clock-report; do \
+	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib; do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi

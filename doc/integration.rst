@@ -97,27 +97,74 @@ and capture, which bypasses the reset synchronizers, and shifts all three clocks
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into build/dre/views/:
+``make views`` writes the hand-off set into build/dre/views/. Every file is made from the final
+database by make, so a changed layout gives new views without a hand step.
 
 ================= ==============================================================================
 File              Contents
 ================= ==============================================================================
 dre.gds           the routed block with the kit's cell and SRAM layouts merged in
 dre.lef           abstract: pins, obstructions cut to the L, and the L itself on the OVERLAP layer
-dre_slow.lib      timing model at the slow corner (1.08 V, 125 C) on extracted wires
-dre_fast.lib      timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
 dre.v             routed netlist without filler cells
-dre.spef          parasitics of the final extraction (nominal rules)
 dre.def           the routed block
-dre_func.sdc      functional constraints
-dre_shift.sdc     scan shift constraints
+dre_slow.spef     parasitics at the slow corner, 1.12 times the nominal capacitance
+dre_fast.spef     parasitics at the fast corner, 0.88 times the nominal capacitance
+dre_slow.lib      timing model at the slow corner (1.08 V, 125 C) on the slow parasitics
+dre_fast.lib      timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C) on the fast ones
+dre_func.sdc      functional constraints, stand-alone
+dre_shift.sdc     scan shift constraints, stand-alone
 ================= ==============================================================================
 
-Each timing model is written in a session that has only its own corner loaded, since with both
-loaded the fast model took the slow corner's clock-to-output. The models are written from the
-functional constraints without their ``set_driving_cell`` line, so that the chip's own driver is
-not counted twice. The place-and-route tool's abstract covers the bounding box, and
-scripts/lef_outline.py cuts its obstructions to the L, so that the notch stays free for the
-chip's logic. The timing models leave out path exceptions with ``-through`` or ``-to``, which
-makes them slightly tighter than the block's own timing; the crossings inside the block are
-timed there.
+Each corner is extracted in a session of its own from the final DEF with the platform's rules.
+Its capacitance to ground and its coupling are then scaled by the corner's factor, and the
+resistance is left as extracted, which is how the sign-off extraction makes its slow and fast
+corners. The timing model of a corner is written from that corner's SPEF in a session that has
+only that corner loaded, since with both loaded the fast model took the slow corner's
+clock-to-output. The models are written from the functional constraints without their
+``set_driving_cell`` line, so that the chip's own driver is not counted twice. The
+place-and-route tool's abstract covers the bounding box, and scripts/lef_outline.py cuts its
+obstructions to the L, so that the notch stays free for the chip's logic.
+
+The two SDCs need nothing of this repository. The timer reads the final database with both
+corners' libraries and SPEFs, sources the block's constraint file of the mode with the clock
+tree built, and writes what it then holds. Every port budget stands as a plain number against a
+reference pin, the register of that clock nearest its mean arrival at both corners
+(``u_ring.group_column[1]`` for ``clk_core`` on the layout of runs/handoff_views.rst). Clocks are
+propagated, and case analysis, derates, drivers, loads and every exception are written out. A
+header keeps the reason of each exception from the block's constraint file. The files are meant
+for the block's netlist and SPEF, timed as sign-off times them with recovery, removal and clock
+gating checks on.
+
+``make views-check`` checks both kinds of view against the sign-off run of the same layout, whose
+folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
+
+* ``views-check-sdc`` reads each SDC in a fresh timer session with only the hand-off netlist,
+  one corner's SPEF and the kit's Liberty, at both corners. Any warning fails it. The worst setup
+  and hold slacks must be within 2% of the sign-off run's figures of that mode and corner, and
+  the constraints that the timer holds must match, statement by statement, those that the
+  sign-off timer held from the block's own file. On commit 48afc03 the largest gap was 0.06%
+  (func setup at the fast corner).
+* ``views-check-lib`` loads each model as one instance, drives every input with
+  ``sg13g2_buf_4`` and loads every output with 20 fF, and compares setup and hold at the pixel,
+  result and register inputs and the clock-to-output at their outputs with the block's own
+  timing at that corner, within 30 ps. On commit 48afc03 the largest difference was 27 ps at the
+  slow corner and 16 ps at the fast one, both on the register port.
+
+Both checks have a self-test on bad inputs (``CHECK_OPTIONS=--selftest``), and
+runs/handoff_views.rst has the figures of the last run.
+
+Known limitations of the views:
+
+* The SDCs carry one reference pin a clock for both corners, where sign-off picks one at each
+  corner. Slack on a port path can differ from sign-off's by a few ps (2.3 ps on ``res_ready``
+  at the fast corner).
+* A model gives each clock port one lumped capacitance, so a driver on the port sees none of
+  the port wire's resistance. With the 4x driver on ``clk_cfg`` (98 fF) the register port's setup
+  and hold moved by up to 27 ps. With ideal clock ports the models agree with the block within
+  7 ps.
+* The models' setup and hold arcs already carry the block's 5% derate, and their
+  clock-to-output arcs do not. Derate the model instance's cell delays by 5% as the chip's own
+  cells are derated, and leave its checks underated.
+* The models leave out path exceptions with ``-through`` or ``-to``, which makes them slightly
+  tighter than the block's own timing. The crossings inside the block are timed there.
+* The models cover the functional mode only. There is no typical corner in the views.

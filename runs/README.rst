@@ -16,9 +16,12 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  05ec618   final         +1.903    0.0      +0.086  0          0     1.055     first_whole_signoff.rst
 2026-12-23  05ec618   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
 2026-12-23  fd01e68   sign-off      +1.921    0.0      +0.051  n/a        0     1.055     second_whole_signoff.rst
+2026-12-23  48afc03   hand-off      +1.453    0.0      +0.074  n/a        n/a   n/a       handoff_views.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
-Hold is the worst of the slow and fast corners, which is always the fast one here. Stage figures
+Hold is the worst of the slow and fast corners, which is always the fast one here. The hand-off
+row is the layout of the RTL of commit 7d225a4, timed from the hand-off views alone, and its
+record says why its slacks lie below those of the signed-off layout. Stage figures
 come from the flow's own reports (placement estimates, then the flow's extraction with the
 platform's nominal rules); sign-off rows from the sign-off command's extraction. The overflow
 column is the global router's overflow against the layers' real capacity. With the layer

@@ -24,7 +24,9 @@ to the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the pl
 placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
 inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
 then the project's own checks (scan shift, four-state reset, clock latencies and skew schedule,
-floorplan on the routed design, IR feed points). `make views` writes the hand-off views. From a
+floorplan on the routed design, IR feed points, hand-off views). `make views` writes the hand-off
+views, and `make views-check` reads them back against the sign-off run of the same layout
+(doc/integration.rst, runs/handoff_views.rst). From a
 clean clone with an empty HOME, `.ci/run` took about ten minutes on 4 cores.
 
 ## Tools
