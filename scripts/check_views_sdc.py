@@ -82,9 +82,20 @@ def record_corner(report, mode, corner):
     return keys[0][len(f"setup_slack_{mode}_"):-len("_ns")]
 
 
+def outside_references(sdc):
+    """Lines that would need a file or a procedure from outside the hand-off set."""
+    found = []
+    for number, line in enumerate(open(sdc), 1):
+        text = line.split("#", 1)[0]
+        if re.match(r"\s*(source|read_sdc|include|package)\b", text) or \
+                re.search(r"mean_clock_arrival|at_mean_arrival|/opt/|\$::?env", text):
+            found.append(f"{os.path.basename(sdc)} line {number} needs more than the hand-off set: {text.strip()[:120]}")
+    return found
+
+
 def check_one(args, report, mode, corner, sdc, work):
     """The rows of one mode and corner, and the reasons it fails."""
-    failures = []
+    failures = [f"{mode} {corner}: {line}" for line in outside_references(sdc)]
     full = record_corner(report, mode, corner)
     complaints, setup, hold, read_back = run_session(args, sdc, corner, work)
     failures += [f"{mode} {corner}: {line}" for line in complaints]
@@ -128,7 +139,7 @@ def print_rows(rows):
         print(f"{row[0]:6} {row[1]:6} {row[2]:11} {row[3]:>10} {row[4]:>10} {row[5]:>7}  {row[6]}")
 
 
-# Each bad copy must fail: statements removed, and a line that the timer warns about
+# Each bad copy must fail: statements removed, a file sourced, and a line that the timer warns about
 
 def selftest(args, report):
     source = os.path.join(args.views, "dre_func.sdc")
@@ -139,6 +150,7 @@ def selftest(args, report):
     underated = [line for line in lines if not line.startswith("set_timing_derate -late")]
     cases = [("test_mode case analysis removed", removed),
              ("late derate removed", underated),
+             ("port budget helper sourced", ["source /opt/signoff/sdc.tcl\n"] + lines),
              ("load on a port that does not exist", lines + ["set_load 0.020000 [get_ports {res_spare}]\n"])]
     failed = []
     for number, (name, text) in enumerate(cases):
