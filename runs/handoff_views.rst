@@ -2,7 +2,8 @@ Hand-off views on their own corners, and their checks
 =====================================================
 
 ``make views NUM=4`` and ``make views-check NUM=4 VIEWS_RECORD=build/signoff_slack`` on commit
-48afc03, on the routed database of the RTL of commit 7d225a4. The record is
+48afc03 (the SDC check and its self-test again on 13e84c9, with the check for sourced
+files added, giving the same figures), on the routed database of the RTL of commit 7d225a4. The record is
 ``signoff run signoff/dre.toml --only slack --out build/signoff_slack`` on the same final DEF,
 which passed its 42 slack items with setup +1.453 ns and hold +0.074 ns. These figures are below
 those of the signed-off layout of 05ec618, because the RTL and layout changed since; they are the
@@ -63,17 +64,20 @@ shift  fast   hold       +0.0740 ns   +0.0740 ns   0.00%
 The largest gap, 2.3 ps of func setup at the fast corner, comes from the reference pins. The record
 takes ``u_frame.bank_copy[1]`` for ``clk_core`` at the fast corner, while the hand-off file takes
 ``u_ring.group_column[1]`` for both corners. The self-test (``CHECK_OPTIONS=--selftest``) failed
-on each of three bad copies of the func file::
+on each of four bad copies of the func file::
 
     test_mode case analysis removed: fails
       func slow: missing from the hand-off SDC: set_case_analysis 0 [get_ports {test_mode}]
     late derate removed: fails
       func slow: setup slack 1.7850 ns, record 1.4531 ns
+    port budget helper sourced: fails
+      func slow: dre_func.sdc line 1 needs more than the hand-off set: source /opt/signoff/sdc.tcl
     load on a port that does not exist: fails
       func slow: Warning 366: dre_func.sdc line 1321, port 'res_spare' not found.
 
 The first copy gives the same worst slacks as the good file, so only the statement comparison
-finds it.
+finds it. The third reads without a message on this machine, where the helper is installed, so
+the check also refuses any line that sources a file or calls the helper's procedures.
 
 Timing models
 -------------
