@@ -182,7 +182,7 @@ views-check-sdc: views
 	  $(CHECK_OPTIONS)
 
 views-check-lib: views
-	python3 scripts/compare_views_lib.py --views $(VIEWS_DIR) \
+	python3 scripts/compare_views_lib.py --views $(VIEWS_DIR) --limits signoff/dre.limits.toml \
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_lib \
 	  $(CHECK_OPTIONS)
 

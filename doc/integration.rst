@@ -145,7 +145,8 @@ folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
   sign-off timer held from the block's own file. On commit 48afc03 the largest gap was 0.06%
   (func setup at the fast corner).
 * ``views-check-lib`` loads each model as one instance, drives every input with
-  ``sg13g2_buf_4`` and loads every output with 20 fF, and compares setup and hold at the pixel,
+  ``sg13g2_buf_4`` and loads every output with 20 fF, as the specification's limits give them,
+  and compares setup and hold at the pixel,
   result and register inputs and the clock-to-output at their outputs with the block's own
   timing at that corner, within 30 ps. On commit 48afc03 the largest difference was 27 ps at the
   slow corner and 16 ps at the fast one, both on the register port.

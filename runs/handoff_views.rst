@@ -84,7 +84,8 @@ Timing models
 
 Each model is now written from its own corner's SPEF. ``make views-check-lib`` loads it in a fresh
 session, as one instance in a top with the block's ports, drives every input, clocks included,
-with ``sg13g2_buf_4``, loads every output with 20 fF, sets zero port delays and the block's 5%
+with ``sg13g2_buf_4``, loads every output with 20 fF (the driver and load of the specification's
+limits, which the check reads from them), sets zero port delays and the block's 5%
 derates, and compares setup and hold at each input and the late and early clock-to-output at
 each output with the block's own timing at that corner (netlist, SPEF and the hand-off func
 constraints without their port budgets and uncertainty). That covers the 156 pixel, result and

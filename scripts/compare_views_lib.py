@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 CORNERS = ["slow", "fast"]
 GROUPS = ["pix_", "res_", "reg_"]
@@ -21,9 +22,10 @@ TCL = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 
 TABLE_TOLERANCE_NS = 0.010
 CLOCK_PORT_ALLOWANCE_NS = 0.020
 
-# Constraints that both sides share; port delays and uncertainty are left out and set below
-SHARED = ("create_clock", "set_propagated_clock", "set_case_analysis", "set_driving_cell", "set_load",
-          "set_timing_derate")
+# Constraints that both sides share. Port delays, uncertainty, drivers and loads are left out and
+# set below, the drivers and loads from the specification's limits.
+SHARED = ("create_clock", "set_propagated_clock", "set_case_analysis", "set_timing_derate")
+OWN = ("set_input_delay", "set_output_delay", "set_clock_uncertainty", "set_driving_cell", "set_load")
 
 
 class CheckError(Exception):
@@ -62,6 +64,17 @@ def periods(lines):
         if match:
             found[match.group(1)] = float(match.group(2))
     return found
+
+
+def port_environment(limits):
+    """Driver and load of every port, from the specification's limits."""
+    with open(limits, "rb") as file:
+        entries = tomllib.load(file).get("timing", {}).get("port", [])
+    driver = [entry["driver"] for entry in entries if entry.get("name") == "*" and "driver" in entry]
+    load = [entry["load_ff"] for entry in entries if entry.get("name") == "*" and "load_ff" in entry]
+    if len(driver) != 1 or len(load) != 1:
+        raise CheckError(f"{limits}: no single driver and load for every port")
+    return driver[0], float(load[0])
 
 
 def zero_delays(clocks, directions):
@@ -137,12 +150,13 @@ def figures(slacks, clocks, clock_periods):
 
 def compare_corner(args, corner, model_lib, lines, clocks, clock_periods, directions, work):
     os.makedirs(work, exist_ok=True)
+    driver, load_ff = port_environment(args.limits)
+    inputs = "[all_inputs]"
     if args.ideal_clock_ports:
-        clock_ports = re.findall(r"^create_clock .*\[get_ports \{(\w+)\}\]$", "\n".join(lines), re.M)
-        driven = tuple(f"[get_ports {{{port}}}]" for port in clock_ports)
-        lines = [line for line in lines if not (line.startswith("set_driving_cell") and line.endswith(driven))]
-    shared = [line for line in lines if line.startswith(SHARED)]
-    kept = [line for line in lines if not line.startswith(("set_input_delay", "set_output_delay", "set_clock_uncertainty"))]
+        inputs = "[all_inputs -no_clocks]"
+    environment = [f"set_driving_cell -lib_cell {driver} {inputs}", f"set_load {load_ff / 1000:.6f} [all_outputs]"]
+    shared = [line for line in lines if line.startswith(SHARED)] + environment
+    kept = [line for line in lines if not line.startswith(OWN)] + environment
     delays = zero_delays(clocks, directions)
     model_sdc = os.path.join(work, "model.sdc")
     block_sdc = os.path.join(work, "block.sdc")
@@ -201,7 +215,7 @@ def print_summary(groups, tolerance):
 
 def load(args):
     sdc = os.path.join(args.views, "dre_func.sdc")
-    for path in [TCL, sdc, os.path.join(args.views, "dre.v")] + args.slow_libs + args.fast_libs + \
+    for path in [TCL, sdc, args.limits, os.path.join(args.views, "dre.v")] + args.slow_libs + args.fast_libs + \
             [os.path.join(args.views, f"dre_{corner}.spef") for corner in CORNERS] + \
             [os.path.join(args.models or args.views, f"dre_{corner}.lib") for corner in CORNERS]:
         if not os.path.isfile(path):
@@ -223,6 +237,7 @@ def load(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--limits", required=True, help="the specification's limits, for the ports' driver and load")
     parser.add_argument("--slow-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")
     parser.add_argument("--fast-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")
     parser.add_argument("--sta", required=True, help="timer command that runs a Tcl file")
