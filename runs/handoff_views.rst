@@ -2,9 +2,11 @@ Hand-off views on their own corners, and their checks
 =====================================================
 
 ``make views NUM=4`` and ``make views-check NUM=4 VIEWS_RECORD=build/signoff_slack`` on commit
-48afc03, on the routed database of the RTL of commit 7d225a4. Both checks and their self-tests
-were run again on 13e84c9 (SDC check with the test for sourced files) and 9762d17 (model
-comparison with the driver and load read from the limits), and gave the same figures. The record
+48afc03, on the routed database of the RTL of commit 7d225a4. The SDC check and its self-test
+were run again on 13e84c9 (with the test for sourced files), and the model comparison, its
+self-test and its run with ideal clock ports on 9762d17 (with the driver and load read from the
+limits). Both gave the same figures as before, and ``make views-check`` passed again on 524061e.
+The record
 is ``signoff run signoff/dre.toml --only slack --out build/signoff_slack`` on the same final DEF,
 which passed its 42 slack items with setup +1.453 ns and hold +0.074 ns. These figures are below
 those of the signed-off layout of 05ec618, because the RTL and layout changed since. They are the
