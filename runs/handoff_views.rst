@@ -13,9 +13,10 @@ those of the signed-off layout of 05ec618, because the RTL and layout changed si
 figures of the layout that the views describe.
 
 Before this run the views had two faults. Both constraint files sourced the sign-off command's
-port-budget helper from its installation path, so they could not be read outside this machine.
-Both timing models were written from the nominal extraction of the final stage, while sign-off
-times the slow corner on 1.12 times and the fast corner on 0.88 times the nominal capacitance.
+port-budget procedures (sdc.tcl) from its installation path, so they could not be read outside
+this machine. Both timing models were written from the nominal extraction of the final stage,
+while sign-off times the slow corner on 1.12 times and the fast corner on 0.88 times the nominal
+capacitance.
 
 Extraction
 ----------
@@ -73,14 +74,14 @@ on each of four bad copies of the func file::
       func slow: missing from the hand-off SDC: set_case_analysis 0 [get_ports {test_mode}]
     late derate removed: fails
       func slow: setup slack 1.7850 ns, record 1.4531 ns
-    port budget helper sourced: fails
+    port budget procedures sourced: fails
       func slow: dre_func.sdc line 1 needs more than the hand-off set: source /opt/signoff/sdc.tcl
     load on a port that does not exist: fails
       func slow: Warning 366: dre_func.sdc line 1321, port 'res_spare' not found.
 
 The first copy gives the same worst slacks as the good file, so only the statement comparison
-finds it. The third reads without a message on this machine, where the helper is installed, so
-the check also refuses any line that sources a file or calls the helper's procedures.
+finds it. The third reads without a message on this machine, where that file is installed, so
+the check also refuses any line that sources a file or calls one of its procedures.
 
 Timing models
 -------------

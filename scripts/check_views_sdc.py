@@ -150,7 +150,7 @@ def selftest(args, report):
     underated = [line for line in lines if not line.startswith("set_timing_derate -late")]
     cases = [("test_mode case analysis removed", removed),
              ("late derate removed", underated),
-             ("port budget helper sourced", ["source /opt/signoff/sdc.tcl\n"] + lines),
+             ("port budget procedures sourced", ["source /opt/signoff/sdc.tcl\n"] + lines),
              ("load on a port that does not exist", lines + ["set_load 0.020000 [get_ports {res_spare}]\n"])]
     failed = []
     for number, (name, text) in enumerate(cases):
