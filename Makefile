@@ -97,7 +97,6 @@ $(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
 # box, so its obstructions are cut to the L and the outline goes on the OVERLAP layer.
 VIEWS_DIR = $(BUILD)/views
 VIEW_SDC_FILE = $(VIEWS_DIR)/dre_func_view.sdc
-VIEW_NETLIST = $(VIEWS_DIR)/dre.v
 
 # Wire capacitance of each corner against the nominal rules
 VIEW_CAP_SCALE_slow = 1.12
@@ -157,6 +156,7 @@ VIEW_FILES = $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
   $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
   $(VIEWS_DIR)/dre_func.sdc $(VIEWS_DIR)/dre_shift.sdc $(BUILD)/final/dre.gds
 
+# Views of earlier builds held one nominal SPEF, which is no longer handed off.
 views: $(VIEW_FILES)
 	rm -f $(VIEWS_DIR)/dre.spef
 	cp $(BUILD)/final/dre.gds $(BUILD)/final/dre.v $(BUILD)/final/dre.def \
