@@ -26,6 +26,7 @@ class CheckError(Exception):
 
 def run_session(args, sdc, corner, work):
     os.makedirs(work, exist_ok=True)
+    references = reference_pins(sdc)
     read_back = os.path.join(work, "read_back.sdc")
     if os.path.exists(read_back):
         os.remove(read_back)
@@ -34,7 +35,8 @@ def run_session(args, sdc, corner, work):
                        CHECK_LIBS=" ".join(os.path.abspath(path) for path in libraries),
                        CHECK_NETLIST=os.path.abspath(os.path.join(args.views, "dre.v")),
                        CHECK_SPEF=os.path.abspath(os.path.join(args.views, f"dre_{corner}.spef")),
-                       CHECK_SDC=os.path.abspath(sdc), CHECK_READ_BACK=os.path.abspath(read_back))
+                       CHECK_SDC=os.path.abspath(sdc), CHECK_READ_BACK=os.path.abspath(read_back),
+                       CHECK_REFERENCE_PINS=" ".join("{" + pin + "}" for pin in sorted(set(references.values()))))
     log_path = os.path.join(work, "sta.log")
     try:
         with open(log_path, "w") as log:
@@ -49,10 +51,23 @@ def run_session(args, sdc, corner, work):
     slacks = dict(re.findall(r"^worst slack (max|min) (-?[0-9.]+)$", text, re.M))
     if code != 0:
         complaints.append(f"timer exit {code}")
+    reached = {pin: clocks.split() for pin, clocks in re.findall(r"^reference pin (\S+) clocks ?(.*)$", text, re.M)}
+    for clock, pin in sorted(references.items()):
+        if clock not in reached.get(pin, []):
+            complaints.append(f"reference pin {pin} of {clock} is reached by {reached.get(pin, 'no clock')}")
     if set(slacks) != {"max", "min"} or not os.path.isfile(read_back):
         complaints.append(f"no worst slacks or no read-back in {log_path}")
         return complaints, None, None, read_back
     return complaints, float(slacks["max"]), float(slacks["min"]), read_back
+
+
+def reference_pins(sdc):
+    """{clock: reference pin} of the port budgets; a clock with two pins fails."""
+    found = {}
+    for clock, pin in re.findall(r"-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^}]*)\}\]", open(sdc).read()):
+        if found.setdefault(clock, pin) != pin:
+            raise CheckError(f"{sdc}: {clock} has the reference pins {found[clock]} and {pin}")
+    return found
 
 
 # Constraints as the timer holds them, one statement each, with reference pins masked
@@ -139,7 +154,8 @@ def print_rows(rows):
         print(f"{row[0]:6} {row[1]:6} {row[2]:11} {row[3]:>10} {row[4]:>10} {row[5]:>7}  {row[6]}")
 
 
-# Each bad copy must fail: statements removed, a file sourced, and a line that the timer warns about
+# Each bad copy must fail: statements removed, a file sourced, a reference pin of another clock,
+# and a line that the timer warns about
 
 def selftest(args, report):
     source = os.path.join(args.views, "dre_func.sdc")
@@ -148,9 +164,12 @@ def selftest(args, report):
     if len(removed) != len(lines) - 1:
         raise CheckError(f"{source}: no single test_mode case analysis to remove")
     underated = [line for line in lines if not line.startswith("set_timing_derate -late")]
+    pins = reference_pins(source)
+    borrowed = [line.replace(pins["clk_pix"], pins["clk_core"]) if "{clk_pix}" in line else line for line in lines]
     cases = [("test_mode case analysis removed", removed),
              ("late derate removed", underated),
              ("port budget procedures sourced", ["source /opt/signoff/sdc.tcl\n"] + lines),
+             ("clk_pix budgets against a clk_core register", borrowed),
              ("load on a port that does not exist", lines + ["set_load 0.020000 [get_ports {res_spare}]\n"])]
     failed = []
     for number, (name, text) in enumerate(cases):
