@@ -125,6 +125,11 @@ failed on every group.
 Not checked
 -----------
 
+The 30 ps tolerance of the model comparison was set after this run had found 27 ps, from the
+cause that the run with ideal clock ports showed. It was not derived before the run. The SDC
+check holds each reference pin to its clock but not to the clock's mean arrival, so a pin far
+from the mean would pass where its slacks stay within 2% of the record's.
+
 The models cover the functional mode only, and the shift mode has no model. The scan and reset
 ports are not compared, since the reset ports carry only ``set_max_delay`` bounds and the scan
 ports are false paths in functional mode. The typical corner has neither SPEF nor model. No chip
