@@ -98,7 +98,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off set into build/dre/views/. Every file is made from the final
-database by make, so a changed layout gives new views without a hand step.
+database by make, so a changed layout gives new views without a hand step. The subfolders there
+hold the work of each step and are not part of the hand-off.
 
 ================= ==============================================================================
 File              Contents
@@ -125,7 +126,7 @@ clock-to-output. The models are written from the functional constraints without 
 place-and-route tool's abstract covers the bounding box, and scripts/lef_outline.py cuts its
 obstructions to the L, so that the notch stays free for the chip's logic.
 
-The two SDCs need nothing of this repository. The timer reads the final database with both
+The two SDCs need no other file of this repository or of the sign-off tools. The timer reads the final database with both
 corners' libraries and SPEFs, sources the block's constraint file of the mode with the clock
 tree built, and writes what it then holds. Every port budget stands as a plain number against a
 reference pin, the register of that clock nearest its mean arrival at both corners
@@ -146,10 +147,9 @@ folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
   budget's clock, and no line may source a file. On commit 48afc03 the largest gap was 0.06%
   (func setup at the fast corner).
 * ``views-check-lib`` loads each model as one instance, drives every input with
-  ``sg13g2_buf_4`` and loads every output with 20 fF, as the specification's limits give them,
-  and compares setup and hold at the pixel,
-  result and register inputs and the clock-to-output at their outputs with the block's own
-  timing at that corner, within 30 ps. On commit 48afc03 the largest difference was 27 ps at the
+  ``sg13g2_buf_4`` and loads every output with 20 fF, as the specification's limits give them.
+  It compares setup and hold at the pixel, result and register inputs and the clock-to-output
+  at their outputs with the block's own timing at that corner, within 30 ps. On commit 48afc03 the largest difference was 27 ps at the
   slow corner and 16 ps at the fast one, both on the register port.
 
 Both checks have a self-test on bad inputs (``CHECK_OPTIONS=--selftest``), and
