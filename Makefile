@@ -179,6 +179,7 @@ KIT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 views-check-sdc: views
 	python3 scripts/check_views_sdc.py --views $(VIEWS_DIR) --record $(VIEWS_RECORD) \
+	  --func-source $(FUNCTIONAL_SDC) --shift-source $(SHIFT_SDC) \
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_sdc \
 	  $(CHECK_OPTIONS)
 

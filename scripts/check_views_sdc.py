@@ -10,6 +10,9 @@ import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from sdc_handoff import commands_with_reasons  # noqa: E402
+
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 TOLERANCE = 0.02
@@ -108,9 +111,26 @@ def outside_references(sdc):
     return found
 
 
+def missing_reasons(sdc, source):
+    """Exceptions of the block's file whose command and reason the header does not hold."""
+    header = []
+    for line in open(sdc):
+        if not line.startswith("#"):
+            break
+        header.append(line.rstrip("\n"))
+    text = "\n".join(header)
+    missing = []
+    for command, reason in commands_with_reasons(open(source).read()):
+        words = " ".join(reason.split()[:6])
+        if f"#   {command}\n#     " not in text + "\n" or words not in " ".join(text.replace("#", " ").split()):
+            missing.append(f"{os.path.basename(sdc)} header lacks the reason of: {command[:120]}")
+    return missing
+
+
 def check_one(args, report, mode, corner, sdc, work):
     """The rows of one mode and corner, and the reasons it fails."""
     failures = [f"{mode} {corner}: {line}" for line in outside_references(sdc)]
+    failures += [f"{mode} {corner}: {line}" for line in missing_reasons(sdc, getattr(args, f"{mode}_source"))]
     full = record_corner(report, mode, corner)
     complaints, setup, hold, read_back = run_session(args, sdc, corner, work)
     failures += [f"{mode} {corner}: {line}" for line in complaints]
@@ -154,8 +174,8 @@ def print_rows(rows):
         print(f"{row[0]:6} {row[1]:6} {row[2]:11} {row[3]:>10} {row[4]:>10} {row[5]:>7}  {row[6]}")
 
 
-# Each bad copy must fail: statements removed, a file sourced, a reference pin of another clock,
-# and a line that the timer warns about
+# Each bad copy must fail: statements removed, a file sourced, a reference pin of another clock, a
+# reason left out, and a line that the timer warns about
 
 def selftest(args, report):
     source = os.path.join(args.views, "dre_func.sdc")
@@ -165,11 +185,16 @@ def selftest(args, report):
         raise CheckError(f"{source}: no single test_mode case analysis to remove")
     underated = [line for line in lines if not line.startswith("set_timing_derate -late")]
     pins = reference_pins(source)
+    reason = [number for number, line in enumerate(lines) if line.startswith("#   set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_*_n]")]
+    if len(reason) != 1:
+        raise CheckError(f"{source}: no single header entry of the reset bound")
+    unexplained = [line for number, line in enumerate(lines) if number not in (reason[0] + 1, reason[0] + 2)]
     borrowed = [line.replace(pins["clk_pix"], pins["clk_core"]) if "{clk_pix}" in line else line for line in lines]
     cases = [("test_mode case analysis removed", removed),
              ("late derate removed", underated),
              ("port budget procedures sourced", ["source /opt/signoff/sdc.tcl\n"] + lines),
              ("clk_pix budgets against a clk_core register", borrowed),
+             ("reason of the reset bound left out of the header", unexplained),
              ("load on a port that does not exist", lines + ["set_load 0.020000 [get_ports {res_spare}]\n"])]
     failed = []
     for number, (name, text) in enumerate(cases):
@@ -195,6 +220,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--record", required=True, help="folder of the sign-off run whose figures are the record")
+    parser.add_argument("--func-source", required=True, help="the block's own functional constraints")
+    parser.add_argument("--shift-source", required=True, help="the block's own shift constraints")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--sta", required=True, help="timer command that runs a Tcl file")
@@ -206,7 +233,7 @@ def main():
         needed = [TCL, os.path.join(args.views, "dre.v"), os.path.join(args.record, "report.json")]
         needed += [os.path.join(args.views, f"dre_{mode}.sdc") for mode in MODES]
         needed += [os.path.join(args.views, f"dre_{corner}.spef") for corner in CORNERS]
-        needed += args.slow_libs + args.fast_libs
+        needed += args.slow_libs + args.fast_libs + [args.func_source, args.shift_source]
         for path in needed:
             if not os.path.isfile(path):
                 raise CheckError(f"no file {path}")
