@@ -144,7 +144,8 @@ folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
   and hold slacks must be within 2% of the sign-off run's figures of that mode and corner, and
   the constraints that the timer holds must match, statement by statement, those that the
   sign-off timer held from the block's own file. Each reference pin must be a register of its
-  budget's clock, and no line may source a file. On commit 48afc03 the largest gap was 0.06%
+  budget's clock, the header must give the reason of every exception, and no line may source a
+  file. On commit 48afc03 the largest gap was 0.06%
   (func setup at the fast corner).
 * ``views-check-lib`` loads each model as one instance, drives every input with
   ``sg13g2_buf_4`` and loads every output with 20 fF, as the specification's limits give them.

@@ -3,13 +3,14 @@ Hand-off views on their own corners, and their checks
 
 ``make views NUM=4`` and ``make views-check NUM=4 VIEWS_RECORD=build/signoff_slack`` on commit
 48afc03, on the routed database of the RTL of commit 7d225a4. The SDC check and its self-test were
-run again on 13e84c9 (with the test for sourced files) and on 7d5f0b4 (with the reference pin test
-and the five self-test cases below). The model comparison, its self-test and its run with ideal
-clock ports were run again on 9762d17 (with the driver and load read from the limits). Every
-re-run gave the same figures. The record is ``signoff run signoff/dre.toml --only slack --out
-build/signoff_slack`` on the same final DEF, which passed its 42 slack items with setup +1.453 ns
-and hold +0.074 ns. These figures are below those of the signed-off layout of 05ec618, because the
-RTL and layout changed since. They are the figures of the layout that the views describe.
+run again on 13e84c9 (with the test for sourced files) and on 59ee4a0 (with the reference pin and
+header tests and the six self-test cases below). The model comparison, its self-test and its run
+with ideal clock ports were run again on 9762d17 (with the driver and load read from the limits).
+Every re-run gave the same figures. The record is ``signoff run signoff/dre.toml --only slack
+--out build/signoff_slack`` on the same final DEF, which passed its 42 slack items with setup
++1.453 ns and hold +0.074 ns. These figures are below those of the signed-off layout of 05ec618,
+because the RTL and layout changed since. They are the figures of the layout that the views
+describe.
 
 Before this run the views had two faults. Both constraint files sourced the sign-off command's
 port-budget procedures (sdc.tcl) from its installation path, so they could not be read outside
@@ -67,8 +68,9 @@ shift  fast   hold       +0.0740 ns   +0.0740 ns   0.00%
 The largest gap, 2.3 ps of func setup at the fast corner, comes from the reference pins. The record
 takes ``u_frame.bank_copy[1]`` for ``clk_core`` at the fast corner, while the hand-off file takes
 ``u_ring.group_column[1]`` for both corners. The check also asks the timer which clocks reach
-each reference pin, and the pin must be a register of the budget's own clock. The self-test
-(``CHECK_OPTIONS=--selftest``) failed on each of five bad copies of the func file::
+each reference pin, which must be a register of the budget's own clock, and it requires the header
+to hold every exception of the block's file with its reason. The self-test
+(``CHECK_OPTIONS=--selftest``) failed on each of six bad copies of the func file::
 
     test_mode case analysis removed: fails
       func slow: missing from the hand-off SDC: set_case_analysis 0 [get_ports {test_mode}]
@@ -78,13 +80,15 @@ each reference pin, and the pin must be a register of the budget's own clock. Th
       func slow: dre_func.sdc line 1 needs more than the hand-off set: source /opt/signoff/sdc.tcl
     clk_pix budgets against a clk_core register: fails
       func slow: reference pin u_ring.group_column[1]$_DFF_P_/CLK of clk_pix is reached by ['clk_core']
+    reason of the reset bound left out of the header: fails
+      func slow: dre_func.sdc header lacks the reason of: set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_*_n]
     load on a port that does not exist: fails
       func slow: Warning 366: dre_func.sdc line 1321, port 'res_spare' not found.
 
-The first and fourth copies give worst slacks within 2% of the record, and the third reads
+The first, fourth and fifth copies give worst slacks within 2% of the record, and the third reads
 without a message on this machine, where sdc.tcl is installed. Only the statement comparison,
-the reference pin test and the refusal of any line that sources a file or calls one of the
-procedures of sdc.tcl find them.
+the reference pin and header tests, and the refusal of any line that sources a file or calls
+one of the procedures of sdc.tcl find them.
 
 Timing models
 -------------
