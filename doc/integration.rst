@@ -126,32 +126,31 @@ clock-to-output. The models are written from the functional constraints without 
 place-and-route tool's abstract covers the bounding box, and scripts/lef_outline.py cuts its
 obstructions to the L, so that the notch stays free for the chip's logic.
 
-The two SDCs need no other file of this repository or of the sign-off tools. The timer reads the final database with both
-corners' libraries and SPEFs, sources the block's constraint file of the mode with the clock
-tree built, and writes what it then holds. Every port budget stands as a plain number against a
-reference pin, the register of that clock nearest its mean arrival at both corners
-(``u_ring.group_column[1]`` for ``clk_core`` on the layout of runs/handoff_views.rst). Clocks are
-propagated, and case analysis, derates, drivers, loads and every exception are written out. A
-header keeps the reason of each exception from the block's constraint file. The files are meant
-for the block's netlist and SPEF, timed as sign-off times them with recovery, removal and clock
-gating checks on.
+The two SDCs need no other file of this repository or of the sign-off tools. The timer reads the
+final database with both corners' libraries and SPEFs, sources the block's constraint file of the
+mode with the clock tree built, and writes what it then holds. Every port budget stands as a plain
+number against a reference pin, the register of that clock nearest its mean arrival at both
+corners (``u_ring.group_column[1]`` for ``clk_core`` on the layout of runs/handoff_views.rst).
+Clocks are propagated, and case analysis, derates, drivers, loads and every exception are written
+out. A header keeps the reason of each exception from the block's constraint file. The files are
+meant for the block's netlist and SPEF, timed as sign-off times them with recovery, removal and
+clock gating checks on.
 
 ``make views-check`` checks both kinds of view against the sign-off run of the same layout, whose
 folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
 
-* ``views-check-sdc`` reads each SDC in a fresh timer session with only the hand-off netlist,
-  one corner's SPEF and the kit's Liberty, at both corners. Any warning fails it. The worst setup
-  and hold slacks must be within 2% of the sign-off run's figures of that mode and corner, and
-  the constraints that the timer holds must match, statement by statement, those that the
-  sign-off timer held from the block's own file. Each reference pin must be a register of its
-  budget's clock, the header must give the reason of every exception, and no line may source a
-  file. On commit 48afc03 the largest gap was 0.06%
-  (func setup at the fast corner).
-* ``views-check-lib`` loads each model as one instance, drives every input with
-  ``sg13g2_buf_4`` and loads every output with 20 fF, as the specification's limits give them.
-  It compares setup and hold at the pixel, result and register inputs and the clock-to-output
-  at their outputs with the block's own timing at that corner, within 30 ps. On commit 48afc03 the largest difference was 27 ps at the
-  slow corner and 16 ps at the fast one, both on the register port.
+* ``views-check-sdc`` reads each SDC in a fresh timer session with only the hand-off netlist, one
+  corner's SPEF and the kit's Liberty, at both corners. Any warning fails it. The worst setup and
+  hold slacks must be within 2% of the sign-off run's figures of that mode and corner, and the
+  constraints that the timer holds must match, statement by statement, those that the sign-off
+  timer held from the block's own file. Each reference pin must be a register of its budget's
+  clock, the header must give the reason of every exception, and no line may source a file. On
+  commit 48afc03 the largest gap was 0.06% (func setup at the fast corner).
+* ``views-check-lib`` loads each model as one instance, drives every input with ``sg13g2_buf_4``
+  and loads every output with 20 fF, as the specification's limits give them. It compares setup
+  and hold at the pixel, result and register inputs and the clock-to-output at their outputs with
+  the block's own timing at that corner, within 30 ps. On commit 48afc03 the largest difference
+  was 27 ps at the slow corner and 16 ps at the fast one, both on the register port.
 
 Both checks have a self-test on bad inputs (``CHECK_OPTIONS=--selftest``), and
 runs/handoff_views.rst has the figures of the last run.

@@ -3,9 +3,9 @@ Hand-off views on their own corners, and their checks
 
 ``make views NUM=4`` and ``make views-check NUM=4 VIEWS_RECORD=build/signoff_slack`` on commit
 48afc03, on the routed database of the RTL of commit 7d225a4. The SDC check and its self-test were
-run again on 13e84c9 (with the test for sourced files) and on 59ee4a0 (with the reference pin and
+run again on e9bdeeb (with the test for sourced files) and on ed3e9ad (with the reference pin and
 header tests and the six self-test cases below). The model comparison, its self-test and its run
-with ideal clock ports were run again on 9762d17 (with the driver and load read from the limits).
+with ideal clock ports were run again on 62ed5d4 (with the driver and load read from the limits).
 Every re-run gave the same figures. The record is ``signoff run signoff/dre.toml --only slack
 --out build/signoff_slack`` on the same final DEF, which passed its 42 slack items with setup
 +1.453 ns and hold +0.074 ns. These figures are below those of the signed-off layout of 05ec618,
