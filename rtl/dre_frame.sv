@@ -368,11 +368,12 @@ module dre_frame #(
       abort_increment <= {1'b0, abort_current} + {1'b0, abort_new};
       frame_abort     <= frame_abort + {30'd0, abort_increment};
 
+      // A host APPLY that wins the cycle of apply_taken keeps PENDING set for the next load
       apply_taken <= take_apply;
       if (take_apply) begin
         apply_frame    <= load_number;
         apply_consumed <= 1'b1;
-      end else if (!apply_pending) begin
+      end else if (apply_taken || !apply_pending) begin
         apply_consumed <= 1'b0;
       end
 
