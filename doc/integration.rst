@@ -268,7 +268,7 @@ File                 Contents
 dre.gds              the routed block with the kit's cell and SRAM layouts merged in
 dre.lef              abstract: pins, obstructions cut to the L and clear of the pins' lanes, and
                      the L itself on the OVERLAP layer
-dre.v                routed netlist without filler and decap cells
+dre.v                routed netlist with the decap cells and without the plain fillers
 dre.def              the routed block
 dre_slow.spef        parasitics at the slow corner, 1.12 times the nominal capacitance
 dre_fast.spef        parasitics at the fast corner, 0.88 times the nominal capacitance

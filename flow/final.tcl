@@ -6,12 +6,13 @@ source flow/reports.tcl
 set block [ord::get_db_block]
 
 # Views
-# The netlist leaves out filler cells, which have no logic.
+# The netlist leaves out the plain filler cells, which have no devices. The decap cells stay in,
+# so that a netlist of the chip for LVS holds their capacitors.
 check_placement -verbose
 set fillers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
+  if {[$master getType] eq "CORE_SPACER" && [string match sg13g2_fill_* [$master getName]]} {
     dict set fillers [$master getName] 1
   }
 }
