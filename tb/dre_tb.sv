@@ -264,8 +264,12 @@ module dre_tb;
     end
   end
 
+  // Inside an integer cast, $realtime reads as whole nanoseconds under Verilator 5.046, so the
+  // time is taken into a variable first
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic bit near_clock(longint t, longint phase, longint half);
@@ -815,6 +819,76 @@ module dre_tb;
     reset_release_time = $realtime;
     ->reset_released;
   endtask
+
+  // Reset edges against clock edges
+  // Every edge of a reset port is measured against the last clock edge before it and the first
+  // one after it, of either polarity. Times are taken as realtime values, not through now_ps(), so
+  // that the measurement does not share the arithmetic of the placement above.
+  localparam realtime EDGE_BOUND_NS = 0.040;
+
+  realtime     clock_edge_time = -1.0e9;
+  realtime     reset_edge_time;
+  realtime     reset_edge_before;
+  bit          reset_edge_open = 1'b0;
+  string       reset_edge_name;
+  logic [2:0]  reset_levels = 3'b000;
+  bit          print_reset_edges = 1'b0;
+  int          reset_edges = 0;
+  realtime     reset_edge_nearest = 1.0e9;
+
+  function automatic void close_reset_edge(realtime after);
+    realtime nearest;
+    nearest = after < reset_edge_before ? after : reset_edge_before;
+    reset_edge_open = 1'b0;
+    reset_edges++;
+    if (nearest < reset_edge_nearest)
+      reset_edge_nearest = nearest;
+    if (print_reset_edges)
+      note($sformatf("reset edge %0.3f ns (%s): nearest clock edge %0d ps away",
+                     reset_edge_time, reset_edge_name, longint'(nearest * 1000.0)));
+    if (nearest < EDGE_BOUND_NS)
+      fail($sformatf("reset edge at %0.3f ns (%s) is %0d ps from a clock edge", reset_edge_time,
+                     reset_edge_name, longint'(nearest * 1000.0)));
+  endfunction
+
+  always @(rst_core_n or rst_pix_n or rst_cfg_n) begin
+    realtime now;
+    string   name;
+    now = $realtime;
+    name = "";
+    if (rst_core_n !== reset_levels[2])
+      name = {name, rst_core_n === 1'b1 ? " rst_core_n rises" : " rst_core_n falls"};
+    if (rst_pix_n !== reset_levels[1])
+      name = {name, rst_pix_n === 1'b1 ? " rst_pix_n rises" : " rst_pix_n falls"};
+    if (rst_cfg_n !== reset_levels[0])
+      name = {name, rst_cfg_n === 1'b1 ? " rst_cfg_n rises" : " rst_cfg_n falls"};
+    reset_levels = {rst_core_n, rst_pix_n, rst_cfg_n};
+    if (name != "") begin
+      if (reset_edge_open && now == reset_edge_time) begin
+        reset_edge_name = {reset_edge_name, name};
+      end else begin
+        if (reset_edge_open)
+          close_reset_edge(1.0e9);
+        reset_edge_time = now;
+        reset_edge_before = now - clock_edge_time;
+        reset_edge_name = name.substr(1, name.len() - 1);
+        reset_edge_open = 1'b1;
+      end
+    end
+  end
+
+  logic [2:0]  clock_levels = 3'b000;
+
+  always @(clk_core or clk_pix or clk_cfg) begin
+    realtime now;
+    now = $realtime;
+    if ({clk_core, clk_pix, clk_cfg} !== clock_levels) begin
+      clock_levels = {clk_core, clk_pix, clk_cfg};
+      clock_edge_time = now;
+      if (reset_edge_open)
+        close_reset_edge(now - reset_edge_time);
+    end
+  end
 
   // Power-up reset, then a second one. In a two-state simulation the reset synchronizers
   // start at zero, so only the second gives flops with a gated clock the falling edge of
@@ -1474,6 +1548,107 @@ module dre_tb;
     check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, $sformatf("trial %0d: no overflow", trial));
   endtask
 
+  // One point of the reset sweep across the FIFO
+  // A pix_sof pixel is written at a clk_pix edge, and the reset falls offset_ps later while row 0
+  // goes on streaming through it. The word may be taken or discarded, but never taken twice, and
+  // no pixel of the stream may overflow the FIFO or count as a line error.
+  int          fifo_hits [2][8];
+  int          fifo_taken [8];
+
+  task automatic fifo_trial(input bit core, input longint offset_ps, input int trial);
+    logic [31:0] count_before;
+    logic [31:0] abort_before;
+    logic [31:0] count;
+    logic [31:0] abort;
+    realtime     write_time;
+    realtime     reset_offset;
+    longint      write_edges;
+    longint      cycle;
+    bit          stream_done;
+    bit          taken;
+    string       name;
+    string       outcome;
+
+    name = core ? "rst_core_n" : "rst_pix_n";
+    reg_write_word(ADDR_CTRL, 32'h1);
+    reg_read_word(ADDR_FRAME_COUNT, count_before);
+    reg_read_word(ADDR_FRAME_ABORT, abort_before);
+
+    // The word, then the reset
+    pix_cycle();
+    drive_pixel(IMAGE_LATTICE, 0, 1'b1, 1'b1);
+    @(posedge clk_pix);
+    write_time = $realtime;
+    write_edges = core_edges;
+    stream_done = 1'b0;
+    fork
+      begin
+        #1;
+        for (int index = 1; !stream_done; index++) begin
+          drive_pixel(IMAGE_LATTICE, index, 1'b0, 1'b0);
+          pix_cycle();
+        end
+        drive_idle();
+      end
+      begin
+        #(offset_ps / 1000.0);
+        pulse_reset(core, !core, 1'b0, RESET_MIN_PS);
+        repeat (5) pix_cycle();
+        stream_done = 1'b1;
+      end
+      begin
+        wait (rst_core_n === 1'b0 || rst_pix_n === 1'b0);
+        reset_offset = $realtime - write_time;
+        cycle = core_edges - write_edges;
+      end
+    join
+    if (cycle > 7)
+      cycle = 7;
+    fifo_hits[core][cycle]++;
+
+    // What the reset left
+    reg_read_word(ADDR_FRAME_COUNT, count);
+    reg_read_word(ADDR_FRAME_ABORT, abort);
+    taken = 1'b0;
+    outcome = "counters cleared";
+    if (core) begin
+      if (count !== 32'h0 || abort !== 32'h0)
+        fail($sformatf("fifo trial %0d: FRAME_COUNT %0d, FRAME_ABORT %0d after rst_core_n", trial,
+                       count, abort));
+      reg_check(ADDR_CTRL, 32'h0, $sformatf("fifo trial %0d: CTRL after rst_core_n", trial));
+      reg_write_word(ADDR_CTRL, 32'h1);
+    end else begin
+      taken = count != count_before;
+      if (count - count_before > 1 || abort - abort_before != count - count_before)
+        fail($sformatf("fifo trial %0d: FRAME_COUNT %0d to %0d, FRAME_ABORT %0d to %0d across rst_pix_n",
+                       trial, count_before, count, abort_before, abort));
+      outcome = "word discarded";
+      if (taken) begin
+        outcome = "word taken, frame aborted";
+        fifo_taken[cycle]++;
+      end
+      if (cycle >= 6 && !taken)
+        fail($sformatf("fifo trial %0d: word written %0d core cycles before rst_pix_n was not taken",
+                       trial, cycle));
+    end
+    note($sformatf("fifo trial %0d: %s %0d ps after the word's clk_pix edge, in core cycle %0d: %s",
+                   trial, name, longint'(reset_offset * 1000.0), cycle, outcome));
+    reg_check(ADDR_STATUS, 32'h0, $sformatf("fifo trial %0d: STATUS after %s", trial, name), 32'h703);
+
+    // The FIFO afterwards: a frame start and three more pixels of row 0
+    pix_cycle();
+    for (int index = 0; index < 4; index++) begin
+      drive_pixel(IMAGE_LATTICE, index, index == 0, index == 0);
+      pix_cycle();
+    end
+    drive_idle();
+    reg_check(ADDR_FRAME_COUNT, count + 1, $sformatf("fifo trial %0d: frame start after %s", trial,
+                                                     name));
+    reg_check(ADDR_STATUS, 32'h0, $sformatf("fifo trial %0d: pixels after %s", trial, name), 32'h3);
+    reg_write_word(ADDR_CTRL, 32'h0);
+    reg_check(ADDR_FRAME_ABORT, abort + 1, $sformatf("fifo trial %0d: capture ended by CTRL", trial));
+  endtask
+
   // Resets at the minimum length, swept across a register transfer
   task automatic run_reset_min();
     logic [31:0] data;
@@ -1512,6 +1687,32 @@ module dre_tb;
       end
     join
 
+    // The same resets swept across a pixel word's crossing of the FIFO, at phases 4.1 ns apart
+    // from the word's clk_pix edge to seven core cycles after it
+    reg_write_word(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      fifo_hits[0][i] = 0;
+      fifo_hits[1][i] = 0;
+      fifo_taken[i] = 0;
+    end
+    trial = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int point = 0; point < 16; point++) begin
+        fifo_trial(kind == 1, longint'(point) * 4100, trial);
+        trial++;
+      end
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 7; i++)
+        if (fifo_hits[kind][i] == 0)
+          fail($sformatf("the FIFO sweep of %s missed core cycle %0d", kind ? "rst_core_n" :
+                         "rst_pix_n", i));
+    for (int i = 0; i < 8; i++)
+      note($sformatf("FIFO sweep, core cycle %0d: rst_pix_n %0d trials (word taken in %0d), rst_core_n %0d trials",
+                     i, fifo_hits[0][i], fifo_taken[i], fifo_hits[1][i]));
+    reg_write_word(ADDR_CTRL, 32'h1);
+    note($sformatf("%0d reset edges, the nearest %0d ps from a clock edge", reset_edges,
+                   longint'(reset_edge_nearest * 1000.0)));
+
     // A good frame afterwards
     #5000;
     reg_read_word(ADDR_FRAME_COUNT, data);
@@ -1525,6 +1726,151 @@ module dre_tb;
       await_load(started + 1);
     join
     drain();
+  endtask
+
+  // Resets at the minimum length from a random start state
+  // The simulator fills the engine's flops and SRAM words at random. The resets are released at
+  // time zero, before any clock edge, so that each reset below is the first to meet that state.
+  task automatic run_random_start();
+    logic [31:0] data;
+    bit          completed;
+    bit          read_done;
+    int          seed;
+    int          serial;
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    deadline_ns = 2.5e6;
+
+    // The engine's own assertions hold only after a reset, so they are off until rst_cfg_n and
+    // rst_core_n have both acted
+    $assertoff;
+    print_reset_edges = 1'b1;
+    if ($value$plusargs("start_seed=%d", seed))
+      note($sformatf("random start seed %0d", seed));
+    else
+      note("no random start seed given");
+    load_image(IMAGE_LATTICE);
+    load_image(IMAGE_WORK1);
+
+    // Every reset synchronizer releases in the free run, so that each reset below gives its
+    // domain a falling edge
+    #400;
+
+    // rst_cfg_n alone: reg_ack and reg_rdata stay zero through it
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
+      begin
+        wait (rst_cfg_n === 1'b0);
+        while (rst_cfg_n === 1'b0) begin
+          @(posedge clk_cfg or posedge rst_cfg_n);
+          if (rst_cfg_n === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
+            fail($sformatf("reg_ack %b, reg_rdata %h during rst_cfg_n", reg_ack, reg_rdata));
+        end
+      end
+    join
+
+    // A read in the first cycle after it. The core side has not been reset yet and may hold a
+    // random access that never ends, so after 20 cycles the core reset is given and the read must
+    // then be carried out.
+    read_done = 1'b0;
+    fork
+      begin
+        transfer(1'b0, ADDR_ID, 32'h0, data, completed, 1'b1);
+        read_done = 1'b1;
+      end
+      begin
+        repeat (20) cfg_cycle();
+        if (!read_done) begin
+          note("read after rst_cfg_n waits for the core side, so rst_core_n is given");
+          pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
+        end
+      end
+    join
+    if (!completed || data !== ID_VALUE)
+      fail($sformatf("read of ID in the first cycle after rst_cfg_n returned %h", data));
+
+    // rst_core_n alone, with a read raised as it ends
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
+      begin
+        wait (rst_core_n === 1'b0);
+        #20;
+        armed = 1'b1;
+      end
+      begin
+        @(reset_released);
+        transfer(1'b0, ADDR_GRAD_SHIFT, 32'h0, data, completed, 1'b1);
+      end
+    join
+    if (!completed || data !== 32'h4)
+      fail($sformatf("read of GRAD_SHIFT in the first cycle after rst_core_n returned %h", data));
+    $asserton;
+    reg_read_word(ADDR_WINDOWS, data);
+    windows = int'(data);
+    if (windows < 17 || windows > 48) begin
+      fail($sformatf("WINDOWS reads %0d", windows));
+      windows = SPEC_WINDOWS;
+    end
+    select_windows();
+    check_registers("reset values after rst_core_n");
+    for (int a = ADDR_CTRL; a <= ADDR_PASS_GAP_MAX; a++)
+      if (a != ADDR_WINDOWS)
+        reg_check(a, 0, "control, status and counters after rst_core_n");
+
+    // rst_pix_n alone in mid-frame, with a read raised as it ends
+    reg_write_word(ADDR_GRAD_SHIFT, 32'h6);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    serial = pixel_frame + 1;
+    fork
+      send_frame(IMAGE_LATTICE, 0, 2559);
+      begin
+        wait_pixel(serial, 1500);
+        pulse_reset(1'b0, 1'b1, 1'b0, RESET_MIN_PS);
+        transfer(1'b0, ADDR_FRAME_ABORT, 32'h0, data, completed, 1'b1);
+      end
+    join
+    if (!completed || data !== 32'h1)
+      fail($sformatf("read of FRAME_ABORT in the first cycle after rst_pix_n returned %h", data));
+    reg_check(ADDR_FRAME_COUNT, 1, "frames started before rst_pix_n");
+    reg_check(ADDR_CTRL, 1, "CTRL after rst_pix_n");
+    reg_check(ADDR_GRAD_SHIFT, 6, "GRAD_SHIFT after rst_pix_n");
+    reg_check(ADDR_STATUS, 32'h0, "STATUS after rst_pix_n", 32'h703);
+
+    // All three in mid-frame, with a write raised as they end
+    serial = pixel_frame + 1;
+    fork
+      send_frame(IMAGE_LATTICE, 0, 2559);
+      begin
+        wait_pixel(serial, 1500);
+        pulse_reset(1'b1, 1'b1, 1'b1, RESET_MIN_PS);
+        transfer(1'b1, ADDR_WIN_ORIGIN + 5, 32'h00002B3C, data, completed, 1'b1);
+      end
+    join
+    if (!completed)
+      fail("write in the first cycle after all three resets not completed");
+    reg_check(ADDR_WIN_ORIGIN + 5, 32'h00002B3C, "write raised as all three resets ended");
+    check_registers("reset values after all three resets", ADDR_WIN_ORIGIN + 5);
+    for (int a = ADDR_CTRL; a <= ADDR_PASS_GAP_MAX; a++)
+      if (a != ADDR_WINDOWS)
+        reg_check(a, 0, "control, status and counters after all three resets");
+
+    // A checked frame
+    ready_mode = READY_HIGH;
+    apply_settings(SET_EDGE);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
+      end
+      await_load(1);
+    join
+    drain();
+    reg_check(ADDR_FRAME_COUNT, 1, "frames started after the resets");
+    reg_check(ADDR_FRAME_ABORT, 0, "frames aborted after the resets");
+    note($sformatf("%0d reset edges, the nearest %0d ps from a clock edge", reset_edges,
+                   longint'(reset_edge_nearest * 1000.0)));
   endtask
 
   // Reader held off so that exactly one frame finds no free bank
@@ -1806,7 +2152,8 @@ module dre_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     load_cases();
-    power_up();
+    if (test_name != "random_start")
+      power_up();
     case (test_name)
       "workload": run_workload();
       "regs": run_regs();
@@ -1814,6 +2161,7 @@ module dre_tb;
       "reset_pix": run_reset_pix();
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
+      "random_start": run_random_start();
       "skip": run_skip();
       "disable": run_disable();
       "review": run_review();

@@ -1,0 +1,30 @@
+// Engine state in the random_start run, before any clock edge and before the first reset
+
+`timescale 1ns/1ps
+
+module dre_random_probe;
+
+  dre_tb bench ();
+
+  task automatic show(input string when);
+    $display("PROBE %s flops: rst_core held %b, bridge busy %b request %b, fifo write_gray %h read_gray %h, record_count %h, origin0 %h",
+             when, bench.dut.u_rst_core.held, bench.dut.u_bridge.busy, bench.dut.u_bridge.request,
+             bench.dut.u_fifo.write_gray, bench.dut.u_fifo.read_gray, bench.dut.u_regs.record_count,
+             bench.dut.u_regs.window_origin[0]);
+    $display("PROBE %s words: fifo entry0 %h, sobel[0] %h, ring0[255] %h, patch b0m0[0] %h, patch b1m1[511] %h",
+             when, bench.dut.u_fifo.entry[0],
+             bench.dut.u_sobel.u_lb_sobel.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[0],
+             bench.dut.u_ring.u_lb_ring0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[255],
+             bench.dut.u_patch_store.u_ps_b0m0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[0],
+             bench.dut.u_patch_store.u_ps_b1m1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511]);
+  endtask
+
+  initial begin
+    #1;
+    show("1 ns");
+    #398;
+    show("399 ns");
+    $finish;
+  end
+
+endmodule
