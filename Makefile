@@ -206,6 +206,69 @@ own-checks-selftest: final
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
+# Testbench runs beside the sign-off command's
+# random_start needs a start state drawn at random, which the sign-off command's bench does not
+# give, so it runs here once a seed. Verilator builds the bench with the sign-off command's flags,
+# and +verilator+rand+reset+2 then draws every variable without an initial value, the engine's
+# flops and SRAM words among them, from the run's seed.
+BENCH_FILES = tb/dre_tb.sv tb/dre_reg_monitor.sv tb/dre_result_monitor.sv
+BENCH_BUILD = $(BUILD)/bench
+VERILATOR ?= verilator
+VERILATOR_BENCH = $(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --build -j 4 -O1 \
+  --x-initial unique --x-assign unique
+SEEDS ?= 1 2 3 4
+CORE_PERIOD_NS = 8.695
+
+# A run passes when it exits 0, printed its seed, and its last BENCH line is BENCH PASS:
+# $(call bench_verdict,LOG,SEED)
+define bench_verdict
+grep -q "random start seed $(2)$$" $(1) && test "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" \
+  && ! grep -q 'BENCH FAIL\|%Error' $(1)
+endef
+
+# Every seed must be a whole number, and at least one must be given
+define check_seeds
+@test -n "$(strip $(SEEDS))" || { echo "SEEDS is empty"; exit 1; }
+@for seed in $(SEEDS); do case $$seed in ''|*[!0-9]*) echo "seed '$$seed' is not a whole number"; exit 1;; esac; done
+endef
+
+$(BENCH_BUILD)/bench: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_BUILD)/obj --top-module dre_tb -o ../bench \
+	  $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench-random: $(BENCH_BUILD)/bench
+	$(check_seeds)
+	@failed=""; \
+	for seed in $(SEEDS); do \
+	  log=$(BENCH_BUILD)/random_start.$$seed.log; \
+	  status=0; \
+	  $(BENCH_BUILD)/bench +verilator+rand+reset+2 +verilator+seed+$$seed +start_seed=$$seed \
+	    +test=random_start +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ] && $(call bench_verdict,$$log,$$seed); then echo "seed $$seed: BENCH PASS"; \
+	  else echo "seed $$seed: failed, exit $$status, see $$log"; failed="$$failed $$seed"; fi; \
+	done; \
+	test -z "$$failed" || { echo "random_start failed for seeds$$failed"; exit 1; }
+
+# Engine state at the start of random_start for each seed, read inside the engine by a wrapper
+# of the bench, to show that the random draw reaches its flops and SRAM words
+$(BENCH_BUILD)/probe: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/dre_random_probe.sv
+	@mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_BUILD)/probe_obj --top-module dre_random_probe -o ../probe \
+	  $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/dre_random_probe.sv > $(BENCH_BUILD)/probe_build.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/probe_build.log; exit 1; }
+
+bench-random-probe: $(BENCH_BUILD)/probe
+	$(check_seeds)
+	@for seed in $(SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(BENCH_BUILD)/probe +verilator+rand+reset+2 +verilator+seed+$$seed +test=random_start \
+	    > $(BENCH_BUILD)/probe.$$seed.log 2>&1; \
+	  grep PROBE $(BENCH_BUILD)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
+	done
+
 # Sign-off: the command, then the own checks, all run whatever fails
 # The command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
@@ -228,4 +291,4 @@ FORCE:
 
 .PHONY: views all synth floorplan place_global place cts route final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
-  check-floorplan-selftest power-sources power-sources-check
+  check-floorplan-selftest power-sources power-sources-check bench-random bench-random-probe
