@@ -63,6 +63,59 @@ endef
 SIM_RTL = $(SIM) sim --threads 4 -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
 SIM_NETLIST = $(SIM) sim --threads 4 -nospecify -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
 
+# Testbench in the simulator
+# The bench runs in four states. For random_start the engine alone runs in two states, its flops and
+# SRAM words drawn from each seed (--two-state=random:SEED on every instance of dre), and the
+# simulator compares the results with a four-state run.
+SIM_BENCH_DIR = $(BUILD)/bench_sim
+SIM_BENCH_LIST = $(SIM_BENCH_DIR)/files.f
+SIM_BENCH = $(SIM) sim --threads 4 -DFUNCTIONAL -f $(SIM_BENCH_LIST) --seed 1
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(SIM_BENCH_LIST): FORCE
+	@mkdir -p $(SIM_BENCH_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Every run of design.json, and random_start from an unknown start
+bench-sim: $(SIM_BENCH_LIST)
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in design.json"; exit 1; }
+	@failed=""; \
+	for run in $(BENCH_RUNS) random_start; do \
+	  log=$(SIM_BENCH_DIR)/$$run.log; \
+	  status=0; \
+	  /usr/bin/time -f "%e s" -o $$log.time $(SIM_BENCH) --top dre_tb +test=$$run \
+	    +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ] && test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" \
+	    && ! grep -q 'BENCH FAIL' $$log; then echo "$$run: BENCH PASS ($$(cat $$log.time))"; \
+	  else echo "$$run: failed, exit $$status, see $$log"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "bench runs failed:$$failed"; exit 1; }
+
+bench-random-sim: $(SIM_BENCH_LIST)
+	$(check_seeds)
+	@failed=""; \
+	for seed in $(SEEDS); do \
+	  log=$(SIM_BENCH_DIR)/random_start.$$seed.log; \
+	  status=0; \
+	  $(SIM_BENCH) --top dre_tb --two-state=random:$$seed --two-state-module dre \
+	    +start_seed=$$seed +test=random_start +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ] && $(call bench_verdict,$$log,$$seed); then echo "seed $$seed: BENCH PASS"; \
+	  else echo "seed $$seed: failed, exit $$status, see $$log"; failed="$$failed $$seed"; fi; \
+	done; \
+	test -z "$$failed" || { echo "random_start failed for seeds$$failed"; exit 1; }
+
+bench-random-probe-sim: $(SIM_BENCH_LIST)
+	$(check_seeds)
+	@for seed in $(SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(SIM_BENCH) tb/dre_random_probe.sv --top dre_random_probe --two-state=random:$$seed \
+	    --two-state-module dre +test=random_start > $(SIM_BENCH_DIR)/probe.$$seed.log 2>&1; \
+	  grep PROBE $(SIM_BENCH_DIR)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
+	done
+
+.PHONY: bench-sim bench-random-sim bench-random-probe-sim
+
 # Timer of the own checks, running a Tcl file
 STA_RUN = $(STA) -no_splash -threads 4 -exit
 
