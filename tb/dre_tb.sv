@@ -238,8 +238,10 @@ module dre_tb;
     #(CORE_PHASE_PS / 1000.0);
     forever begin
       clk_core = 1'b1;
+      clock_edge();
       #(core_half_ps / 1000.0);
       clk_core = 1'b0;
+      clock_edge();
       #(core_half_ps / 1000.0);
     end
   end
@@ -248,8 +250,10 @@ module dre_tb;
     #(PIX_PHASE_PS / 1000.0);
     forever begin
       clk_pix = 1'b1;
+      clock_edge();
       #(PIX_HALF_PS / 1000.0);
       clk_pix = 1'b0;
+      clock_edge();
       #(PIX_HALF_PS / 1000.0);
     end
   end
@@ -258,8 +262,10 @@ module dre_tb;
     #(CFG_PHASE_PS / 1000.0);
     forever begin
       clk_cfg = 1'b1;
+      clock_edge();
       #(CFG_HALF_PS / 1000.0);
       clk_cfg = 1'b0;
+      clock_edge();
       #(CFG_HALF_PS / 1000.0);
     end
   end
@@ -877,18 +883,14 @@ module dre_tb;
     end
   end
 
-  logic [2:0]  clock_levels = 3'b000;
-
-  always @(clk_core or clk_pix or clk_cfg) begin
+  // Called by the clock generators at every edge, which costs less than a process of its own
+  function automatic void clock_edge();
     realtime now;
     now = $realtime;
-    if ({clk_core, clk_pix, clk_cfg} !== clock_levels) begin
-      clock_levels = {clk_core, clk_pix, clk_cfg};
-      clock_edge_time = now;
-      if (reset_edge_open)
-        close_reset_edge(now - reset_edge_time);
-    end
-  end
+    clock_edge_time = now;
+    if (reset_edge_open)
+      close_reset_edge(now - reset_edge_time);
+  endfunction
 
   // Power-up reset, then a second one. In a two-state simulation the reset synchronizers
   // start at zero, so only the second gives flops with a gated clock the falling edge of
@@ -1624,7 +1626,7 @@ module dre_tb;
                        trial, count_before, count, abort_before, abort));
       outcome = "word discarded";
       if (taken) begin
-        outcome = "word taken, frame aborted";
+        outcome = "word taken";
         fifo_taken[cycle]++;
       end
       if (cycle >= 6 && !taken)
