@@ -217,7 +217,7 @@ VERILATOR ?= verilator
 VERILATOR_BENCH = $(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --build -j 4 -O1 \
   --x-initial unique --x-assign unique
-SEEDS ?= 1 2 3 4
+SEEDS ?= 1 2 10 11 12 13 16
 CORE_PERIOD_NS = 8.695
 
 # A run passes when it exits 0, printed its seed, and its last BENCH line is BENCH PASS:

@@ -7,8 +7,10 @@ module dre_random_probe;
   dre_tb bench ();
 
   task automatic show(input string when);
-    $display("PROBE %s flops: rst_core held %b, bridge busy %b request %b, fifo write_gray %h read_gray %h, record_count %h, origin0 %h",
-             when, bench.dut.u_rst_core.held, bench.dut.u_bridge.busy, bench.dut.u_bridge.request,
+    $display("PROBE %s flops: reset synchronizers core %b%b pix %b%b cfg %b%b, bridge busy %b request %b, fifo write_gray %h read_gray %h, record_count %h, origin0 %h",
+             when, bench.dut.u_rst_core.meta, bench.dut.u_rst_core.held, bench.dut.u_rst_pix.meta,
+             bench.dut.u_rst_pix.held, bench.dut.u_rst_cfg.meta, bench.dut.u_rst_cfg.held,
+             bench.dut.u_bridge.busy, bench.dut.u_bridge.request,
              bench.dut.u_fifo.write_gray, bench.dut.u_fifo.read_gray, bench.dut.u_regs.record_count,
              bench.dut.u_regs.window_origin[0]);
     $display("PROBE %s words: fifo entry0 %h, sobel[0] %h, ring0[255] %h, patch b0m0[0] %h, patch b1m1[511] %h",
