@@ -37,8 +37,12 @@ R8   A clipped ring or a hot pixel drives the     high   Band weight of about 2 
      fit out of the patch with a clean status.           1 px a pass, stops on center outside the     with the model.
                                                          window and radius outside 1 to 8 px.
 R9   An asynchronous clear from another domain    high   Reset copies pass a two-flop synchronizer    bench ``reset_core``, ``reset_pix``,
-     lands inside a live domain's setup window;          and clear synchronously; bridge hold flops   ``reset_cfg``, ``reset_min``.
-     a write lands half applied.                         have no reset.
+     lands inside a live domain's setup window;          and clear synchronously; bridge hold flops   ``reset_cfg``, ``reset_min`` (with its
+     a write lands half applied.                         have no reset.                               sweep of ``rst_pix_n`` and ``rst_core_n``
+                                                                                                      across a pixel word's FIFO crossing),
+                                                                                                      ``random_start`` (``make bench-random``,
+                                                                                                      each reset at 250 ns from a random
+                                                                                                      start state).
 R10  Gating the front end while disabled lets     high   The FIFO's read side is never gated and      bench ``disable``.
      the FIFO overwrite unread pixels.                   discards while disabled.
 R11  An early macro clock of 0.8 ns does not      medium Planned lead of about 1.0 ns at slow,        Own skew-schedule and hold-buffer scripts,
@@ -64,13 +68,14 @@ C3   New settings took effect before the          high   The load point is the l
      previous frame's last score row was                 start and the end of the previous frame's    234 with settings changed for the next
      captured.                                           closing steps.                               frame, back to back.
 C4   A capture cut short by a pixel reset or a    high   A pixel reset, a disable, an early start of  bench ``reset_pix``, ``disable``,
-     disable left its bank never complete.               frame or a line error aborts the capture     ``frame_errors``.
-                                                         and frees its bank at once, with no record.
+     disable left its bank never complete.               frame or a line error aborts the capture     ``frame_errors``, ``reset_min`` (FIFO
+                                                         and frees its bank at once, with no record.  sweep: no bank left busy after each
+                                                                                                      ``rst_pix_n``), ``random_start``.
 C5   A start of frame could load half of a        high   APPLY: a frame loads the programmed copy     bench ``regs`` and ``change``.
      two-register matrix update.                         only when APPLY is pending; writes while it
                                                          is pending are ignored and flagged.
-C6   A core reset dropped reg_ack while reg_req   high   A core reset clears only the crossing        bench ``reset_core``, ``reset_min``, and
-     was high and could replay a changed request         state; reg_ack stays high until reg_req      the bridge's protocol assertions.
-     to a wrong address.                                 falls; an unacknowledged request is issued
+C6   A core reset dropped reg_ack while reg_req   high   A core reset clears only the crossing        bench ``reset_core``, ``reset_min``,
+     was high and could replay a changed request         state; reg_ack stays high until reg_req      ``random_start``, and the bridge's
+     to a wrong address.                                 falls; an unacknowledged request is issued   protocol assertions.
                                                          again after the reset, once.
 ==== ============================================ ====== ============================================ ==========================================

@@ -24,7 +24,8 @@ to the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the pl
 placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
 inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
 then the project's own checks (scan shift, four-state reset, clock latencies and skew schedule,
-floorplan on the routed design, IR feed points). `make views` writes the hand-off views. From a
+floorplan on the routed design, IR feed points). `make bench-random` runs the testbench's
+`random_start` run from random start states, outside CI. `make views` writes the hand-off views. From a
 clean clone with an empty HOME, `.ci/run` took about ten minutes on 4 cores.
 
 ## Tools
@@ -79,8 +80,7 @@ Open and unchecked:
   third whole run (`make signoff`, commit fd01e68, same RTL and layout) gave `SIGNOFF PASS` with 30
   checks passed, the record within 2% of runs/signoff.csv, mutant 32 the only survivor, and every
   own check passing.
-* Under Verilator the testbench's reset timing works from rounded times, and one hand-over latency
-  is not specified or checked (both listed in the testbench README).
+* One hand-over latency is not specified or checked (listed in the testbench README).
 * The sign-off command leaves out, by its own notes: DRC density, the inside of the SRAM macros
   in DRC and LVS, 192 of 28,148 RTL compare points that rest on random cycles rather than a proof,
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
