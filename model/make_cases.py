@@ -294,6 +294,11 @@ def settings_narrow():
     return register_writes(3, 2, 5, WORK_MATRIX, enable_first(32), origins)
 
 
+def settings_shift(grad_shift):
+    origins = [centered_origin(point) for point in work_lattice()]
+    return lambda: register_writes(5, 3, grad_shift, WORK_MATRIX, enable_first(32), origins)
+
+
 SETTINGS = {
     "work": settings_work,
     "work_b": settings_work_b,
@@ -305,6 +310,10 @@ SETTINGS = {
     "clampme": settings_clampme,
     "wide": settings_wide,
     "narrow": settings_narrow,
+    "shift0": settings_shift(0),
+    "shift1": settings_shift(1),
+    "shift6": settings_shift(6),
+    "shift7": settings_shift(7),
 }
 
 
@@ -428,6 +437,10 @@ wide      The work windows with OUTER 6, INNER 5 and GRAD_SHIFT 2, the largest i
           radius.
 narrow    The work windows with OUTER 3, INNER 2 and GRAD_SHIFT 5, the smallest outer
           radius.
+shift0    The work settings with GRAD_SHIFT 0, 1, 6 or 7, the shifts that no other case
+shift1    uses. At 0 and 1 the disk rims saturate at 255 and the background noise gives
+shift6    gradients of tens, at 6 and 7 no rim saturates and most of the background is 0
+shift7    or 1.
 ========= ==================================================================================
 
 Statuses
