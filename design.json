@@ -29,7 +29,8 @@
       "+test=disable",
       "+test=review",
       "+test=change",
-      "+test=frame_errors"
+      "+test=frame_errors",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

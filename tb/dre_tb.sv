@@ -16,7 +16,7 @@ module dre_tb;
   localparam int IMAGE_LATTICE = 7;
   localparam int IMAGE_RIM = 8;
 
-  localparam int SETTINGS = 10;
+  localparam int SETTINGS = 14;
   localparam int SET_WORK = 0;
   localparam int SET_WORK_B = 1;
   localparam int SET_EDGE = 2;
@@ -27,12 +27,17 @@ module dre_tb;
   localparam int SET_CLAMPME = 7;
   localparam int SET_WIDE = 8;
   localparam int SET_NARROW = 9;
+  localparam int SET_SHIFT0 = 10;
+  localparam int SET_SHIFT1 = 11;
+  localparam int SET_SHIFT6 = 12;
+  localparam int SET_SHIFT7 = 13;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
                                   "lattice", "rim"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
-                                       "badmatrix", "clampme", "wide", "narrow"};
+                                       "badmatrix", "clampme", "wide", "narrow", "shift0", "shift1",
+                                       "shift6", "shift7"};
 
   localparam int PIXELS = 65536;
   localparam int CLOSING_STEPS = 257;
@@ -858,6 +863,7 @@ module dre_tb;
 
   task automatic finish_run();
     logic [31:0] data;
+    handover_summary();
     reg_check(ADDR_RECORD_COUNT, records_accepted, "RECORD_COUNT against records taken");
     reg_read_word(ADDR_STATUS, data);
     if (data[STATUS_FIFO_OVERFLOW] !== 1'b0)
@@ -1802,6 +1808,590 @@ module dre_tb;
     drain();
   endtask
 
+
+  // Hand-over latency at the ports
+  //
+  // Core cycle k runs from rising edge k to edge k+1, counting edges from 1. A pixel taken at a
+  // clk_pix edge is first sampled by the FIFO's synchronizer at core edge A, which is found by
+  // counting edges from the bench's own clock phases, so a pixel edge that meets a core edge is
+  // settled exactly. The pixel is popped in cycle A+1, its 257 closing steps run in cycles A+2
+  // to A+258, and its bank is complete from cycle A+259. A record that reaches an empty result
+  // port in cycle a shows on res_valid in cycle a+1, and when it is the last of its bank no bank
+  // is being fitted from cycle a+1. The lane takes the next bank two cycles after the later of
+  // the two, so the first record's cycle less the take depends only on the image and settings.
+  //
+  // The specification leaves open how many cycles the front end takes from the FIFO to the
+  // tracker's last score position, which the completion includes. FRONT_END_DEPTH is that
+  // figure as measured in the races run, the difference between a bank that waited for the lane
+  // and one of the same case that found it idle.
+  localparam int FRONT_END_DEPTH = 15;
+
+  typedef struct {
+    int     image;
+    longint last_edge;
+  } port_frame_t;
+
+  port_frame_t port_frames [$];
+  longint      handover_core_edges = 0;
+  longint      handover_pix_edges = 0;
+  int          port_index = -1;
+  bit          port_clean;
+  bit          port_match [IMAGES];
+  bit          seen_valid = 1'b0;
+  bit          seen_pop = 1'b0;
+  longint      last_record_cycle = -1;
+  bit          last_record_clean;
+  int          handover_latency [string];
+  int          handover_first [string];
+  int          handover_count [string];
+  int          handovers_timed = 0;
+  int          handovers_compared = 0;
+  int          handovers_open = 0;
+  int          handovers_lost = 0;
+
+  // Frames that arrive whole and clean at the pixel port, by image and last pixel
+  always @(posedge clk_pix) begin
+    handover_pix_edges++;
+    if (rst_pix_n !== 1'b1) begin
+      port_index = -1;
+    end else if (pix_valid === 1'b1) begin
+      if (pix_sof === 1'b1) begin
+        port_index = 0;
+        port_clean = pix_sol === 1'b1;
+        for (int i = 0; i < IMAGES; i++)
+          port_match[i] = image_loaded[i];
+      end else if (port_index >= 0) begin
+        port_index++;
+        port_clean &= pix_sol === (port_index % 256 == 0);
+      end
+      if (port_index >= 0) begin
+        for (int i = 0; i < IMAGES; i++)
+          port_match[i] &= images[i][port_index] === pix_data;
+        if (port_index == PIXELS - 1) begin
+          for (int i = 0; i < IMAGES; i++)
+            if (port_clean && port_match[i]) begin
+              port_frames.push_back('{image: i, last_edge: handover_pix_edges - 1});
+              break;
+            end
+          port_index = -1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_core)
+    handover_core_edges++;
+
+  // Between edges the outputs are settled and the record checker has taken every earlier
+  // record, so the record in the output entry is the next one it expects
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      seen_valid = 1'b0;
+      seen_pop = 1'b0;
+      last_record_cycle = -1;
+    end else begin
+      if (res_valid === 1'b1 && (!seen_valid || seen_pop))
+        handover_record(handover_core_edges, !seen_valid);
+      seen_pop = res_valid === 1'b1 && res_ready === 1'b1;
+      seen_valid = res_valid === 1'b1;
+    end
+  end
+
+  function automatic int frame_total(int position);
+    int set;
+    set = settings_of(expected_frames[position].number);
+    if (set < 0)
+      return -1;
+    return record_total[expected_frames[position].image][set];
+  endfunction
+
+  function automatic void handover_record(longint cycle, bit clean);
+    int     head;
+    int     set;
+    int     found;
+    longint complete;
+    longint take;
+    int     latency;
+    string  key;
+    string  kind;
+    frame_t frame;
+
+    head = 0;
+    while (head < expected_frames.size() && frame_total(head) == 0)
+      head++;
+    if (head < expected_frames.size() && (head > 0 || expected_index == 0)) begin
+      frame = expected_frames[head];
+      handover_seen[frame.number] = cycle;
+      set = settings_of(frame.number);
+      key = set < 0 ? image_names[frame.image] :
+            {image_names[frame.image], ".", settings_names[set]};
+      found = -1;
+      for (int i = port_frames.size() - 1; i >= 0 && found < 0; i--)
+        if (port_frames[i].image == frame.image)
+          found = i;
+      if (found < 0) begin
+        handovers_lost++;
+        fail($sformatf("hand-over of frame %0d (%s): no whole frame of its image seen at the pixel port",
+                       frame.number, key));
+      end else begin
+        complete = core_edges_at(port_frames[found].last_edge) + 1 + 1 + CLOSING_STEPS + 1 +
+                   FRONT_END_DEPTH;
+        for (int i = 0; i <= found; i++)
+          void'(port_frames.pop_front());
+        if (!clean) begin
+          handovers_open++;
+          note($sformatf("hand-over of frame %0d (%s) not timed: its first record waited behind another",
+                         frame.number, key));
+        end else if (last_record_cycle > complete && !last_record_clean) begin
+          handovers_open++;
+          note($sformatf("hand-over of frame %0d (%s) not timed: the previous bank's last record waited behind another",
+                         frame.number, key));
+        end else begin
+          take = (last_record_cycle > complete ? last_record_cycle : complete) + 2;
+          latency = int'(cycle - 1 - take);
+          if (last_record_cycle > complete)
+            kind = "bank waited for the lane";
+          else if (last_record_cycle == complete)
+            kind = "lane freed as the bank completed";
+          else
+            kind = "lane idle at completion";
+          handovers_timed++;
+          if (!handover_latency.exists(key)) begin
+            handover_latency[key] = latency;
+            handover_first[key] = frame.number;
+            handover_count[key] = 1;
+            note($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take",
+                           frame.number, key, kind, latency));
+          end else begin
+            handovers_compared++;
+            handover_count[key]++;
+            if (latency != handover_latency[key])
+              fail($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take, frame %0d had %0d",
+                             frame.number, key, kind, latency, handover_first[key],
+                             handover_latency[key]));
+            else
+              note($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take, as frame %0d",
+                             frame.number, key, kind, latency, handover_first[key]));
+          end
+        end
+      end
+    end
+    last_record_cycle = cycle;
+    last_record_clean = clean;
+  endfunction
+
+  task automatic handover_summary();
+    note($sformatf("hand-overs: %0d timed, %0d of them compared with an earlier one of the same case, %0d not timed",
+                   handovers_timed, handovers_compared, handovers_open));
+    foreach (handover_latency[key])
+      note($sformatf("hand-over latency of %s: %0d cycles, %0d hand-overs from frame %0d", key,
+                     handover_latency[key], handover_count[key], handover_first[key]));
+    if (handovers_timed == 0)
+      fail("no hand-over could be timed at the ports");
+  endtask
+
+
+  // Races that the interface settles
+  //
+  // A register access is carried out in core cycle E+2, where E is the first core count after
+  // the clk_cfg count that takes reg_req: two synchronizer flops, then the copy into the core
+  // side's own flops. A pixel is popped in cycle A+1, as in the hand-over check. Both follow
+  // from the clock phases, so a trial sets the distance between a register access and an event
+  // to the cycle by its choice of clk_cfg count and clk_pix count, or of the res_ready pulse that
+  // lets a waiting record into the result port. The cycle in which the event then changes a
+  // register is not specified, so every race has two sweeps across the same event: a read,
+  // which shows that cycle, and the write whose outcome the interface gives for it.
+  localparam int RACE_APPLY_READ = 0;
+  localparam int RACE_APPLY_WRITE = 1;
+  localparam int RACE_W1C_READ = 2;
+  localparam int RACE_W1C_WRITE = 3;
+  localparam int RACE_DISK_READ = 4;
+  localparam int RACE_DISK_CLEAR = 5;
+  localparam int RACE_GAP_READ = 6;
+  localparam int RACE_GAP_CLEAR = 7;
+  localparam int RACE_SWEEPS = 8;
+  localparam int RACE_TRIALS = 7;
+
+  // A record that waits for the result port is let in by a res_ready pulse, and the next
+  // disk's first pass gap then ends about this many cycles later. The specification gives no
+  // figure, so it was found by coarser sweeps, and the sweep below must bracket it.
+  localparam int GAP_AFTER_POP = 345;
+
+  // Longest disk and the lane's start-up before its first patch read, with room to spare
+  localparam int DISK_LIMIT = 2112 + 300;
+
+  string  race_names [RACE_SWEEPS] = '{"APPLY read", "APPLY write", "STATUS read", "W1C write",
+                                       "DISK_CYCLES_MAX read", "DISK_CYCLES_MAX clear",
+                                       "PASS_GAP_MAX read", "PASS_GAP_MAX clear"};
+  int     race_first [RACE_SWEEPS] = '{0, 0, 1, 1, -1, -1, -3, -3};
+  bit     race_before [RACE_SWEEPS] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  bit     race_outcome [RACE_SWEEPS][RACE_TRIALS];
+  longint race_cfg_edges = 0;
+  longint race_last_pop;
+  longint handover_seen [int];
+  bit     race_frames_sent = 1'b0;
+  int     race_frame = 0;
+
+  always @(posedge clk_cfg)
+    race_cfg_edges++;
+
+  function automatic longint core_edge_ps(longint count);
+    return CORE_PHASE_PS + (count - 1) * 2 * core_half_ps;
+  endfunction
+
+  function automatic longint first_core_edge_after(longint t);
+    if (t < CORE_PHASE_PS)
+      return 1;
+    return (t - CORE_PHASE_PS) / (2 * core_half_ps) + 2;
+  endfunction
+
+  // A clk_cfg or clk_pix count on a core count would leave the order to the simulator
+  function automatic bit on_core_edge(longint t);
+    return t >= CORE_PHASE_PS && (t - CORE_PHASE_PS) % (2 * core_half_ps) == 0;
+  endfunction
+
+  function automatic longint cfg_edge_ps(longint count);
+    return CFG_PHASE_PS + (count - 1) * CFG_PERIOD_PS;
+  endfunction
+
+  function automatic longint pix_edge_ps(longint count);
+    return PIX_PHASE_PS + (count - 1) * 2 * PIX_HALF_PS;
+  endfunction
+
+  function automatic longint access_cycle(longint cfg_edge);
+    return first_core_edge_after(cfg_edge_ps(cfg_edge)) + 2;
+  endfunction
+
+  function automatic longint pop_cycle(longint pix_edge);
+    return first_core_edge_after(pix_edge_ps(pix_edge)) + 1;
+  endfunction
+
+  // A transfer whose reg_req is taken at clk_cfg edge `count`
+  task automatic timed_transfer(input bit write, input logic [7:0] address,
+                                input logic [31:0] data, input longint count,
+                                output logic [31:0] read_data);
+    bit completed;
+    if (race_cfg_edges >= count - 1)
+      fail($sformatf("timed request for clk_cfg edge %0d scheduled too late", count));
+    wait (race_cfg_edges >= count - 1);
+    #1;
+    transfer(write, address, data, read_data, completed, 1'b1);
+    if (!completed)
+      fail($sformatf("timed transfer to address %h not completed", address));
+  endtask
+
+  task automatic drive_at(input longint count, input bit sof, input bit sol);
+    wait (handover_pix_edges >= count - 1);
+    #1;
+    pix_valid = 1'b1;
+    pix_data = 12'h100;
+    pix_sof = sof;
+    pix_sol = sol;
+  endtask
+
+  // res_ready high for the one cycle before core edge `count`
+  task automatic pulse_ready(input longint count);
+    if (handover_core_edges >= count - 2)
+      fail($sformatf("res_ready pulse for core edge %0d scheduled too late", count));
+    wait (handover_core_edges >= count - 2);
+    @(negedge clk_core);
+    ready_mode = READY_HIGH;
+    wait (handover_core_edges >= count - 1);
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+  endtask
+
+  function automatic void race_note(int sweep, int offset, logic [31:0] data);
+    note($sformatf("%s, access %0d cycles after the event: reads %h", race_names[sweep], offset,
+                   data));
+  endfunction
+
+  // One APPLY or W1C trial: a frame whose first pixel, or whose sixth pixel with a wrong
+  // pix_sol, is popped `offset` cycles before the access
+  task automatic race_pixel_trial(input int sweep, input int trial);
+    longint      cfg_edge;
+    longint      pix_edge;
+    longint      earliest_pix;
+    int          offset;
+    int          lead;
+    bit          found;
+    bit          bit_value;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] result;
+
+    offset = race_first[sweep] + trial;
+    lead = sweep >= RACE_W1C_READ ? 5 : 0;
+    address = sweep >= RACE_W1C_READ ? ADDR_STATUS : ADDR_APPLY;
+
+    // APPLY pending before an APPLY trial, LINE_ERROR clear before a W1C trial
+    if (sweep < RACE_W1C_READ) begin
+      reg_read_word(ADDR_APPLY, data);
+      if (data[0] !== 1'b1)
+        reg_write_word(ADDR_APPLY, 32'h1);
+    end else begin
+      check_status_bit(STATUS_LINE_ERROR, 1'b0, $sformatf("%s trial %0d starts clear",
+                                                          race_names[sweep], trial));
+    end
+
+    found = 1'b0;
+    earliest_pix = handover_pix_edges + 20 + lead;
+    cfg_edge = race_cfg_edges + 6;
+    pix_edge = 0;
+    for (int tries = 0; tries < 40 && !found; tries++) begin
+      if (!on_core_edge(cfg_edge_ps(cfg_edge))) begin
+        pix_edge = earliest_pix;
+        while (pop_cycle(pix_edge) < access_cycle(cfg_edge) - offset)
+          pix_edge++;
+        found = pop_cycle(pix_edge) == access_cycle(cfg_edge) - offset &&
+                !on_core_edge(pix_edge_ps(pix_edge));
+      end
+      if (!found)
+        cfg_edge++;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no clock edges give offset %0d", race_names[sweep], offset));
+      return;
+    end
+
+    fork
+      begin
+        case (sweep)
+          RACE_APPLY_READ: timed_transfer(1'b0, ADDR_APPLY, 32'h0, cfg_edge, data);
+          RACE_APPLY_WRITE: timed_transfer(1'b1, ADDR_APPLY, 32'h1, cfg_edge, data);
+          RACE_W1C_READ: timed_transfer(1'b0, ADDR_STATUS, 32'h0, cfg_edge, data);
+          default: timed_transfer(1'b1, ADDR_STATUS, 32'h2, cfg_edge, data);
+        endcase
+      end
+      begin
+        drive_at(pix_edge - lead, 1'b1, 1'b1);
+        for (int i = 1; i <= 7; i++)
+          drive_at(pix_edge - lead + i, 1'b0, i == lead);
+        wait (handover_pix_edges >= pix_edge - lead + 7);
+        #1;
+        drive_idle();
+      end
+    join
+
+    if (sweep == RACE_APPLY_WRITE || sweep == RACE_W1C_WRITE)
+      reg_read_word(address, result);
+    else
+      result = data;
+    race_frame++;
+
+    // Every APPLY trial frame starts with APPLY pending and must take it
+    if (sweep < RACE_W1C_READ)
+      reg_check(ADDR_APPLY_FRAME, race_frame, $sformatf("%s trial frame %0d takes the pending APPLY",
+                                                        race_names[sweep], race_frame));
+
+    bit_value = sweep < RACE_W1C_READ ? result[0] : result[STATUS_LINE_ERROR];
+    race_outcome[sweep][trial] = bit_value;
+    race_note(sweep, offset, result);
+    if (sweep >= RACE_W1C_READ)
+      reg_write_word(ADDR_STATUS, 32'h2);
+  endtask
+
+  // One trial on the lane: the record that waits for the result port is let in by a res_ready
+  // pulse, which ends a disk measurement at once and starts the next disk, whose first pass
+  // gap ends GAP_AFTER_POP cycles later
+  task automatic race_lane_trial(input int sweep, input int trial, input longint earliest_pop);
+    longint      cfg_edge;
+    longint      pop;
+    int          offset;
+    int          reference;
+    logic [7:0]  address;
+    logic [31:0] data;
+
+    offset = race_first[sweep] + trial;
+    address = sweep >= RACE_GAP_READ ? ADDR_PASS_GAP_MAX : ADDR_DISK_CYCLES_MAX;
+    reference = sweep >= RACE_GAP_READ ? GAP_AFTER_POP : 0;
+
+    // A read trial starts from zero, cleared after the last measurement before the pulse
+    wait (handover_core_edges >= earliest_pop - 200);
+    if (sweep == RACE_DISK_READ || sweep == RACE_GAP_READ)
+      reg_write_word(address, 32'h0);
+
+    cfg_edge = race_cfg_edges + 6;
+    while (on_core_edge(cfg_edge_ps(cfg_edge)) ||
+           access_cycle(cfg_edge) - offset - reference < earliest_pop ||
+           access_cycle(cfg_edge) - offset - reference < handover_core_edges + 8)
+      cfg_edge++;
+    pop = access_cycle(cfg_edge) - offset - reference;
+
+    fork
+      pulse_ready(pop);
+      begin
+        if (sweep == RACE_DISK_READ || sweep == RACE_GAP_READ)
+          timed_transfer(1'b0, address, 32'h0, cfg_edge, data);
+        else
+          timed_transfer(1'b1, address, 32'h0, cfg_edge, data);
+      end
+    join
+    if (sweep == RACE_DISK_CLEAR || sweep == RACE_GAP_CLEAR)
+      reg_read_word(address, data);
+
+    race_outcome[sweep][trial] = data != 0;
+    race_note(sweep, offset, data);
+    if (data > (sweep >= RACE_GAP_READ ? 96 : 2112))
+      fail($sformatf("%s reads %0d, over the specification's bound", race_names[sweep], data));
+    race_last_pop = pop;
+  endtask
+
+  // Offset of the first trial whose outcome is no longer the one before the event
+  function automatic int race_switch(int sweep);
+    int first;
+    first = RACE_TRIALS;
+    for (int i = 0; i < RACE_TRIALS; i++)
+      if (race_outcome[sweep][i] != race_before[sweep] && first == RACE_TRIALS)
+        first = i;
+    for (int i = first; i < RACE_TRIALS; i++)
+      if (race_outcome[sweep][i] == race_before[sweep])
+        fail($sformatf("%s: outcomes switch more than once", race_names[sweep]));
+    if (first == 0 || first == RACE_TRIALS)
+      fail($sformatf("%s: no switch inside offsets %0d to %0d", race_names[sweep],
+                     race_first[sweep], race_first[sweep] + RACE_TRIALS - 1));
+    return race_first[sweep] + first;
+  endfunction
+
+  // The write's switch against the read's: the APPLY write wins in the cycle the frame takes
+  // APPLY, so it keeps APPLY pending from one cycle before the read sees it clear. The event
+  // wins over W1C, and the new measurement over the clearing write, so those switch together.
+  task automatic race_verdict(input int read, input int write, input int expected, input string rule);
+    int read_switch;
+    int write_switch;
+    read_switch = race_switch(read);
+    write_switch = race_switch(write);
+    note($sformatf("%s switches at offset %0d, %s at %0d", race_names[read], read_switch,
+                   race_names[write], write_switch));
+    if (write_switch - read_switch != expected)
+      fail($sformatf("%s switches at offset %0d, expected %0d from the %s at %0d (%s)",
+                     race_names[write], write_switch, read_switch + expected,
+                     race_names[read], read_switch, rule));
+  endtask
+
+  task automatic race_lane_intervals(input int first_interval, input int count, input int number);
+    longint earliest;
+    while (!handover_seen.exists(number))
+      #1000;
+    earliest = handover_seen[number] + 2 * DISK_LIMIT;
+    for (int i = first_interval; i < first_interval + count; i++) begin
+      if (i == 13) begin
+        // The last trial on this bank waits for the next frame's last pixel, so that the bank
+        // completes while the lane is busy
+        wait (race_frames_sent);
+        apply_settings(SET_SHIFT7);
+        earliest = handover_core_edges + 20;
+      end
+      race_lane_trial(RACE_DISK_READ + i % 4, i / 4, earliest);
+      earliest = race_last_pop + DISK_LIMIT;
+    end
+  endtask
+
+  // Races at the register port, the rare GRAD_SHIFT values and hand-overs of one case after
+  // aborts in the other bank and into a busy lane
+  task automatic run_races();
+    logic [31:0] data;
+    int          aborted;
+    deadline_ns = 7.0e6;
+    load_image(IMAGE_WORK0);
+    load_image(IMAGE_WORK1);
+    load_image(IMAGE_WORK2);
+    load_image(IMAGE_CORNER);
+    ready_mode = READY_HIGH;
+    apply_settings(SET_SHIFT1);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    fork
+      begin
+        expect_frame(1, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
+        expect_frame(2, IMAGE_WORK2);
+        send_frame(IMAGE_WORK2);
+        expect_frame(3, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+        host_step = 1;
+        wait (host_step == 2);
+        send_frame(IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
+        race_frames_sent = 1'b1;
+        wait (host_step == 3);
+        send_frame(IMAGE_CORNER);
+        host_step = 4;
+      end
+      begin
+        await_load(1);
+        wait_pixel(1, 1000);
+        apply_settings(SET_SHIFT6);
+        await_load(2);
+        wait_pixel(2, 1000);
+        apply_settings(SET_SHIFT0);
+        await_load(3);
+
+        // Frames of a few pixels into bank 1 while frame 3 is fitted from bank 0. Each APPLY
+        // trial frame is ended by the next one's pix_sof in the middle of row 0.
+        wait (host_step == 1);
+        #5000;
+        race_frame = 3;
+        reg_read_word(ADDR_FRAME_ABORT, data);
+        aborted = int'(data);
+        for (int i = 0; i < 2 * RACE_TRIALS; i++) begin
+          race_pixel_trial(RACE_W1C_READ + i % 2, i / 2);
+          if (i == 0)
+            reg_check(ADDR_STATUS, 32'h500, "bank 1 freed by the line error while bank 0 is fitted",
+                      32'h700);
+        end
+        reg_check(ADDR_FRAME_ABORT, aborted + 2 * RACE_TRIALS, "W1C trial frames aborted");
+        race_verdict(RACE_W1C_READ, RACE_W1C_WRITE, 0, "the event wins");
+        for (int i = 0; i < RACE_TRIALS; i++) begin
+          race_pixel_trial(RACE_APPLY_READ, i);
+          if (i == 0)
+            reg_check(ADDR_STATUS, 32'h700, "bank 1 captures while bank 0 is fitted", 32'h700);
+        end
+        reg_check(ADDR_FRAME_ABORT, aborted + 3 * RACE_TRIALS - 1,
+                  "APPLY trial frames ended by an early pix_sof");
+        check_status_bit(STATUS_LINE_ERROR, 1'b0, "early pix_sof in the middle of a row");
+        load_settings.push_back(SET_SHIFT0);
+        load_frames.push_back(race_frame);
+
+        // Frame 3's case twice more: into bank 0 again after the aborts in bank 1, then into
+        // bank 1 while bank 0 waits for the reader
+        while (expected_frames.size() > 0)
+          #1000;
+        ready_mode = READY_LOW;
+        expect_frame(race_frame + 1, IMAGE_WORK0);
+        expect_frame(race_frame + 2, IMAGE_WORK0);
+        host_step = 2;
+        wait_pixel(4, 1000);
+        reg_check(ADDR_STATUS, 32'h100, "frame after the trial frames in bank 0", 32'h300);
+        race_lane_intervals(0, 14, race_frame + 1);
+        ready_mode = READY_HIGH;
+        while (expected_frames.size() == 0 || expected_frames[0].number != race_frame + 2)
+          #1000;
+        ready_mode = READY_LOW;
+        expect_frame(race_frame + 3, IMAGE_CORNER);
+        host_step = 3;
+        await_load(race_frame + 3);
+        race_lane_intervals(14, 14, race_frame + 2);
+        ready_mode = READY_HIGH;
+        race_verdict(RACE_DISK_READ, RACE_DISK_CLEAR, 0, "the new measurement is kept");
+        race_verdict(RACE_GAP_READ, RACE_GAP_CLEAR, 0, "the new measurement is kept");
+
+        // The APPLY writes last, into bank 1 while the corner frame is fitted from bank 0
+        wait (host_step == 4);
+        #5000;
+        race_frame += 3;
+        for (int i = 0; i < RACE_TRIALS; i++)
+          race_pixel_trial(RACE_APPLY_WRITE, i);
+        reg_write_word(ADDR_CTRL, 32'h0);
+        reg_check(ADDR_FRAME_ABORT, aborted + 4 * RACE_TRIALS,
+                  "APPLY trial frames ended by an early pix_sof and by ENABLE");
+        race_verdict(RACE_APPLY_READ, RACE_APPLY_WRITE, -1, "the APPLY write wins");
+      end
+    join
+    drain();
+    reg_check(ADDR_FRAME_COUNT, race_frame, "frames started");
+    reg_check(ADDR_FRAME_SKIP, 0, "frames skipped");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1819,6 +2409,7 @@ module dre_tb;
       "review": run_review();
       "change": run_change();
       "frame_errors": run_frame_errors();
+      "races": run_races();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
