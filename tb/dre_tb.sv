@@ -2073,7 +2073,10 @@ module dre_tb;
     bit completed;
     if (race_cfg_edges >= count - 1)
       fail($sformatf("timed request for clk_cfg edge %0d scheduled too late", count));
-    wait (race_cfg_edges >= count - 1);
+    while (race_cfg_edges < count - 1) begin
+      @(posedge clk_cfg);
+      #0.1;
+    end
     #1;
     transfer(write, address, data, read_data, completed, 1'b1);
     if (!completed)
@@ -2081,7 +2084,10 @@ module dre_tb;
   endtask
 
   task automatic drive_at(input longint count, input bit sof, input bit sol);
-    wait (handover_pix_edges >= count - 1);
+    while (handover_pix_edges < count - 1) begin
+      @(posedge clk_pix);
+      #0.1;
+    end
     #1;
     pix_valid = 1'b1;
     pix_data = 12'h100;
@@ -2093,10 +2099,16 @@ module dre_tb;
   task automatic pulse_ready(input longint count);
     if (handover_core_edges >= count - 2)
       fail($sformatf("res_ready pulse for core edge %0d scheduled too late", count));
-    wait (handover_core_edges >= count - 2);
+    while (handover_core_edges < count - 2) begin
+      @(posedge clk_core);
+      #0.1;
+    end
     @(negedge clk_core);
     ready_mode = READY_HIGH;
-    wait (handover_core_edges >= count - 1);
+    while (handover_core_edges < count - 1) begin
+      @(posedge clk_core);
+      #0.1;
+    end
     @(negedge clk_core);
     ready_mode = READY_LOW;
   endtask
@@ -2167,7 +2179,10 @@ module dre_tb;
         drive_at(pix_edge - lead, 1'b1, 1'b1);
         for (int i = 1; i <= 7; i++)
           drive_at(pix_edge - lead + i, 1'b0, i == lead);
-        wait (handover_pix_edges >= pix_edge - lead + 7);
+        while (handover_pix_edges < pix_edge - lead + 7) begin
+          @(posedge clk_pix);
+          #0.1;
+        end
         #1;
         drive_idle();
       end
@@ -2207,7 +2222,10 @@ module dre_tb;
     reference = sweep >= RACE_GAP_READ ? GAP_AFTER_POP : 0;
 
     // A read trial starts from zero, cleared after the last measurement before the pulse
-    wait (handover_core_edges >= earliest_pop - 200);
+    while (handover_core_edges < earliest_pop - 200) begin
+      @(posedge clk_core);
+      #0.1;
+    end
     if (sweep == RACE_DISK_READ || sweep == RACE_GAP_READ)
       reg_write_word(address, 32'h0);
 
