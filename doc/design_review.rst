@@ -29,6 +29,10 @@ R4   Running sums carry a radius change across    high   Settings load per frame
 R5   Above 35 windows the lane misses every       medium The lane takes a complete bank whenever it   bench ``skip``: one frame skipped,
      other bank swap.                                    is idle; a frame is skipped only when no     FRAME_SKIP is 1, later records right.
                                                          bank is free at its start.                   ``workload`` prints dropped_frames.
+                                                                                                      The hand-over check in every run, and
+                                                                                                      ``races``: a bank that completes while
+                                                                                                      the lane is busy is taken as soon as the
+                                                                                                      lane is free.
 R6   WINDOWS chosen over 16 to 48 can need ten    medium WINDOWS is chosen within 17 to 32.           First synthesis, runs/.
      macros, which do not fit the west leg.
 R7   A lane with about 18 full multipliers per    medium Nine weighted moments, M and r applied in    First synthesis, cells per unit in runs/.
@@ -65,10 +69,14 @@ C3   New settings took effect before the          high   The load point is the l
      captured.                                           closing steps.                               frame, back to back.
 C4   A capture cut short by a pixel reset or a    high   A pixel reset, a disable, an early start of  bench ``reset_pix``, ``disable``,
      disable left its bank never complete.               frame or a line error aborts the capture     ``frame_errors``.
-                                                         and frees its bank at once, with no record.
-C5   A start of frame could load half of a        high   APPLY: a frame loads the programmed copy     bench ``regs`` and ``change``.
-     two-register matrix update.                         only when APPLY is pending; writes while it
-                                                         is pending are ignored and flagged.
+                                                         and frees its bank at once, with no record.  ``races``: 28 trial frames aborted in
+                                                                                                      bank 1 while bank 0 is fitted, early
+                                                                                                      ``pix_sof`` in mid-row.
+C5   A start of frame could load half of a        high   APPLY: a frame loads the programmed copy     bench ``regs`` and ``change``;
+     two-register matrix update.                         only when APPLY is pending; writes while it  ``races``: APPLY read and written across
+                                                         is pending are ignored and flagged.          the take, cycle by cycle, which fails on
+                                                                                                      the RTL (testbench README, Known
+                                                                                                      failures).
 C6   A core reset dropped reg_ack while reg_req   high   A core reset clears only the crossing        bench ``reset_core``, ``reset_min``, and
      was high and could replay a changed request         state; reg_ack stays high until reg_req      the bridge's protocol assertions.
      to a wrong address.                                 falls; an unacknowledged request is issued
