@@ -70,6 +70,8 @@ is empty. **RTL freeze** is declared at `WINDOWS` = 17 (see the specification's 
 section): from here on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The outline is fixed at 2,820 x 2,010 um with the 1,660 x 1,030 um notch
 (die area 5,668,200 um2 over the bounding box, 3,958,400 um2 in the L).
+Since those runs the testbench's `races` run has found a fault in the frozen RTL (below), so the
+bench check of the next sign-off run fails until the RTL is changed; it stands in signoff/pending.
 
 Open and unchecked:
 
@@ -79,8 +81,12 @@ Open and unchecked:
   third whole run (`make signoff`, commit fd01e68, same RTL and layout) gave `SIGNOFF PASS` with 30
   checks passed, the record within 2% of runs/signoff.csv, mutant 32 the only survivor, and every
   own check passing.
-* Under Verilator the testbench's reset timing works from rounded times, and one hand-over latency
-  is not specified or checked (both listed in the testbench README).
+* The testbench's `races` run fails on the RTL: an APPLY write that lands in the cycle in which a
+  frame takes APPLY keeps APPLY pending, as the interface asks, but no later frame loads it, so
+  every settings write is ignored until `rst_core_n` (testbench README, Known failures).
+* Under Verilator the testbench's reset timing works from rounded times, and the hand-over check
+  rests on a front-end depth that the specification does not give (both listed in the testbench
+  README).
 * The sign-off command leaves out, by its own notes: DRC density, the inside of the SRAM macros
   in DRC and LVS, 192 of 28,148 RTL compare points that rest on random cycles rather than a proof,
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
