@@ -1847,7 +1847,6 @@ module dre_tb;
   int          handovers_timed = 0;
   int          handovers_compared = 0;
   int          handovers_open = 0;
-  int          handovers_lost = 0;
 
   // Frames that arrive whole and clean at the pixel port, by image and last pixel
   always @(posedge clk_pix) begin
@@ -1932,7 +1931,6 @@ module dre_tb;
         if (port_frames[i].image == frame.image)
           found = i;
       if (found < 0) begin
-        handovers_lost++;
         fail($sformatf("hand-over of frame %0d (%s): no whole frame of its image seen at the pixel port",
                        frame.number, key));
       end else begin
@@ -1995,11 +1993,11 @@ module dre_tb;
 
   // Races that the interface settles
   //
-  // A register access is carried out in core cycle E+2, where E is the first core count after
-  // the clk_cfg count that takes reg_req: two synchronizer flops, then the copy into the core
+  // A register access is carried out in core cycle E+2, where E is the first core edge after
+  // the clk_cfg edge that takes reg_req: two synchronizer flops, then the copy into the core
   // side's own flops. A pixel is popped in cycle A+1, as in the hand-over check. Both follow
   // from the clock phases, so a trial sets the distance between a register access and an event
-  // to the cycle by its choice of clk_cfg count and clk_pix count, or of the res_ready pulse that
+  // to the cycle by its choice of clk_cfg edge and clk_pix edge, or of the res_ready pulse that
   // lets a waiting record into the result port. The cycle in which the event then changes a
   // register is not specified, so every race has two sweeps across the same event: a read,
   // which shows that cycle, and the write whose outcome the interface gives for it.
@@ -2037,27 +2035,23 @@ module dre_tb;
   always @(posedge clk_cfg)
     race_cfg_edges++;
 
-  function automatic longint core_edge_ps(longint count);
-    return CORE_PHASE_PS + (count - 1) * 2 * core_half_ps;
-  endfunction
-
   function automatic longint first_core_edge_after(longint t);
     if (t < CORE_PHASE_PS)
       return 1;
     return (t - CORE_PHASE_PS) / (2 * core_half_ps) + 2;
   endfunction
 
-  // A clk_cfg or clk_pix count on a core count would leave the order to the simulator
+  // A clk_cfg or clk_pix edge on a core edge would leave the order to the simulator
   function automatic bit on_core_edge(longint t);
     return t >= CORE_PHASE_PS && (t - CORE_PHASE_PS) % (2 * core_half_ps) == 0;
   endfunction
 
-  function automatic longint cfg_edge_ps(longint count);
-    return CFG_PHASE_PS + (count - 1) * CFG_PERIOD_PS;
+  function automatic longint cfg_edge_ps(longint edge_number);
+    return CFG_PHASE_PS + (edge_number - 1) * CFG_PERIOD_PS;
   endfunction
 
-  function automatic longint pix_edge_ps(longint count);
-    return PIX_PHASE_PS + (count - 1) * 2 * PIX_HALF_PS;
+  function automatic longint pix_edge_ps(longint edge_number);
+    return PIX_PHASE_PS + (edge_number - 1) * 2 * PIX_HALF_PS;
   endfunction
 
   function automatic longint access_cycle(longint cfg_edge);
@@ -2068,14 +2062,14 @@ module dre_tb;
     return first_core_edge_after(pix_edge_ps(pix_edge)) + 1;
   endfunction
 
-  // A transfer whose reg_req is taken at clk_cfg edge `count`
+  // A transfer whose reg_req is taken at clk_cfg edge `edge_number`
   task automatic timed_transfer(input bit write, input logic [7:0] address,
-                                input logic [31:0] data, input longint count,
+                                input logic [31:0] data, input longint edge_number,
                                 output logic [31:0] read_data);
     bit completed;
-    if (race_cfg_edges >= count - 1)
-      fail($sformatf("timed request for clk_cfg edge %0d scheduled too late", count));
-    while (race_cfg_edges < count - 1) begin
+    if (race_cfg_edges >= edge_number - 1)
+      fail($sformatf("timed request for clk_cfg edge %0d scheduled too late", edge_number));
+    while (race_cfg_edges < edge_number - 1) begin
       @(posedge clk_cfg);
       #0.1;
     end
@@ -2085,8 +2079,8 @@ module dre_tb;
       fail($sformatf("timed transfer to address %h not completed", address));
   endtask
 
-  task automatic drive_at(input longint count, input bit sof, input bit sol);
-    while (handover_pix_edges < count - 1) begin
+  task automatic drive_at(input longint edge_number, input bit sof, input bit sol);
+    while (handover_pix_edges < edge_number - 1) begin
       @(posedge clk_pix);
       #0.1;
     end
@@ -2097,17 +2091,17 @@ module dre_tb;
     pix_sol = sol;
   endtask
 
-  // res_ready high for the one cycle before core edge `count`
-  task automatic pulse_ready(input longint count);
-    if (handover_core_edges >= count - 2)
-      fail($sformatf("res_ready pulse for core edge %0d scheduled too late", count));
-    while (handover_core_edges < count - 2) begin
+  // res_ready high for the one cycle before core edge `edge_number`
+  task automatic pulse_ready(input longint edge_number);
+    if (handover_core_edges >= edge_number - 2)
+      fail($sformatf("res_ready pulse for core edge %0d scheduled too late", edge_number));
+    while (handover_core_edges < edge_number - 2) begin
       @(posedge clk_core);
       #0.1;
     end
     @(negedge clk_core);
     ready_mode = READY_HIGH;
-    while (handover_core_edges < count - 1) begin
+    while (handover_core_edges < edge_number - 1) begin
       @(posedge clk_core);
       #0.1;
     end
@@ -2289,12 +2283,12 @@ module dre_tb;
                      race_names[read], read_switch, rule));
   endtask
 
-  task automatic race_lane_intervals(input int first_interval, input int count, input int number);
+  task automatic race_lane_intervals(input int first_interval, input int edge_number, input int number);
     longint earliest;
     while (!handover_seen.exists(number))
       #1000;
     earliest = handover_seen[number] + 2 * DISK_LIMIT;
-    for (int i = first_interval; i < first_interval + count; i++) begin
+    for (int i = first_interval; i < first_interval + edge_number; i++) begin
       if (i == 13) begin
         // The last trial on this bank waits for the next frame's last pixel, so that the bank
         // completes while the lane is busy
