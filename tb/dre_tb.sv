@@ -2121,7 +2121,7 @@ module dre_tb;
     longint      pix_edge;
     longint      earliest_pix;
     int          offset;
-    int          lead;
+    int          pixels_before;
     bit          found;
     bit          bit_value;
     logic [7:0]  address;
@@ -2129,7 +2129,7 @@ module dre_tb;
     logic [31:0] result;
 
     offset = race_first[sweep] + trial;
-    lead = sweep >= RACE_W1C_READ ? 5 : 0;
+    pixels_before = sweep >= RACE_W1C_READ ? 5 : 0;
     address = sweep >= RACE_W1C_READ ? ADDR_STATUS : ADDR_APPLY;
 
     // APPLY pending before an APPLY trial, LINE_ERROR clear before a W1C trial
@@ -2143,7 +2143,7 @@ module dre_tb;
     end
 
     found = 1'b0;
-    earliest_pix = handover_pix_edges + 20 + lead;
+    earliest_pix = handover_pix_edges + 20 + pixels_before;
     cfg_edge = race_cfg_edges + 6;
     pix_edge = 0;
     for (int tries = 0; tries < 40 && !found; tries++) begin
@@ -2172,10 +2172,10 @@ module dre_tb;
         endcase
       end
       begin
-        drive_at(pix_edge - lead, 1'b1, 1'b1);
+        drive_at(pix_edge - pixels_before, 1'b1, 1'b1);
         for (int i = 1; i <= 7; i++)
-          drive_at(pix_edge - lead + i, 1'b0, i == lead);
-        while (handover_pix_edges < pix_edge - lead + 7) begin
+          drive_at(pix_edge - pixels_before + i, 1'b0, i == pixels_before);
+        while (handover_pix_edges < pix_edge - pixels_before + 7) begin
           @(posedge clk_pix);
           #0.1;
         end
