@@ -175,7 +175,8 @@ def evaluate(sinks, cells, offsets, limits):
                 pin_rows.append((corner, sink["pin"], middle(sink), sink["late"], planned,
                                  middle(sink) - planned, abs(middle(sink) - planned) <= limits.tolerance))
 
-    standard = [cell for cell in cells if not cell["master"].startswith("RM_")]
+    # Standard cells as the sign-off cell area counts them, without macros, decap and filler cells
+    standard = [cell for cell in cells if not cell["master"].startswith(("RM_", "sg13g2_decap_", "sg13g2_fill_"))]
     cell_area = sum(cell["count"] * cell["area"] for cell in standard)
     hold = [cell for cell in standard if cell["hold"]]
     hold_area = sum(cell["count"] * cell["area"] for cell in hold)
