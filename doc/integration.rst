@@ -98,9 +98,9 @@ or that leaves out the stripes over the notch's south edge, raises the block's d
 checked again.
 
 The supply-drop budget is split 1.5% inside the block (from the TopMetal2 crossings to any cell)
-and 1.0% in the chip (from the pads to the crossings). At the workload's activity (67.9 mW) the
-block's own static drop was 0.117% (1.40 mV) on its worst net in the signed-off run of commit
-05ec618.
+and 1.0% in the chip (from the pads to the crossings). At the workload's activity (68.0 mW) the
+block's own static drop was 0.105% (1.26 mV) on its worst net in the sign-off run of commit
+310a426.
 
 Clocks
 ------
@@ -121,18 +121,17 @@ The port budgets of the block count from the mean arrival of each clock at the b
 registers, so the chip sees the block's ports as if they sat on registers clocked that much after
 the block's clock pin. To line the block's port registers up with its own, the chip brings each
 clock to the block's pin earlier than to its own registers by the block's mean insertion delay.
-On the sign-off extraction of the released layout these are:
+On the sign-off extraction of commit 310a426 these are:
 
 ============ ============ ============ ===========================================
 Clock        Slow         Fast         Where it is measured
 ============ ============ ============ ===========================================
-clk_core     2.187 ns     0.935 ns     mean over the 8,228 flops, from the pin
-clk_pix      0.483 ns     0.208 ns     mean over the 254 flops
-clk_cfg      0.543 ns     0.236 ns     mean over the 79 flops
+clk_core     2.218 ns     0.949 ns     mean over the 8,228 flops, from the pin
+clk_pix      0.497 ns     0.214 ns     mean over the 254 flops
+clk_cfg      0.564 ns     0.237 ns     mean over the 79 flops
 ============ ============ ============ ===========================================
 
-The clk_core figures come from the own clock report on the sign-off extraction of commit 59e97cc,
-the clk_pix and clk_cfg figures from the final stage's nominal extraction of the same commit. The
+The figures are the sign-off command's mean clock arrivals in the whole run of that commit. The
 timing models carry the same latencies in their arcs, so a chip that times the block through its
 Liberty model gets them without this table.
 
@@ -345,7 +344,7 @@ Known limitations
   and the inside of the kit's SRAM macros, which are black boxes.
 * Several pixel and register inputs use nearly all of their antenna allowance inside the block
   (see Pin access). The chip's router has to break or diode long wires to them.
-* Power (67.9 mW in the signed-off run of 05ec618) comes from the workload's activity and leaves
+* Power (68.0 mW in the sign-off run of 310a426) comes from the workload's activity and leaves
   out glitches.
 * The place-and-route tool's timer reads hold up to about 26 ps more hopeful than the sign-off
   timer on scan data inputs, which is why the ECO stage repairs hold with a margin of 0.11 ns

@@ -41,8 +41,10 @@ The clock tree stage detaches the macro clock pins and builds the flops' tree fi
 measures the flops' mean latency at slow and hangs each macro on a buffer chain from its clock
 source, tuned with delay buffers and the size of its last driver to the planned latency. Where the
 slowest macro branch cannot reach a full 1.0 ns ahead of the flops, a delay chain between the clock
-port and the tree's first buffers moves the whole flops' tree later by the difference (0.62 ns in
-the run below).
+port and the tree's first buffers moves the whole flops' tree later by the difference (0.68 ns in
+the run below). A branch longer than 1,000 um gets a repeater every 1,000 um. At 1,500 um the
+branch to ``u_lb_ring0`` ran 1.38 mm unrepeated past ``u_lb_ring1``, and its routed wire put the
+macro 0.099 ns late at sign-off, where the tree stage's estimate had seen 0.026 ns.
 
 The branches are tuned 0.07 ns later than the plan. From the tree stage's wire estimates to the
 sign-off command's slow extraction, which takes 1.12 times the capacitance, the flops' mean latency
@@ -52,8 +54,8 @@ sign-off, commit f8342fd).
 
 Four macros (the patch store) take their clock straight from the port. The Sobel line buffer and the
 three correlator line buffers take theirs from the Sobel and correlator clock gates, which sat
-inside the tree. In the run below their subtrees arrived at 0.84 and 0.62 ns at slow, only 0.50 and
-0.72 ns ahead of the flops' mean of 1.34 ns, and a branch of two stages adds about 0.35 ns. A
+inside the tree. In the run below their subtrees arrived at 0.86 and 0.64 ns at slow, only 0.51 and
+0.73 ns ahead of the flops' mean of 1.37 ns, and a branch of two stages adds about 0.35 ns. A
 branch from there could never lead the flops by 1.0 ns, so both gates were moved to take their
 clock from the root and stand next to the clock port. Their macros now hang 1.0 ns early on
 branches from the gate outputs, and a buffer chain from each gate output gives the gated flops
@@ -63,17 +65,17 @@ earlier, because the gates are clocked at the root.
 Achieved latencies
 ------------------
 
-The figures below come from ``make final NUM=8`` at commit 05ec618 and the clock report
-(scripts/clock_report.py) on the sign-off command's own extraction of that layout, slow with
-1.12 times and fast with 0.88 times the nominal capacitance. Latencies are midway between the
-early and late arrival of the 5% derates, and insertion delay is the late arrival.
+The figures below come from the whole sign-off run of commit 310a426 (``make signoff``) and the
+clock report (scripts/clock_report.py) on the sign-off command's own extraction of that layout,
+slow with 1.12 times and fast with 0.88 times the nominal capacitance. Latencies are midway
+between the early and late arrival of the 5% derates, and insertion delay is the late arrival.
 
 ====== ============= ================ ================ ================= =================
 Corner Flops' mean   sram_clk planned sram_clk mean    Worst pin against Offset achieved
                                                        the plan
 ====== ============= ================ ================ ================= =================
-slow   2.112 ns      1.112 ns         1.100 ns         -0.026 ns         -1.012 ns
-fast   0.910 ns      0.470 ns         0.466 ns         +0.025 ns         -0.444 ns
+slow   2.218 ns      1.218 ns         1.193 ns         -0.055 ns         -1.025 ns
+fast   0.949 ns      0.509 ns         0.495 ns         -0.027 ns         -0.454 ns
 ====== ============= ================ ================ ================= =================
 
 The two ports of each line buffer share one branch and arrive together.
@@ -81,16 +83,16 @@ The two ports of each line buffer share one branch and arrive together.
 ============================== ========== ==========
 Macro                          Slow       Fast
 ============================== ========== ==========
-``u_sobel.u_lb_sobel``         1.092 ns   0.457 ns
-``u_ring.u_lb_ring0``          1.105 ns   0.465 ns
-``u_ring.u_lb_ring1``          1.086 ns   0.446 ns
-``u_ring.u_lb_ring2``          1.129 ns   0.495 ns
-``u_patch_store.u_ps_b0m0``    1.097 ns   0.469 ns
-``u_patch_store.u_ps_b0m1``    1.087 ns   0.455 ns
-``u_patch_store.u_ps_b1m0``    1.095 ns   0.468 ns
-``u_patch_store.u_ps_b1m1``    1.104 ns   0.473 ns
+``u_sobel.u_lb_sobel``         1.208 ns   0.500 ns
+``u_ring.u_lb_ring0``          1.187 ns   0.483 ns
+``u_ring.u_lb_ring1``          1.172 ns   0.481 ns
+``u_ring.u_lb_ring2``          1.222 ns   0.507 ns
+``u_patch_store.u_ps_b0m0``    1.206 ns   0.502 ns
+``u_patch_store.u_ps_b0m1``    1.186 ns   0.505 ns
+``u_patch_store.u_ps_b1m0``    1.163 ns   0.496 ns
+``u_patch_store.u_ps_b1m1``    1.174 ns   0.495 ns
 ============================== ========== ==========
 
-In the same run the latest ``clk_core`` sink arrived at 2.425 ns at slow and 1.093 ns at fast, the
-flops' skew was 0.292 ns at slow and 0.179 ns at fast, and the 163 hold buffers took 0.13% of the
-standard-cell area.
+In the same run the latest ``clk_core`` sink arrived at 2.474 ns at slow and 1.088 ns at fast, the
+flops' skew was 0.238 ns at slow and 0.156 ns at fast, and the 1,052 hold buffers of the clock
+tree stage and the ECO stage took 0.76% of the standard-cell area.

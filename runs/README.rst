@@ -19,10 +19,16 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  7d225a4   pin reach     n/a       n/a      n/a     0          263   n/a       pin_reach.rst
 2026-12-23  d88f887   pin reach     n/a       n/a      n/a     0          0     n/a       pin_reach.rst
 2026-12-23  48afc03   hand-off      +1.453    0.0      +0.074  n/a        n/a   n/a       handoff_views.rst
+2026-12-23  7d225a4   slack only    +1.453    0.0      +0.074  n/a        n/a   n/a       eco_hold.rst
+2026-12-23  ff8849f   slack only    +1.453    0.0      +0.113  n/a        n/a   n/a       eco_hold.rst
+2026-12-23  59e97cc   slack only    +1.615    0.0      +0.131  n/a        n/a   n/a       eco_hold.rst
+2026-12-23  b3c6162   sign-off      +1.615    0.0      +0.131  n/a        0     1.060     closure_signoff.rst
+2026-12-23  310a426   sign-off      +1.861    0.0      +0.129  n/a        0     1.059     closure_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The scan chain list and the scan shift check that reads it were run on the build of 7d225a4
-without a new layout (scan_chain_list.rst).
+without a new layout (scan_chain_list.rst). The slack-only rows are sign-off runs with
+``--only slack,clocks`` and a few more checks, made to judge the ECO stage and the SRAM branches.
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. The hand-off
 row is the layout of the RTL of commit 7d225a4, timed from the hand-off views alone, and its
