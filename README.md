@@ -31,7 +31,8 @@ hand-off views, among them the scan chain list traced from the final database, a
 `make views-check` reads them back against the sign-off run of the same layout
 (doc/integration.rst, runs/handoff_views.rst). `make pin-reach` routes a wire from outside the L
 to every signal pin of the abstract (runs/pin_reach.rst). From a
-clean clone with an empty HOME, `.ci/run` took about ten minutes on 4 cores.
+clean clone of 8ca5137 with an empty HOME, `.ci/run` passed its ten steps in 14 minutes on 4 cores
+while the release run shared the machine.
 
 ## Tools
 
@@ -42,42 +43,61 @@ the own clock report and the GDS merge.
 
 ## Targets and results
 
-Figures from the whole sign-off run on commit 310a426 (runs/closure_signoff.rst), which gave
-`SIGNOFF PASS` with every own check passing, unless the row names another source. Slow is 1.08 V
+Figures from the release run of Release 1.0, commit 8ca5137 (runs/release_1_0.rst), built and
+signed off from a clean checkout with `signoff run signoff/dre.toml --release`, which gave
+`SIGNOFF PASS` with the record compared and every own check passing, unless the row names another
+source. The whole run of 310a426 (runs/closure_signoff.rst) gave the same figures on the same
+layout. Slow is 1.08 V
 and 125 C with 1.12 times the nominal wire capacitance, fast is 1.32 V and -40 C with 0.88 times;
 both with 5% OCV.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` 115 MHz, `clk_pix` 100 MHz, `clk_cfg` 20 MHz, func mode | setup slack >= 0 | +1.861 ns (slow) | sign-off, 310a426 |
-| Hold, func and shift, every corner | hold slack >= 0 | +0.129 ns (fast) | sign-off, 310a426 |
-| Scan shift at 25 MHz | setup slack >= 0 | +17.002 ns (slow) | sign-off, 310a426 |
-| Refinement of one disk | <= 2,112 core cycles | 1,986 | bench `workload`, 310a426 |
-| Pass to pass gap | <= 96 core cycles | 75 | bench `workload`, 310a426 |
-| Frames dropped at full rate | 0 | 0 | bench `workload`, 310a426 |
-| Cells | <= 64,000 (planned 32,000) | 56,403 synthesized | sign-off, 310a426 |
-| Die area (bounding box of the L) | <= 5,668,200 um2 | 5,668,200 um2 | sign-off goal, 310a426 |
-| Utilization of the L's core | 52% | 52.0% placed, 52.9% routed | `make check-floorplan`, `check-floorplan-final`, 310a426 |
-| `clk_core` insertion delay, every sink | <= 2.7 ns | 2.474 ns (slow) | `make clock-report` on sign-off extraction, 310a426 |
+| `clk_core` 115 MHz, `clk_pix` 100 MHz, `clk_cfg` 20 MHz, func mode | setup slack >= 0 | +1.861 ns (slow) | sign-off, 8ca5137 |
+| Hold, func and shift, every corner | hold slack >= 0 | +0.129 ns (fast) | sign-off, 8ca5137 |
+| Scan shift at 25 MHz | setup slack >= 0 | +17.002 ns (slow) | sign-off, 8ca5137 |
+| Refinement of one disk | <= 2,112 core cycles | 1,986 | bench `workload`, 8ca5137 |
+| Pass to pass gap | <= 96 core cycles | 75 | bench `workload`, 8ca5137 |
+| Frames dropped at full rate | 0 | 0 | bench `workload`, 8ca5137 |
+| Cells | <= 64,000 (planned 32,000) | 56,403 synthesized | sign-off, 8ca5137 |
+| Die area (bounding box of the L) | <= 5,668,200 um2 | 5,668,200 um2 | sign-off goal, 8ca5137 |
+| Utilization of the L's core | 52% | 52.0% placed, 52.9% routed | `make check-floorplan` on 310a426, `check-floorplan-final` on 8ca5137 |
+| `clk_core` insertion delay, every sink | <= 2.7 ns | 2.474 ns (slow) | `make clock-report` on sign-off extraction, 8ca5137 |
 | Skew among flops outside the schedule | <= 0.6 ns | 0.238 ns (slow) | same |
 | `sram_clk` against its plan | within 100 ps | -0.055 ns (slow), -0.027 ns (fast) | same |
 | Hold buffers | < 10% of cell area | 0.76% | same |
-| Static IR drop, block's share | <= 1.5% | 0.105% | sign-off, 310a426 |
-| Power on the workload | (no limit) | 68.0 mW | sign-off, 310a426 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | sign-off, 310a426 |
-| Line and branch coverage | >= 90% | 99.6%, 99.2% | sign-off, 310a426 |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | sign-off, 310a426 (see Status) |
-| Testbench runs together | < 40 s | 31.1 s for twelve runs | sign-off, 310a426 |
-| Scan chains | 10, none mixing clocks | 10, lengths 1,028 to 1,029, 254, 79 | `make scan-shift`, 310a426 |
-| Control outputs after reset | no X | none | `make reset-xcheck` (four-state), 310a426 |
-| Hand-off SDCs against sign-off | within 2% | setup and hold within 2% | `make views-check-sdc`, 310a426 |
-| Timing models against the block | within 30 ps | within 30 ps | `make views-check-lib`, 310a426 |
-| Pins reached from outside the L | all 184 | 184, 0 router violations | `make pin-reach`, 310a426 |
+| Static IR drop, block's share | <= 1.5% | 0.105% | sign-off, 8ca5137 |
+| Power on the workload | (no limit) | 68.0 mW | sign-off, 8ca5137 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | sign-off, 8ca5137 |
+| Line and branch coverage | >= 90% | 99.6%, 99.2% | sign-off, 8ca5137 |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | sign-off, 8ca5137 (see Status) |
+| Testbench runs together | < 40 s | 26.2 s for twelve runs | sign-off, 8ca5137 |
+| Scan chains | 10, none mixing clocks | 10, lengths 1,028 to 1,029, 254, 79 | `make scan-shift`, 8ca5137 |
+| Control outputs after reset | no X | none | `make reset-xcheck` (four-state), 8ca5137 |
+| Hand-off SDCs against sign-off | within 2% | setup and hold within 2% | `make views-check-sdc`, 8ca5137 |
+| Timing models against the block | within 30 ps | within 30 ps | `make views-check-lib`, 8ca5137 |
+| Pins reached from outside the L | all 184 | 184, 0 router violations | `make pin-reach`, 8ca5137 |
+
+## Release 1.0
+
+Release 1.0 is commit 8ca5137, tagged `v1.0`. It was signed off from a clean checkout by
+`make signoff` with `signoff run signoff/dre.toml --release` as its sign-off step, which gave
+`SIGNOFF PASS` with 30 checks passed, the record compared, and every own check passing
+(runs/release_1_0.rst). `make` rebuilds it from its own checkout.
+
+Closed in this release: the outline frozen in the locked limits, the ECO stage, decap cells in
+the rows, the hand-over latency specified and checked, the APPLY fault found by the `races` run
+and fixed, the reset tests from random start states and across the FIFO's crossing, reset edges
+away from clock edges in both simulators, and hand-off views that a chip team can read alone
+(stand-alone SDCs, models from their own corner's wires, a scan chain list, an abstract whose
+pins can all be reached, integration notes). Open: the items listed under Status. The release
+bars ran the kit's main DRC rules only, and the extra rules ran and passed in the whole run of
+310a426.
 
 ## Status
 
-The block is signed off: the whole sign-off run on commit 310a426 gave `SIGNOFF PASS` in both
-modes at the slow, typical and fast corners, with the locked limits (the outline's die area
+The block is signed off: the release run of 8ca5137 and the whole sign-off run on commit 310a426
+gave `SIGNOFF PASS` in both modes at the slow, typical and fast corners, with the locked limits (the outline's die area
 among them), and every own check passed after it. signoff/pending is empty. **RTL freeze** is
 declared at `WINDOWS` = 17 (see the specification's RTL freeze section), and since then an RTL
 change has needed a failing test or report named in its commit. Two were made: the hand-over
