@@ -99,8 +99,8 @@ checked again.
 
 The supply-drop budget is split 1.5% inside the block (from the TopMetal2 crossings to any cell)
 and 1.0% in the chip (from the pads to the crossings). At the workload's activity (68.0 mW) the
-block's own static drop was 0.105% (1.26 mV) on its worst net in the sign-off run of commit
-310a426.
+block's own static drop was 0.105% (1.26 mV) on its worst net in the release run of commit
+8ca5137.
 
 Clocks
 ------
@@ -121,7 +121,7 @@ The port budgets of the block count from the mean arrival of each clock at the b
 registers, so the chip sees the block's ports as if they sat on registers clocked that much after
 the block's clock pin. To line the block's port registers up with its own, the chip brings each
 clock to the block's pin earlier than to its own registers by the block's mean insertion delay.
-On the sign-off extraction of commit 310a426 these are:
+On the sign-off extraction of the release run of commit 8ca5137 these are:
 
 ============ ============ ============ ===========================================
 Clock        Slow         Fast         Where it is measured
@@ -131,7 +131,7 @@ clk_pix      0.497 ns     0.214 ns     mean over the 254 flops
 clk_cfg      0.564 ns     0.237 ns     mean over the 79 flops
 ============ ============ ============ ===========================================
 
-The figures are the sign-off command's mean clock arrivals in the whole run of that commit. The
+The figures are the sign-off command's mean clock arrivals in that run. The
 timing models carry the same latencies in their arcs, so a chip that times the block through its
 Liberty model gets them without this table.
 
@@ -344,7 +344,7 @@ Known limitations
   and the inside of the kit's SRAM macros, which are black boxes.
 * Several pixel and register inputs use nearly all of their antenna allowance inside the block
   (see Pin access). The chip's router has to break or diode long wires to them.
-* Power (68.0 mW in the sign-off run of 310a426) comes from the workload's activity and leaves
+* Power (68.0 mW in the release run of 8ca5137) comes from the workload's activity and leaves
   out glitches.
 * The place-and-route tool's timer reads hold up to about 26 ps more hopeful than the sign-off
   timer on scan data inputs, which is why the ECO stage repairs hold with a margin of 0.11 ns

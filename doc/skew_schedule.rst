@@ -65,8 +65,9 @@ earlier, because the gates are clocked at the root.
 Achieved latencies
 ------------------
 
-The figures below come from the whole sign-off run of commit 310a426 (``make signoff``) and the
-clock report (scripts/clock_report.py) on the sign-off command's own extraction of that layout,
+The figures below come from the release run of commit 8ca5137 (``make signoff`` from a clean
+checkout, with the sign-off command's release bars) and the clock report (scripts/clock_report.py)
+on the sign-off command's own extraction of that layout, which the whole run of 310a426 gave alike,
 slow with 1.12 times and fast with 0.88 times the nominal capacitance. Latencies are midway
 between the early and late arrival of the 5% derates, and insertion delay is the late arrival.
 
