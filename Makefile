@@ -7,6 +7,12 @@ FUNCTIONAL_SDC = constraints/dre_func.sdc
 SHIFT_SDC = constraints/dre_shift.sdc
 
 BUILD = build/dre
+
+# Layout of the hand-off views and own checks: dre is release 1.0 as built by the stages below,
+# dre_eco1 is ECO 1 on its final database
+LAYOUT ?= dre_eco1
+LAYOUT_BUILD = build/$(LAYOUT)
+FINAL_DIR = $(LAYOUT_BUILD)/final
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dre.synth.v
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
@@ -122,12 +128,41 @@ $(BUILD)/final/dre.odb: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/eco.rpt
 $(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
 	$(call run_gds,flow/gds.py,$(BUILD)/final/dre.def,$@)
 
+# ECO 1 on the final database of release 1.0
+# Antenna diodes at the input pins and spare cells go into free sites of the released layout,
+# and only their nets are routed again. The final stage then writes its views and timing as it
+# does for release 1.0.
+ECO1_BUILD = build/dre_eco1
+ECO1_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/fill.tcl flow/eco1.tcl
+
+$(ECO1_BUILD)/eco1/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/final/dre.odb $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+
+$(ECO1_BUILD)/final/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(ECO1_BUILD)/eco1/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+
+$(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/dre.odb
+$(ECO1_BUILD)/eco1/dre.odb: $(ECO1_BUILD)/eco1/inputs.sha256
+	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/dre.odb)
+
+$(ECO1_BUILD)/final/inputs.sha256: $(ECO1_BUILD)/eco1/dre.odb
+$(ECO1_BUILD)/final/dre.odb: $(ECO1_BUILD)/final/inputs.sha256
+	$(call run_layout,flow/final.tcl,$(ECO1_BUILD)/final,$(ECO1_BUILD)/eco1/dre.odb)
+
+$(ECO1_BUILD)/final/dre.gds: $(ECO1_BUILD)/final/dre.odb flow/gds.py
+	$(call run_gds,flow/gds.py,$(ECO1_BUILD)/final/dre.def,$@)
+
+$(ECO1_BUILD)/final/dre.png: $(ECO1_BUILD)/final/dre.odb flow/picture_routed.tcl
+	$(call run_picture,flow/picture_routed.tcl,$(ECO1_BUILD)/final/dre.def,$@)
+
+eco1: $(ECO1_BUILD)/final/dre.odb $(ECO1_BUILD)/final/dre.gds $(ECO1_BUILD)/final/dre.png
+
 # Hand-off views
 # Each corner gets its own extraction, scaled as the sign-off extraction scales it, and its
 # timing model is written from that corner's wires in a session of its own. The stand-alone SDC
 # of each mode is written by the timer with both corners loaded. The abstract covers the bounding
 # box, so its obstructions are cut to the L and the outline goes on the OVERLAP layer.
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR = $(LAYOUT_BUILD)/views
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 VIEW_SDC_FILE = $(VIEWS_DIR)/model/dre_func_view.sdc
@@ -140,12 +175,12 @@ $(VIEWS_DIR)/slow/dre_slow.spef: export VIEW_CORNER = slow
 $(VIEWS_DIR)/slow/dre_slow.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_slow)
 $(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_CORNER = fast
 $(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_fast)
-$(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_DEF = $(BUILD)/final/dre.def
+$(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_DEF = $(FINAL_DIR)/dre.def
 
-$(VIEWS_DIR)/slow/dre_slow.spef: $(BUILD)/final/dre.odb flow/views_extract.tcl
+$(VIEWS_DIR)/slow/dre_slow.spef: $(FINAL_DIR)/dre.odb flow/views_extract.tcl
 	$(call run_extract,flow/views_extract.tcl,$(VIEWS_DIR)/slow)
 
-$(VIEWS_DIR)/fast/dre_fast.spef: $(BUILD)/final/dre.odb flow/views_extract.tcl
+$(VIEWS_DIR)/fast/dre_fast.spef: $(FINAL_DIR)/dre.odb flow/views_extract.tcl
 	$(call run_extract,flow/views_extract.tcl,$(VIEWS_DIR)/fast)
 
 # Timing models
@@ -158,13 +193,13 @@ $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_SDC =
 
 $(VIEWS_DIR)/slow/dre_slow.lib: export VIEW_CORNER = slow
 $(VIEWS_DIR)/slow/dre_slow.lib: export VIEW_SPEF = $(VIEWS_DIR)/slow/dre_slow.spef
-$(VIEWS_DIR)/slow/dre_slow.lib: $(BUILD)/final/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEW_SDC_FILE) flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/slow,$(BUILD)/final/dre.odb)
+$(VIEWS_DIR)/slow/dre_slow.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEW_SDC_FILE) flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/slow,$(FINAL_DIR)/dre.odb)
 
 $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_CORNER = fast
 $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_SPEF = $(VIEWS_DIR)/fast/dre_fast.spef
-$(VIEWS_DIR)/fast/dre_fast.lib: $(BUILD)/final/dre.odb $(VIEWS_DIR)/fast/dre_fast.spef $(VIEW_SDC_FILE) flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/fast,$(BUILD)/final/dre.odb)
+$(VIEWS_DIR)/fast/dre_fast.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/fast/dre_fast.spef $(VIEW_SDC_FILE) flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/fast,$(FINAL_DIR)/dre.odb)
 
 # Scan chain list, traced through the final database and held to the stitch report
 SCAN_LIST = $(VIEWS_DIR)/dre_scan_chains.txt
@@ -174,8 +209,8 @@ $(STITCH_REPORT): $(BUILD)/place_global/dre.odb ;
 
 $(SCAN_LIST): export SCAN_LIST_FILE = $(SCAN_LIST)
 $(SCAN_LIST): export STITCH_REPORT := $(STITCH_REPORT)
-$(SCAN_LIST): $(BUILD)/final/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
-	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(BUILD)/final/dre.odb)
+$(SCAN_LIST): $(FINAL_DIR)/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
+	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(FINAL_DIR)/dre.odb)
 	@tail -12 $(VIEWS_DIR)/scan_list/dre.log
 
 scan-list: $(SCAN_LIST)
@@ -187,11 +222,11 @@ SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
 scan-list-selftest: export SCAN_LIST_FILE = $(SCAN_LIST)
 scan-list-selftest: export STITCH_REPORT := $(STITCH_REPORT)
 scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
-	$(call run_layout,flow/scan_defects.tcl,$(SCAN_LIST_SELFTEST),$(BUILD)/final/dre.odb)
+	$(call run_layout,flow/scan_defects.tcl,$(SCAN_LIST_SELFTEST),$(FINAL_DIR)/dre.odb)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/cut,$(SCAN_LIST_SELFTEST)/bad_cut.odb,breaks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/cut/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/loop,$(SCAN_LIST_SELFTEST)/bad_loop.odb,form a loop,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/loop/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
-	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(BUILD)/final/dre.odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(FINAL_DIR)/dre.odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
 	$(call run_layout,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/lockup,$(SCAN_LIST_SELFTEST)/lockup.odb,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/lockup/list.txt)
 	@awk '$$1 == "chain" && $$2 == 8 && $$7 == 254 && $$8 == 1 { chain = 1 } \
 	  $$1 == "cell" && $$2 == 8 && $$3 == 101 && $$4 == "lockup" { cell = 1 } \
@@ -206,13 +241,13 @@ $(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_FAST_S
 $(VIEWS_DIR)/func/written.sdc: export VIEW_MODE_SDC = $(FUNCTIONAL_SDC)
 $(VIEWS_DIR)/shift/written.sdc: export VIEW_MODE_SDC = $(SHIFT_SDC)
 
-$(VIEWS_DIR)/func/written.sdc: $(BUILD)/final/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
+$(VIEWS_DIR)/func/written.sdc: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
   $(FUNCTIONAL_SDC) flow/views_sdc.tcl
-	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/func,$(BUILD)/final/dre.odb)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/func,$(FINAL_DIR)/dre.odb)
 
-$(VIEWS_DIR)/shift/written.sdc: $(BUILD)/final/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
+$(VIEWS_DIR)/shift/written.sdc: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
   $(SHIFT_SDC) flow/views_sdc.tcl
-	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/shift,$(BUILD)/final/dre.odb)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/shift,$(FINAL_DIR)/dre.odb)
 
 $(VIEWS_DIR)/dre_func.sdc: $(VIEWS_DIR)/func/written.sdc scripts/sdc_handoff.py
 	python3 scripts/sdc_handoff.py --source $(FUNCTIONAL_SDC) --written $< --mode func --out $@
@@ -222,16 +257,16 @@ $(VIEWS_DIR)/dre_shift.sdc: $(VIEWS_DIR)/shift/written.sdc scripts/sdc_handoff.p
 
 VIEW_FILES = $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
   $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
-  $(VIEWS_DIR)/dre_func.sdc $(VIEWS_DIR)/dre_shift.sdc $(BUILD)/final/dre.gds
+  $(VIEWS_DIR)/dre_func.sdc $(VIEWS_DIR)/dre_shift.sdc $(FINAL_DIR)/dre.gds
 
 # Views of earlier builds held one nominal SPEF and the models' SDC, which sources files of this
 # machine. Neither is handed off.
 views: $(VIEW_FILES) $(SCAN_LIST)
 	rm -f $(VIEWS_DIR)/dre.spef $(VIEWS_DIR)/dre_func_view.sdc
-	cp $(BUILD)/final/dre.gds $(BUILD)/final/dre.v $(BUILD)/final/dre.def \
+	cp $(FINAL_DIR)/dre.gds $(FINAL_DIR)/dre.v $(FINAL_DIR)/dre.def \
 	  $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
 	  $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef $(VIEWS_DIR)/
-	python3 scripts/lef_outline.py --def $(BUILD)/final/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
+	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
 	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/dre.lef
 	@ls -l $(VIEWS_DIR)
 
@@ -280,20 +315,20 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
 	grep -F '$(PIN_SELFTEST_PIN): open' $(PIN_SELFTEST_DIR)/detached.rpt \
 	  || { echo "FAIL selftest detached port: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
-	python3 scripts/lef_outline.py --def $(BUILD)/final/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
+	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
 	  --tech-lef $(TECH_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
-pin-table: $(BUILD)/final/dre.odb
-	python3 scripts/pin_table.py --def $(BUILD)/final/dre.def --out doc/pins.rst
+pin-table: $(FINAL_DIR)/dre.odb
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/dre.def --out doc/pins.rst
 
-pin-table-check: $(BUILD)/final/dre.odb
-	python3 scripts/pin_table.py --def $(BUILD)/final/dre.def --check doc/pins.rst
+pin-table-check: $(FINAL_DIR)/dre.odb
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/dre.def --check doc/pins.rst
 
 # Checks of the hand-off views
 # The record is the sign-off run of this layout: build/signoff/dre after make signoff, or the
 # folder given to the sign-off command's --out.
-VIEWS_RECORD ?= build/signoff/dre
+VIEWS_RECORD ?= build/signoff/$(LAYOUT)
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(addprefix $(KIT_SRAM_LIB)/,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -355,42 +390,42 @@ KIT_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-OWN_DIR = $(BUILD)/own
-SIGNOFF_PARASITICS = $(if $(filter build/dre,$(BUILD)),build/signoff/dre/parasitics,none)
+OWN_DIR = $(LAYOUT_BUILD)/own
+SIGNOFF_PARASITICS = build/signoff/$(LAYOUT)/parasitics
 SEED ?= 1
 CHECK_OPTIONS ?=
 
-scan-shift: $(BUILD)/final/dre.odb $(SCAN_LIST)
-	python3 scripts/scan_shift.py --netlist $(BUILD)/final/dre.v --chains $(SCAN_LIST) \
+scan-shift: $(FINAL_DIR)/dre.odb $(SCAN_LIST)
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/dre.v --chains $(SCAN_LIST) \
 	  --models $(KIT_MODELS) --simulator '$(SIM_NETLIST)' --seed $(SEED) --work $(OWN_DIR)/scan_shift \
 	  $(CHECK_OPTIONS)
 
-reset-xcheck: $(BUILD)/final/dre.odb
-	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(BUILD)/final/dre.v \
+reset-xcheck: $(FINAL_DIR)/dre.odb
+	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(FINAL_DIR)/dre.v \
 	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) \
 	  --work $(OWN_DIR)/reset_xcheck $(CHECK_OPTIONS)
 
-clock-report: $(BUILD)/final/dre.odb
-	python3 scripts/clock_report.py --netlist $(BUILD)/final/dre.v --spef $(BUILD)/final/dre.spef \
+clock-report: $(FINAL_DIR)/dre.odb
+	python3 scripts/clock_report.py --netlist $(FINAL_DIR)/dre.v --spef $(FINAL_DIR)/dre.spef \
 	  --parasitics $(SIGNOFF_PARASITICS) --sdc $(FUNCTIONAL_SDC) --schedule doc/skew_schedule.rst \
 	  --sta '$(STA_RUN)' --work $(OWN_DIR)/clock_report $(CHECK_OPTIONS)
 
-check-floorplan-final: $(BUILD)/final/dre.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/dre.def \
-	  --flow-dir flow --report $(BUILD)/final/check_floorplan.rpt
+check-floorplan-final: $(FINAL_DIR)/dre.odb
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dre.def \
+	  --flow-dir flow --report $(FINAL_DIR)/check_floorplan.rpt
 
 # IR feed points of the sign-off configuration against the layout's TopMetal1 straps
-power-sources: $(BUILD)/final/dre.odb
-	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def
+power-sources: $(FINAL_DIR)/dre.odb
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def
 
-power-sources-check: $(BUILD)/final/dre.odb
-	python3 scripts/power_sources.py --def $(BUILD)/final/dre.def --check signoff/dre.toml
+power-sources-check: $(FINAL_DIR)/dre.odb
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def --check signoff/$(LAYOUT).toml
 
 # Every own check runs, and any failure fails the target
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
   pin-table-check views-check-sdc views-check-lib
 
-own-checks: final
+own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -399,7 +434,7 @@ own-checks: final
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # Each own check on its bad inputs
-own-checks-selftest: final
+own-checks-selftest: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
 	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib; do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
@@ -470,27 +505,43 @@ bench-random-probe: $(BENCH_BUILD)/probe
 	  grep PROBE $(BENCH_BUILD)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
 	done
 
-# Sign-off: the command, then the own checks, all run whatever fails
-# The command's exit status waits in a file, so that its line holds no recursive make and a dry
+# Sign-off: release 1.0, then ECO 1 on it, each as the command and then the own checks, all run
+# whatever fails
+# Each command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
 SIGNOFF ?= signoff
 SIGNOFF_OPTIONS ?=
+SIGNOFF_ECO1_OPTIONS ?= --release
 
-signoff: final
+signoff-dre: final
 	@test "$(BUILD)" = build/dre || { echo "signoff/dre.toml reads build/dre, not $(BUILD)"; exit 1; }
-	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.status
-	$(SIGNOFF) run signoff/dre.toml $(SIGNOFF_OPTIONS); echo $$? > $(OWN_DIR)/signoff.status
-	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
-	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo missing); \
-	echo "sign-off command exit $$command, own checks exit $$checks"; \
+	@mkdir -p build/dre/own; rm -f build/dre/own/signoff.status
+	$(SIGNOFF) run signoff/dre.toml $(SIGNOFF_OPTIONS); echo $$? > build/dre/own/signoff.status
+	@$(MAKE) --no-print-directory own-checks LAYOUT=dre; checks=$$?; \
+	command=$$(cat build/dre/own/signoff.status 2>/dev/null || echo missing); \
+	echo "dre: sign-off command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0
+
+signoff-eco1: eco1
+	@mkdir -p $(ECO1_BUILD)/own; rm -f $(ECO1_BUILD)/own/signoff.status
+	$(SIGNOFF) run signoff/dre_eco1.toml $(SIGNOFF_ECO1_OPTIONS); echo $$? > $(ECO1_BUILD)/own/signoff.status
+	@$(MAKE) --no-print-directory own-checks LAYOUT=dre_eco1; checks=$$?; \
+	command=$$(cat $(ECO1_BUILD)/own/signoff.status 2>/dev/null || echo missing); \
+	echo "dre_eco1: sign-off command exit $$command, own checks exit $$checks"; \
+	test "$$command" = 0 && test "$$checks" = 0
+
+signoff:
+	@$(MAKE) --no-print-directory signoff-dre; first=$$?; \
+	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
+	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second"; \
+	test "$$first" = 0 && test "$$second" = 0
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: views views-check views-check-sdc views-check-lib scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
-  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff \
+.PHONY: eco1 views views-check views-check-sdc views-check-lib scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe
