@@ -136,14 +136,23 @@ ECO1_BUILD = build/dre_eco1
 ECO1_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/fill.tcl flow/eco1.tcl
 
 $(ECO1_BUILD)/eco1/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/final/dre.odb $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/final/dre.odb $(ECO1_KEEPOUT) $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(ECO1_BUILD)/final/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(ECO1_BUILD)/eco1/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
-$(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/dre.odb
+# Row stretches under signal metal on Metal1 and Metal2, where no new cell goes
+ECO1_KEEPOUT = $(ECO1_BUILD)/keepout/keepout.txt
+ECO1_PIN_KEEPOUT = $(ECO1_BUILD)/keepout/pins.txt
+
+$(ECO1_KEEPOUT): $(BUILD)/final/dre.odb scripts/eco1_keepout.py scripts/def_wires.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco1_keepout.py --def $(BUILD)/final/dre.def --tech-lef $(TECH_LEF) --row-height 3780 \
+	  --layers Metal1,Metal2 --out $@ --pins-out $(ECO1_PIN_KEEPOUT)
+
+$(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/dre.odb $(ECO1_KEEPOUT)
 $(ECO1_BUILD)/eco1/dre.odb: $(ECO1_BUILD)/eco1/inputs.sha256
-	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/dre.odb)
+	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/dre.odb,ECO1_KEEPOUT=$(ECO1_KEEPOUT) ECO1_PIN_KEEPOUT=$(ECO1_PIN_KEEPOUT))
 
 $(ECO1_BUILD)/final/inputs.sha256: $(ECO1_BUILD)/eco1/dre.odb
 $(ECO1_BUILD)/final/dre.odb: $(ECO1_BUILD)/final/inputs.sha256
@@ -419,11 +428,38 @@ power-sources: $(FINAL_DIR)/dre.odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def
 
 power-sources-check: $(FINAL_DIR)/dre.odb
-	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def --check signoff/$(LAYOUT).toml
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def --check signoff/dre_shared.toml
+
+# Antenna diodes and spare cells of ECO 1
+# On release 1.0, which has neither, both checks fail, so pin-diodes-selftest runs the first there.
+MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+pin-diodes: $(FINAL_DIR)/dre.odb
+	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/dre.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	  --report $(FINAL_DIR)/pin_diodes.rpt
+
+pin-diodes-selftest: $(BUILD)/final/dre.odb
+	@mkdir -p $(OWN_DIR)
+	@if python3 scripts/check_pin_diodes.py --def $(BUILD)/final/dre.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	  --report $(OWN_DIR)/pin_diodes_release.rpt > $(OWN_DIR)/pin_diodes_release.log; then \
+	  echo "FAIL selftest pin diodes: release 1.0 passes"; exit 1; fi; \
+	grep -q 'no diode on the net' $(OWN_DIR)/pin_diodes_release.log \
+	  || { echo "FAIL selftest pin diodes: no missing diode named"; exit 1; }; \
+	echo "PASS selftest pin diodes: release 1.0 fails, $$(tail -1 $(OWN_DIR)/pin_diodes_release.log)"
+
+spares-check: $(FINAL_DIR)/dre.odb $(BUILD)/final/dre.odb
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/dre.def --reference-def $(BUILD)/final/dre.def \
+	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --report $(FINAL_DIR)/spares.rpt
+
+spares-check-selftest: $(FINAL_DIR)/dre.odb $(BUILD)/final/dre.odb
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/dre.def --reference-def $(BUILD)/final/dre.def \
+	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --selftest $(OWN_DIR)/spares_selftest
 
 # Every own check runs, and any failure fails the target
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
-  pin-table-check views-check-sdc views-check-lib
+  pin-table-check views-check-sdc views-check-lib $(OWN_CHECKS_$(LAYOUT))
+OWN_CHECKS_dre_eco1 = pin-diodes spares-check
 
 own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
@@ -440,6 +476,10 @@ own-checks-selftest: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
+	if [ "$(LAYOUT)" = dre_eco1 ]; then \
+	  $(MAKE) --no-print-directory pin-diodes-selftest || failed="$$failed pin-diodes"; \
+	  $(MAKE) --no-print-directory spares-check-selftest || failed="$$failed spares-check"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # Testbench runs beside the sign-off command's
@@ -544,4 +584,4 @@ FORCE:
 .PHONY: eco1 views views-check views-check-sdc views-check-lib scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check \
-  bench-random bench-random-probe
+  bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
