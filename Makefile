@@ -164,7 +164,15 @@ $(ECO1_BUILD)/final/dre.gds: $(ECO1_BUILD)/final/dre.odb flow/gds.py
 $(ECO1_BUILD)/final/dre.png: $(ECO1_BUILD)/final/dre.odb flow/picture_routed.tcl
 	$(call run_picture,flow/picture_routed.tcl,$(ECO1_BUILD)/final/dre.def,$@)
 
-eco1: $(ECO1_BUILD)/final/dre.odb $(ECO1_BUILD)/final/dre.gds $(ECO1_BUILD)/final/dre.png
+# The ECO layout with its spare clusters (red rings, sized by cell count) and pin diodes (blue)
+$(ECO1_BUILD)/final/dre_spares.png: $(ECO1_BUILD)/final/dre.odb flow/picture_spares.tcl scripts/mark_spares.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO1_BUILD)/final/dre.def) PICTURE_PNG=$(abspath $(ECO1_BUILD)/final/cells.png) \
+	  $(OPENROAD) -no_splash -exit flow/picture_spares.tcl > $(ECO1_BUILD)/final/picture_spares.log 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/final/picture_spares.log; exit 1; }
+	python3 scripts/mark_spares.py --def $(ECO1_BUILD)/final/dre.def --picture $(ECO1_BUILD)/final/cells.png \
+	  --convert $(CONVERT) --out $@
+
+eco1: $(ECO1_BUILD)/final/dre.odb $(ECO1_BUILD)/final/dre.gds $(ECO1_BUILD)/final/dre.png $(ECO1_BUILD)/final/dre_spares.png
 
 # Hand-off views
 # Each corner gets its own extraction, scaled as the sign-off extraction scales it, and its
