@@ -1,11 +1,12 @@
-# Hand-off views of the routed block at one corner: Liberty, and the abstract LEF
-# Each corner is written in a session of its own. With two corners loaded, the fast view took the
-# slow corner's clock-to-output, which would hide hold misses at the chip level.
+# Hand-off views of the routed block at one corner and mode: Liberty, and the abstract LEF
+# Each corner and mode is written in a session of its own. With two corners loaded, the fast view
+# took the slow corner's clock-to-output, which would hide hold misses at the chip level.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set output_dir $::env(OUTPUT_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 file mkdir $output_dir
 set_thread_count $::env(NUM)
 
@@ -24,7 +25,7 @@ if {$corner eq "slow"} {
   error "VIEW_CORNER must be slow or fast, not $corner"
 }
 
-# The corner's own extracted wires and the functional constraints
+# The corner's own extracted wires and the mode's constraints
 # The view's SDC has no driving cell on the inputs, because the chip's own driver would then be
 # counted twice in every arc from a port.
 read_spef $::env(VIEW_SPEF)
@@ -32,9 +33,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name dre_$corner -cell_name dre $output_dir/dre_$corner.lib
+# The functional models keep the names of release 1.0, and the shift models carry the mode.
+if {$mode eq "func"} {
+  set model_name dre_$corner
+} elseif {$mode eq "shift"} {
+  set model_name dre_shift_$corner
+} else {
+  error "VIEW_MODE must be func or shift, not $mode"
+}
+write_timing_model -library_name $model_name -cell_name dre $output_dir/$model_name.lib
 
 # Abstract, once
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef $output_dir/dre.lef
 }

@@ -1,4 +1,4 @@
-# Port slacks of the pixel, result and register ports, on the routed block or on its timing model
+# Port slacks on the routed block or on its timing model
 
 foreach library $::env(PORTS_LIBS) {
   read_liberty $library
