@@ -371,9 +371,28 @@ views-check-lib: views
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_lib \
 	  $(CHECK_OPTIONS)
 
+# Compares with the views of release 1.0, built with LAYOUT=dre
+# With LAYOUT=dre both sides are the same files, so the compares show only that they run.
+REFERENCE_VIEWS ?= build/dre/views
+
+define reference_note
+	@if [ "$(abspath $(VIEWS_DIR))" = "$(abspath $(REFERENCE_VIEWS))" ]; then \
+	  echo "$@: LAYOUT=$(LAYOUT) is the reference, so release 1.0 is compared with itself"; fi
+endef
+
+views-compare-pins: views
+	$(reference_note)
+	python3 scripts/compare_lef_pins.py --lef $(VIEWS_DIR)/dre.lef --reference $(REFERENCE_VIEWS)/dre.lef \
+	  --work $(VIEWS_DIR)/compare_pins $(CHECK_OPTIONS)
+
+views-compare-models: views
+	$(reference_note)
+	python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
+	  --work $(VIEWS_DIR)/compare_models $(CHECK_OPTIONS)
+
 views-check:
 	@failed=""; \
-	for check in views-check-sdc views-check-lib; do \
+	for check in views-check-sdc views-check-lib views-compare-pins views-compare-models; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi; \
@@ -448,7 +467,7 @@ power-sources-check: $(FINAL_DIR)/dre.odb
 
 # Every own check runs, and any failure fails the target
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
-  pin-table-check views-check-sdc views-check-lib
+  pin-table-check views-check-sdc views-check-lib views-compare-pins views-compare-models
 
 own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
@@ -461,7 +480,8 @@ own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 # Each own check on its bad inputs
 own-checks-selftest: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
-	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib; do \
+	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib views-compare-pins \
+	  views-compare-models; do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
@@ -566,7 +586,7 @@ clean:
 
 FORCE:
 
-.PHONY: eco1 views views-check views-check-sdc views-check-lib scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe
