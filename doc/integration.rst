@@ -274,6 +274,8 @@ dre_fast.spef        parasitics at the fast corner, 0.88 times the nominal capac
 dre_slow.lib         timing model at the slow corner (1.08 V, 125 C) on the slow parasitics
 dre_fast.lib         timing model at the fast corner (1.32 V, -40 C, SRAMs at -55 C) on the fast
                      ones
+dre_shift_slow.lib   scan shift timing model at the slow corner (library dre_shift_slow)
+dre_shift_fast.lib   scan shift timing model at the fast corner (library dre_shift_fast)
 dre_func.sdc         functional constraints, stand-alone
 dre_shift.sdc        scan shift constraints, stand-alone
 dre_scan_chains.txt  scan chain list, traced from the final database (see Scan chain list)
@@ -284,8 +286,11 @@ Its capacitance to ground and its coupling are then scaled by the corner's facto
 resistance is left as extracted, which is how the sign-off extraction makes its slow and fast
 corners. The timing model of a corner is written from that corner's SPEF in a session that has
 only that corner loaded, since with both loaded the fast model took the slow corner's
-clock-to-output. The models are written from the functional constraints without their
-``set_driving_cell`` line, so that the chip's own driver is not counted twice. The
+clock-to-output. Each mode gets its own session as well. The functional models are written from
+the functional constraints and the shift models from the shift constraints, both without their
+``set_driving_cell`` line, so that the chip's own driver is not counted twice. The functional
+files keep their release 1.0 names, and the shift files carry the mode in the file and library
+name. The
 place-and-route tool's abstract covers the bounding box, and scripts/lef_outline.py cuts its
 obstructions to the L, so that the notch stays free for the chip's logic, and reopens each
 signal pin's lane to the edge (see Pin access).
@@ -313,11 +318,28 @@ folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
 * ``views-check-lib`` loads each model as one instance, drives every input with ``sg13g2_buf_4``
   and loads every output with 20 fF, as the specification's limits give them. It compares setup
   and hold at the pixel, result and register inputs and the clock-to-output at their outputs with
-  the block's own timing at that corner, within 30 ps. On commit 48afc03 the largest difference
-  was 27 ps at the slow corner and 16 ps at the fast one, both on the register port.
+  the block's own timing at that corner, within 30 ps. It does so for the functional models on
+  the pixel, result and register ports, and for the shift models on every port with a shift
+  budget (the scan and reset ports too). The ports and periods of each mode come from the
+  specification's limits. On commit 48afc03 the largest functional difference was 27 ps at the
+  slow corner and 16 ps at the fast one, both on the register port. The run of the shift models
+  is in runs/views_compare.rst.
+* ``views-compare-pins`` holds every pin of dre.lef to the abstract of release 1.0
+  (``REFERENCE_VIEWS``, build/dre/views by default). Direction, use and every port shape
+  (layer and rectangle) must be equal, and a pin on one side only fails. The antenna figures are
+  not compared, since an antenna diode at an input changes them.
+* ``views-compare-models`` compares every timing arc of the four models with those of
+  release 1.0 and fails where any delay, transition or constraint table moves by more than
+  10 ps, so that the chip's timing of the block stays valid. Tables are compared on the points of
+  both grids. Pin capacitances may move by 2 fF, which shifts the specification's driver
+  (``sg13g2_buf_4``, about 1.3 ps per fF at the slow corner) by under 3 ps. An arc or pin on one
+  side only, a missing model or a group the compare does not read fails.
 
-Both checks have a self-test on bad inputs (``CHECK_OPTIONS=--selftest``), and
-runs/handoff_views.rst has the figures of the last run.
+With ``LAYOUT=dre`` the two compares hold release 1.0 to itself and say so in a line of their
+output. They matter for ``LAYOUT=dre_eco1``.
+
+Every check has a self-test on bad inputs (``CHECK_OPTIONS=--selftest``).
+runs/handoff_views.rst and runs/views_compare.rst have the figures of the last runs.
 
 Known limitations of the views:
 
@@ -333,7 +355,16 @@ Known limitations of the views:
   cells are derated, and leave its checks underated.
 * The models leave out path exceptions with ``-through`` or ``-to``, which makes them slightly
   tighter than the block's own timing. The crossings inside the block are timed there.
-* The models cover the functional mode only. There is no typical corner in the views.
+* In the shift models this matters at the reset ports. Each reset port also launches its
+  domain's reset copy into a synchronizer of another domain, and the shift constraints bound that
+  crossing with ``set_max_delay`` and ``set_false_path -hold`` to the synchronizer cells, which
+  the models leave out. The model then asks up to 181 ps less setup on ``rst_core_n`` and
+  ``rst_pix_n`` than the block, and 1.12 ns of hold on ``rst_pix_n`` at the slow corner where the
+  block needs none (runs/views_compare.rst). After the 16 ns budget the setup figures still leave
+  about 20 ns of the 40 ns shift period. A chip that times shift through the model will however
+  see a hold requirement on ``rst_pix_n`` that the block does not have. ``views-check-lib`` lists
+  these figures as waived.
+* There is no typical corner in the views.
 
 Known limitations
 -----------------

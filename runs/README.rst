@@ -25,6 +25,7 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  b3c6162   sign-off      +1.615    0.0      +0.131  n/a        0     1.060     closure_signoff.rst
 2026-12-23  310a426   sign-off      +1.861    0.0      +0.129  n/a        0     1.059     closure_signoff.rst
 2026-12-23  8ca5137   release       +1.861    0.0      +0.129  n/a        0     1.059     release_1_0.rst
+2026-12-23  da928f6   views compare n/a       n/a      n/a     n/a        n/a   n/a       views_compare.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The scan chain list and the scan shift check that reads it were run on the build of 7d225a4
