@@ -244,12 +244,28 @@ foreach chain [lsort -integer [dict keys $stitched]] {
 }
 
 # Scan flops on no chain, and loops among them
+# A spare flop, whose clock and scan enable a tie cell holds low, shifts nothing and is counted
+# apart.
+proc tied_low {iterm} {
+  lassign [source_of $iterm] kind name
+  if {$kind ne "cell"} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  expr {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_tielo"}
+}
 set orphans [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_scan_flop [[$inst getMaster] getName]] && ![dict exists $chain_of $inst]} {
+    if {[tied_low [$inst findITerm SCE]] && [tied_low [$inst findITerm CLK]]} {
+      incr spare_flops
+      continue
+    }
     dict set orphans $inst 1
   }
 }
+puts "spare scan flops, clock and scan enable tied low, on no chain: $spare_flops"
 
 # Each orphan has at most one next flop, so a walk that comes back onto its own path has found
 # a loop. A walk that meets an earlier walk stops there.
