@@ -108,6 +108,32 @@ These steps overlap the next frame's row 0, which produces no gradient, so they 
 bank is complete when the last score position has been seen by the tracker and every patch word is
 written.
 
+The front end has a fixed depth, so the completion is tied to the last pixel's arrival. We count
+from cycle S, the core cycle that begins with the first ``clk_core`` edge at which the first flop
+of the FIFO's write pointer synchronizer holds the pointer past the frame's last pixel. In RTL
+simulation this is the first core edge after the ``clk_pix`` edge that writes the pixel, and a core
+edge at the same instant as that ``clk_pix`` edge counts as before it. In silicon the synchronizer
+can resolve one edge later, which moves every step below by one cycle.
+
+=============================================== ===============
+Step of the frame's last pixel                  Core cycle
+=============================================== ===============
+First sampled by the write pointer synchronizer S
+Shown by the synchronizer's second flop         S+1
+Popped from the FIFO                            S+3
+Closing steps                                   S+4 to S+260
+Last score position in the tracker              S+273
+Bank complete                                   from S+276
+=============================================== ===============
+
+The pop comes one cycle after the synchronizer, since the read side registers the synchronized
+pointer before it compares. The last closing step leaves the frame sequencer in S+261 and passes
+five stages of the Sobel unit, six of the correlator and the tracker's input register. The tracker
+marks the capture done two cycles later, and the bank is complete from the cycle after that. Every
+patch word has been written long before, because a window's last word ends at gradient row 249 at
+the latest, six rows ahead of the last score position. So a frame's bank is complete from cycle
+S+276 whatever its image and settings, and only a skipped or aborted frame has no completion.
+
 Settings and the load point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -133,12 +159,15 @@ The lane takes a complete bank as soon as it is idle, so banks are fitted in the
 captured. It fits every enabled window of the bank in index order and offers one record for each.
 When the last record of the bank has been accepted into the result port, the bank is free.
 
-Hand-over latency: a bank is complete from the core cycle after its closing steps end, and it is
+Hand-over latency: a bank is complete from the cycle given in "Closing steps" (S+276), and it is
 being fitted from the cycle after the lane takes it until the cycle after the lane releases it.
-The lane takes the oldest complete bank in the second core cycle after the first cycle in which
-that bank is complete and no bank is being fitted, whichever of the two comes last, and whichever
-bank was captured or aborted before. The settings and the window lookup of the bank are used from
-the second cycle after the take.
+The lane releases a bank two cycles after the bank's last record enters the result port, so when
+that record enters in cycle r, no bank is being fitted from cycle r+3. The lane takes the oldest
+complete bank in the second core cycle after the first cycle in which that bank is complete and no
+bank is being fitted, whichever of the two comes last, and whichever bank was captured or aborted
+before. A frame that finds the lane idle is therefore taken in cycle S+278. The settings and the
+window lookup of the bank are used from the second cycle after the take, and "Timing of a disk"
+gives the cycle of the bank's first record.
 
 Front end
 ---------
@@ -376,6 +405,36 @@ words of the next pass are read, in at most 96 cycles (drain 16, solve 64, refil
 at most 6 x (256 + 96) = 2,112 cycles from the lane's first patch read to its record entering the
 result port. ``DISK_CYCLES_MAX`` and ``PASS_GAP_MAX`` record the longest of each since they were
 last cleared, measured in these terms, while the result port does not hold the lane.
+
+Within these bounds the lane's timing is fixed. The solver runs programs of a fixed number of
+steps and the divider takes a fixed number of digit cycles, so a disk's time depends only on the
+pass after which it ends. Counted from the take in cycle T:
+
+* the matrix inverse runs in cycles T+3 to T+49, and the first disk of the bank makes its first
+  patch read in T+57, whichever window comes first, because the lookup has found it by then,
+* a pass whose first patch read is in cycle R reads word k in R+8k and takes pixel n in R+4+n,
+* two passes of a disk are 75 cycles without a pixel apart, so pixel n of a pass comes 331 cycles
+  after pixel n of the pass before,
+* a disk's record enters the result port 71 cycles after the last pixel of its last pass, or 43
+  cycles after it when that pass's system is singular.
+
+A record enters the result port in the cycle in which the lane offers it and the port's second
+entry is free. It shows on ``res_valid`` from the next cycle when the output entry is empty or is
+read in that cycle. For the first record of a bank this gives:
+
+=================================================== =========================================
+First disk of the bank                              Its record enters the result port
+=================================================== =========================================
+fitted, after six passes                            T+2,042
+stopped after pass n, status outside or range       T+387 + 331 (n-1)
+singular system in pass n                           T+359 + 331 (n-1)
+singular bank (detM <= 0), first enabled window k   T+11, or T+6+k when k is above 5
+=================================================== =========================================
+
+For example, a frame that finds the lane idle and the reader ready, and whose first window is
+fitted, shows its first record on ``res_valid`` in cycle S+2,321. The pass after which a stopped
+disk ends is not visible at the ports, which see only its status. A fitted disk measures 1,986
+cycles in ``DISK_CYCLES_MAX``, and every pass gap measures 75 in ``PASS_GAP_MAX``.
 
 Result port
 -----------
