@@ -2159,20 +2159,31 @@ module dre_tb;
 
   // Hand-over latency at the ports
   //
-  // Core cycle k runs from rising edge k to edge k+1, counting edges from 1. A pixel taken at a
-  // clk_pix edge is first sampled by the FIFO's synchronizer at core edge A, which is found by
-  // counting edges from the bench's own clock phases, so a pixel edge that meets a core edge is
-  // settled exactly. The pixel is popped in cycle A+1, its 257 closing steps run in cycles A+2
-  // to A+258, and its bank is complete from cycle A+259. A record that reaches an empty result
-  // port in cycle a shows on res_valid in cycle a+1, and when it is the last of its bank no bank
-  // is being fitted from cycle a+1. The lane takes the next bank two cycles after the later of
-  // the two, so the first record's cycle less the take depends only on the image and settings.
-  //
-  // The specification leaves open how many cycles the front end takes from the FIFO to the
-  // tracker's last score position, which the completion includes. FRONT_END_DEPTH is that
-  // figure as measured in the races run, the difference between a bank that waited for the lane
-  // and one of the same case that found it idle.
-  localparam int FRONT_END_DEPTH = 15;
+  // Core cycle k runs from rising edge k to edge k+1, counting edges from 1. S is the first core
+  // edge after the clk_pix edge that writes a frame's last pixel, found from the bench's own clock
+  // phases, so an edge pair at the same instant is settled exactly (the core flop samples the old
+  // pointer). A record that shows on res_valid in cycle c after a cycle without res_valid entered
+  // the result port in cycle c-1.
+
+  // Front end and lane timing (specification, "Closing steps", "The lane", "Timing of a disk")
+`ifndef FRONT_END_DEPTH_SHIFT
+  `define FRONT_END_DEPTH_SHIFT 0
+`endif
+  // FRONT_END_DEPTH_SHIFT moves the depth only to show the check failing on a wrong figure
+  localparam int FRONT_END_DEPTH = 276 + `FRONT_END_DEPTH_SHIFT;
+  localparam int TAKE_DELAY = 2;
+  localparam int RELEASE_DELAY = 3;
+  localparam int STOP_RECORD = 387;
+  localparam int SINGULAR_STOP_RECORD = 359;
+  localparam int PASS_PERIOD = 331;
+  localparam int PASSES = 6;
+  localparam int SINGULAR_BANK_RECORD = 11;
+  localparam int SINGULAR_BANK_LOOKUP = 6;
+
+  localparam logic [3:0] RECORD_FITTED = 4'b0001;
+  localparam logic [3:0] RECORD_SINGULAR = 4'b0010;
+  localparam logic [3:0] RECORD_OUTSIDE = 4'b0100;
+  localparam logic [3:0] RECORD_RANGE = 4'b1000;
 
   typedef struct {
     int     image;
@@ -2240,7 +2251,7 @@ module dre_tb;
       last_record_cycle = -1;
     end else begin
       if (res_valid === 1'b1 && (!seen_valid || seen_pop))
-        handover_record(handover_core_edges, !seen_valid);
+        handover_record(handover_core_edges, !seen_valid, res_data);
       seen_pop = res_valid === 1'b1 && res_ready === 1'b1;
       seen_valid = res_valid === 1'b1;
     end
@@ -2254,15 +2265,64 @@ module dre_tb;
     return record_total[expected_frames[position].image][set];
   endfunction
 
-  function automatic void handover_record(longint cycle, bit clean);
+  function automatic bit singular_matrix(int set);
+    logic [31:0] row0;
+    logic [31:0] row1;
+    longint      determinant;
+    row0 = set < 0 ? reset_value(ADDR_MATRIX0) : settings_value(set, ADDR_MATRIX0);
+    row1 = set < 0 ? reset_value(ADDR_MATRIX1) : settings_value(set, ADDR_MATRIX1);
+    determinant = longint'($signed(row0[15:0])) * longint'($signed(row1[31:16]))
+                - longint'($signed(row0[31:16])) * longint'($signed(row1[15:0]));
+    return determinant <= 0;
+  endfunction
+
+  // Cycles from the take to the entry of a bank's first record. A disk that stops early may end
+  // after any of the six passes, which the ports do not show, so the check returns the pass that
+  // fits (0 for a singular bank), or -1 and the rule that none fits.
+  function automatic int first_record_pass(logic [63:0] record, bit bank_singular, int latency,
+                                           output string rule);
+    int first;
+    int figure;
+    if (record[3:0] == RECORD_SINGULAR && bank_singular) begin
+      figure = SINGULAR_BANK_LOOKUP + int'(record[63:58]);
+      if (figure < SINGULAR_BANK_RECORD)
+        figure = SINGULAR_BANK_RECORD;
+      rule = $sformatf("%0d for a singular bank", figure);
+      return latency == figure ? 0 : -1;
+    end
+    if (record[3:0] == RECORD_FITTED) begin
+      figure = STOP_RECORD + (PASSES - 1) * PASS_PERIOD;
+      rule = $sformatf("%0d for a fitted disk", figure);
+      return latency == figure ? PASSES : -1;
+    end
+    if (record[3:0] == RECORD_SINGULAR)
+      first = SINGULAR_STOP_RECORD;
+    else if (record[3:0] == RECORD_OUTSIDE || record[3:0] == RECORD_RANGE)
+      first = STOP_RECORD;
+    else begin
+      rule = "a record with one status bit";
+      return -1;
+    end
+    rule = $sformatf("%0d plus %0d for each pass after the first", first, PASS_PERIOD);
+    for (int n = 1; n <= PASSES; n++)
+      if (latency == first + (n - 1) * PASS_PERIOD)
+        return n;
+    return -1;
+  endfunction
+
+  function automatic void handover_record(longint cycle, bit clean, logic [63:0] record);
     int     head;
     int     set;
     int     found;
+    int     pass;
+    string  rule;
     longint complete;
+    longint lane_free;
     longint take;
     int     latency;
     string  key;
     string  kind;
+    string  figure;
     frame_t frame;
 
     head = 0;
@@ -2282,44 +2342,47 @@ module dre_tb;
         fail($sformatf("hand-over of frame %0d (%s): no whole frame of its image seen at the pixel port",
                        frame.number, key));
       end else begin
-        complete = core_edges_at(port_frames[found].last_edge) + 1 + 1 + CLOSING_STEPS + 1 +
-                   FRONT_END_DEPTH;
+        complete = core_edges_at(port_frames[found].last_edge) + 1 + FRONT_END_DEPTH;
+        lane_free = last_record_cycle < 0 ? -1 : last_record_cycle - 1 + RELEASE_DELAY;
         for (int i = 0; i <= found; i++)
           void'(port_frames.pop_front());
         if (!clean) begin
           handovers_open++;
           note($sformatf("hand-over of frame %0d (%s) not timed: its first record waited behind another",
                          frame.number, key));
-        end else if (last_record_cycle > complete && !last_record_clean) begin
+        end else if (lane_free > complete && !last_record_clean) begin
           handovers_open++;
           note($sformatf("hand-over of frame %0d (%s) not timed: the previous bank's last record waited behind another",
                          frame.number, key));
         end else begin
-          take = (last_record_cycle > complete ? last_record_cycle : complete) + 2;
+          take = (lane_free > complete ? lane_free : complete) + TAKE_DELAY;
           latency = int'(cycle - 1 - take);
-          if (last_record_cycle > complete)
+          if (lane_free > complete)
             kind = "bank waited for the lane";
-          else if (last_record_cycle == complete)
+          else if (lane_free == complete)
             kind = "lane freed as the bank completed";
           else
             kind = "lane idle at completion";
           handovers_timed++;
+          pass = first_record_pass(record, singular_matrix(set), latency, rule);
+          figure = $sformatf("hand-over of frame %0d (%s), %s: first record (status %b) entered the result port %0d cycles after the take",
+                             frame.number, key, kind, record[3:0], latency);
+          if (pass < 0)
+            fail($sformatf("%s, expected %s", figure, rule));
+          else if (pass > 0)
+            note($sformatf("%s, as specified for pass %0d", figure, pass));
+          else
+            note($sformatf("%s, as specified for a singular bank", figure));
           if (!handover_latency.exists(key)) begin
             handover_latency[key] = latency;
             handover_first[key] = frame.number;
             handover_count[key] = 1;
-            note($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take",
-                           frame.number, key, kind, latency));
           end else begin
             handovers_compared++;
             handover_count[key]++;
             if (latency != handover_latency[key])
-              fail($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take, frame %0d had %0d",
-                             frame.number, key, kind, latency, handover_first[key],
-                             handover_latency[key]));
-            else
-              note($sformatf("hand-over of frame %0d (%s), %s: first record %0d cycles after the take, as frame %0d",
-                             frame.number, key, kind, latency, handover_first[key]));
+              fail($sformatf("hand-over of frame %0d (%s): first record %0d cycles after the take, frame %0d had %0d",
+                             frame.number, key, latency, handover_first[key], handover_latency[key]));
           end
         end
       end
@@ -2329,7 +2392,7 @@ module dre_tb;
   endfunction
 
   task automatic handover_summary();
-    note($sformatf("hand-overs: %0d timed, %0d of them compared with an earlier one of the same case, %0d not timed",
+    note($sformatf("hand-overs: %0d timed against the specification, %0d of them also compared with an earlier one of the same case, %0d not timed",
                    handovers_timed, handovers_compared, handovers_open));
     foreach (handover_latency[key])
       note($sformatf("hand-over latency of %s: %0d cycles, %0d hand-overs from frame %0d", key,
@@ -2338,13 +2401,14 @@ module dre_tb;
       fail("no hand-over could be timed at the ports");
   endtask
 
-
   // Races that the interface settles
   //
   // A register access is carried out in core cycle E+2, where E is the first core edge after
   // the clk_cfg edge that takes reg_req: two synchronizer flops, then the copy into the core
-  // side's own flops. A pixel is popped in cycle A+1, as in the hand-over check. Both follow
-  // from the clock phases, so a trial sets the distance between a register access and an event
+  // side's own flops. A pixel counts from cycle S+1, where S is the first core edge after its
+  // clk_pix edge, two cycles before the pop that the specification gives, so every offset is
+  // two more than it would be from the pop. The verdicts compare a read sweep and a write sweep
+  // counted alike and do not depend on it. Both follow from the clock phases, so a trial sets the distance between a register access and an event
   // to the cycle by its choice of clk_cfg edge and clk_pix edge, or of the res_ready pulse that
   // lets a waiting record into the result port. The cycle in which the event then changes a
   // register is not specified, so every race has two sweeps across the same event: a read,
