@@ -126,8 +126,8 @@ Last score position in the tracker              S+273
 Bank complete                                   from S+276
 =============================================== ===============
 
-The pop comes one cycle after the synchronizer, since the read side registers the synchronized
-pointer before it compares. The last closing step leaves the frame sequencer in S+261 and passes
+The read side registers the synchronized pointer once more before it compares, and the popped
+entry leaves the FIFO through a register, so the pixel reaches the frame sequencer in S+3. The last closing step leaves the frame sequencer in S+261 and passes
 five stages of the Sobel unit, six of the correlator and the tracker's input register. The tracker
 marks the capture done two cycles later, and the bank is complete from the cycle after that. Every
 patch word has been written long before, because a window's last word ends at gradient row 249 at
