@@ -27,6 +27,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/dre.units.rpt
 
+# The router's log lines of antenna repair, for the long-wire pin-reach check
+ROUTER_ANTENNA_LINES = tools/router_antenna.txt
+
 # Settings of the place-and-route tool's own, for the stages from the clock tree on
 LAYOUT_SETTINGS = tools/layout_settings.tcl
 
