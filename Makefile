@@ -284,6 +284,24 @@ pin-reach: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_
 	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
 	  --def $(PIN_REACH_DIR)/dre_pin_reach.def --drc $(PIN_REACH_DIR)/drc.rpt --report $(PIN_REACH_DIR)/check.rpt
 
+# Long-wire pin reach
+# The same top with every port at least 1,000 um of wire from its pin on the pin's own layer: the
+# block sits 1,001.28 um (298 common pitches of Metal2 and Metal3) from the south and west die
+# edges, and notch ports stand 1,000 um east of the notch edge. It passes only when the router
+# needs no diode and no jumper for antennas, and the antenna check of the routed top is clean.
+PIN_LONG_DIR ?= $(LAYOUT_BUILD)/pin_reach_long
+PIN_LONG_SETTINGS = PIN_REACH_OFFSET=1001.28 PIN_REACH_NOTCH=1000
+
+pin-reach-long: export PIN_REACH_LEF := $(PIN_REACH_LEF)
+pin-reach-long: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py \
+  $(ROUTER_ANTENNA_LINES)
+	@rm -rf $(PIN_LONG_DIR)
+	$(call run_layout,flow/pin_reach.tcl,$(PIN_LONG_DIR),,$(PIN_LONG_SETTINGS))
+	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
+	  --def $(PIN_LONG_DIR)/dre_pin_reach.def --drc $(PIN_LONG_DIR)/drc.rpt --report $(PIN_LONG_DIR)/check.rpt \
+	  --no-antenna-repair --log $(PIN_LONG_DIR)/dre.log --log-lines $(ROUTER_ANTENNA_LINES) \
+	  --antenna-count $(PIN_LONG_DIR)/antenna_count.rpt --antenna-report $(PIN_LONG_DIR)/antenna.rpt
+
 # The pin-reach check on bad inputs: an abstract with one pin under an obstruction, the good
 # route with one net's wires taken off or with its top port moved off the wire, and the lane cut
 # of the abstract with a foreign wire. Each must fail on the named pin.
@@ -423,7 +441,7 @@ power-sources-check: $(FINAL_DIR)/dre.odb
 
 # Every own check runs, and any failure fails the target
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
-  pin-table-check views-check-sdc views-check-lib
+  pin-reach-long pin-table-check views-check-sdc views-check-lib
 
 own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
@@ -543,5 +561,5 @@ FORCE:
 
 .PHONY: eco1 views views-check views-check-sdc views-check-lib scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
-  check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check \
+  check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe

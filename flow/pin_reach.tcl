@@ -76,9 +76,16 @@ link_design dre_pin_reach
 set block [ord::get_db_block]
 
 # Top die
-# The block sits 50.4 um in from the top's south-west corner, a whole number of Metal2 and
-# Metal3 pitches, so that the top's tracks fall on the block's own.
+# The block sits PIN_REACH_OFFSET in from the top's south-west corner (50.4 um unless given), a
+# whole number of Metal2 and Metal3 pitches, so that the top's tracks fall on the block's own.
 set offset 50.4
+if {[info exists ::env(PIN_REACH_OFFSET)]} {
+  set offset $::env(PIN_REACH_OFFSET)
+}
+set common_pitch 3.36
+if {abs($offset / $common_pitch - round($offset / $common_pitch)) > 1e-6} {
+  error "the block offset $offset um is no whole number of $common_pitch um"
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block_width [expr {[$master getWidth] / double($dbu)}]
 set block_height [expr {[$master getHeight] / double($dbu)}]
@@ -119,9 +126,16 @@ puts [format "block at (%.2f %.2f), notch corner at (%.2f %.2f) in the block" \
 
 # Top ports
 # Each port takes its pin's layer and faces the pin across the edge that the pin stands on.
-# South and west ports lie on the top's die edge, 50.4 um from the block. Notch ports lie
-# inside the notch, 20 um east of its west edge, where the chip's serializer would drive them.
+# South and west ports lie on the top's die edge, one block offset from the block. Notch ports
+# lie inside the notch, PIN_REACH_NOTCH east of its west edge (20 um unless given), where the
+# chip's serializer would drive them.
 set notch_reach 20.0
+if {[info exists ::env(PIN_REACH_NOTCH)]} {
+  set notch_reach $::env(PIN_REACH_NOTCH)
+}
+if {$notch_reach >= $block_width - $joint_x} {
+  error "notch ports $notch_reach um east of the notch edge lie outside the notch"
+}
 set sides {south 0 west 0 notch 0}
 foreach name $pins {
   set mterm [$master findMTerm $name]
@@ -171,5 +185,11 @@ detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 if {![file exists $output_dir/drc.rpt]} {
   error "the detailed router wrote no violation report"
 }
+
+# Antenna check of the routed top
+set antennas [check_antennas -verbose -report_file $output_dir/antenna.rpt]
+set file [open $output_dir/antenna_count.rpt w]
+puts $file "antenna violations $antennas"
+close $file
 
 write_def $output_dir/dre_pin_reach.def

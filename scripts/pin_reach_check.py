@@ -2,13 +2,16 @@
 """Check the pin-reach route of the block's abstract, or make a bad input for it.
 
   pin_reach_check.py check --tech-lef TECH.lef --cell-lef CELLS.lef --lef dre.lef --def TOP.def
-      --drc drc.rpt --report OUT
+      --drc drc.rpt --report OUT [--no-antenna-repair --log LOG --log-lines LINES
+      --antenna-count COUNT --antenna-report ANTENNA.rpt]
   pin_reach_check.py cover --lef dre.lef --pin NAME --out BAD.lef
   pin_reach_check.py strip --def TOP.def --net NAME --out BAD.def
   pin_reach_check.py detach --def TOP.def --net NAME --out BAD.def
 
 check passes only when the router's report has no violation and every signal pin of the abstract
-is joined by metal to a top port of its own name. cover adds an obstruction over one pin, and
+is joined by metal to a top port of its own name. With --no-antenna-repair it also passes only
+when the router found no antenna violation and added no diode and no jumper, and the antenna check
+of the routed top is clean. cover adds an obstruction over one pin, and
 strip takes the wires off one net, and detach moves one top port off its wire, so that each can be
 seen to fail.
 """
@@ -168,6 +171,148 @@ def read_violations(path):
     return violations
 
 
+# Antenna repair in the router's log, and the antenna check of the routed top
+
+def read_log_lines(path):
+    """Named expressions for the router's antenna lines, with the count that each group gives."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"no list of the router's antenna lines: {error}")
+    patterns = []
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = line.split(" ", 2)
+        if len(parts) != 3:
+            fail(f"unparsed line in {path}: {line}")
+        name, fields, expression = parts
+        fields = [] if fields == "-" else fields.split(",")
+        pattern = re.compile(expression)
+        if pattern.groups != len(fields):
+            fail(f"{path}: {name} names {len(fields)} counts for {pattern.groups} groups")
+        patterns.append((name, fields, pattern))
+    if not patterns:
+        fail(f"no antenna lines in {path}")
+    return patterns
+
+
+def read_router_log(path, patterns):
+    """Every antenna line of the log, by name, as dicts of counts in the order they came."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"no router log: {error}")
+    found = {name: [] for name, _, _ in patterns}
+    for line in lines:
+        if not re.search(r"\b(antennas?|jumpers?|diodes?)\b|\bANT-\d", line, re.I):
+            continue
+        for name, fields, pattern in patterns:
+            match = pattern.match(line.strip())
+            if match:
+                found[name].append(dict(zip(fields, (int(value) for value in match.groups()))))
+                break
+        else:
+            fail(f"unparsed antenna line in the router log: {line.strip()}")
+    return found
+
+
+def read_antenna_report(path):
+    """Ratios of the verbose antenna report as (net, pin, layer, kind, ratio, limit)."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"no antenna report: {error}")
+    entries = []
+    nets = set()
+    net = pin = layer = None
+    ratio = None
+    kinds = ("Gate area", "Cumulative area", "Side area", "Cumulative side area")
+    for line in lines:
+        text = line.strip()
+        if not text:
+            continue
+        net_match = re.fullmatch(r"Net: (\S+)", text)
+        pin_match = re.fullmatch(r"Pin: +(\S+) \((\S+)\)", text)
+        layer_match = re.fullmatch(r"Layer: (\S+)", text)
+        ratio_match = re.fullmatch(r"(Partial|Cumulative) area ratio: +([\d.]+)", text)
+        limit_match = re.fullmatch(r"Required ratio: +([\d.]+) \((.+)\)", text)
+        if net_match:
+            net, pin, layer, ratio = net_match.group(1), None, None, None
+            nets.add(net)
+        elif pin_match and net:
+            pin, layer, ratio = pin_match.group(1), None, None
+        elif layer_match and pin:
+            layer, ratio = layer_match.group(1), None
+        elif ratio_match and layer:
+            ratio = float(ratio_match.group(2))
+        elif limit_match and ratio is not None and limit_match.group(2) in kinds:
+            entries.append((net, pin, layer, limit_match.group(2), ratio, float(limit_match.group(1))))
+            ratio = None
+        else:
+            fail(f"unparsed line in the antenna report: {text}")
+    if not nets:
+        fail(f"the antenna report {path} lists no net")
+    return nets, entries
+
+
+def read_antenna_count(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"no antenna count: {error}")
+    match = re.fullmatch(r"antenna violations (\d+)\n?", text)
+    if not match:
+        fail(f"unparsed antenna count in {path}: {text.strip()[:80]}")
+    return int(match.group(1))
+
+
+def antenna_lines(args, macro_pins, instance, diode_count):
+    """Report lines and faults of the router's antenna repair and of the top's antenna check."""
+    lines = []
+    faults = []
+    log = read_router_log(args.log, read_log_lines(args.log_lines))
+    if not log.get("found"):
+        fail("the router log holds no antenna finding, so the repair's count is unknown")
+    findings = [entry["violations"] for entry in log["found"]]
+    jumpers = sum(entry["jumpers"] for name in ("layer_changes", "bridges") for entry in log.get(name, []))
+    jumper_nets = sum(entry["nets"] for name in ("layer_changes", "bridges") for entry in log.get(name, []))
+    diodes = sum(entry["diodes"] for name in ("diodes", "bridges") for entry in log.get(name, []))
+    after = ", ".join(str(count) for count in findings[1:]) or "no second check"
+    lines.append(f"router antenna violations found {findings[0]}, after repair {after}")
+    lines.append(f"router antenna repair: {jumpers} jumpers (layer changes) for {jumper_nets} nets, {diodes} diodes")
+    if findings[-1] != 0:
+        faults.append(f"router: {findings[-1]} antenna violations left after its repair")
+
+    count = read_antenna_count(args.antenna_count)
+    nets, entries = read_antenna_report(args.antenna_report)
+    over = [entry for entry in entries if entry[5] > 0 and entry[4] > entry[5]]
+    over_nets = {entry[0] for entry in over}
+    checks = log.get("check_nets", [])
+    if len(checks) != 1 or checks[0]["violations"] != count or len(over_nets) != count:
+        fail(f"the antenna counts disagree: check {count}, log "
+             f"{[entry['violations'] for entry in checks]}, report {len(over_nets)} nets over a limit")
+    cumulative = [entry for entry in entries if entry[3] == "Cumulative area" and entry[5] > 0]
+    gated = {entry[1].split("/", 1)[1] for entry in cumulative if entry[1].startswith(instance + "/")}
+    unseen = sorted(name for name, direction in macro_pins.items() if direction == "INPUT" and name not in gated)
+    if unseen:
+        fail(f"the antenna report gives no cumulative limit for input pins {' '.join(unseen[:5])}")
+    worst = max(cumulative, key=lambda entry: entry[4] / entry[5])
+    limits = sorted({entry[5] for entry in cumulative})
+    lines.append(f"antenna check violations {count}, worst cumulative area ratio {worst[4]:.2f} of {worst[5]:.2f} "
+                 f"on {worst[1]} {worst[2]}, limits {', '.join(f'{limit:g}' for limit in limits)}")
+    if args.no_antenna_repair:
+        if findings[0]:
+            faults.append(f"router: found {findings[0]} antenna violations on the top's wires")
+        if jumpers:
+            faults.append(f"router: {jumpers} jumpers for antennas, on {jumper_nets} nets")
+        if diodes or diode_count:
+            faults.append(f"router: {diodes} diodes for antennas, {diode_count} on the top's nets")
+        if count:
+            faults.append(f"antenna check: {count} violations, on {' '.join(sorted(over_nets)[:5])}")
+    return lines, faults
+
+
 def check(args):
     try:
         layers, vias = def_wires.read_tech(args.tech_lef)
@@ -177,6 +322,7 @@ def check(args):
     if not diodes:
         fail(f"no antenna cell in {args.cell_lef}")
     macro, pins, polygon = read_abstract(args.lef)
+    directions = dict(re.findall(r"^  PIN\s+(\S+)\n\s*DIRECTION\s+(\S+)\s*;", open(args.lef).read(), re.M))
     components, ports, nets = read_top(args.def_file, layers, vias)
     blocks = [name for name, (master, *_) in components.items() if master == macro]
     if len(blocks) != 1:
@@ -245,6 +391,11 @@ def check(args):
     lines.append(f"router violations {len(violations)}, on the nets of "
                  + (", ".join(f"{len(hit[side])} {side}" for side in sorted(hit)) or "no")
                  + " pins")
+    if args.log:
+        extra_lines, extra_faults = antenna_lines(args, {name: directions.get(name) for name in pins}, instance,
+                                                  diode_count)
+        lines += extra_lines
+        faults += extra_faults
     lines += faults[:200]
     if len(faults) > 200:
         lines.append(f"and {len(faults) - 200} more faults")
@@ -311,6 +462,12 @@ def main():
     check_parser.add_argument("--def", dest="def_file", required=True)
     check_parser.add_argument("--drc", required=True)
     check_parser.add_argument("--report", required=True)
+    check_parser.add_argument("--no-antenna-repair", action="store_true",
+                              help="fail on any antenna violation, diode or jumper of the router")
+    check_parser.add_argument("--log", help="the router's log")
+    check_parser.add_argument("--log-lines", help="names and expressions of the router's antenna lines")
+    check_parser.add_argument("--antenna-count", help="the antenna check's count of the routed top")
+    check_parser.add_argument("--antenna-report", help="the antenna check's verbose report")
     cover_parser = commands.add_parser("cover")
     cover_parser.add_argument("--lef", required=True)
     cover_parser.add_argument("--pin", required=True)
@@ -324,6 +481,10 @@ def main():
     detach_parser.add_argument("--net", required=True)
     detach_parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.command == "check":
+        antenna = (args.log, args.log_lines, args.antenna_count, args.antenna_report)
+        if (args.no_antenna_repair or any(antenna)) and not all(antenna):
+            parser.error("the antenna check needs --log, --log-lines, --antenna-count and --antenna-report")
     return {"check": check, "cover": cover, "strip": strip, "detach": detach}[args.command](args)
 
 
