@@ -303,8 +303,10 @@ pin-reach-long: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow
 	  --antenna-count $(PIN_LONG_DIR)/antenna_count.rpt --antenna-report $(PIN_LONG_DIR)/antenna.rpt
 
 # The pin-reach check on bad inputs: an abstract with one pin under an obstruction, the good
-# route with one net's wires taken off or with its top port moved off the wire, and the lane cut
-# of the abstract with a foreign wire. Each must fail on the named pin.
+# route with one net's wires taken off or with its top port moved off the wire, the lane cut
+# of the abstract with a foreign wire, and the abstract with one input pin's diode area taken
+# off or halved. Each must fail on the named pin. The long-wire route must fail on release 1.0's
+# abstract, whose inputs have no diode.
 PIN_SELFTEST_DIR = $(BUILD)/pin_reach_selftest
 PIN_SELFTEST_PIN = res_data[5]
 
@@ -333,8 +335,13 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
 	grep -F '$(PIN_SELFTEST_PIN): open' $(PIN_SELFTEST_DIR)/detached.rpt \
 	  || { echo "FAIL selftest detached port: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
+	@if $(MAKE) --no-print-directory pin-reach-long LAYOUT=dre PIN_LONG_DIR=$(PIN_SELFTEST_DIR)/long_release \
+	  > $(PIN_SELFTEST_DIR)/long_release.log 2>&1; then \
+	  echo "FAIL selftest long wires on release 1.0: the route passed"; exit 1; fi; \
+	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_release/check.rpt \
+	  || { echo "FAIL selftest long wires on release 1.0: no antenna fault"; exit 1; }
 	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
-	  --tech-lef $(TECH_LEF) --selftest
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
 pin-table: $(FINAL_DIR)/dre.odb

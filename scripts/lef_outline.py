@@ -12,10 +12,15 @@ back: the pin and the strip between it and the edge it faces, widened by the lay
 both sides, are cut out of the obstructions on the pin's layer. The routed DEF must show no metal
 of another net and no row in a lane, or the script stops. A pin outside the polygon stops it too.
 
-  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef --out OUT.lef
-  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef --selftest
+The chip's router reads an input pin's diode area from the abstract. The script stops unless every
+signal input pin carries, as its largest ANTENNADIFFAREA, the area of the antenna cells that its
+net joins in the DEF (from the cells' LEF), on its own layer or above, and a gate area.
+
+  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef [--cell-lef CELLS.lef] --out OUT.lef
+  lef_outline.py --def BLOCK.def --lef IN.lef --tech-lef TECH.lef [--cell-lef CELLS.lef] --selftest
 """
 import argparse
+import glob
 import os
 import re
 import sys
@@ -192,6 +197,113 @@ def selftest(def_text, lanes, tech_layers, tech_vias):
     return 1 if faults else 0
 
 
+# Diode area of the input pins
+
+class DiodeError(Exception):
+    pass
+
+
+def antenna_cells(paths):
+    """Diffusion area of each antenna cell, summed over its signal pins."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)\n(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.groups()
+            if not re.search(r"CLASS\s+CORE\s+ANTENNACELL", body):
+                continue
+            areas = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", body)]
+            if not areas:
+                raise DiodeError(f"antenna cell {name} in {path} gives no ANTENNADIFFAREA")
+            cells[name] = sum(areas)
+    if not cells:
+        raise DiodeError(f"no antenna cell in {' '.join(paths)}")
+    return cells
+
+
+def input_diodes(def_text, cells):
+    """Diode area that each top-level input pin's net joins, from the DEF's cells and nets."""
+    diodes = {}
+    for statement in def_wires.section(def_text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        if match and match.group(2) in cells:
+            diodes[match.group(1)] = cells[match.group(2)]
+    areas = {}
+    for statement in def_wires.section(def_text, "NETS"):
+        head = re.match(r"-\s+\S+((?:\s+\(\s*\S+\s+\S+\s*\))*)", statement).group(1)
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        pins = [name for owner, name in terminals if owner == "PIN"]
+        area = sum(diodes.get(owner, 0.0) for owner, _ in terminals)
+        for name in pins:
+            areas[name] = area
+    return areas
+
+
+def check_diodes(lef_text, areas, tech_layers):
+    """Raises DiodeError where an input pin's diode area in the abstract differs from the DEF's."""
+    order = list(tech_layers)
+    checked = 0
+    for match in re.finditer(r"^  PIN\s+(\S+)\n(.*?)^  END\s+\1\s*$", lef_text, re.S | re.M):
+        name, body = match.groups()
+        use = re.search(r"USE\s+(\S+)\s*;", body)
+        direction = re.search(r"DIRECTION\s+(\S+)\s*;", body)
+        if (use and use.group(1) != "SIGNAL") or not direction or direction.group(1) != "INPUT":
+            continue
+        if name not in areas:
+            raise DiodeError(f"input pin {name} is on no net of the DEF")
+        layer = re.search(r"^\s*LAYER\s+(\S+)\s*;\s*\n\s*RECT", body, re.M).group(1)
+        given = [(float(value), diode_layer) for value, diode_layer in
+                 re.findall(r"ANTENNADIFFAREA\s+([\d.]+)\s+LAYER\s+(\S+)\s*;", body)]
+        if len(given) != len(re.findall(r"ANTENNADIFFAREA", body)):
+            raise DiodeError(f"input pin {name} has an ANTENNADIFFAREA without a layer")
+        if not re.search(r"ANTENNAGATEAREA\s+[\d.]+", body):
+            raise DiodeError(f"input pin {name} has no gate area")
+        total = max((value for value, _ in given), default=0.0)
+        if abs(total - areas[name]) > 5e-4:
+            raise DiodeError(f"input pin {name}: the abstract gives {total:g} um2 of diode area, "
+                             f"and its net joins antenna cells of {areas[name]:g} um2 in the DEF")
+        for value, diode_layer in given:
+            if diode_layer not in order or order.index(diode_layer) < order.index(layer):
+                raise DiodeError(f"input pin {name} on {layer} gets its diode area on {diode_layer}")
+        checked += 1
+    if not checked:
+        raise DiodeError("the abstract has no signal input pin")
+    return checked
+
+
+def diode_selftest(lef_text, areas, tech_layers):
+    """The good abstract must pass, and copies with one pin's diode area taken off or halved must fail."""
+    faults = 0
+    try:
+        check_diodes(lef_text, areas, tech_layers)
+        print("PASS diode selftest good abstract")
+    except DiodeError as error:
+        print(f"FAIL diode selftest good abstract: {error}")
+        faults += 1
+    pin = next((match for match in re.finditer(r"^  PIN\s+(\S+)\n(.*?)^  END\s+\1\s*$", lef_text, re.S | re.M)
+                if areas.get(match.group(1), 0) > 0 and "ANTENNADIFFAREA" in match.group(2)), None)
+    if pin is None:
+        print("FAIL diode selftest: no input pin with an antenna cell to test on")
+        return 1
+    name, body = pin.groups()
+    bad_bodies = {
+        "taken off": re.sub(r"^\s*ANTENNADIFFAREA.*\n", "", body, flags=re.M),
+        "halved": re.sub(r"ANTENNADIFFAREA\s+([\d.]+)", lambda value: f"ANTENNADIFFAREA {float(value.group(1)) / 2:.6f}",
+                         body),
+    }
+    for case, bad_body in bad_bodies.items():
+        bad_text = lef_text[:pin.start(2)] + bad_body + lef_text[pin.end(2):]
+        try:
+            check_diodes(bad_text, areas, tech_layers)
+            print(f"FAIL diode selftest {case} on {name}: not caught")
+            faults += 1
+        except DiodeError as error:
+            caught = name in str(error)
+            print(f"{'PASS' if caught else 'FAIL'} diode selftest {case} on {name}: {error}")
+            faults += not caught
+    return faults
+
+
 def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
@@ -201,6 +313,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", action="append",
+                        help="LEF of the antenna cells; by default the LEF files beside the technology LEF")
     parser.add_argument("--out")
     parser.add_argument("--selftest", action="store_true",
                         help="check the lanes of the DEF and of a bad copy, and write nothing")
@@ -233,12 +347,21 @@ def main():
              for name, layer, rect in signal_pins(text[:start])]
     if not lanes:
         sys.exit("lef_outline: no signal pins")
+    cell_lefs = args.cell_lef or sorted(glob.glob(os.path.join(os.path.dirname(args.tech_lef), "*.lef")))
+    try:
+        areas = input_diodes(def_text, antenna_cells(cell_lefs))
+    except (DiodeError, def_wires.ParseError) as error:
+        sys.exit(f"lef_outline: {error}")
     if args.selftest:
-        return selftest(def_text, lanes, tech_layers, tech_vias)
+        faults = selftest(def_text, lanes, tech_layers, tech_vias) + diode_selftest(text, areas, tech_layers)
+        print(f"{'FAIL' if faults else 'PASS'} selftest: {faults} case(s) wrong")
+        return 1 if faults else 0
     try:
         check_lanes(def_text, lanes, tech_layers, tech_vias)
-    except (LaneError, def_wires.ParseError) as error:
+        inputs = check_diodes(text, areas, tech_layers)
+    except (LaneError, DiodeError, def_wires.ParseError) as error:
         sys.exit(f"lef_outline: {error}")
+    with_diodes = sum(1 for name, area in areas.items() if area > 0)
 
     lines = ["  OBS"]
     kept = cut = opened = 0
@@ -274,6 +397,8 @@ def main():
         output.write(text)
     print(f"lef_outline: {kept} obstruction rectangles, {cut} cut to the die polygon {polygon}, "
           f"{opened} cut back from the lanes of {len(lanes)} signal pins")
+    print(f"lef_outline: diode area of {inputs} signal input pins agrees with the DEF, "
+          f"{with_diodes} top-level pins on nets with antenna cells")
 
 
 if __name__ == "__main__":
