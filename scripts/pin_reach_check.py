@@ -281,7 +281,7 @@ def antenna_lines(args, macro_pins, instance, diode_count):
     after = ", ".join(str(count) for count in findings[1:]) or "no second check"
     lines.append(f"router antenna violations found {findings[0]}, after repair {after}")
     lines.append(f"router antenna repair: {jumpers} jumpers (layer changes) for {jumper_nets} nets, {diodes} diodes")
-    if findings[-1] != 0:
+    if len(findings) > 1 and findings[-1] != 0:
         faults.append(f"router: {findings[-1]} antenna violations left after its repair")
 
     count = read_antenna_count(args.antenna_count)
