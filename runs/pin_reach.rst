@@ -114,3 +114,133 @@ Not checked
 * The obstructions away from the lanes were not compared with the layout. The lane check trusts
   the DEF's wires and vias and takes the rows as the only place for cells.
 * The router's own checker leaves out some LEF58_ENCLOSURE rules, as in the block's route.
+
+Long wires and the input diodes
+-------------------------------
+
+The change request asks that every signal input be protected at its pin, so that a chip wire of
+at least 1,000 um reaches it with no diode and no layer change from the chip's router.
+``make pin-reach-long`` builds that case. The block sits at (1,001.28, 1,001.28) um (298 common
+pitches of Metal2 and Metal3) in a top of 4,822.56 x 4,012.56 um. South and west ports stand on
+the die edge, about 1,000.6 um of wire from their pins, and notch ports stand 1,000 um east of
+the notch edge, inside the 1,660 um wide notch. The check passes only when every pin is joined,
+the router leaves no violation, the router found no antenna violation and added no diode and no
+jumper, and ``check_antennas`` on the routed top reports 0.
+
+In this router version ``global_route`` repairs no antennas. ``detailed_route`` checks the routed
+nets at the end, lifts stretches of wire to another layer (jumpers) or adds diodes, routes the
+touched nets again and checks once more. The check reads these lines from the log (they are
+listed in tools/README.rst), fails on any antenna line that it does not know, and compares the
+count of ``check_antennas`` with its verbose report and its log line.
+
+All runs below are on commit 6f5b96b with the layout of release 1.0 (8ca5137), ``NUM=4``.
+
+=============================================== ================== ================== ==================
+Figure                                          Release 1.0        Scratch ECO        Hand-made
+                                                abstract           abstract           abstract
+=============================================== ================== ================== ==================
+Pins joined by metal to their top port          184                184                184
+Router violations                               0                  0                  0
+Antenna violations found by the router          69                 2                  0
+Jumpers (layer changes) for antennas            63, for 69 nets    2, for 2 nets      0
+Diodes added by the router                      23                 0                  0
+``check_antennas`` after the router's cure      0                  0                  0
+Worst cumulative area ratio, of its limit       199.39 of 200      93.51 of 200       1,308.86 of 40,308
+                                                (res_ready,        (pix_data[5],      (reg_wdata[7],
+                                                Metal5)            Metal2)            Metal5)
+Wire, vias                                      184,193 um, 912    184,171 um, 704    184,171 um, 700
+Check                                           FAIL               FAIL               PASS
+=============================================== ================== ================== ==================
+
+Neither diode abstract is the ECO's. The scratch ECO abstract was made in a scratch session, which
+the repository does not keep, on a copy of release 1.0's final database: a sg13g2_antennanp
+took the place of the nearest fill or decap cell at least 1.44 um wide beside each of the 76
+signal input pins, the fillers were placed again, and incremental global and detailed route
+left 0 router and 0 antenna violations. The clock nets are dont_touch, so that was lifted for the
+connection. The abstract writer then wrote the abstract and scripts/lef_outline.py cut it as
+``make views`` does. The hand-made abstract is release 1.0's abstract with ``ANTENNADIFFAREA
+2.0154 LAYER`` on the pin's own layer added to each input pin. The ECO's own abstract will be
+run later with ``make pin-reach-long`` (LAYOUT=dre_eco1).
+
+The check report of the release 1.0 run (build/dre/pin_reach_long/check.rpt) ends with::
+
+    router antenna violations found 69, after repair 0
+    router antenna repair: 63 jumpers (layer changes) for 69 nets, 23 diodes
+    antenna check violations 0, worst cumulative area ratio 199.39 of 200.00 on u_dre/res_ready Metal5, limits 200, 40308
+    router: found 69 antenna violations on the top's wires
+    router: 63 jumpers for antennas, on 69 nets
+    router: 23 diodes for antennas, 23 on the top's nets
+    FAIL: 3 faults
+
+Release 1.0 fails because its inputs have no diode (the one exception, reg_wdata[9], carries the
+block's own repair diode). With the hand-made abstract the router found nothing to cure, and the
+limit it applied was 40,308 where it had been 200.
+
+The scratch ECO still failed on pix_data[4] and pix_data[5]. Their gates join the pin on Metal2,
+but the scratch route joined their diodes through Metal3, so the writer gave the diode area on
+Metal3. The router's checker takes a diode into account only from its own layer up, so a top
+wire on Metal2 saw the gates alone (cumulative area ratios of 1,183 and 1,201 against 200 in the
+same route without the cure). The writer gave the diode above the lowest gate layer on eight
+pins in all: pix_data[0], [1], [2], [4], [5], [6] and [11] (Metal3 over Metal2) and clk_core
+(Metal4 over Metal3). The ECO must therefore join each diode to its pin no higher than the lowest
+layer on which the pin's gates join, and joining it on the pin's own layer is enough.
+
+Diode area in the abstract
+--------------------------
+
+The abstract writer does give the diode area. In a scratch session with one diode on reg_write,
+its pin got ``ANTENNADIFFAREA 2.015400 LAYER Metal3`` and kept its gate area (0.1807 um2 on Metal5)
+and its partial metal areas. With a diode on every input, 24 input pins also got larger partial
+metal areas and ratios from the diodes' wires (clk_core's largest ratio went from 12.80 to 17.91
+on Metal5), and reg_wdata[9], which then has two diodes, got 2.0154 um2 on Metal3 and 4.0308 um2
+on Metal4. scripts/lef_outline.py therefore adds nothing. It stops unless every signal input pin
+carries, as its largest value, the diode area of the antenna cells that its net joins in the
+routed DEF (2.0154 um2 each from the cell LEF), on its own layer or above, and a gate area. On
+release 1.0 it passes with reg_wdata[9] as the one pin with a diode. Its self-test takes that pin's
+diode area off and halves it, and both copies fail. The abstract of the scratch ECO passes it
+against its own DEF and fails against release 1.0's DEF ("input pin clk_cfg: the abstract gives
+2.0154 um2 of diode area, and its net joins antenna cells of 0 um2 in the DEF").
+
+Longest wire that the diode allows
+----------------------------------
+
+The router's checker adds the abstract's ratio inside the block (its largest
+ANTENNAMAXAREACAR) to the top's metal area over the pin's gate area. In the release 1.0 run,
+reg_write reads 1,303.69 on Metal5, which is 195.67 from the abstract plus 200.2 um2 of top wire
+over 0.1807 um2. The metal layers have only a cumulative rule. Without a diode the limit is
+ANTENNACUMAREARATIO 200. With one diode of 2.0154 um2 it is ANTENNACUMDIFFAREARATIO, interpolated
+between (0.16, 3,200) and (100, 2,000,000)::
+
+    R = 3,200 + (2.0154 - 0.16) x (2,000,000 - 3,200) / (100 - 0.16) = 40,308
+
+which is also the limit that the router reported. A minimum-width wire (0.20 um on Metal2 and
+Metal3) then reaches
+
+    L = (R - ratio inside) x gate area / 0.20 um
+
+The worst pin of each layer is the one with the smallest margin, taken from release 1.0's
+abstract. The scratch ECO abstract gives the same worst pins and figures.
+
+======== =================== ============== =========== ============== ============ ============
+Layer    Pins                Worst pin      Gate area   Ratio inside   No diode     One diode
+======== =================== ============== =========== ============== ============ ============
+Metal2   17 south            pix_valid      0.1807 um2  129.55         63.7 um      36,301 um
+Metal3   59 west and notch   reg_wdata[7]   0.1807 um2  199.07         0.8 um       36,238 um
+======== =================== ============== =========== ============== ============ ============
+
+If the whole partial metal area of a pin is counted instead of the writer's ratio, the worst
+pins are pix_valid (23.70 um2, 36,300 um) and reg_write (59.85 um2, 36,119 um). The via layers
+have ANTENNAAREARATIO 20, or 1,007.7 from their ANTENNADIFFAREARATIO at 2.0154 um2. A top wire
+on the pin's own layer has no via, and one 0.19 um cut adds 0.2 to the ratio at a gate of
+0.1807 um2, so the via rule does not bind. One diode at each input therefore carries the target
+of 1,000 um with a margin of about 36 times, provided that it joins the pin as said above.
+
+Not checked
+-----------
+
+* The ECO's own abstract has not been run yet. ``make own-checks LAYOUT=dre`` now fails on
+  ``pin-reach-long``, because release 1.0 has no input diodes.
+* The scratch ECO database was not checked for DRC, LVS or timing, and it is not kept.
+* The top wires were of minimum width on the block's own tracks, and the longest-wire figures
+  assume the checker's sum as seen in these runs. Wider or longer wires were not routed.
+* The chip's own antenna checker may add the block's inside metal differently.
