@@ -190,7 +190,7 @@ Diode area in the abstract
 
 The abstract writer does give the diode area. In a scratch session with one diode on reg_write,
 its pin got ``ANTENNADIFFAREA 2.015400 LAYER Metal3`` and kept its gate area (0.1807 um2 on Metal5)
-and its partial metal areas. With a diode on every input, 24 input pins also got larger partial
+and its partial metal areas. With a diode on every input, 24 input pins also got changed partial
 metal areas and ratios from the diodes' wires (clk_core's largest ratio went from 12.80 to 17.91
 on Metal5), and reg_wdata[9], which then has two diodes, got 2.0154 um2 on Metal3 and 4.0308 um2
 on Metal4. scripts/lef_outline.py therefore adds nothing. It stops unless every signal input pin
