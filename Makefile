@@ -326,9 +326,29 @@ pin-reach: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_
 	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
 	  --def $(PIN_REACH_DIR)/dre_pin_reach.def --drc $(PIN_REACH_DIR)/drc.rpt --report $(PIN_REACH_DIR)/check.rpt
 
+# Long-wire pin reach
+# The same top with every port at least 1,000 um of wire from its pin on the pin's own layer: the
+# block sits 1,001.28 um (298 common pitches of Metal2 and Metal3) from the south and west die
+# edges, and notch ports stand 1,000 um east of the notch edge. It passes only when the router
+# needs no diode and no jumper for antennas, and the antenna check of the routed top is clean.
+PIN_LONG_DIR ?= $(LAYOUT_BUILD)/pin_reach_long
+PIN_LONG_SETTINGS = PIN_REACH_OFFSET=1001.28 PIN_REACH_NOTCH=1000
+
+pin-reach-long: export PIN_REACH_LEF := $(PIN_REACH_LEF)
+pin-reach-long: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py \
+  $(ROUTER_ANTENNA_LINES)
+	@rm -rf $(PIN_LONG_DIR)
+	$(call run_layout,flow/pin_reach.tcl,$(PIN_LONG_DIR),,$(PIN_LONG_SETTINGS))
+	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
+	  --def $(PIN_LONG_DIR)/dre_pin_reach.def --drc $(PIN_LONG_DIR)/drc.rpt --report $(PIN_LONG_DIR)/check.rpt \
+	  --no-antenna-repair --log $(PIN_LONG_DIR)/dre.log --log-lines $(ROUTER_ANTENNA_LINES) \
+	  --antenna-count $(PIN_LONG_DIR)/antenna_count.rpt --antenna-report $(PIN_LONG_DIR)/antenna.rpt
+
 # The pin-reach check on bad inputs: an abstract with one pin under an obstruction, the good
-# route with one net's wires taken off or with its top port moved off the wire, and the lane cut
-# of the abstract with a foreign wire. Each must fail on the named pin.
+# route with one net's wires taken off or with its top port moved off the wire, the lane cut
+# of the abstract with a foreign wire, and the abstract with one input pin's diode area taken
+# off or halved. Each must fail on the named pin. The long-wire route must fail on release 1.0's
+# abstract, whose inputs have no diode.
 PIN_SELFTEST_DIR = $(BUILD)/pin_reach_selftest
 PIN_SELFTEST_PIN = res_data[5]
 
@@ -357,8 +377,13 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
 	grep -F '$(PIN_SELFTEST_PIN): open' $(PIN_SELFTEST_DIR)/detached.rpt \
 	  || { echo "FAIL selftest detached port: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
+	@if $(MAKE) --no-print-directory pin-reach-long LAYOUT=dre PIN_LONG_DIR=$(PIN_SELFTEST_DIR)/long_release \
+	  > $(PIN_SELFTEST_DIR)/long_release.log 2>&1; then \
+	  echo "FAIL selftest long wires on release 1.0: the route passed"; exit 1; fi; \
+	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_release/check.rpt \
+	  || { echo "FAIL selftest long wires on release 1.0: no antenna fault"; exit 1; }
 	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
-	  --tech-lef $(TECH_LEF) --selftest
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
 pin-table: $(FINAL_DIR)/dre.odb
@@ -511,7 +536,7 @@ spares-check-selftest: $(FINAL_DIR)/dre.odb $(BUILD)/final/dre.odb
 # Every own check runs, and any failure fails the target
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
   pin-table-check views-check-sdc views-check-lib views-compare-pins views-compare-models $(OWN_CHECKS_$(LAYOUT))
-OWN_CHECKS_dre_eco1 = pin-diodes spares-check
+OWN_CHECKS_dre_eco1 = pin-diodes spares-check pin-reach-long
 
 own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	@failed=""; \
@@ -636,5 +661,5 @@ FORCE:
 
 .PHONY: eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
-  check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-selftest pin-table pin-table-check \
+  check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
