@@ -598,9 +598,17 @@ def check_chains(design, masters, settings, report):
 
     report.item("chains", not faults, f"{len(CHAIN_CLOCKS)} chains, lengths {[lengths[index] for index in sorted(lengths)]}"
                 + (f"; {'; '.join(faults[:5])}" if faults else ""))
+    # Spare flops, whose clock and shift enable a tie cell holds low, take no part in shift
+    def tied_low(instance, pin):
+        net = connections[instance].get(pin)
+        return net in drivers and drivers[net][0] != "PIN" and master_of(drivers[net][0]) == "sg13g2_tielo"
+
     off_chain = [name for name in scan_flops if name not in on_chain]
+    spares = [name for name in off_chain if tied_low(name, "CLK") and tied_low(name, "SCE")]
+    off_chain = [name for name in off_chain if name not in spares]
     report.item("full scan", not plain_flops and not off_chain,
-                f"{len(scan_flops)} scan flops, {len(off_chain)} off every chain, {len(plain_flops)} plain flops")
+                f"{len(scan_flops) - len(spares)} scan flops, {len(off_chain)} off every chain, {len(plain_flops)} plain flops"
+                + (f", and {len(spares)} spare flops tied off" if spares else ""))
     spread = []
     for clock in sorted(set(CHAIN_CLOCKS)):
         sizes = [lengths[index] for index, name in enumerate(CHAIN_CLOCKS) if name == clock]

@@ -319,10 +319,20 @@ def check_structure(netlist, scan_list):
         results[index] = {"traced": sum(item["kind"] == "flop" for item in items), "problems": chain_problems}
         problems += [f"chain {index}: {text}" for text in chain_problems]
     scan_flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP_CELL.match(cell)]
+
+    # A spare flop, whose clock and shift enable a tie cell holds low, takes no part in shift
+    def tied_low(name, pin):
+        kind, source, _ = netlist.source(netlist.cells[name][1].get(pin, ""))
+        return kind == "cell" and netlist.cells[source][0] == "sg13g2_tielo"
+
     off_chain = [name for name in scan_flops if name not in on_chain]
+    spares = [name for name in off_chain if tied_low(name, "CLK") and tied_low(name, "SCE")]
+    off_chain = [name for name in off_chain if name not in spares]
+    if spares:
+        print(f"scan shift: {len(spares)} spare scan flops, clock and shift enable tied low, on no chain")
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
-    return results, problems, len(scan_flops)
+    return results, problems, len(scan_flops) - len(spares)
 
 
 # Simulation
