@@ -308,6 +308,8 @@ views: $(VIEW_FILES) $(SCAN_LIST)
 	  $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
 	  $(VIEWS_DIR)/shift_slow/dre_shift_slow.lib $(VIEWS_DIR)/shift_fast/dre_shift_fast.lib \
 	  $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef $(VIEWS_DIR)/
+	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/spares.txt $(VIEWS_DIR)/dre_spares.txt)
+	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/diodes.txt $(VIEWS_DIR)/dre_pin_diodes.txt)
 	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
 	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/dre.lef
 	@ls -l $(VIEWS_DIR)

@@ -257,8 +257,9 @@ chain 9 (runs/scan_chain_list.rst).
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into build/dre/views/. Every file is made from the final
-database by make, so a changed layout gives new views without a hand step. The subfolders there
+``make views`` writes the hand-off set of release 1.1 into build/dre_eco1/views/, and
+``make views LAYOUT=dre`` that of release 1.0 into build/dre/views/. Every file is made from the
+final database by make, so a changed layout gives new views without a hand step. The subfolders there
 hold the work of each step and are not part of the hand-off.
 
 ==================== ===========================================================================
@@ -279,6 +280,8 @@ dre_shift_fast.lib   scan shift timing model at the fast corner (library dre_shi
 dre_func.sdc         functional constraints, stand-alone
 dre_shift.sdc        scan shift constraints, stand-alone
 dre_scan_chains.txt  scan chain list, traced from the final database (see Scan chain list)
+dre_spares.txt       release 1.1: every spare and tie cell with its cluster, cell and place
+dre_pin_diodes.txt   release 1.1: every input's antenna diode, its place and its distance from the pin
 ==================== ===========================================================================
 
 Each corner is extracted in a session of its own from the final DEF with the platform's rules.
@@ -340,6 +343,46 @@ output. They matter for ``LAYOUT=dre_eco1``.
 
 Every check has a self-test on bad inputs (``CHECK_OPTIONS=--selftest``).
 runs/handoff_views.rst and runs/views_compare.rst have the figures of the last runs.
+
+Antenna protection of the inputs
+--------------------------------
+
+From release 1.1 every signal input, clocks, resets and test pins included, has an
+sg13g2_antennanp in the rows 12 to 30 um from its pin, joined to the pin no higher than any gate
+behind it (``make pin-diodes`` holds this on the routed DEF). The abstract gives each input pin the
+diode's 2.0154 um2 as ANTENNADIFFAREA on the layer where it joins, with the gate and metal areas
+seen from the pin. With the kit's cumulative rule this allows about 36,000 um of minimum-width
+Metal2 or Metal3 on each input before the chip needs a diode of its own, and the pin-reach route
+with 1,000 um top wires needed no antenna repair (runs/pin_reach.rst, runs/eco1.rst). The chip's
+antenna check should read the abstract's antenna data rather than assume none.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.1 holds 1,242 spare cells in 89 clusters over the L's standard-cell area, sized by the
+logic around them, so that every flop is within 250 um (Manhattan) of a cluster. A kit of nine
+spares is two sg13g2_inv_2 and one each of sg13g2_nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1
+and sdfrbpq_1. Every input of a spare, the flop's CLK, D, SCD, SCE and RESET_B among them, is tied
+low through an sg13g2_tielo of its kit (net ``spare_cN_kM_lowK``), and every output is open. The
+spare flop therefore draws no clock power and holds 0. The cells are named
+``spare_cN_kM_KIND``, and dre_spares.txt lists them with their places. Keep them dont_touch in any
+flow that reads the netlist.
+
+A logic change after tape-out takes the spares nearest its logic and is made in the metal and via
+layers only, Metal1 to Metal5 and Via1 to Via4 of the block. The base layers and TopMetal1 stay as
+they are. To use a spare:
+
+* cut its input from the tie net and connect it to the new signal, and connect its output to the
+  new load,
+* for a spare flop, connect CLK to a leaf net of its clock domain next to it, after the tree, and
+  RESET_B to the domain's synchronized reset (``u_rst_core.held`` and the like), as the other flops
+  of the domain do,
+* put a spare flop into scan by cutting SCD and SCE from the tie net and joining SCE to
+  ``scan_en`` and SCD between two neighbouring flops of one chain, then correct the scan chain
+  list; a flop left off the chains must keep SCE and CLK tied, or the scan checks count it as
+  missing from its chain,
+* run the block's sign-off again on the changed layout, with a [frozen] table that keeps
+  base_layers, and hand off new views.
 
 Known limitations of the views:
 

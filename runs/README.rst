@@ -26,6 +26,10 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  310a426   sign-off      +1.861    0.0      +0.129  n/a        0     1.059     closure_signoff.rst
 2026-12-23  8ca5137   release       +1.861    0.0      +0.129  n/a        0     1.059     release_1_0.rst
 2026-12-23  da928f6   views compare n/a       n/a      n/a     n/a        n/a   n/a       views_compare.rst
+2026-12-23  3d9a2c7   ECO 1 stage   n/a       n/a      n/a     n/a        0     1.083     eco1.rst
+2026-12-23  3d9a2c7   ECO sign-off  +1.859    0.0      +0.130  n/a        0     1.083     eco1.rst
+2026-12-23  843278f   ECO release   +1.859    0.0      +0.130  n/a        0     1.083     eco1.rst
+2026-12-23  843278f   pin reach 1mm n/a       n/a      n/a     0          0     n/a       eco1.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The scan chain list and the scan shift check that reads it were run on the build of 7d225a4

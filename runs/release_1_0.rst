@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8ca5137, tagged v1.0. It was built and signed off from a clean clone of
+Release 1.0 is commit 8ca5137. It was built and signed off from a clean clone of
 that commit, with build/ empty, by::
 
     make signoff NUM=8 SIGNOFF_OPTIONS="--release -j 12"

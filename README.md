@@ -77,9 +77,57 @@ both with 5% OCV.
 | Timing models against the block | within 30 ps | within 30 ps | `make views-check-lib`, 8ca5137 |
 | Pins reached from outside the L | all 184 | 184, 0 router violations | `make pin-reach`, 8ca5137 |
 
+## Release 1.1 (ECO 1)
+
+Release 1.1 is ECO 1 on the final database of Release 1.0, made by flow/eco1.tcl (`make eco1`,
+build/dre_eco1) and signed off by signoff/dre_eco1.toml, whose [frozen] table keeps 1.0's ports,
+pins, pin order, outline, clock tree, placement and logic. It adds an antenna diode beside each of
+the 76 signal inputs and 1,242 spare cells in 89 clusters (1.88% of 1.0's 65,927 standard cells,
+every flop within 198 um of a cluster), in free sites where fillers gave way. No cell of 1.0 moved
+and none was resized or removed. The RTL, constraints and flow of 1.0 are unchanged, so `make`
+still rebuilds 1.0, and `make views` now writes the views of the ECO layout (`LAYOUT=dre` gives
+1.0's). The record is runs/eco1.rst; the hand-off changes are in doc/integration.rst.
+
+The layout signed off as 1.1 is the one that flow/eco1.tcl builds at commit 3d9a2c7 and after.
+`signoff run signoff/dre_eco1.toml --record` on 3d9a2c7 gave `SIGNOFF PASS` with 30 checks passed,
+and the release run `signoff run signoff/dre_eco1.toml --release` on 843278f gave `SIGNOFF PASS`
+with 31 checks passed and the record compared. The own checks on that layout pass except the
+model compare, which is listed in signoff/pending. The release commit of 1.1 is the commit that
+lands this section; no release is tagged in the repository.
+
+| Target | Limit | 1.0 | 1.1 | Source of 1.1 |
+|---|---|---|---|---|
+| Setup, func, slow | record's 2% of 1.0 | +1.861 ns | +1.859 ns | sign-off release run, 843278f |
+| Hold, fast | >= +0.10 ns, record's 2% | +0.129 ns | +0.130 ns | sign-off release run, 843278f |
+| Setup, shift, slow | >= 0 | +17.00 ns | +16.94 ns | sign-off release run, 843278f |
+| `clk_core` insertion, skew, slow | <= 2.7 ns, <= 0.6 ns | 2.474, 0.238 ns | 2.477, 0.240 ns | `make clock-report LAYOUT=dre_eco1`, 843278f |
+| SRAM pins against the schedule | +-0.1 ns | -0.055 ns | -0.056 ns | `make clock-report LAYOUT=dre_eco1`, 843278f |
+| Hold buffers | < 10% | 0.76% | 0.74% | `make clock-report LAYOUT=dre_eco1`, 843278f |
+| DRC, LVS, router, antenna | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off whole run, 3d9a2c7 |
+| IR drop, power | 1.5%, none | 0.105%, 67.98 mW | 0.105%, 67.99 mW | sign-off release run, 843278f |
+| Cells moved, removed, resized | 0 | - | 0, 0, 0 | sign-off goals, 843278f |
+| Cells added (spares and ties) | 659 to 1,758 | - | 1,656 | sign-off goal, 843278f |
+| Spares, share and reach | 1% to 2%, <= 250 um | - | 1.88%, 197.8 um | `make spares-check LAYOUT=dre_eco1`, 843278f |
+| Inputs whose diode joins no higher than their gates | 76 | 1 | 76 | `make pin-diodes LAYOUT=dre_eco1`, 843278f |
+| Pin reach with 1,000 um top wires | no antenna repair, 0 violations | 69 findings, 63 jumpers, 23 diodes | 0, 0, 0 | `make pin-reach-long`, 843278f |
+| LEF pin shapes against 1.0 | equal | - | equal, 186 pins | `make views-compare-pins`, 843278f |
+| Model arcs against 1.0 | within 10 ps | - | 99 of 1,442 beyond (missed) | `make views-compare-models`, 843278f |
+| Nets routed again | the 490 touched | - | 512 | sign-off figure `nets_rerouted`, 843278f |
+
+With a 2.0154 um2 diode the kit's cumulative rule allows a chip wire of about 36,000 um of
+minimum-width Metal2 or Metal3 on each input (runs/pin_reach.rst). Open in 1.1 besides the items
+of Status:
+
+* 99 model arcs move more than 10 ps against 1.0 (largest 157 ps on scan_out[2] at slow) because
+  the input nets were routed again whole; a trial that kept their wires cut it to 29 (runs/eco1.rst).
+  The chip team should time the block with the 1.1 models.
+* The router moved the wires of 22 nets besides the touched ones, three of them clock nets.
+* `make signoff` now signs off 1.0 and then 1.1. It was not run whole in one go for this release:
+  the figures above come from the two sign-off runs named, the own checks from their make targets.
+
 ## Release 1.0
 
-Release 1.0 is commit 8ca5137, tagged `v1.0`. It was signed off from a clean checkout by
+Release 1.0 is commit 8ca5137. It was signed off from a clean checkout by
 `make signoff` with `signoff run signoff/dre.toml --release` as its sign-off step, which gave
 `SIGNOFF PASS` with 30 checks passed, the record compared, and every own check passing
 (runs/release_1_0.rst). `make` rebuilds it from its own checkout.
@@ -97,7 +145,7 @@ bars ran the kit's main DRC rules only, and the extra rules ran and passed in th
 
 The block is signed off: the release run of 8ca5137 and the whole sign-off run on commit 310a426
 gave `SIGNOFF PASS` in both modes at the slow, typical and fast corners, with the locked limits (the outline's die area
-among them), and every own check passed after it. signoff/pending is empty. **RTL freeze** is
+among them), and every own check passed after it. signoff/pending holds one row, the model compare of Release 1.1. **RTL freeze** is
 declared at `WINDOWS` = 17 (see the specification's RTL freeze section), and since then an RTL
 change has needed a failing test or report named in its commit. Two were made: the hand-over
 latency fix (7d225a4, the new hand-over assertions failing in `skip` and `reset_pix`) and the
@@ -123,8 +171,8 @@ Open and unchecked:
 
 * Mutants 32 and 93 of the sign-off draw survive. As drawn neither changes a port; the arguments
   are in the testbench README.
-* The hand-over check of the testbench compares hand-overs of the same case with each other and
-  rests on a front-end depth that the specification does not give (testbench README).
+* The hand-over check now times every first record against the front-end depth and lane timing
+  that the specification gives; its remaining gaps are in the testbench README.
 * The sign-off command leaves out, by its own notes: DRC density, the inside of the SRAM macros
   in DRC and LVS, 191 of 28,148 RTL compare points that rest on random cycles rather than a proof,
   glitch power, some LEF58_ENCLOSURE rules in the router's checker, and the crossing entry of the
@@ -132,11 +180,11 @@ Open and unchecked:
 * The place-and-route tool's timer reads hold about 26 ps more hopeful than sign-off on scan data
   inputs; the ECO stage's 0.11 ns margin covers it (runs/eco_hold.rst).
 * Dynamic drop was not analysed, so the decap cells are not credited anywhere.
-* The hand-off timing models leave out exceptions with `-through` or `-to`, cover the functional
-  mode only, and lump each clock port's wire (doc/integration.rst).
-* Several inputs use nearly all of their antenna allowance inside the block (pix_data[7] has a
-  ratio of 195.7 against 200 on Metal2). In the pin-reach route the router lifted ten top wires to
-  a higher layer for a stretch and put a diode on pix_data[7] (runs/pin_reach.rst).
+* The hand-off timing models leave out exceptions with `-through` or `-to`, which the shift
+  models' check waives on six reset figures where the block agrees without them, and lump each
+  clock port's wire (doc/integration.rst, runs/views_compare.rst).
+* In release 1.0 several inputs use nearly all of their antenna allowance inside the block; release
+  1.1 protects every input with a diode (see Release 1.1).
 
 ## Documents
 
