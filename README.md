@@ -31,7 +31,7 @@ hand-off views, among them the scan chain list traced from the final database, a
 `make views-check` reads them back against the sign-off run of the same layout
 (doc/integration.rst, runs/handoff_views.rst). `make pin-reach` routes a wire from outside the L
 to every signal pin of the abstract (runs/pin_reach.rst). From a
-clean clone of 19e20c9 with an empty HOME, `.ci/run` passed its ten steps in 13 minutes on 4 cores.
+clean clone of a1b888b with an empty HOME, `.ci/run` passed its ten steps in 14 minutes on 4 cores.
 
 ## Tools
 
