@@ -1,4 +1,4 @@
-# Synthesis of dre for gatesyn, run from the repository root by tools/tools.mk
+# Synthesis of a level's top for gatesyn, run from the repository root by tools/tools.mk
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -43,7 +43,12 @@ foreach line [split [read $list_file] \n] {
   }
 }
 close $list_file
-read_rtl -top dre -parameter WINDOWS=$env(WINDOWS) $rtl_files
+set top $env(TOP)
+set parameters {}
+if {$env(WINDOWS) ne ""} {
+  lappend parameters -parameter WINDOWS=$env(WINDOWS)
+}
+read_rtl -top $top {*}$parameters $rtl_files
 
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC)
 
@@ -52,10 +57,10 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 
 synthesize
 
-report_results > $out_dir/dre.synth.rpt
-report_checks -path_count 20 > $out_dir/dre.paths.rpt
-report_cell_usage > $out_dir/dre.cells.rpt
-write_netlist $out_dir/dre.synth.v
+report_results > $out_dir/$top.synth.rpt
+report_checks -path_count 20 > $out_dir/$top.paths.rpt
+report_cell_usage > $out_dir/$top.cells.rpt
+write_netlist $out_dir/$top.synth.v
 
 # Cells per unit
 # Registers, macros and named cells carry their unit in the name. Logic that synthesis named
@@ -64,7 +69,7 @@ set master_of [dict create]
 set unit_of [dict create]
 set nets_of [dict create]
 set cells_on [dict create]
-set netlist [open $out_dir/dre.synth.v]
+set netlist [open $out_dir/$top.synth.v]
 set text [read $netlist]
 close $netlist
 foreach {match master name body} [regexp -all -inline {\n\s+([A-Za-z_]\w*)\s+(\\\S+|\w+)\s+\(((?:[^;])*?)\);} $text] {
@@ -72,8 +77,12 @@ foreach {match master name body} [regexp -all -inline {\n\s+([A-Za-z_]\w*)\s+(\\
     continue
   }
   set name [string trimleft $name \\]
+  set unit_name $name
+  if {$env(ENGINE_PREFIX) ne "" && [string first $env(ENGINE_PREFIX) $name] == 0} {
+    set unit_name [string range $name [string length $env(ENGINE_PREFIX)] end]
+  }
   dict set master_of $name $master
-  if {[regexp {^([^.]+)\.} $name -> unit]} {
+  if {[regexp {^([^.]+)\.} $unit_name -> unit]} {
     dict set unit_of $name $unit
   }
   set nets {}
@@ -135,7 +144,7 @@ dict for {name master} $master_of {
   dict set units $unit $row
 }
 
-set report [open $out_dir/dre.units.rpt w]
+set report [open $out_dir/$top.units.rpt w]
 puts $report "Cells per unit; unnamed logic is counted with the unit it connects to most"
 puts $report [format "%-20s %8s %10s %8s %14s" unit cells registers macros "area (um2)"]
 set total {cells 0 registers 0 macros 0 area 0.0}

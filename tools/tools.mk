@@ -16,19 +16,24 @@ export FLOW_HOME PDK_ROOT
 export TMPDIR = /tmp
 
 # Synthesis
-# RTL_LIST, SYNTH_DIR, WINDOWS and SDC come from the Makefile.
+# RTL_LIST, SYNTH_DIR, TOP, WINDOWS (empty where the top sets it), ENGINE_PREFIX and SDC come
+# from the Makefile.
 SYNTH_SCRIPT = tools/synth.tcl
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
-	RTL_LIST=$(RTL_LIST) SYNTH_DIR=$(SYNTH_DIR) WINDOWS=$(WINDOWS) NUM=$(NUM) SDC=$(SDC) \
+	RTL_LIST=$(RTL_LIST) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) WINDOWS=$(WINDOWS) NUM=$(NUM) SDC=$(SDC) \
+	  ENGINE_PREFIX=$(ENGINE_PREFIX) \
 	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(SYNTH_DIR)/dre.units.rpt
+	@cat $(SYNTH_DIR)/$(TOP).units.rpt
 
 # The router's log lines of antenna repair, for the long-wire pin-reach check
 ROUTER_ANTENNA_LINES = tools/router_antenna.txt
+
+# The timer's warnings on a constraint that matches nothing, for the constraint check
+SDC_UNMATCHED_LINES = tools/sdc_unmatched.txt
 
 # Settings of the place-and-route tool's own, for the stages from the clock tree on
 LAYOUT_SETTINGS = tools/layout_settings.tcl
@@ -36,11 +41,11 @@ LAYOUT_SETTINGS = tools/layout_settings.tcl
 # A layout stage: $(call run_layout,SCRIPT,OUTPUT_DIR,INPUT_DB[,ENVIRONMENT])
 define run_layout
 	@mkdir -p $(2)
-	$(4) NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
+	$(4) NUM=$(NUM) SDC_FILE=$(SDC) DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_TOP=$(TOP) OUTPUT_DIR=$(2) INPUT_DB=$(3) \
 	  FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) SHIFT_SDC=$(SHIFT_SDC) TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
 	  /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/time.txt \
-	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1 \
-	  || { tail -30 $(2)/dre.log; exit 1; }
+	  $(PNR) -exit $(1) > $(2)/$(TOP).log 2>&1 \
+	  || { tail -30 $(2)/$(TOP).log; exit 1; }
 	@cat $(2)/time.txt
 endef
 
@@ -48,10 +53,10 @@ endef
 # $(call run_layout_fails,SCRIPT,OUTPUT_DIR,INPUT_DB,MESSAGE,ENVIRONMENT)
 define run_layout_fails
 	@mkdir -p $(2)
-	@if NUM=$(NUM) OUTPUT_DIR=$(2) INPUT_DB=$(3) SHIFT_SDC=$(SHIFT_SDC) $(5) \
-	  $(PNR) -exit $(1) > $(2)/dre.log 2>&1; then \
+	@if NUM=$(NUM) DESIGN_TOP=$(TOP) OUTPUT_DIR=$(2) INPUT_DB=$(3) SHIFT_SDC=$(SHIFT_SDC) $(5) \
+	  $(PNR) -exit $(1) > $(2)/$(TOP).log 2>&1; then \
 	  echo "$(2): passed on a bad input"; exit 1; fi; \
-	grep -F -e '$(4)' $(2)/dre.log || { echo "$(2): failed without '$(4)'"; tail -10 $(2)/dre.log; exit 1; }; \
+	grep -F -e '$(4)' $(2)/$(TOP).log || { echo "$(2): failed without '$(4)'"; tail -10 $(2)/$(TOP).log; exit 1; }; \
 	echo "$(2): failed as it must"
 endef
 
@@ -60,7 +65,7 @@ endef
 # extraction gave 3.6% more wire capacitance than the sign-off's on the same layout.
 define run_extract
 	@mkdir -p $(2)
-	NUM=$(NUM) OUTPUT_DIR=$(2) /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/extract_time.txt \
+	NUM=$(NUM) DESIGN_TOP=$(TOP) OUTPUT_DIR=$(2) /usr/bin/time -f "stage time %e s, peak %M kB" -o $(2)/extract_time.txt \
 	  $(OPENROAD) -no_splash -threads $(NUM) -exit $(1) > $(2)/extract.log 2>&1 \
 	  || { tail -30 $(2)/extract.log; exit 1; }
 	@cat $(2)/extract_time.txt
@@ -163,17 +168,17 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-equiv: $(BUILD)/place/dre.odb tools/equiv_place.yaml scripts/drop_port.py
+equiv: $(BUILD)/place/$(TOP).odb tools/equiv_place.yaml scripts/drop_port.py
 	@mkdir -p $(BUILD)/equiv
 	@set -e; dir=$$(realpath $(BUILD)/equiv); test -n "$$dir"; \
 	rm -rf "$$dir/in" "$$dir/out"; mkdir -p "$$dir/in" "$$dir/out"; \
 	cp $(EQUIV_LIBS) "$$dir/in/"; \
 	echo "reference of the RTL"; \
-	$(SYNTH) ref --top dre $(addprefix --lib ,$(EQUIV_LIBS)) -G WINDOWS=$(WINDOWS) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(WINDOWS),-G WINDOWS=$(WINDOWS)) --remove-port scan_out \
 	  --findings "$$dir/in/findings.txt" -o "$$dir/in/ref.v" $(RTL_FILES) \
 	  > "$$dir/out/ref.log" 2>&1 || { tail -20 "$$dir/out/ref.log"; exit 1; }; \
-	python3 scripts/drop_port.py scan_out < $(BUILD)/place/dre.v > "$$dir/in/dre.place.v"; \
-	cp tools/equiv_place.yaml "$$dir/job.yaml"; \
+	python3 scripts/drop_port.py scan_out < $(BUILD)/place/$(TOP).v > "$$dir/in/place.v"; \
+	sed 's/@TOP@/$(TOP)/' tools/equiv_place.yaml > "$$dir/job.yaml"; \
 	echo "equivalence of the placed netlist in $$dir"; \
 	status=0; (cd "$$dir" && $(LEC) --config job.yaml > out/run.log 2>&1) || status=$$?; \
 	tail -5 "$$dir/out/run.log"; echo "equivalence exit $$status"; test $$status = 0
