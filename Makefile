@@ -1,25 +1,47 @@
-# Disk registration engine, block dre
+# Disk registration engine, levels dre and dre32
 
 NUM ?= 8
-WINDOWS ?= 17
-SDC ?= constraints/dre_func.sdc
-FUNCTIONAL_SDC = constraints/dre_func.sdc
-SHIFT_SDC = constraints/dre_shift.sdc
-
-BUILD = build/dre
 
 # Layout of the hand-off views and own checks: dre is release 1.0 as built by the stages below,
-# dre_eco1 is ECO 1 on its final database
-LAYOUT ?= dre_eco1
+# dre_eco1 is ECO 1 on its final database, and dre32 is the derivative at 32 windows, built by
+# the same stages with LEVEL=dre32
+ifeq ($(origin LEVEL),undefined)
+LEVEL := $(if $(filter dre32,$(LAYOUT)),dre32,dre)
+endif
+LAYOUT ?= $(if $(filter dre32,$(LEVEL)),dre32,dre_eco1)
+ifneq ($(filter dre32,$(LEVEL) $(LAYOUT)),)
+ifneq ($(LEVEL) $(LAYOUT),dre32 dre32)
+$(error LEVEL=$(LEVEL) and LAYOUT=$(LAYOUT) do not go together: dre32 is its own level and layout)
+endif
+endif
+
+# Top module of the level and of the layout, which names every file of their stages
+TOP = $(LEVEL)
+LAYOUT_TOP = $(if $(filter dre32,$(LAYOUT)),dre32,dre)
+
+# dre32 sets the window count in its own top
+WINDOWS_dre = 17
+WINDOWS ?= $(WINDOWS_$(LEVEL))
+FUNCTIONAL_SDC = constraints/$(LEVEL)_func.sdc
+SHIFT_SDC = constraints/$(LEVEL)_shift.sdc
+SDC ?= $(FUNCTIONAL_SDC)
+
+BUILD = build/$(LEVEL)
+
 LAYOUT_BUILD = build/$(LAYOUT)
 FINAL_DIR = $(LAYOUT_BUILD)/final
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/dre.synth.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 RTL_LIST = $(SYNTH_DIR)/rtl.f
 
-# Packages first, then the rest in name order
-RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Packages first, then the rest in name order, then the level's own top
+RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(LEVEL_RTL_$(LEVEL))
+LEVEL_RTL_dre32 = dre32/dre32.sv
+
+# Instance path of the engine in the level's top
+ENGINE_PREFIX_dre32 = u_dre.
+ENGINE_PREFIX = $(ENGINE_PREFIX_$(LEVEL))
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
@@ -47,72 +69,72 @@ $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(RTL_LIST).new
 	@if cmp -s $(RTL_LIST).new $(RTL_LIST); then rm $(RTL_LIST).new; else mv $(RTL_LIST).new $(RTL_LIST); fi
-	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),WINDOWS=$(WINDOWS))
+	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),TOP=$(TOP) WINDOWS=$(WINDOWS))
 
 $(BUILD)/floorplan/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC),)
 
 $(BUILD)/place_global/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/floorplan/dre.odb $(PLACE_GLOBAL_SCRIPTS) $(SDC),)
+	$(call content_stamp,$@,$(BUILD)/floorplan/$(TOP).odb $(PLACE_GLOBAL_SCRIPTS) $(SDC),)
 
 $(BUILD)/place/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/place_global/dre.odb $(PLACE_SCRIPTS) $(SDC),)
+	$(call content_stamp,$@,$(BUILD)/place_global/$(TOP).odb $(PLACE_SCRIPTS) $(SDC),)
 
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/place/dre.odb $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/place/$(TOP).odb $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/route/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/cts/dre.odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/cts/$(TOP).odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/eco/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(ECO_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/route/$(TOP).odb $(ECO_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/eco/before/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/route/dre.odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/route/$(TOP).odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/eco/after/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/eco/dre.odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/eco/$(TOP).odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/final/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/eco/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/eco/$(TOP).odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 # Stages
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
-$(BUILD)/floorplan/dre.odb: $(BUILD)/floorplan/inputs.sha256
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan,)
 
-$(BUILD)/place_global/inputs.sha256: $(BUILD)/floorplan/dre.odb
-$(BUILD)/place_global/dre.odb: $(BUILD)/place_global/inputs.sha256
-	$(call run_layout,flow/place_global.tcl,$(BUILD)/place_global,$(BUILD)/floorplan/dre.odb)
+$(BUILD)/place_global/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/place_global/$(TOP).odb: $(BUILD)/place_global/inputs.sha256
+	$(call run_layout,flow/place_global.tcl,$(BUILD)/place_global,$(BUILD)/floorplan/$(TOP).odb)
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/place_global/dre.odb
-$(BUILD)/place/dre.odb: $(BUILD)/place/inputs.sha256
-	$(call run_layout,flow/place.tcl,$(BUILD)/place,$(BUILD)/place_global/dre.odb)
+$(BUILD)/place/inputs.sha256: $(BUILD)/place_global/$(TOP).odb
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
+	$(call run_layout,flow/place.tcl,$(BUILD)/place,$(BUILD)/place_global/$(TOP).odb)
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/dre.odb
-$(BUILD)/cts/dre.odb: $(BUILD)/cts/inputs.sha256
-	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(BUILD)/place/dre.odb)
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(BUILD)/place/$(TOP).odb)
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/dre.odb
-$(BUILD)/route/dre.odb: $(BUILD)/route/inputs.sha256
-	$(call run_layout,flow/route.tcl,$(BUILD)/route,$(BUILD)/cts/dre.odb)
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	$(call run_layout,flow/route.tcl,$(BUILD)/route,$(BUILD)/cts/$(TOP).odb)
 
 # ECO on the routed database, with slack of both modes at the sign-off corners before and after
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/dre.odb
-$(BUILD)/eco/dre.odb: $(BUILD)/eco/inputs.sha256
-	$(call run_layout,flow/eco.tcl,$(BUILD)/eco,$(BUILD)/route/dre.odb)
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco,$(BUILD)/route/$(TOP).odb)
 
 $(BUILD)/eco/before/slack_before.rpt: export ECO_STAGE = before
-$(BUILD)/eco/before/inputs.sha256: $(BUILD)/route/dre.odb
+$(BUILD)/eco/before/inputs.sha256: $(BUILD)/route/$(TOP).odb
 $(BUILD)/eco/before/slack_before.rpt: $(BUILD)/eco/before/inputs.sha256
-	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/before,$(BUILD)/route/dre.odb)
+	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/before,$(BUILD)/route/$(TOP).odb)
 
 $(BUILD)/eco/after/slack_after.rpt: export ECO_STAGE = after
-$(BUILD)/eco/after/inputs.sha256: $(BUILD)/eco/dre.odb
+$(BUILD)/eco/after/inputs.sha256: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/after/slack_after.rpt: $(BUILD)/eco/after/inputs.sha256
-	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/after,$(BUILD)/eco/dre.odb)
+	$(call run_layout,flow/eco_report.tcl,$(BUILD)/eco/after,$(BUILD)/eco/$(TOP).odb)
 
 $(BUILD)/eco/eco.rpt: $(BUILD)/eco/before/slack_before.rpt $(BUILD)/eco/after/slack_after.rpt
 	{ printf '%-6s %-5s %-6s %9s %9s %8s %9s %9s %8s\n' stage mode corner "setup WNS" "setup TNS" \
@@ -120,13 +142,13 @@ $(BUILD)/eco/eco.rpt: $(BUILD)/eco/before/slack_before.rpt $(BUILD)/eco/after/sl
 	  cat $^; grep -v '^added\|^resized' $(BUILD)/eco/changes.rpt; } > $@
 	@cat $@
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/dre.odb
-$(BUILD)/final/dre.odb: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/eco.rpt
-	$(call run_layout,flow/final.tcl,$(BUILD)/final,$(BUILD)/eco/dre.odb)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/eco.rpt
+	$(call run_layout,flow/final.tcl,$(BUILD)/final,$(BUILD)/eco/$(TOP).odb)
 
 # GDS of the final DEF with the kit's cell and SRAM layouts
-$(BUILD)/final/dre.gds: $(BUILD)/final/dre.odb flow/gds.py
-	$(call run_gds,flow/gds.py,$(BUILD)/final/dre.def,$@)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(call run_gds,flow/gds.py,$(BUILD)/final/$(TOP).def,$@)
 
 # ECO 1 on the final database of release 1.0
 # Antenna diodes at the input pins and spare cells go into free sites of the released layout,
@@ -136,7 +158,7 @@ ECO1_BUILD = build/dre_eco1
 ECO1_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/fill.tcl flow/eco1.tcl
 
 $(ECO1_BUILD)/eco1/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/final/dre.odb $(ECO1_KEEPOUT) $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/final/$(TOP).odb $(ECO1_KEEPOUT) $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(ECO1_BUILD)/final/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(ECO1_BUILD)/eco1/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
@@ -145,14 +167,14 @@ $(ECO1_BUILD)/final/inputs.sha256: FORCE
 ECO1_KEEPOUT = $(ECO1_BUILD)/keepout/keepout.txt
 ECO1_PIN_KEEPOUT = $(ECO1_BUILD)/keepout/pins.txt
 
-$(ECO1_KEEPOUT): $(BUILD)/final/dre.odb scripts/eco1_keepout.py scripts/def_wires.py
+$(ECO1_KEEPOUT): $(BUILD)/final/$(TOP).odb scripts/eco1_keepout.py scripts/def_wires.py
 	@mkdir -p $(dir $@)
-	python3 scripts/eco1_keepout.py --def $(BUILD)/final/dre.def --tech-lef $(TECH_LEF) --row-height 3780 \
+	python3 scripts/eco1_keepout.py --def $(BUILD)/final/$(TOP).def --tech-lef $(TECH_LEF) --row-height 3780 \
 	  --layers Metal1,Metal2 --out $@ --pins-out $(ECO1_PIN_KEEPOUT)
 
-$(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/dre.odb $(ECO1_KEEPOUT)
+$(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/$(TOP).odb $(ECO1_KEEPOUT)
 $(ECO1_BUILD)/eco1/dre.odb: $(ECO1_BUILD)/eco1/inputs.sha256
-	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/dre.odb,ECO1_KEEPOUT=$(ECO1_KEEPOUT) ECO1_PIN_KEEPOUT=$(ECO1_PIN_KEEPOUT))
+	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/$(TOP).odb,ECO1_KEEPOUT=$(ECO1_KEEPOUT) ECO1_PIN_KEEPOUT=$(ECO1_PIN_KEEPOUT))
 
 $(ECO1_BUILD)/final/inputs.sha256: $(ECO1_BUILD)/eco1/dre.odb
 $(ECO1_BUILD)/final/dre.odb: $(ECO1_BUILD)/final/inputs.sha256
@@ -182,26 +204,26 @@ eco1: $(ECO1_BUILD)/final/dre.odb $(ECO1_BUILD)/final/dre.gds $(ECO1_BUILD)/fina
 VIEWS_DIR = $(LAYOUT_BUILD)/views
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-VIEW_SDC_FILE = $(VIEWS_DIR)/model/dre_func_view.sdc
+VIEW_SDC_FILE = $(VIEWS_DIR)/model/$(LAYOUT_TOP)_func_view.sdc
 
 # Wire capacitance of each corner against the nominal rules
 VIEW_CAP_SCALE_slow = 1.12
 VIEW_CAP_SCALE_fast = 0.88
 
-$(VIEWS_DIR)/slow/dre_slow.spef: export VIEW_CORNER = slow
-$(VIEWS_DIR)/slow/dre_slow.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_slow)
-$(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_CORNER = fast
-$(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_fast)
-$(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef: export VIEW_DEF = $(FINAL_DIR)/dre.def
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef: export VIEW_CORNER = slow
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_slow)
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef: export VIEW_CORNER = fast
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef: export VIEW_CAP_SCALE = $(VIEW_CAP_SCALE_fast)
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef: export VIEW_DEF = $(FINAL_DIR)/$(LAYOUT_TOP).def
 
-$(VIEWS_DIR)/slow/dre_slow.spef: $(FINAL_DIR)/dre.odb flow/views_extract.tcl
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef: $(FINAL_DIR)/$(LAYOUT_TOP).odb flow/views_extract.tcl
 	$(call run_extract,flow/views_extract.tcl,$(VIEWS_DIR)/slow)
 
-$(VIEWS_DIR)/fast/dre_fast.spef: $(FINAL_DIR)/dre.odb flow/views_extract.tcl
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef: $(FINAL_DIR)/$(LAYOUT_TOP).odb flow/views_extract.tcl
 	$(call run_extract,flow/views_extract.tcl,$(VIEWS_DIR)/fast)
 
 # Timing models
-VIEW_SHIFT_SDC_FILE = $(VIEWS_DIR)/model/dre_shift_view.sdc
+VIEW_SHIFT_SDC_FILE = $(VIEWS_DIR)/model/$(LAYOUT_TOP)_shift_view.sdc
 
 $(VIEW_SDC_FILE): $(FUNCTIONAL_SDC)
 	@mkdir -p $(dir $@)
@@ -213,45 +235,45 @@ $(VIEW_SHIFT_SDC_FILE): $(SHIFT_SDC)
 	{ echo "# Generated by the Makefile from $(SHIFT_SDC) without set_driving_cell"; \
 	  grep -v '^set_driving_cell' $(SHIFT_SDC); } > $@
 
-$(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_SDC = $(VIEW_SDC_FILE)
-$(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_MODE = func
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib: export VIEW_SDC = $(VIEW_SDC_FILE)
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib: export VIEW_MODE = func
 
-$(VIEWS_DIR)/slow/dre_slow.lib: export VIEW_CORNER = slow
-$(VIEWS_DIR)/slow/dre_slow.lib: export VIEW_SPEF = $(VIEWS_DIR)/slow/dre_slow.spef
-$(VIEWS_DIR)/slow/dre_slow.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEW_SDC_FILE) flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/slow,$(FINAL_DIR)/dre.odb)
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib: export VIEW_CORNER = slow
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib: export VIEW_SPEF = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef
+$(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEW_SDC_FILE) flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/slow,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
-$(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_CORNER = fast
-$(VIEWS_DIR)/fast/dre_fast.lib: export VIEW_SPEF = $(VIEWS_DIR)/fast/dre_fast.spef
-$(VIEWS_DIR)/fast/dre_fast.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/fast/dre_fast.spef $(VIEW_SDC_FILE) flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/fast,$(FINAL_DIR)/dre.odb)
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib: export VIEW_CORNER = fast
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib: export VIEW_SPEF = $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef
+$(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef $(VIEW_SDC_FILE) flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/fast,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
-$(VIEWS_DIR)/shift_slow/dre_shift_slow.lib $(VIEWS_DIR)/shift_fast/dre_shift_fast.lib: export VIEW_SDC = $(VIEW_SHIFT_SDC_FILE)
-$(VIEWS_DIR)/shift_slow/dre_shift_slow.lib $(VIEWS_DIR)/shift_fast/dre_shift_fast.lib: export VIEW_MODE = shift
+$(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib $(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib: export VIEW_SDC = $(VIEW_SHIFT_SDC_FILE)
+$(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib $(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib: export VIEW_MODE = shift
 
-$(VIEWS_DIR)/shift_slow/dre_shift_slow.lib: export VIEW_CORNER = slow
-$(VIEWS_DIR)/shift_slow/dre_shift_slow.lib: export VIEW_SPEF = $(VIEWS_DIR)/slow/dre_slow.spef
-$(VIEWS_DIR)/shift_slow/dre_shift_slow.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEW_SHIFT_SDC_FILE) \
+$(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib: export VIEW_CORNER = slow
+$(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib: export VIEW_SPEF = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef
+$(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEW_SHIFT_SDC_FILE) \
   flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/shift_slow,$(FINAL_DIR)/dre.odb)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/shift_slow,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
-$(VIEWS_DIR)/shift_fast/dre_shift_fast.lib: export VIEW_CORNER = fast
-$(VIEWS_DIR)/shift_fast/dre_shift_fast.lib: export VIEW_SPEF = $(VIEWS_DIR)/fast/dre_fast.spef
-$(VIEWS_DIR)/shift_fast/dre_shift_fast.lib: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/fast/dre_fast.spef $(VIEW_SHIFT_SDC_FILE) \
+$(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib: export VIEW_CORNER = fast
+$(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib: export VIEW_SPEF = $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef
+$(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef $(VIEW_SHIFT_SDC_FILE) \
   flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/shift_fast,$(FINAL_DIR)/dre.odb)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/shift_fast,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
 # Scan chain list, traced through the final database and held to the stitch report
-SCAN_LIST = $(VIEWS_DIR)/dre_scan_chains.txt
+SCAN_LIST = $(VIEWS_DIR)/$(LAYOUT_TOP)_scan_chains.txt
 STITCH_REPORT = $(BUILD)/place_global/scan_chains.rpt
 
-$(STITCH_REPORT): $(BUILD)/place_global/dre.odb ;
+$(STITCH_REPORT): $(BUILD)/place_global/$(TOP).odb ;
 
 $(SCAN_LIST): export SCAN_LIST_FILE = $(SCAN_LIST)
 $(SCAN_LIST): export STITCH_REPORT := $(STITCH_REPORT)
-$(SCAN_LIST): $(FINAL_DIR)/dre.odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
-	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(FINAL_DIR)/dre.odb)
-	@tail -12 $(VIEWS_DIR)/scan_list/dre.log
+$(SCAN_LIST): $(FINAL_DIR)/$(LAYOUT_TOP).odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
+	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
+	@tail -12 $(VIEWS_DIR)/scan_list/$(LAYOUT_TOP).log
 
 scan-list: $(SCAN_LIST)
 
@@ -262,11 +284,11 @@ SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
 scan-list-selftest: export SCAN_LIST_FILE = $(SCAN_LIST)
 scan-list-selftest: export STITCH_REPORT := $(STITCH_REPORT)
 scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
-	$(call run_layout,flow/scan_defects.tcl,$(SCAN_LIST_SELFTEST),$(FINAL_DIR)/dre.odb)
+	$(call run_layout,flow/scan_defects.tcl,$(SCAN_LIST_SELFTEST),$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/cut,$(SCAN_LIST_SELFTEST)/bad_cut.odb,breaks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/cut/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/loop,$(SCAN_LIST_SELFTEST)/bad_loop.odb,form a loop,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/loop/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
-	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(FINAL_DIR)/dre.odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(FINAL_DIR)/$(LAYOUT_TOP).odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
 	$(call run_layout,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/lockup,$(SCAN_LIST_SELFTEST)/lockup.odb,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/lockup/list.txt)
 	@awk '$$1 == "chain" && $$2 == 8 && $$7 == 254 && $$8 == 1 { chain = 1 } \
 	  $$1 == "cell" && $$2 == 8 && $$3 == 101 && $$4 == "lockup" { cell = 1 } \
@@ -276,53 +298,53 @@ scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
 	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed, and the lockup case is listed"
 
 # Stand-alone constraints, one file a mode
-$(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_SLOW_SPEF = $(VIEWS_DIR)/slow/dre_slow.spef
-$(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_FAST_SPEF = $(VIEWS_DIR)/fast/dre_fast.spef
+$(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_SLOW_SPEF = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef
+$(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_FAST_SPEF = $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef
 $(VIEWS_DIR)/func/written.sdc: export VIEW_MODE_SDC = $(FUNCTIONAL_SDC)
 $(VIEWS_DIR)/shift/written.sdc: export VIEW_MODE_SDC = $(SHIFT_SDC)
 
-$(VIEWS_DIR)/func/written.sdc: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
+$(VIEWS_DIR)/func/written.sdc: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef \
   $(FUNCTIONAL_SDC) flow/views_sdc.tcl
-	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/func,$(FINAL_DIR)/dre.odb)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/func,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
-$(VIEWS_DIR)/shift/written.sdc: $(FINAL_DIR)/dre.odb $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
+$(VIEWS_DIR)/shift/written.sdc: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef \
   $(SHIFT_SDC) flow/views_sdc.tcl
-	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/shift,$(FINAL_DIR)/dre.odb)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS_DIR)/shift,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
 
-$(VIEWS_DIR)/dre_func.sdc: $(VIEWS_DIR)/func/written.sdc scripts/sdc_handoff.py
+$(VIEWS_DIR)/$(LAYOUT_TOP)_func.sdc: $(VIEWS_DIR)/func/written.sdc scripts/sdc_handoff.py
 	python3 scripts/sdc_handoff.py --source $(FUNCTIONAL_SDC) --written $< --mode func --out $@
 
-$(VIEWS_DIR)/dre_shift.sdc: $(VIEWS_DIR)/shift/written.sdc scripts/sdc_handoff.py
+$(VIEWS_DIR)/$(LAYOUT_TOP)_shift.sdc: $(VIEWS_DIR)/shift/written.sdc scripts/sdc_handoff.py
 	python3 scripts/sdc_handoff.py --source $(SHIFT_SDC) --written $< --mode shift --out $@
 
-VIEW_FILES = $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
-  $(VIEWS_DIR)/shift_slow/dre_shift_slow.lib $(VIEWS_DIR)/shift_fast/dre_shift_fast.lib \
-  $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef \
-  $(VIEWS_DIR)/dre_func.sdc $(VIEWS_DIR)/dre_shift.sdc $(FINAL_DIR)/dre.gds
+VIEW_FILES = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib \
+  $(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib $(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib \
+  $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef \
+  $(VIEWS_DIR)/$(LAYOUT_TOP)_func.sdc $(VIEWS_DIR)/$(LAYOUT_TOP)_shift.sdc $(FINAL_DIR)/$(LAYOUT_TOP).gds
 
 # Views of earlier builds held one nominal SPEF and the models' SDC, which sources files of this
 # machine. Neither is handed off.
 views: $(VIEW_FILES) $(SCAN_LIST)
-	rm -f $(VIEWS_DIR)/dre.spef $(VIEWS_DIR)/dre_func_view.sdc
-	cp $(FINAL_DIR)/dre.gds $(FINAL_DIR)/dre.v $(FINAL_DIR)/dre.def \
-	  $(VIEWS_DIR)/slow/dre_slow.lib $(VIEWS_DIR)/fast/dre_fast.lib \
-	  $(VIEWS_DIR)/shift_slow/dre_shift_slow.lib $(VIEWS_DIR)/shift_fast/dre_shift_fast.lib \
-	  $(VIEWS_DIR)/slow/dre_slow.spef $(VIEWS_DIR)/fast/dre_fast.spef $(VIEWS_DIR)/
-	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/spares.txt $(VIEWS_DIR)/dre_spares.txt)
-	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/diodes.txt $(VIEWS_DIR)/dre_pin_diodes.txt)
-	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
-	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/dre.lef
+	rm -f $(VIEWS_DIR)/$(LAYOUT_TOP).spef $(VIEWS_DIR)/$(LAYOUT_TOP)_func_view.sdc
+	cp $(FINAL_DIR)/$(LAYOUT_TOP).gds $(FINAL_DIR)/$(LAYOUT_TOP).v $(FINAL_DIR)/$(LAYOUT_TOP).def \
+	  $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib \
+	  $(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib $(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib \
+	  $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef $(VIEWS_DIR)/
+	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/spares.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_spares.txt)
+	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/diodes.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_pin_diodes.txt)
+	python3 scripts/lef_outline.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --lef $(VIEWS_DIR)/slow/$(LAYOUT_TOP).lef \
+	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/$(LAYOUT_TOP).lef
 	@ls -l $(VIEWS_DIR)
 
 # Pin reach of the abstract
 # The abstract is placed in a small top with one port per signal pin outside the L, and the
 # router joins each port to its pin. Only a clean route with every pin joined passes.
-PIN_REACH_LEF ?= $(VIEWS_DIR)/dre.lef
+PIN_REACH_LEF ?= $(VIEWS_DIR)/$(LAYOUT_TOP).lef
 PIN_REACH_DIR ?= $(BUILD)/pin_reach
 PIN_REACH_CHECK = python3 scripts/pin_reach_check.py
 
 pin-reach: export PIN_REACH_LEF := $(PIN_REACH_LEF)
-pin-reach: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py
+pin-reach: $(if $(filter $(VIEWS_DIR)/$(LAYOUT_TOP).lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py
 	@rm -rf $(PIN_REACH_DIR)
 	$(call run_layout,flow/pin_reach.tcl,$(PIN_REACH_DIR),)
 	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
@@ -337,7 +359,7 @@ PIN_LONG_DIR ?= $(LAYOUT_BUILD)/pin_reach_long
 PIN_LONG_SETTINGS = PIN_REACH_OFFSET=1001.28 PIN_REACH_NOTCH=1000
 
 pin-reach-long: export PIN_REACH_LEF := $(PIN_REACH_LEF)
-pin-reach-long: $(if $(filter $(VIEWS_DIR)/dre.lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py \
+pin-reach-long: $(if $(filter $(VIEWS_DIR)/$(LAYOUT_TOP).lef,$(PIN_REACH_LEF)),views) flow/pin_reach.tcl scripts/pin_reach_check.py \
   $(ROUTER_ANTENNA_LINES)
 	@rm -rf $(PIN_LONG_DIR)
 	$(call run_layout,flow/pin_reach.tcl,$(PIN_LONG_DIR),,$(PIN_LONG_SETTINGS))
@@ -356,7 +378,7 @@ PIN_SELFTEST_PIN = res_data[5]
 
 pin-reach-selftest: pin-reach
 	@mkdir -p $(PIN_SELFTEST_DIR)
-	$(PIN_REACH_CHECK) cover --lef $(VIEWS_DIR)/dre.lef --pin '$(PIN_SELFTEST_PIN)' --out $(PIN_SELFTEST_DIR)/covered.lef
+	$(PIN_REACH_CHECK) cover --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef --pin '$(PIN_SELFTEST_PIN)' --out $(PIN_SELFTEST_DIR)/covered.lef
 	@if $(MAKE) --no-print-directory pin-reach PIN_REACH_LEF=$(PIN_SELFTEST_DIR)/covered.lef \
 	  PIN_REACH_DIR=$(PIN_SELFTEST_DIR)/covered > $(PIN_SELFTEST_DIR)/covered.log 2>&1; then \
 	  echo "FAIL selftest covered pin: the route passed"; exit 1; fi; \
@@ -365,7 +387,7 @@ pin-reach-selftest: pin-reach
 	echo "PASS selftest covered pin: $$(tail -1 $(PIN_SELFTEST_DIR)/covered/check.rpt)"
 	$(PIN_REACH_CHECK) strip --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
 	  --out $(PIN_SELFTEST_DIR)/stripped.def
-	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/dre.lef \
+	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef \
 	  --def $(PIN_SELFTEST_DIR)/stripped.def --drc $(PIN_REACH_DIR)/drc.rpt \
 	  --report $(PIN_SELFTEST_DIR)/stripped.rpt > /dev/null; then \
 	  echo "FAIL selftest stripped net: the check passed"; exit 1; fi; \
@@ -373,7 +395,7 @@ pin-reach-selftest: pin-reach
 	  || { echo "FAIL selftest stripped net: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
 	$(PIN_REACH_CHECK) detach --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
 	  --out $(PIN_SELFTEST_DIR)/detached.def
-	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/dre.lef \
+	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef \
 	  --def $(PIN_SELFTEST_DIR)/detached.def --drc $(PIN_REACH_DIR)/drc.rpt \
 	  --report $(PIN_SELFTEST_DIR)/detached.rpt > /dev/null; then \
 	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
@@ -384,15 +406,15 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest long wires on release 1.0: the route passed"; exit 1; fi; \
 	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_release/check.rpt \
 	  || { echo "FAIL selftest long wires on release 1.0: no antenna fault"; exit 1; }
-	python3 scripts/lef_outline.py --def $(FINAL_DIR)/dre.def --lef $(VIEWS_DIR)/slow/dre.lef \
+	python3 scripts/lef_outline.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --lef $(VIEWS_DIR)/slow/$(LAYOUT_TOP).lef \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
-pin-table: $(FINAL_DIR)/dre.odb
-	python3 scripts/pin_table.py --def $(FINAL_DIR)/dre.def --out doc/pins.rst
+pin-table: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --out doc/pins.rst
 
-pin-table-check: $(FINAL_DIR)/dre.odb
-	python3 scripts/pin_table.py --def $(FINAL_DIR)/dre.def --check doc/pins.rst
+pin-table-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check doc/pins.rst
 
 # Checks of the hand-off views
 # The record is the sign-off run of this layout: build/signoff/dre after make signoff, or the
@@ -426,7 +448,7 @@ endef
 
 views-compare-pins: views
 	$(reference_note)
-	python3 scripts/compare_lef_pins.py --lef $(VIEWS_DIR)/dre.lef --reference $(REFERENCE_VIEWS)/dre.lef \
+	python3 scripts/compare_lef_pins.py --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef --reference $(REFERENCE_VIEWS)/dre.lef \
 	  --work $(VIEWS_DIR)/compare_pins $(CHECK_OPTIONS)
 
 views-compare-models: views
@@ -442,33 +464,71 @@ views-check:
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi; \
 	echo "view checks passed"
 
-floorplan: $(BUILD)/floorplan/dre.odb
-place_global: $(BUILD)/place_global/dre.odb
-place: $(BUILD)/place/dre.odb
-cts: $(BUILD)/cts/dre.odb
-route: $(BUILD)/route/dre.odb
+# Constraints of both modes on the stitched database of global placement
+# The timer warns where a name matches nothing and where an exception is left with an empty list,
+# and any such line fails the check. The self-test reads the other level's constraints, whose
+# cell names lack or carry the instance prefix, and must fail.
+SDC_MATCH_DIR = $(BUILD)/sdc_match
+OTHER_LEVEL = $(if $(filter dre32,$(LEVEL)),dre,dre32)
+
+define sdc_match
+	$(call run_layout,flow/sdc_match.tcl,$(1),$(BUILD)/place_global/$(TOP).odb,MATCH_FUNCTIONAL_SDC=$(2) MATCH_SHIFT_SDC=$(3))
+	@if grep -F -f $(SDC_UNMATCHED_LINES) $(1)/$(TOP).log; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+	@grep -c '^constraints read' $(1)/$(TOP).log | grep -qx 2 || { echo "$(1): constraints not read"; exit 1; }
+	@echo "$(1): every name of $(2) and $(3) matches"
+endef
+
+sdc-match: $(BUILD)/place_global/$(TOP).odb flow/sdc_match.tcl $(FUNCTIONAL_SDC) $(SHIFT_SDC)
+	$(call sdc_match,$(SDC_MATCH_DIR),$(FUNCTIONAL_SDC),$(SHIFT_SDC))
+
+sdc-match-selftest: $(BUILD)/place_global/$(TOP).odb flow/sdc_match.tcl
+	@if $(MAKE) --no-print-directory sdc-match-other > $(SDC_MATCH_DIR)_selftest.log 2>&1; then \
+	  echo "FAIL selftest: $(OTHER_LEVEL)'s constraints match every name of $(LEVEL)"; exit 1; fi; \
+	grep -q "matches nothing" $(SDC_MATCH_DIR)_selftest.log || { echo "FAIL selftest: no unmatched name reported"; exit 1; }; \
+	echo "PASS selftest: $(OTHER_LEVEL)'s constraints on $(LEVEL) fail, $$(grep -c 'STA-0349' $(SDC_MATCH_DIR)_other/$(TOP).log) names unmatched"
+
+sdc-match-other:
+	$(call sdc_match,$(SDC_MATCH_DIR)_other,constraints/$(OTHER_LEVEL)_func.sdc,constraints/$(OTHER_LEVEL)_shift.sdc)
+
+# Derived constraints of dre32 against dre's
+level-sdc:
+	for mode in func shift; do \
+	  python3 scripts/level_sdc.py --source constraints/dre_$$mode.sdc --prefix $(ENGINE_PREFIX_dre32) \
+	    --out constraints/dre32_$$mode.sdc; done
+
+level-sdc-check:
+	@for mode in func shift; do \
+	  python3 scripts/level_sdc.py --source constraints/dre_$$mode.sdc --prefix $(ENGINE_PREFIX_dre32) \
+	    --out constraints/dre32_$$mode.sdc --check || exit 1; done
+
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place_global: $(BUILD)/place_global/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/eco.rpt
-final: $(BUILD)/final/dre.odb $(BUILD)/final/dre.gds $(BUILD)/final/dre.png
-gds: $(BUILD)/final/dre.gds
+final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+gds: $(BUILD)/final/$(TOP).gds
 
 # Layout picture of the placed design
-$(BUILD)/place/dre.png: $(BUILD)/place/dre.odb flow/picture.tcl
-	$(call run_picture,flow/picture.tcl,$(BUILD)/place/dre.def,$@)
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/place/$(TOP).def,$@)
 
 # Picture of the routed layout
-$(BUILD)/final/dre.png: $(BUILD)/final/dre.odb flow/picture_routed.tcl
-	$(call run_picture,flow/picture_routed.tcl,$(BUILD)/final/dre.def,$@)
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture_routed.tcl
+	$(call run_picture,flow/picture_routed.tcl,$(BUILD)/final/$(TOP).def,$@)
 
-picture: $(BUILD)/place/dre.png
+picture: $(BUILD)/place/$(TOP).png
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place/dre.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def \
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
 	  --flow-dir flow --report $(BUILD)/place/check_floorplan.rpt
 
 # The same check on bad copies of the placed DEF, each of which must fail
-check-floorplan-selftest: $(BUILD)/place/dre.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/dre.def --flow-dir flow --selftest
+check-floorplan-selftest: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --flow-dir flow --selftest
 
 # Own checks beside the sign-off command, on the routed design
 # The sign-off run's own extraction is used where it is of this build.
@@ -483,56 +543,56 @@ SIGNOFF_PARASITICS = build/signoff/$(LAYOUT)/parasitics
 SEED ?= 1
 CHECK_OPTIONS ?=
 
-scan-shift: $(FINAL_DIR)/dre.odb $(SCAN_LIST)
-	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/dre.v --chains $(SCAN_LIST) \
+scan-shift: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(SCAN_LIST)
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --chains $(SCAN_LIST) \
 	  --models $(KIT_MODELS) --simulator '$(SIM_NETLIST)' --seed $(SEED) --work $(OWN_DIR)/scan_shift \
 	  $(CHECK_OPTIONS)
 
-reset-xcheck: $(FINAL_DIR)/dre.odb
-	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(FINAL_DIR)/dre.v \
+reset-xcheck: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v \
 	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) \
 	  --work $(OWN_DIR)/reset_xcheck $(CHECK_OPTIONS)
 
-clock-report: $(FINAL_DIR)/dre.odb
-	python3 scripts/clock_report.py --netlist $(FINAL_DIR)/dre.v --spef $(FINAL_DIR)/dre.spef \
+clock-report: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/clock_report.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --spef $(FINAL_DIR)/$(LAYOUT_TOP).spef \
 	  --parasitics $(SIGNOFF_PARASITICS) --sdc $(FUNCTIONAL_SDC) --schedule doc/skew_schedule.rst \
 	  --sta '$(STA_RUN)' --work $(OWN_DIR)/clock_report $(CHECK_OPTIONS)
 
-check-floorplan-final: $(FINAL_DIR)/dre.odb
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dre.def \
+check-floorplan-final: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
 	  --flow-dir flow --report $(FINAL_DIR)/check_floorplan.rpt
 
 # IR feed points of the sign-off configuration against the layout's TopMetal1 straps
-power-sources: $(FINAL_DIR)/dre.odb
-	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def
+power-sources: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def
 
-power-sources-check: $(FINAL_DIR)/dre.odb
-	python3 scripts/power_sources.py --def $(FINAL_DIR)/dre.def --check signoff/dre_shared.toml
+power-sources-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check signoff/dre_shared.toml
 
 # Antenna diodes and spare cells of ECO 1
 # On release 1.0, which has neither, both checks fail, so pin-diodes-selftest runs the first there.
 MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-pin-diodes: $(FINAL_DIR)/dre.odb
-	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/dre.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+pin-diodes: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --report $(FINAL_DIR)/pin_diodes.rpt
 
-pin-diodes-selftest: $(BUILD)/final/dre.odb
+pin-diodes-selftest: $(BUILD)/final/$(TOP).odb
 	@mkdir -p $(OWN_DIR)
-	@if python3 scripts/check_pin_diodes.py --def $(BUILD)/final/dre.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	@if python3 scripts/check_pin_diodes.py --def $(BUILD)/final/$(TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --report $(OWN_DIR)/pin_diodes_release.rpt > $(OWN_DIR)/pin_diodes_release.log; then \
 	  echo "FAIL selftest pin diodes: release 1.0 passes"; exit 1; fi; \
 	grep -q 'no diode on the net' $(OWN_DIR)/pin_diodes_release.log \
 	  || { echo "FAIL selftest pin diodes: no missing diode named"; exit 1; }; \
 	echo "PASS selftest pin diodes: release 1.0 fails, $$(tail -1 $(OWN_DIR)/pin_diodes_release.log)"
 
-spares-check: $(FINAL_DIR)/dre.odb $(BUILD)/final/dre.odb
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/dre.def --reference-def $(BUILD)/final/dre.def \
+spares-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --reference-def $(BUILD)/final/$(TOP).def \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --report $(FINAL_DIR)/spares.rpt
 
-spares-check-selftest: $(FINAL_DIR)/dre.odb $(BUILD)/final/dre.odb
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/dre.def --reference-def $(BUILD)/final/dre.def \
+spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --reference-def $(BUILD)/final/$(TOP).def \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --selftest $(OWN_DIR)/spares_selftest
 
 # Every own check runs, and any failure fails the target
@@ -540,7 +600,7 @@ OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-so
   pin-table-check views-check-sdc views-check-lib views-compare-pins views-compare-models $(OWN_CHECKS_$(LAYOUT))
 OWN_CHECKS_dre_eco1 = pin-diodes spares-check pin-reach-long
 
-own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
+own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -549,7 +609,7 @@ own-checks: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # Each own check on its bad inputs
-own-checks-selftest: $(FINAL_DIR)/dre.odb $(FINAL_DIR)/dre.gds
+own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
 	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib views-compare-pins \
 	  views-compare-models; do \
@@ -661,7 +721,7 @@ clean:
 
 FORCE:
 
-.PHONY: eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest

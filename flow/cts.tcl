@@ -403,5 +403,5 @@ foreach name {clock.rpt timing.rpt timing_shift.rpt} {
   close $file
 }
 
-write_stage dre
-write_verilog $output_dir/dre.v
+write_stage $design_top
+write_verilog $output_dir/$design_top.v

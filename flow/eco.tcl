@@ -90,4 +90,4 @@ if {$violations > 0 || $antennas > 0} {
   error "the ECO leaves $violations router and $antennas antenna violations"
 }
 
-write_stage dre
+write_stage $design_top

@@ -16,14 +16,14 @@ foreach inst [$block getInsts] {
     dict set fillers [$master getName] 1
   }
 }
-write_stage dre
-write_verilog -remove_cells [dict keys $fillers] $output_dir/dre.v
+write_stage $design_top
+write_verilog -remove_cells [dict keys $fillers] $output_dir/$design_top.v
 
 # Timing on extracted wires
 # Extraction drops the router's patches, so it comes after the views are written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output_dir/dre.spef
-read_spef $output_dir/dre.spef
+write_spef $output_dir/$design_top.spef
+read_spef $output_dir/$design_top.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]

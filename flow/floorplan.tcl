@@ -16,11 +16,30 @@ proc snap_up {value step} {
 
 # L outline
 # The serializer's notch takes the northeast corner, 30% of the bounding box. The L is sized for
-# 52% utilization of its core by the scan netlist's cells and the macros.
-set die_width 2820.0
-set die_height 2010.0
-set notch_width 1660.0
-set notch_height 1030.0
+# 52% utilization of its core by the scan netlist's cells and the macros. At 32 windows the
+# joint under the patch store is 190 um taller, and the notch's west edge stands 135 um further
+# east to keep it at 30%. The patch store moves up with the joint.
+switch $design_top {
+  dre {
+    set die_width 2820.0
+    set die_height 2010.0
+    set notch_width 1660.0
+    set notch_height 1030.0
+    set patch_bottom 440.0
+    set patch_top 1500.0
+  }
+  dre32 {
+    set die_width 2820.0
+    set die_height 2200.0
+    set notch_width 1525.0
+    set notch_height 1220.0
+    set patch_bottom 630.0
+    set patch_top 1690.0
+  }
+  default {
+    error "no outline for $design_top"
+  }
+}
 set joint_x [expr {$die_width - $notch_width}]
 set joint_y [expr {$die_height - $notch_height}]
 set die_polygon [list 0 0 $die_width 0 $die_width $joint_y $joint_x $joint_y \
@@ -122,8 +141,6 @@ if {[llength $patch_macros] != 4} {
   error "expected four single-port patch macros, found [llength $patch_macros]"
 }
 lassign [block_size [lindex $patch_macros 0]] patch_width patch_height
-set patch_bottom 440.0
-set patch_top 1500.0
 set pair_gap [expr {2 * $halo}]
 set bank_y [snap_up $patch_bottom $row_height]
 
@@ -172,4 +189,4 @@ source flow/pins.tcl
 
 source flow/pdn.tcl
 
-write_stage dre
+write_stage $design_top

@@ -59,5 +59,5 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format full_cloc
 report_design_area > $output_dir/area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $output_dir/electrical.rpt
 
-write_stage dre
-write_verilog $output_dir/dre.v
+write_stage $design_top
+write_verilog $output_dir/$design_top.v

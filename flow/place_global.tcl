@@ -9,4 +9,4 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 source flow/scan_stitch.tcl
 
-write_stage dre
+write_stage $design_top

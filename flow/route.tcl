@@ -111,4 +111,4 @@ puts $report "router violations $violations, $grid_violations of them on the pow
 puts $report "antenna violations $antennas"
 close $report
 
-write_stage dre
+write_stage $design_top

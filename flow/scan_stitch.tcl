@@ -155,6 +155,32 @@ proc connect_pin {iterm net} {
   $iterm connect $net
 }
 
+# Whether a net reaches a port of the block, through buffers and inverters
+proc reaches_port {net} {
+  set pending [list $net]
+  while {$pending ne ""} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getBTermCount] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc port_of {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -228,6 +254,24 @@ foreach {clock chains} $chain_clocks {
       lappend chain_flops {*}$group
       incr taken [llength $group]
       incr position
+    }
+
+    # A chain's last flop gives scan_out a net of its own, so a flop that drives a port of the
+    # block moves back in the chain and the latest plain flop before it closes the chain.
+    set last [lindex $chain_flops end]
+    if {[reaches_port [[$last findITerm Q] getNet]]} {
+      for {set spot [expr {[llength $chain_flops] - 2}]} {$spot >= 0} {incr spot -1} {
+        set candidate [lindex $chain_flops $spot]
+        if {![reaches_port [[$candidate findITerm Q] getNet]] && $candidate ni $first_stages
+            && $candidate ni $second_stages} {
+          break
+        }
+      }
+      if {$spot < 0} {
+        error "chain $chain has no flop to end on that drives no port"
+      }
+      set chain_flops [concat [lreplace $chain_flops $spot $spot] [list $candidate]]
+      puts "scan stitch: chain $chain ends on [$candidate getName], not on [$last getName], which drives a port"
     }
 
     set bterm [port_of "scan_in\[$chain\]"]

@@ -5,6 +5,12 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
 
+# Top module of the level, which names every stage's files
+set design_top dre
+if {[info exists ::env(DESIGN_TOP)]} {
+  set design_top $::env(DESIGN_TOP)
+}
+
 set_thread_count $::env(NUM)
 
 # Physical views, or the previous stage's database
@@ -31,7 +37,7 @@ read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p3
 
 if {![info exists ::env(INPUT_DB)] || $::env(INPUT_DB) eq ""} {
   read_verilog $::env(DESIGN_NETLIST)
-  link_design dre
+  link_design $design_top
 }
 
 read_sdc $::env(SDC_FILE)

@@ -7,6 +7,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set output_dir $::env(OUTPUT_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+set design_top $::env(DESIGN_TOP)
 file mkdir $output_dir
 set_thread_count $::env(NUM)
 
@@ -35,15 +36,15 @@ set_propagated_clock [all_clocks]
 
 # The functional models keep the names of release 1.0, and the shift models carry the mode.
 if {$mode eq "func"} {
-  set model_name dre_$corner
+  set model_name ${design_top}_$corner
 } elseif {$mode eq "shift"} {
-  set model_name dre_shift_$corner
+  set model_name ${design_top}_shift_$corner
 } else {
   error "VIEW_MODE must be func or shift, not $mode"
 }
-write_timing_model -library_name $model_name -cell_name dre $output_dir/$model_name.lib
+write_timing_model -library_name $model_name -cell_name $design_top $output_dir/$model_name.lib
 
 # Abstract, once
 if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef $output_dir/dre.lef
+  write_abstract_lef $output_dir/$design_top.lef
 }

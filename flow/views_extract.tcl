@@ -20,4 +20,4 @@ read_def $::env(VIEW_DEF)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $output_dir/dre_$corner.spef
+write_spef $output_dir/$::env(DESIGN_TOP)_$corner.spef
