@@ -46,7 +46,11 @@ ENGINE_PREFIX = $(ENGINE_PREFIX_$(LEVEL))
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl
+SPARES_SCRIPTS = flow/setup.tcl flow/spares.tcl
 CTS_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/cts.tcl
+CTS_INPUT_dre = $(BUILD)/place/$(TOP).odb
+CTS_INPUT_dre32 = $(BUILD)/spares/$(TOP).odb
+CTS_INPUT = $(CTS_INPUT_$(LEVEL))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl
@@ -80,8 +84,11 @@ $(BUILD)/place_global/inputs.sha256: FORCE
 $(BUILD)/place/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/place_global/$(TOP).odb $(PLACE_SCRIPTS) $(SDC),)
 
+$(BUILD)/spares/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BUILD)/place/$(TOP).odb $(SPARES_SCRIPTS),)
+
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/place/$(TOP).odb $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(CTS_INPUT) $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/cts/$(TOP).odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
@@ -113,9 +120,16 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/place_global/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call run_layout,flow/place.tcl,$(BUILD)/place,$(BUILD)/place_global/$(TOP).odb)
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb
+# Pin diodes and spares, designed into dre32 from its first layout; dre's tree starts from its
+# placement as released
+$(BUILD)/spares/inputs.sha256: $(BUILD)/place/$(TOP).odb
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
+	$(call run_layout,flow/spares.tcl,$(BUILD)/spares,$(BUILD)/place/$(TOP).odb)
+	@tail -2 $(BUILD)/spares/$(TOP).log
+
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUT)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
-	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(BUILD)/place/$(TOP).odb)
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(CTS_INPUT))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
@@ -505,6 +519,7 @@ level-sdc-check:
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place_global: $(BUILD)/place_global/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+spares: $(BUILD)/spares/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/eco.rpt
@@ -721,7 +736,7 @@ clean:
 
 FORCE:
 
-.PHONY: sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
