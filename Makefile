@@ -51,6 +51,7 @@ CTS_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/cts.tcl
 CTS_INPUT_dre = $(BUILD)/place/$(TOP).odb
 CTS_INPUT_dre32 = $(BUILD)/spares/$(TOP).odb
 CTS_INPUT = $(CTS_INPUT_$(LEVEL))
+CTS_SPLIT_LEAVES_dre32 = 1
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl
@@ -88,7 +89,7 @@ $(BUILD)/spares/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/place/$(TOP).odb $(SPARES_SCRIPTS),)
 
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(CTS_INPUT) $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(CTS_INPUT) $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL)))
 
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/cts/$(TOP).odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
@@ -129,7 +130,7 @@ $(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUT)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
-	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(CTS_INPUT))
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(CTS_INPUT),CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL)))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
@@ -536,6 +537,13 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture_routed.tcl
 
 picture: $(BUILD)/place/$(TOP).png
 
+# Map of the congested cells that global routing reports, over the outline and macros
+$(BUILD)/route/congestion.png: $(BUILD)/route/$(TOP).odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(BUILD)/place/$(TOP).def --lef $(MACRO_LEFS) \
+	  --congestion $(BUILD)/route/congestion.rpt --out $@
+
+congestion-map: $(BUILD)/route/congestion.png
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
@@ -736,7 +744,7 @@ clean:
 
 FORCE:
 
-.PHONY: spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest

@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/dre_func.sdc"
+      "constraints/dre32_func.sdc"
     ]
   },
   "goal": {

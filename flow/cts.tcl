@@ -71,6 +71,67 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clus
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaves round a macro
+# No north-south wire crosses a macro, since only Metal5 runs over one, east to west. A leaf whose
+# driver and some of its sinks lie on either side of a macro is routed round it: at dre32 one leaf
+# of eight patch read registers reached 296 ps of slew at typical in sign-off, against 150. Those
+# sinks get a leaf buffer of their own on their side of the macro. Release 1.0 keeps its tree as
+# signed off (worst clock slew 83 ps at typical), so only a level that sets CTS_SPLIT_LEAVES does this.
+set split_cells {}
+if {[info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES) eq "1"} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set across {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= min($driver_x, $sink_x) && $x1 >= max($driver_x, $sink_x)
+            && $y0 >= min($driver_y, $sink_y) && $y1 <= max($driver_y, $sink_y)} {
+          lappend across $iterm
+          break
+        }
+      }
+    }
+    if {$across eq ""} {
+      continue
+    }
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $across {
+      lappend pins [sta_pin $iterm]
+      lassign [iterm_center $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $across]}]
+      set y [expr {$y + $pin_y / [llength $across]}]
+    }
+    set cell [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name leaf_split -net_name leaf_split]
+    lappend split_cells $cell
+    puts [format "leaf %s: %d sinks across a macro get %s at (%.1f %.1f)" [$net getName] [llength $across] \
+      [get_full_name $cell] $x $y]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Flops' latency at the slow corner
 set core_flops [flop_clock_pins clk_core]
 set tree_mean [mean_latency $core_flops clk_core slow]
@@ -203,7 +264,7 @@ proc tune_chains {chains} {
 # A branch needs at least two stages, about 0.35 ns at the slow corner.
 set sram_reach 0.35
 set pads {}
-set clock_cells {}
+set clock_cells $split_cells
 foreach source [dict keys $macro_groups] {
   lassign $source kind name pin_name
   if {$kind ne "gate"} {
