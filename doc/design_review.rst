@@ -86,3 +86,31 @@ C6   A core reset dropped reg_ack while reg_req   high   A core reset clears onl
      to a wrong address.                                 falls; an unacknowledged request is issued   protocol assertions.
                                                          again after the reset, once.
 ==== ============================================ ====== ============================================ ==========================================
+
+Review of the derivative dre32
+------------------------------
+
+==== ============================================ ====== ============================================ ==========================================
+Row  Failing case                                 Sev.   Fix                                          Covered by
+==== ============================================ ====== ============================================ ==========================================
+D1   The testbench fixed the expected window      high   Bench defines set the module under test and  ``signoff run signoff/dre32.toml --only
+     count at 17 and instantiated ``dre``. Built         the expected window count, ``dre`` and 17    lock,design,bench`` in CI, with ``regs``
+     against dre32, ``regs`` reads WINDOWS = 32          by default; dre32's design file sets         reading 32; dre's bench unchanged and
+     and fails, and so do mutants and gate               ``dre32`` and 32.                            passing in CI; dre32's whole sign-off
+     simulation.                                                                                      (bench, coverage, mutants, gate
+                                                                                                      simulation).
+D2   66,494 cells at 32 windows exceed dre's      high   dre32's planned size is about 66,500 cells   Sign-off size check of dre32; the README's
+     ceiling of 64,000 before any spare.                 and its ceiling twice that, in its own       dre32 table against its own planned size.
+                                                         limits; dre keeps 64,000.
+D3   The extra level of hierarchy turns           medium dre32's constraints are derived from dre's   ``make sdc-match`` at both levels in CI,
+     ``u_fifo.u_write_pointer_sync.meta[0]``             with the prefix ``u_dre.`` on every cell     which fails on a name that matches nothing
+     into ``u_dre.u_fifo...``, so every cell             name (``make level-sdc-check``), and its     (its self-test reads the other level's
+     name in the constraints, the crossing               crossing table carries the prefix.           constraints); sign-off crossings and
+     table and the bench's probe matches                                                              exceptions of dre32.
+     nothing.
+D4   Scaling the whole L evenly gives the joint   medium The legs keep the widths that their macros   First placement of dre32
+     0.048 of the 0.368 mm2 of new area, while           set, the joint is 190 um taller and the      (runs/dre32_first_layout.rst): utilization
+     the tracker and frame sequencer there take          notch is set back to 30%, and the floorplan  and joint density from the floorplan check,
+     all 0.177 mm2 of new cells: 94% density in          check holds the joint's density too.         congestion map and placed timing at slow.
+     the joint.
+==== ============================================ ====== ============================================ ==========================================

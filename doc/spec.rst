@@ -577,3 +577,93 @@ change, the review's cases are all in the RTL and the testbench, and the testben
 review or a failing test, and its commit names that reason. The outline above was computed at the
 freeze from the scan netlist's cells, taps and macros over the L's core, measured by the
 floorplan check over the L rather than over its bounding box.
+
+Derivative dre32
+----------------
+
+Level ``dre32`` is the same engine with ``WINDOWS`` = 32, for cameras that look at crystals with
+many reflections. Its top ``dre32`` (dre32/dre32.sv) has exactly the ports of ``dre`` and holds the
+engine as ``u_dre``, so every cell name of the engine gains the prefix ``u_dre.``. It uses the same
+eight macros, and the patch store is exactly full: 32 patches of 32 words per bank, windows 0 to 15
+on macro 0 and 16 to 31 on macro 1 of each bank. The register WINDOWS reads 32. Clocks, modes, ports
+and registers are those of ``dre``.
+
+Size
+~~~~
+
+The first synthesis of today's RTL at 32 windows gave 66,437 cells and 10,016 registers, 1.995 mm2
+with the macros (runs/dre32_first_layout.rst). The planned size of dre32 is therefore about 66,500
+cells, and its ceiling is 133,000, twice the 66,494 cells that the first synthesis of all (commit
+e66c40a) gave at 32 windows. The growth
+over ``dre`` at 17 windows is in the units that keep per-window state:
+
+================ ============= ============= ========
+Unit             Cells at 17   Cells at 32   Growth
+================ ============= ============= ========
+``u_track``      10,273        16,174        +57%
+``u_frame``      5,761         8,305         +44%
+``u_regs``       2,132         3,083         +45%
+``u_bridge``     1,079         1,700         +58%
+other units      37,166        37,175        0%
+total            56,411        66,437        +18%
+================ ============= ============= ========
+
+Throughput
+~~~~~~~~~~
+
+A disk takes at most 2,112 core cycles, so 32 windows take at most 67,584 of the 75,366 core cycles
+of a frame (89.7%), and the lane keeps up at full frame rate with no frame skipped. The limits on
+disk cycles, pass gap and dropped frames are those of ``dre``, and the testbench's workload enables
+all 32 windows over both macros of both banks.
+
+Floorplan
+~~~~~~~~~
+
+The L, its data flow, the macro arrangement, the pin sides and order and the keep-outs are those of
+``dre``. Only the joint and the notch change. Scaling the whole L evenly would give the joint under
+the patch store little of the new area, while the tracker and the frame sequencer, which sit there,
+take all of the new cells. So the legs keep the widths that their macros set, and the joint grows.
+
+=============================== ============================= ==========================================
+Item                            Figure                        Derivation
+=============================== ============================= ==========================================
+Bounding box                    2,820 x 2,200 um, 6.204 mm2   ``dre``'s width, 190 um taller
+Notch                           1,525 x 1,220 um, 1.861 mm2   30.0% of the bounding box
+L                               4.344 mm2                     bounding box less notch
+Core                            4.246 mm2                     10 um from the outer edges, 5 um from
+                                                              the notch edges
+Cells after scan and placement  1.201 mm2                     first placed scan netlist at 32 windows
+Utilization                     51.5%                         (cells + macros) / core
+South leg                       2,820 x 980 um                as in ``dre``
+West leg                        1,295 x 2,200 um
+Joint                           1,295 x 630 um, 0.816 mm2     the west leg under the patch store
+=============================== ============================= ==========================================
+
+The joint is 190 um taller than in ``dre``, and the patch store and everything above it move up by
+that much. That alone would leave the notch at 32.6% of the bounding box. Its west edge is then set
+135 um further east to bring it back to 30%, which widens the joint and the strip east of the patch
+store, where the patch writes and read registers run. The south leg keeps the 980 um that the line
+buffers and their channel need. The joint grows from 0.510 mm2 to 0.816 mm2. The outline was fixed
+from the first placed scan netlist and stands as a ``die_area_um2`` goal of 6,204,000 um2 in dre32's
+sign-off configuration.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is that of ``dre``: ``sram_clk`` 1.0 ns ahead of the flops' mean latency at slow, every
+``clk_core`` sink within 2.7 ns of insertion delay, flop skew within 0.6 ns and each macro pin within
+100 ps of its plan. In release 1.0 the farthest macro branch set the flops' mean, 2.218 ns at slow
+in sign-off, of which 0.68 ns was the delay chain at the root, and the latest sink arrived at
+2.474 ns. The budget for dre32 follows from its geometry:
+
+* The clock pins sit at the notch's inner corner, 135 um further east. The line buffers do not move,
+  so their branches, the longest of ``dre``, are 135 um shorter. The farthest patch macro branch
+  grows by about 280 um but stays shorter than the line buffer branches. The slowest branch, and
+  with it the root delay, is therefore no larger than in ``dre``.
+* The flops' tree has 18% more sinks over a 10% larger L, one level of fan-out at most more, about
+  0.1 ns more at slow.
+* The flops' mean latency is budgeted at 2.218 + 0.1 = 2.32 ns at slow, and the latest sink at
+  2.32 ns plus the 0.26 ns by which ``dre``'s latest sink followed its mean, 2.58 ns. That leaves
+  0.12 ns against the limit of 2.7 ns.
+
+The achieved latencies are in the skew schedule's dre32 section.
