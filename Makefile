@@ -708,8 +708,8 @@ bench-random-probe: $(BENCH_BUILD)/probe
 	  grep PROBE $(BENCH_BUILD)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
 	done
 
-# Sign-off: release 1.0, then ECO 1 on it, each as the command and then the own checks, all run
-# whatever fails
+# Sign-off: release 1.0, then ECO 1 on it, then dre32, each as the command and then the own checks,
+# all run whatever fails
 # Each command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
 SIGNOFF ?= signoff
@@ -733,11 +733,24 @@ signoff-eco1: eco1
 	echo "dre_eco1: sign-off command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0
 
+# dre32, its own level, from synthesis on
+SIGNOFF_DRE32_OPTIONS ?=
+
+signoff-dre32:
+	@$(MAKE) --no-print-directory LEVEL=dre32 final
+	@mkdir -p build/dre32/own; rm -f build/dre32/own/signoff.status
+	$(SIGNOFF) run signoff/dre32.toml $(SIGNOFF_DRE32_OPTIONS); echo $$? > build/dre32/own/signoff.status
+	@$(MAKE) --no-print-directory own-checks LEVEL=dre32; checks=$$?; \
+	command=$$(cat build/dre32/own/signoff.status 2>/dev/null || echo missing); \
+	echo "dre32: sign-off command exit $$command, own checks exit $$checks"; \
+	test "$$command" = 0 && test "$$checks" = 0
+
 signoff:
 	@$(MAKE) --no-print-directory signoff-dre; first=$$?; \
 	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
-	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second"; \
-	test "$$first" = 0 && test "$$second" = 0
+	$(MAKE) --no-print-directory signoff-dre32; third=$$?; \
+	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second, of dre32 exit $$third"; \
+	test "$$first" = 0 && test "$$second" = 0 && test "$$third" = 0
 
 clean:
 	rm -rf $(BUILD)
@@ -745,6 +758,6 @@ clean:
 FORCE:
 
 .PHONY: congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
-  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 \
+  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
