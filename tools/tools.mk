@@ -99,7 +99,7 @@ SIM_NETLIST = $(SIM) sim --threads 4 -nospecify -DFUNCTIONAL -f {files} --top {t
 # simulator compares the results with a four-state run.
 SIM_BENCH_DIR = $(BUILD)/bench_sim
 SIM_BENCH_LIST = $(SIM_BENCH_DIR)/files.f
-SIM_BENCH = $(SIM) sim --threads 4 -DFUNCTIONAL -f $(SIM_BENCH_LIST) --seed 1
+SIM_BENCH = $(SIM) sim --threads 4 -DFUNCTIONAL $(BENCH_DEFINES) -f $(SIM_BENCH_LIST) --seed 1
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 $(SIM_BENCH_LIST): FORCE
