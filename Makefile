@@ -657,6 +657,10 @@ VERILATOR_BENCH = $(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --build -j 4 -O1 \
   --x-initial unique --x-assign unique
 SEEDS ?= 1 2 10 11 12 13 16
+
+# The bench's module under test, the window count that it expects and the engine's path inside it
+BENCH_DEFINES_dre32 = -DBENCH_DUT=dre32 -DBENCH_WINDOWS=32 -DBENCH_ENGINE=dut.u_dre
+BENCH_DEFINES = $(BENCH_DEFINES_$(LEVEL))
 CORE_PERIOD_NS = 8.695
 
 # A run passes when it exits 0, printed its seed, and its last BENCH line is BENCH PASS:
@@ -672,9 +676,9 @@ define check_seeds
 @for seed in $(SEEDS); do case $$seed in ''|*[!0-9]*) echo "seed '$$seed' is not a whole number"; exit 1;; esac; done
 endef
 
-$(BENCH_BUILD)/bench: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES)
+$(BENCH_BUILD)/bench: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) Makefile
 	@mkdir -p $(BENCH_BUILD)
-	$(VERILATOR_BENCH) --Mdir $(BENCH_BUILD)/obj --top-module dre_tb -o ../bench \
+	$(VERILATOR_BENCH) $(BENCH_DEFINES) --Mdir $(BENCH_BUILD)/obj --top-module dre_tb -o ../bench \
 	  $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
 
@@ -695,7 +699,7 @@ bench-random: $(BENCH_BUILD)/bench
 # of the bench, to show that the random draw reaches its flops and SRAM words
 $(BENCH_BUILD)/probe: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/dre_random_probe.sv
 	@mkdir -p $(BENCH_BUILD)
-	$(VERILATOR_BENCH) --Mdir $(BENCH_BUILD)/probe_obj --top-module dre_random_probe -o ../probe \
+	$(VERILATOR_BENCH) $(BENCH_DEFINES) --Mdir $(BENCH_BUILD)/probe_obj --top-module dre_random_probe -o ../probe \
 	  $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/dre_random_probe.sv > $(BENCH_BUILD)/probe_build.log 2>&1 \
 	  || { tail -20 $(BENCH_BUILD)/probe_build.log; exit 1; }
 
