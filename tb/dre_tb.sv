@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Module under test and the WINDOWS value it must read back (dre32 and 32 at level dre32)
+`ifndef BENCH_DUT
+  `define BENCH_DUT dre
+`endif
+`ifndef BENCH_WINDOWS
+  `define BENCH_WINDOWS 17
+`endif
+
 module dre_tb;
 
   // Cases
@@ -67,7 +75,7 @@ module dre_tb;
   localparam logic [7:0] ADDR_SETTINGS_LAST = 8'h6F;
 
   localparam logic [31:0] ID_VALUE = 32'h44524531;
-  localparam int SPEC_WINDOWS = 17;
+  localparam int EXPECTED_WINDOWS = `BENCH_WINDOWS;
 
   localparam int STATUS_FIFO_OVERFLOW = 0;
   localparam int STATUS_LINE_ERROR = 1;
@@ -119,7 +127,7 @@ module dre_tb;
   logic [9:0]  scan_in = 10'h0;
   logic [9:0]  scan_out;
 
-  dre dut (
+  `BENCH_DUT dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_pix    (clk_pix),
@@ -175,7 +183,7 @@ module dre_tb;
   // Bench state
   string       test_name;
   int          errors = 0;
-  int          windows = SPEC_WINDOWS;
+  int          windows = EXPECTED_WINDOWS;
   realtime     deadline_ns = 6.0e6;
 
   logic [11:0] images [IMAGES][PIXELS];
@@ -915,7 +923,7 @@ module dre_tb;
     windows = int'(data);
     if (windows < 17 || windows > 48) begin
       fail($sformatf("WINDOWS reads %0d", windows));
-      windows = SPEC_WINDOWS;
+      windows = EXPECTED_WINDOWS;
     end
     select_windows();
   endtask
@@ -1047,8 +1055,8 @@ module dre_tb;
     logic [31:0] data;
     deadline_ns = 3.0e6;
     load_image(IMAGE_WORK0);
-    if (windows != SPEC_WINDOWS)
-      fail($sformatf("WINDOWS is %0d, the specification fixes %0d", windows, SPEC_WINDOWS));
+    if (windows != EXPECTED_WINDOWS)
+      fail($sformatf("WINDOWS is %0d, expected %0d", windows, EXPECTED_WINDOWS));
 
     // Reset values
     for (int a = 0; a < 256; a++)
@@ -1818,7 +1826,7 @@ module dre_tb;
     windows = int'(data);
     if (windows < 17 || windows > 48) begin
       fail($sformatf("WINDOWS reads %0d", windows));
-      windows = SPEC_WINDOWS;
+      windows = EXPECTED_WINDOWS;
     end
     select_windows();
     check_registers("reset values after rst_core_n");
