@@ -512,7 +512,8 @@ module dre_tb;
 
     // The host never raises a request while its own reset is low
     if (rst_cfg_n !== 1'b1)
-      wait (rst_cfg_n === 1'b1);
+      while (rst_cfg_n !== 1'b1)
+        @(rst_core_n or rst_pix_n or rst_cfg_n);
     else if (!immediate)
       cfg_cycle();
     if (reg_ack !== 1'b0) begin
@@ -801,8 +802,12 @@ module dre_tb;
                    core_edges_at(pix_edges) - core_edges_at(last_edge)));
   endtask
 
+  // Under Verilator the expression of every wait, one for each call of a task, is evaluated in
+  // every delta cycle, and this took about 45% of a run. Waits between threads therefore loop on
+  // one of three shared event lists: pixels, the run's own flags and the resets.
   task automatic wait_pixel(input int serial, input int position);
-    wait (pixel_frame > serial || (pixel_frame == serial && pixel_position >= position));
+    while (!(pixel_frame > serial || (pixel_frame == serial && pixel_position >= position)))
+      @(pixel_frame or pixel_position);
   endtask
 
   // Resets
@@ -966,11 +971,22 @@ module dre_tb;
   // Cross-thread steps of a run
   bit          frame_gate = 1'b0;
   int          host_step = 0;
+  bit          race_frames_sent = 1'b0;
   bit          traffic_on = 1'b0;
   bit          restart_frame = 1'b0;
   logic [31:0] origin_shadow [64];
   logic [31:0] grad_expected;
   int          outcomes [4][4];
+
+  task automatic wait_step(input int step);
+    while (host_step != step)
+      @(host_step or frame_gate or race_frames_sent);
+  endtask
+
+  task automatic wait_gate();
+    while (!frame_gate)
+      @(host_step or frame_gate or race_frames_sent);
+  endtask
 
   function automatic string reset_name(int kind);
     case (kind)
@@ -1173,7 +1189,7 @@ module dre_tb;
     fork
       begin
         send_frame(IMAGE_WORK1, 0, 49999);
-        wait (frame_gate);
+        wait_gate();
         expect_frame(1, IMAGE_CORNER);
         send_frame(IMAGE_CORNER);
       end
@@ -1313,7 +1329,7 @@ module dre_tb;
     fork
       begin
         send_frame(IMAGE_CLIP, 0, 39999);
-        wait (frame_gate);
+        wait_gate();
         expect_frame(4, IMAGE_CLIP);
         send_frame(IMAGE_CLIP);
       end
@@ -1613,7 +1629,8 @@ module dre_tb;
         stream_done = 1'b1;
       end
       begin
-        wait (rst_core_n === 1'b0 || rst_pix_n === 1'b0);
+        while (rst_core_n !== 1'b0 && rst_pix_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         reset_offset = $realtime - write_time;
         cycle = core_edges - write_edges;
       end
@@ -1777,7 +1794,8 @@ module dre_tb;
     fork
       pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
       begin
-        wait (rst_cfg_n === 1'b0);
+        while (rst_cfg_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         while (rst_cfg_n === 1'b0) begin
           @(posedge clk_cfg or posedge rst_cfg_n);
           if (rst_cfg_n === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
@@ -1810,7 +1828,8 @@ module dre_tb;
     fork
       pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
       begin
-        wait (rst_core_n === 1'b0);
+        while (rst_core_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         #20;
         armed = 1'b1;
       end
@@ -1945,7 +1964,7 @@ module dre_tb;
         send_frame(IMAGE_WORK0, 0, 39999);
         expect_frame(2, IMAGE_WORK1);
         send_frame(IMAGE_WORK1);
-        wait (frame_gate);
+        wait_gate();
         send_frame(IMAGE_LATTICE, 0, 4999);
         host_step = 1;
       end
@@ -1964,7 +1983,7 @@ module dre_tb;
         repeat (3) pix_cycle();
         reg_write_word(ADDR_CTRL, 32'h0);
         frame_gate = 1'b1;
-        wait (host_step == 1);
+        wait_step(1);
         #3000;
         reg_check(ADDR_FRAME_COUNT, 2, "frames started, none while disabled");
         reg_check(ADDR_FRAME_ABORT, 1, "frames aborted");
@@ -2023,7 +2042,7 @@ module dre_tb;
         check_status_bit(STATUS_LINE_ERROR, 1'b0, "four clean frames");
         apply_settings(SET_BADMATRIX);
         await_load(6);
-        wait (host_step == 1);
+        wait_step(1);
         #3000;
         check_status_bit(STATUS_LINE_ERROR, 1'b1, "pixels past the end of frame 6");
       end
@@ -2102,11 +2121,11 @@ module dre_tb;
       begin
         send_frame(IMAGE_LATTICE, 0, 78 * 256 - 1);
         send_frame(IMAGE_LATTICE, 0, 4095, FAULT_NO_SOL, 10 * 256);
-        wait (host_step == 1);
+        wait_step(1);
         send_frame(IMAGE_LATTICE, 0, 5999, FAULT_EXTRA_SOL, 12 * 256 + 100);
-        wait (host_step == 2);
+        wait_step(2);
         send_frame(IMAGE_LATTICE, 0, 599, FAULT_NO_SOL, 0);
-        wait (host_step == 3);
+        wait_step(3);
         expect_frame(5, IMAGE_LATTICE);
         send_frame(IMAGE_LATTICE, 0, PIXELS - 1, FAULT_NONE, -1, 10);
         send_frame(IMAGE_LATTICE, 0, 99, FAULT_EXTRA_SOL, 3);
@@ -2152,7 +2171,7 @@ module dre_tb;
         // APPLY written during frame 5 stays pending
         wait_pixel(5, 20000);
         apply_settings(SET_EDGE);
-        wait (host_step == 4);
+        wait_step(4);
         #3000;
         reg_check(ADDR_FRAME_COUNT, 6, "frames started");
         reg_check(ADDR_FRAME_ABORT, 5, "frame aborted before its load point");
@@ -2449,7 +2468,6 @@ module dre_tb;
   longint race_cfg_edges = 0;
   longint race_last_pop;
   longint handover_seen [int];
-  bit     race_frames_sent = 1'b0;
   int     race_frame = 0;
 
   always @(posedge clk_cfg)
@@ -2712,7 +2730,8 @@ module dre_tb;
       if (i == 13) begin
         // The last trial on this bank waits for the next frame's last pixel, so that the bank
         // completes while the lane is busy
-        wait (race_frames_sent);
+        while (!race_frames_sent)
+          @(host_step or frame_gate or race_frames_sent);
         apply_settings(SET_SHIFT7);
         earliest = handover_core_edges + 20;
       end
@@ -2743,11 +2762,11 @@ module dre_tb;
         expect_frame(3, IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
         host_step = 1;
-        wait (host_step == 2);
+        wait_step(2);
         send_frame(IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
         race_frames_sent = 1'b1;
-        wait (host_step == 3);
+        wait_step(3);
         send_frame(IMAGE_CORNER);
         host_step = 4;
       end
@@ -2762,7 +2781,7 @@ module dre_tb;
 
         // Frames of a few pixels into bank 1 while frame 3 is fitted from bank 0. Each APPLY
         // trial frame is ended by the next one's pix_sof in the middle of row 0.
-        wait (host_step == 1);
+        wait_step(1);
         #5000;
         race_frame = 3;
         reg_read_word(ADDR_FRAME_ABORT, data);
@@ -2810,7 +2829,7 @@ module dre_tb;
         race_verdict(RACE_GAP_READ, RACE_GAP_CLEAR, 0, "the new measurement is kept");
 
         // The APPLY writes last, into bank 1 while the corner frame is fitted from bank 0
-        wait (host_step == 4);
+        wait_step(4);
         #5000;
         race_frame += 3;
         for (int i = 0; i < RACE_TRIALS; i++)
