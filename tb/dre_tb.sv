@@ -205,6 +205,7 @@ module dre_tb;
   int          records_accepted = 0;
   int          records_checked = 0;
   int          fitted_records = 0;
+  bit [63:0]   windows_returned [int];
 
   int          ready_mode = READY_LOW;
   int          ready_percent = 50;
@@ -710,7 +711,9 @@ module dre_tb;
       first_record_edge[frame.number] = core_edges;
     expected = records[frame.image][set][expected_index];
     expected[4] = frame.number[0];
-    if (got !== expected)
+    if (got === expected)
+      windows_returned[frame.number][got[63:58]] = 1'b1;
+    else
       fail($sformatf("frame %0d (%s.%s) record %0d: got %h (%s), expected %h (%s)",
                      frame.number, image_names[frame.image], settings_names[set], expected_index,
                      got, describe(got), expected, describe(expected)));
@@ -1021,6 +1024,8 @@ module dre_tb;
     logic [31:0] disk_cycles;
     logic [31:0] pass_gap;
     logic [31:0] skipped;
+    int          returned;
+    bit          every;
     deadline_ns = 4.0e6;
     for (int f = 0; f < 3; f++)
       load_image(IMAGE_WORK0 + f);
@@ -1054,6 +1059,20 @@ module dre_tb;
     $display("FIGURE disk_cycles %0d", disk_cycles);
     $display("FIGURE pass_gap_cycles %0d", pass_gap);
     $display("FIGURE dropped_frames %0d", skipped);
+
+    // Windows whose record matched the model in each of the three frames
+    returned = 0;
+    for (int w = 0; w < 64; w++) begin
+      every = 1'b1;
+      for (int f = 1; f <= 3; f++)
+        every &= windows_returned.exists(f) && windows_returned[f][w];
+      returned += int'(every);
+    end
+    $display("FIGURE windows %0d", returned);
+    if (returned != windows)
+      fail($sformatf("%0d of the %0d windows returned a record in every frame", returned, windows));
+    if (skipped != 0)
+      fail($sformatf("FRAME_SKIP is %0d at full frame rate", skipped));
     if (fitted_records > 0 && disk_cycles < 6 * 256)
       fail($sformatf("DISK_CYCLES_MAX %0d is shorter than six passes", disk_cycles));
     if (disk_cycles > 2112)
