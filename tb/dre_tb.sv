@@ -24,7 +24,7 @@ module dre_tb;
   localparam int IMAGE_LATTICE = 7;
   localparam int IMAGE_RIM = 8;
 
-  localparam int SETTINGS = 14;
+  localparam int SETTINGS = 15;
   localparam int SET_WORK = 0;
   localparam int SET_WORK_B = 1;
   localparam int SET_EDGE = 2;
@@ -39,13 +39,14 @@ module dre_tb;
   localparam int SET_SHIFT1 = 11;
   localparam int SET_SHIFT6 = 12;
   localparam int SET_SHIFT7 = 13;
+  localparam int SET_EXACT = 14;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
                                   "lattice", "rim"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
                                        "badmatrix", "clampme", "wide", "narrow", "shift0", "shift1",
-                                       "shift6", "shift7"};
+                                       "shift6", "shift7", "exact"};
 
   localparam int PIXELS = 65536;
   localparam int CLOSING_STEPS = 257;
@@ -2107,6 +2108,8 @@ module dre_tb;
         send_frame(IMAGE_WORK2);
         expect_frame(5, IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
+        expect_frame(6, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
       end
       begin
         await_load(1);
@@ -2124,6 +2127,11 @@ module dre_tb;
         wait_pixel(4, 30000);
         apply_settings(SET_NARROW);
         await_load(5);
+
+        // A matrix whose inverse divides without remainder
+        wait_pixel(5, 30000);
+        apply_settings(SET_EXACT);
+        await_load(6);
       end
     join
     drain();
