@@ -1122,6 +1122,18 @@ module dre_tb;
           reg_check(a, pattern & writable_mask(a), "pattern");
       end
     end
+
+    // Zeros, then ones, to every other address but APPLY leave the pattern as it was
+    for (int fill = 0; fill < 2; fill++) begin
+      for (int a = 0; a < 256; a++)
+        if (writable_mask(a) == 0 && a != ADDR_APPLY)
+          reg_write_word(a, {32{fill[0]}});
+      for (int a = 0; a < 256; a++) begin
+        pattern = ~(32'hA5C3_5A3C ^ {4{8'(a)}});
+        if (writable_mask(a) != 0)
+          reg_check(a, pattern & writable_mask(a), "pattern after writes to other addresses");
+      end
+    end
     reg_write_word(ADDR_CTRL, 32'h0);
 
     // APPLY, LOCKED_WRITE and W1C
