@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Module under test and the WINDOWS value it must read back (dre32 and 32 at level dre32)
+`ifndef BENCH_DUT
+  `define BENCH_DUT dre
+`endif
+`ifndef BENCH_WINDOWS
+  `define BENCH_WINDOWS 17
+`endif
+
 module dre_tb;
 
   // Cases
@@ -16,7 +24,7 @@ module dre_tb;
   localparam int IMAGE_LATTICE = 7;
   localparam int IMAGE_RIM = 8;
 
-  localparam int SETTINGS = 14;
+  localparam int SETTINGS = 15;
   localparam int SET_WORK = 0;
   localparam int SET_WORK_B = 1;
   localparam int SET_EDGE = 2;
@@ -31,13 +39,14 @@ module dre_tb;
   localparam int SET_SHIFT1 = 11;
   localparam int SET_SHIFT6 = 12;
   localparam int SET_SHIFT7 = 13;
+  localparam int SET_EXACT = 14;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
                                   "lattice", "rim"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
                                        "badmatrix", "clampme", "wide", "narrow", "shift0", "shift1",
-                                       "shift6", "shift7"};
+                                       "shift6", "shift7", "exact"};
 
   localparam int PIXELS = 65536;
   localparam int CLOSING_STEPS = 257;
@@ -67,7 +76,7 @@ module dre_tb;
   localparam logic [7:0] ADDR_SETTINGS_LAST = 8'h6F;
 
   localparam logic [31:0] ID_VALUE = 32'h44524531;
-  localparam int SPEC_WINDOWS = 17;
+  localparam int EXPECTED_WINDOWS = `BENCH_WINDOWS;
 
   localparam int STATUS_FIFO_OVERFLOW = 0;
   localparam int STATUS_LINE_ERROR = 1;
@@ -119,7 +128,7 @@ module dre_tb;
   logic [9:0]  scan_in = 10'h0;
   logic [9:0]  scan_out;
 
-  dre dut (
+  `BENCH_DUT dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_pix    (clk_pix),
@@ -175,7 +184,7 @@ module dre_tb;
   // Bench state
   string       test_name;
   int          errors = 0;
-  int          windows = SPEC_WINDOWS;
+  int          windows = EXPECTED_WINDOWS;
   realtime     deadline_ns = 6.0e6;
 
   logic [11:0] images [IMAGES][PIXELS];
@@ -197,6 +206,7 @@ module dre_tb;
   int          records_accepted = 0;
   int          records_checked = 0;
   int          fitted_records = 0;
+  bit [63:0]   windows_returned [int];
 
   int          ready_mode = READY_LOW;
   int          ready_percent = 50;
@@ -504,7 +514,8 @@ module dre_tb;
 
     // The host never raises a request while its own reset is low
     if (rst_cfg_n !== 1'b1)
-      wait (rst_cfg_n === 1'b1);
+      while (rst_cfg_n !== 1'b1)
+        @(rst_core_n or rst_pix_n or rst_cfg_n);
     else if (!immediate)
       cfg_cycle();
     if (reg_ack !== 1'b0) begin
@@ -701,7 +712,9 @@ module dre_tb;
       first_record_edge[frame.number] = core_edges;
     expected = records[frame.image][set][expected_index];
     expected[4] = frame.number[0];
-    if (got !== expected)
+    if (got === expected)
+      windows_returned[frame.number][got[63:58]] = 1'b1;
+    else
       fail($sformatf("frame %0d (%s.%s) record %0d: got %h (%s), expected %h (%s)",
                      frame.number, image_names[frame.image], settings_names[set], expected_index,
                      got, describe(got), expected, describe(expected)));
@@ -793,8 +806,12 @@ module dre_tb;
                    core_edges_at(pix_edges) - core_edges_at(last_edge)));
   endtask
 
+  // Under Verilator the expression of every wait, one for each call of a task, is evaluated in
+  // every delta cycle, and this took about 45% of a run. Waits between threads therefore loop on
+  // one of three shared event lists: pixels, the run's own flags and the resets.
   task automatic wait_pixel(input int serial, input int position);
-    wait (pixel_frame > serial || (pixel_frame == serial && pixel_position >= position));
+    while (!(pixel_frame > serial || (pixel_frame == serial && pixel_position >= position)))
+      @(pixel_frame or pixel_position);
   endtask
 
   // Resets
@@ -915,7 +932,7 @@ module dre_tb;
     windows = int'(data);
     if (windows < 17 || windows > 48) begin
       fail($sformatf("WINDOWS reads %0d", windows));
-      windows = SPEC_WINDOWS;
+      windows = EXPECTED_WINDOWS;
     end
     select_windows();
   endtask
@@ -958,11 +975,22 @@ module dre_tb;
   // Cross-thread steps of a run
   bit          frame_gate = 1'b0;
   int          host_step = 0;
+  bit          race_frames_sent = 1'b0;
   bit          traffic_on = 1'b0;
   bit          restart_frame = 1'b0;
   logic [31:0] origin_shadow [64];
   logic [31:0] grad_expected;
   int          outcomes [4][4];
+
+  task automatic wait_step(input int step);
+    while (host_step != step)
+      @(host_step or frame_gate or race_frames_sent);
+  endtask
+
+  task automatic wait_gate();
+    while (!frame_gate)
+      @(host_step or frame_gate or race_frames_sent);
+  endtask
 
   function automatic string reset_name(int kind);
     case (kind)
@@ -997,6 +1025,8 @@ module dre_tb;
     logic [31:0] disk_cycles;
     logic [31:0] pass_gap;
     logic [31:0] skipped;
+    int          returned;
+    bit          every;
     deadline_ns = 4.0e6;
     for (int f = 0; f < 3; f++)
       load_image(IMAGE_WORK0 + f);
@@ -1030,6 +1060,20 @@ module dre_tb;
     $display("FIGURE disk_cycles %0d", disk_cycles);
     $display("FIGURE pass_gap_cycles %0d", pass_gap);
     $display("FIGURE dropped_frames %0d", skipped);
+
+    // Windows whose record matched the model in each of the three frames
+    returned = 0;
+    for (int w = 0; w < 64; w++) begin
+      every = 1'b1;
+      for (int f = 1; f <= 3; f++)
+        every &= windows_returned.exists(f) && windows_returned[f][w];
+      returned += int'(every);
+    end
+    $display("FIGURE windows %0d", returned);
+    if (returned != windows)
+      fail($sformatf("%0d of the %0d windows returned a record in every frame", returned, windows));
+    if (skipped != 0)
+      fail($sformatf("FRAME_SKIP is %0d at full frame rate", skipped));
     if (fitted_records > 0 && disk_cycles < 6 * 256)
       fail($sformatf("DISK_CYCLES_MAX %0d is shorter than six passes", disk_cycles));
     if (disk_cycles > 2112)
@@ -1047,8 +1091,8 @@ module dre_tb;
     logic [31:0] data;
     deadline_ns = 3.0e6;
     load_image(IMAGE_WORK0);
-    if (windows != SPEC_WINDOWS)
-      fail($sformatf("WINDOWS is %0d, the specification fixes %0d", windows, SPEC_WINDOWS));
+    if (windows != EXPECTED_WINDOWS)
+      fail($sformatf("WINDOWS is %0d, expected %0d", windows, EXPECTED_WINDOWS));
 
     // Reset values
     for (int a = 0; a < 256; a++)
@@ -1076,6 +1120,18 @@ module dre_tb;
         pattern = (32'hA5C3_5A3C ^ {4{8'(a)}}) ^ {32{polarity[0]}};
         if (writable_mask(a) != 0)
           reg_check(a, pattern & writable_mask(a), "pattern");
+      end
+    end
+
+    // Zeros, then ones, to every other address but APPLY leave the pattern as it was
+    for (int fill = 0; fill < 2; fill++) begin
+      for (int a = 0; a < 256; a++)
+        if (writable_mask(a) == 0 && a != ADDR_APPLY)
+          reg_write_word(a, {32{fill[0]}});
+      for (int a = 0; a < 256; a++) begin
+        pattern = ~(32'hA5C3_5A3C ^ {4{8'(a)}});
+        if (writable_mask(a) != 0)
+          reg_check(a, pattern & writable_mask(a), "pattern after writes to other addresses");
       end
     end
     reg_write_word(ADDR_CTRL, 32'h0);
@@ -1165,7 +1221,7 @@ module dre_tb;
     fork
       begin
         send_frame(IMAGE_WORK1, 0, 49999);
-        wait (frame_gate);
+        wait_gate();
         expect_frame(1, IMAGE_CORNER);
         send_frame(IMAGE_CORNER);
       end
@@ -1305,7 +1361,7 @@ module dre_tb;
     fork
       begin
         send_frame(IMAGE_CLIP, 0, 39999);
-        wait (frame_gate);
+        wait_gate();
         expect_frame(4, IMAGE_CLIP);
         send_frame(IMAGE_CLIP);
       end
@@ -1605,7 +1661,8 @@ module dre_tb;
         stream_done = 1'b1;
       end
       begin
-        wait (rst_core_n === 1'b0 || rst_pix_n === 1'b0);
+        while (rst_core_n !== 1'b0 && rst_pix_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         reset_offset = $realtime - write_time;
         cycle = core_edges - write_edges;
       end
@@ -1769,7 +1826,8 @@ module dre_tb;
     fork
       pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
       begin
-        wait (rst_cfg_n === 1'b0);
+        while (rst_cfg_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         while (rst_cfg_n === 1'b0) begin
           @(posedge clk_cfg or posedge rst_cfg_n);
           if (rst_cfg_n === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
@@ -1802,7 +1860,8 @@ module dre_tb;
     fork
       pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_PS);
       begin
-        wait (rst_core_n === 1'b0);
+        while (rst_core_n !== 1'b0)
+          @(rst_core_n or rst_pix_n or rst_cfg_n);
         #20;
         armed = 1'b1;
       end
@@ -1818,7 +1877,7 @@ module dre_tb;
     windows = int'(data);
     if (windows < 17 || windows > 48) begin
       fail($sformatf("WINDOWS reads %0d", windows));
-      windows = SPEC_WINDOWS;
+      windows = EXPECTED_WINDOWS;
     end
     select_windows();
     check_registers("reset values after rst_core_n");
@@ -1937,7 +1996,7 @@ module dre_tb;
         send_frame(IMAGE_WORK0, 0, 39999);
         expect_frame(2, IMAGE_WORK1);
         send_frame(IMAGE_WORK1);
-        wait (frame_gate);
+        wait_gate();
         send_frame(IMAGE_LATTICE, 0, 4999);
         host_step = 1;
       end
@@ -1956,7 +2015,7 @@ module dre_tb;
         repeat (3) pix_cycle();
         reg_write_word(ADDR_CTRL, 32'h0);
         frame_gate = 1'b1;
-        wait (host_step == 1);
+        wait_step(1);
         #3000;
         reg_check(ADDR_FRAME_COUNT, 2, "frames started, none while disabled");
         reg_check(ADDR_FRAME_ABORT, 1, "frames aborted");
@@ -2015,7 +2074,7 @@ module dre_tb;
         check_status_bit(STATUS_LINE_ERROR, 1'b0, "four clean frames");
         apply_settings(SET_BADMATRIX);
         await_load(6);
-        wait (host_step == 1);
+        wait_step(1);
         #3000;
         check_status_bit(STATUS_LINE_ERROR, 1'b1, "pixels past the end of frame 6");
       end
@@ -2061,6 +2120,8 @@ module dre_tb;
         send_frame(IMAGE_WORK2);
         expect_frame(5, IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
+        expect_frame(6, IMAGE_WORK1);
+        send_frame(IMAGE_WORK1);
       end
       begin
         await_load(1);
@@ -2078,6 +2139,11 @@ module dre_tb;
         wait_pixel(4, 30000);
         apply_settings(SET_NARROW);
         await_load(5);
+
+        // A matrix whose inverse divides without remainder
+        wait_pixel(5, 30000);
+        apply_settings(SET_EXACT);
+        await_load(6);
       end
     join
     drain();
@@ -2094,11 +2160,11 @@ module dre_tb;
       begin
         send_frame(IMAGE_LATTICE, 0, 78 * 256 - 1);
         send_frame(IMAGE_LATTICE, 0, 4095, FAULT_NO_SOL, 10 * 256);
-        wait (host_step == 1);
+        wait_step(1);
         send_frame(IMAGE_LATTICE, 0, 5999, FAULT_EXTRA_SOL, 12 * 256 + 100);
-        wait (host_step == 2);
+        wait_step(2);
         send_frame(IMAGE_LATTICE, 0, 599, FAULT_NO_SOL, 0);
-        wait (host_step == 3);
+        wait_step(3);
         expect_frame(5, IMAGE_LATTICE);
         send_frame(IMAGE_LATTICE, 0, PIXELS - 1, FAULT_NONE, -1, 10);
         send_frame(IMAGE_LATTICE, 0, 99, FAULT_EXTRA_SOL, 3);
@@ -2144,7 +2210,7 @@ module dre_tb;
         // APPLY written during frame 5 stays pending
         wait_pixel(5, 20000);
         apply_settings(SET_EDGE);
-        wait (host_step == 4);
+        wait_step(4);
         #3000;
         reg_check(ADDR_FRAME_COUNT, 6, "frames started");
         reg_check(ADDR_FRAME_ABORT, 5, "frame aborted before its load point");
@@ -2441,7 +2507,6 @@ module dre_tb;
   longint race_cfg_edges = 0;
   longint race_last_pop;
   longint handover_seen [int];
-  bit     race_frames_sent = 1'b0;
   int     race_frame = 0;
 
   always @(posedge clk_cfg)
@@ -2704,7 +2769,8 @@ module dre_tb;
       if (i == 13) begin
         // The last trial on this bank waits for the next frame's last pixel, so that the bank
         // completes while the lane is busy
-        wait (race_frames_sent);
+        while (!race_frames_sent)
+          @(host_step or frame_gate or race_frames_sent);
         apply_settings(SET_SHIFT7);
         earliest = handover_core_edges + 20;
       end
@@ -2735,11 +2801,11 @@ module dre_tb;
         expect_frame(3, IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
         host_step = 1;
-        wait (host_step == 2);
+        wait_step(2);
         send_frame(IMAGE_WORK0);
         send_frame(IMAGE_WORK0);
         race_frames_sent = 1'b1;
-        wait (host_step == 3);
+        wait_step(3);
         send_frame(IMAGE_CORNER);
         host_step = 4;
       end
@@ -2754,7 +2820,7 @@ module dre_tb;
 
         // Frames of a few pixels into bank 1 while frame 3 is fitted from bank 0. Each APPLY
         // trial frame is ended by the next one's pix_sof in the middle of row 0.
-        wait (host_step == 1);
+        wait_step(1);
         #5000;
         race_frame = 3;
         reg_read_word(ADDR_FRAME_ABORT, data);
@@ -2802,7 +2868,7 @@ module dre_tb;
         race_verdict(RACE_GAP_READ, RACE_GAP_CLEAR, 0, "the new measurement is kept");
 
         // The APPLY writes last, into bank 1 while the corner frame is fitted from bank 0
-        wait (host_step == 4);
+        wait_step(4);
         #5000;
         race_frame += 3;
         for (int i = 0; i < RACE_TRIALS; i++)
