@@ -4,7 +4,7 @@ foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design dre
+link_design $::env(CHECK_TOP)
 read_spef $::env(CHECK_SPEF)
 read_sdc $::env(CHECK_SDC)
 

@@ -36,8 +36,8 @@ def run_session(args, sdc, corner, work):
     libraries = args.slow_libs if corner == "slow" else args.fast_libs
     environment = dict(os.environ, TMPDIR="/tmp",
                        CHECK_LIBS=" ".join(os.path.abspath(path) for path in libraries),
-                       CHECK_NETLIST=os.path.abspath(os.path.join(args.views, "dre.v")),
-                       CHECK_SPEF=os.path.abspath(os.path.join(args.views, f"dre_{corner}.spef")),
+                       CHECK_TOP=args.design, CHECK_NETLIST=os.path.abspath(os.path.join(args.views, f"{args.design}.v")),
+                       CHECK_SPEF=os.path.abspath(os.path.join(args.views, f"{args.design}_{corner}.spef")),
                        CHECK_SDC=os.path.abspath(sdc), CHECK_READ_BACK=os.path.abspath(read_back),
                        CHECK_REFERENCE_PINS=" ".join("{" + pin + "}" for pin in sorted(set(references.values()))))
     log_path = os.path.join(work, "sta.log")
@@ -178,7 +178,7 @@ def print_rows(rows):
 # reason left out, and a line that the timer warns about
 
 def selftest(args, report):
-    source = os.path.join(args.views, "dre_func.sdc")
+    source = os.path.join(args.views, f"{args.design}_func.sdc")
     lines = open(source).read().splitlines(keepends=True)
     removed = [line for line in lines if not line.startswith("set_case_analysis 0 [get_ports {test_mode}]")]
     if len(removed) != len(lines) - 1:
@@ -200,7 +200,7 @@ def selftest(args, report):
     for number, (name, text) in enumerate(cases):
         work = os.path.join(args.work, f"selftest_{number}")
         os.makedirs(work, exist_ok=True)
-        bad = os.path.join(work, "dre_func.sdc")
+        bad = os.path.join(work, f"{args.design}_func.sdc")
         with open(bad, "w") as file:
             file.writelines(text)
         rows, failures = check_one(args, report, "func", "slow", bad, work)
@@ -219,6 +219,7 @@ def selftest(args, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--design", default="dre", help="top module, which names the view files")
     parser.add_argument("--record", required=True, help="folder of the sign-off run whose figures are the record")
     parser.add_argument("--func-source", required=True, help="the block's own functional constraints")
     parser.add_argument("--shift-source", required=True, help="the block's own shift constraints")
@@ -230,9 +231,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        needed = [TCL, os.path.join(args.views, "dre.v"), os.path.join(args.record, "report.json")]
-        needed += [os.path.join(args.views, f"dre_{mode}.sdc") for mode in MODES]
-        needed += [os.path.join(args.views, f"dre_{corner}.spef") for corner in CORNERS]
+        needed = [TCL, os.path.join(args.views, f"{args.design}.v"), os.path.join(args.record, "report.json")]
+        needed += [os.path.join(args.views, f"{args.design}_{mode}.sdc") for mode in MODES]
+        needed += [os.path.join(args.views, f"{args.design}_{corner}.spef") for corner in CORNERS]
         needed += args.slow_libs + args.fast_libs + [args.func_source, args.shift_source]
         for path in needed:
             if not os.path.isfile(path):
@@ -245,7 +246,7 @@ def main():
         for mode in MODES:
             for corner in CORNERS:
                 work = os.path.join(args.work, f"{mode}_{corner}")
-                sdc = os.path.join(args.views, f"dre_{mode}.sdc")
+                sdc = os.path.join(args.views, f"{args.design}_{mode}.sdc")
                 more_rows, more_failures = check_one(args, report, mode, corner, sdc, work)
                 rows += more_rows
                 failures += more_failures

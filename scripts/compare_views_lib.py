@@ -135,20 +135,20 @@ def zero_delays(clocks, directions):
     return lines
 
 
-def wrapper(netlist, path):
+def wrapper(netlist, design, path):
     """A top that holds the model as one instance, with the block's own ports."""
     with open(netlist) as file:
         text = file.read(400000)
-    match = re.search(r"module dre \((.*?)\);", text, re.S)
+    match = re.search(rf"module {re.escape(design)} \((.*?)\);", text, re.S)
     if not match:
-        raise CheckError(f"{netlist}: no module dre")
+        raise CheckError(f"{netlist}: no module {design}")
     ports = [port.strip() for port in match.group(1).split(",")]
     declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", text, re.M)
     if {name for _, _, name in declarations} != set(ports):
         raise CheckError(f"{netlist}: port declarations do not match the port list")
-    lines = [f"module dre_model_top ({', '.join(ports)});"]
+    lines = [f"module {design}_model_top ({', '.join(ports)});"]
     lines += [f" {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
-    lines.append(f" dre u_model ({', '.join(f'.{port}({port})' for port in ports)});")
+    lines.append(f" {design} u_model ({', '.join(f'.{port}({port})' for port in ports)});")
     lines.append("endmodule")
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -218,13 +218,13 @@ def compare_corner(args, mode, corner, model_lib, lines, clocks, clock_periods, 
     with open(block_model_sdc, "w") as file:
         file.write("\n".join([line for line in kept if not EXCEPTION.match(line)] + delays) + "\n")
     top = os.path.join(work, "model_top.v")
-    wrapper(os.path.join(args.views, "dre.v"), top)
+    netlist = os.path.join(args.views, f"{args.design}.v")
+    spef = os.path.join(args.views, f"{args.design}_{corner}.spef")
+    wrapper(netlist, args.design, top)
     libraries = args.slow_libs if corner == "slow" else args.fast_libs
-    model = run_side(args, "model", [libraries[0], model_lib], top, "dre_model_top", None, model_sdc, work)
-    block = run_side(args, "block", libraries, os.path.join(args.views, "dre.v"), "dre",
-                     os.path.join(args.views, f"dre_{corner}.spef"), block_sdc, work)
-    block_model = run_side(args, "block_model_exceptions", libraries, os.path.join(args.views, "dre.v"), "dre",
-                           os.path.join(args.views, f"dre_{corner}.spef"), block_model_sdc, work)
+    model = run_side(args, "model", [libraries[0], model_lib], top, f"{args.design}_model_top", None, model_sdc, work)
+    block = run_side(args, "block", libraries, netlist, args.design, spef, block_sdc, work)
+    block_model = run_side(args, "block_model_exceptions", libraries, netlist, args.design, spef, block_model_sdc, work)
     model_figures = figures(model, clocks, clock_periods)
     block_figures = figures(block, clocks, clock_periods)
     block_model_figures = figures(block_model, clocks, clock_periods)
@@ -288,14 +288,15 @@ def print_summary(groups):
 
 
 def model_file(args, mode, corner):
-    name = f"dre_{corner}.lib" if mode == "func" else f"dre_{mode}_{corner}.lib"
+    name = f"{args.design}_{corner}.lib" if mode == "func" else f"{args.design}_{mode}_{corner}.lib"
     return os.path.join(args.models or args.views, name)
 
 
 def load(args, mode):
-    sdc = os.path.join(args.views, f"dre_{mode}.sdc")
-    for path in [TCL, sdc, args.limits, os.path.join(args.views, "dre.v")] + args.slow_libs + args.fast_libs + \
-            [os.path.join(args.views, f"dre_{corner}.spef") for corner in CORNERS] + \
+    sdc = os.path.join(args.views, f"{args.design}_{mode}.sdc")
+    netlist = os.path.join(args.views, f"{args.design}.v")
+    for path in [TCL, sdc, args.limits, netlist] + args.slow_libs + args.fast_libs + \
+            [os.path.join(args.views, f"{args.design}_{corner}.spef") for corner in CORNERS] + \
             [model_file(args, mode, corner) for corner in CORNERS]:
         if not os.path.isfile(path):
             raise CheckError(f"no file {path}")
@@ -306,7 +307,7 @@ def load(args, mode):
     if not clocks or set(clocks.values()) - set(clock_periods):
         raise CheckError(f"{sdc}: no port budgets on the ports of the limits ({' '.join(patterns)}), "
                          f"or a clock without a period")
-    with open(os.path.join(args.views, "dre.v")) as file:
+    with open(netlist) as file:
         head = file.read(400000)
     directions = {}
     for direction, _, name in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", head, re.M):
@@ -318,6 +319,7 @@ def load(args, mode):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--design", default="dre", help="top module, which names the view files and the model's cell")
     parser.add_argument("--limits", required=True, help="the specification's limits, for the ports' driver and load")
     parser.add_argument("--slow-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")
     parser.add_argument("--fast-libs", nargs="+", required=True, help="the kit's Liberty, standard cells first")

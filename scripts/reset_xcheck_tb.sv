@@ -31,7 +31,8 @@ module reset_xcheck_tb;
   wire         reg_ack;
   wire  [9:0]  scan_out;
 
-  dre dut (
+  // The top is named in a file that the check writes
+  `RESET_XCHECK_TOP dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_pix    (clk_pix),

@@ -16,7 +16,8 @@ module scan_shift_tb;
   wire         reg_ack;
   logic [MAX_LENGTH-1:0] flop_bits [CHAINS];
 
-  dre dut (
+  // The generated map names the layout's top
+  `SCAN_SHIFT_TOP dut (
     .clk_core   (clk_core),
     .rst_core_n (SHIFT_RST_CORE_N),
     .clk_pix    (clk_pix),
