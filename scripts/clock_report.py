@@ -21,8 +21,28 @@ class CheckError(Exception):
 
 # Planned offsets from the schedule's own table
 
-def read_schedule(path):
+def section_lines(path, title):
+    """The lines under the heading title, up to the next heading of the same or a higher level."""
     lines = open(path).read().splitlines()
+    underline = re.compile(r"^([=\-~^\"'`#*+:.])\1+\s*$")
+    headings = [(number, lines[number + 1][0]) for number in range(len(lines) - 1)
+                if lines[number].strip() and not underline.match(lines[number])
+                and underline.match(lines[number + 1]) and len(lines[number + 1].rstrip()) >= len(lines[number].rstrip())]
+    levels = []
+    for _, mark in headings:
+        if mark not in levels:
+            levels.append(mark)
+    found = [(number, mark) for number, mark in headings if lines[number].strip() == title]
+    if len(found) != 1:
+        raise CheckError(f"{path}: {len(found)} sections titled '{title}', expected one")
+    start, mark = found[0]
+    end = next((number for number, other in headings
+                if number > start and levels.index(other) <= levels.index(mark)), len(lines))
+    return lines[start + 2:end]
+
+
+def read_schedule(path, section=None):
+    lines = section_lines(path, section) if section else open(path).read().splitlines()
     border = re.compile(r"^=+( +=+)+\s*$")
     index = 0
     while index < len(lines):
@@ -60,7 +80,8 @@ def read_schedule(path):
                 groups[row[columns["Group"]]] = offsets
             return groups
         index = ends[1] + 1
-    raise CheckError(f"{path}: no table with the columns Group, Offset at slow and Offset at fast")
+    where = f"{path}, section '{section}'" if section else path
+    raise CheckError(f"{where}: no table with the columns Group, Offset at slow and Offset at fast")
 
 
 # Parasitics: the sign-off run's per-corner extraction when it is newer than the netlist, else the flow's
@@ -83,7 +104,7 @@ def pick_parasitics(directory, fallback, netlist):
 
 
 def run_timer(args, parasitics, dump):
-    environment = dict(os.environ, TMPDIR="/tmp", CLOCK_NETLIST=os.path.abspath(args.netlist),
+    environment = dict(os.environ, TMPDIR="/tmp", CLOCK_TOP=args.design, CLOCK_NETLIST=os.path.abspath(args.netlist),
                        CLOCK_SPEF_SLOW=os.path.abspath(parasitics["slow"]),
                        CLOCK_SPEF_FAST=os.path.abspath(parasitics["fast"]),
                        CLOCK_SDC=os.path.abspath(args.sdc), CLOCK_DUMP=os.path.abspath(dump))
@@ -204,10 +225,12 @@ def print_report(rows, pin_rows, source):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default="dre", help="top module of the netlist")
     parser.add_argument("--spef", required=True, help="the final stage's extraction")
     parser.add_argument("--parasitics", help="folder of the sign-off run's per-corner extraction")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--schedule", required=True, help="document with the planned offsets")
+    parser.add_argument("--section", help="title of the schedule's section for this design (default: the first table)")
     parser.add_argument("--sta", required=True, help="timer command that runs a Tcl file")
     parser.add_argument("--work", required=True)
     parser.add_argument("--dump", help="arrivals of an earlier run, instead of timing again")
@@ -226,7 +249,7 @@ def main():
         for path in [args.netlist, args.sdc, args.schedule, TCL]:
             if not os.path.isfile(path):
                 raise CheckError(f"no file {path}")
-        offsets = read_schedule(args.schedule)
+        offsets = read_schedule(args.schedule, args.section)
         if "sram_clk" not in offsets:
             raise CheckError(f"{args.schedule}: no sram_clk row")
         for text in args.offset:

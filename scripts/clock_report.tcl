@@ -13,7 +13,7 @@ read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p3
 read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 read_verilog $::env(CLOCK_NETLIST)
-link_design dre
+link_design $::env(CLOCK_TOP)
 read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
 read_spef -corner fast $::env(CLOCK_SPEF_FAST)
 read_sdc $::env(CLOCK_SDC)
