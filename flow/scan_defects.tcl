@@ -83,10 +83,18 @@ puts "bad_length: chain 5 stitched with one flop more"
 # This copy is good, and the list must show the latch at position 101 with the length unchanged.
 set before [flop 8 100]
 set after [flop 8 101]
+# The clock tree can leave its nets dont_touch, which refuses a new pin, so the mark is lifted
+# for the connection and put back.
+proc attach {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
 set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_test]
-[$latch findITerm D] connect [[$before findITerm Q] getNet]
-[$latch findITerm GATE_N] connect [[$before findITerm CLK] getNet]
-[$latch findITerm RESET_B] connect [[$before findITerm RESET_B] getNet]
+attach [$latch findITerm D] [[$before findITerm Q] getNet]
+attach [$latch findITerm GATE_N] [[$before findITerm CLK] getNet]
+attach [$latch findITerm RESET_B] [[$before findITerm RESET_B] getNet]
 set latch_net [odb::dbNet_create $block scan_lockup_test_q]
 [$latch findITerm Q] connect $latch_net
 [$after findITerm SCD] disconnect

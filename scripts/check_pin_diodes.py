@@ -7,6 +7,7 @@ the lowest layer at which the diode joins the pin and the lowest at which any ga
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -170,14 +171,44 @@ def check(def_file, tech_lef, cell_lef):
     return results
 
 
+# Bad copy for the self-test: the diode of one protected input taken off its net
+def selftest(args):
+    results = check(args.def_file, args.tech_lef, args.cell_lef)
+    protected = sorted(row for row in results if row[5] == "protected")
+    if not protected:
+        raise CheckError("self-test needs an input whose diode protects it")
+    pin, _, diodes = protected[0][:3]
+    text = open(args.def_file).read()
+    cut = 0
+    for diode in diodes.split(","):
+        text, count = re.subn(rf"\(\s*{re.escape(diode)}\s+A\s*\)", "", text)
+        cut += count
+    if cut != len(diodes.split(",")):
+        raise CheckError(f"self-test: the diodes of {pin} are not each on one net")
+    os.makedirs(args.selftest, exist_ok=True)
+    bad = os.path.join(args.selftest, "diode_off.def")
+    with open(bad, "w") as out:
+        out.write(text)
+    verdicts = {row[0]: row[5] for row in check(bad, args.tech_lef, args.cell_lef)}
+    caught = verdicts.get(pin) == "no diode on the net"
+    print(f"{'PASS' if caught else 'FAIL'} selftest pin diodes: {diodes} taken off the net of {pin}, "
+          f"which the check finds {verdicts.get(pin, 'missing')}")
+    return 0 if caught else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--selftest", metavar="WORK", help="check a copy with one protected input's diode taken off")
     args = parser.parse_args()
+    if not args.selftest and not args.report:
+        parser.error("--report is needed unless --selftest is given")
     try:
+        if args.selftest:
+            return selftest(args)
         results = check(args.def_file, args.tech_lef, args.cell_lef)
     except (OSError, CheckError, def_wires.ParseError) as error:
         print(f"FAIL pin diodes: {error}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of the ECO layout: share, reach from every flop, kinds, ties and open outputs."""
+"""Spare cells of a layout: share, reach from every flop, kinds, ties and open outputs."""
 
 import argparse
 import re
@@ -88,7 +88,9 @@ def standard_cells(components, cells):
 def check(def_file, reference_def, cell_lef, report):
     cells = read_cells(cell_lef)
     components, nets, terminals = read_def(def_file)
-    reference = standard_cells(read_def(reference_def)[0], cells)
+    # Spares designed in from the first layout count against the layout's own other cells, and
+    # spares of an ECO against the layout that the ECO started from.
+    reference = standard_cells(read_def(reference_def)[0] if reference_def else components, cells)
     faults = []
 
     clusters = defaultdict(list)
@@ -164,7 +166,8 @@ def check(def_file, reference_def, cell_lef, report):
         raise CheckError("the DEF has no flops")
 
     lines = [
-        f"standard cells of the reference {reference}",
+        f"standard cells of the reference {reference}" if reference_def
+        else f"standard cells other than spares {reference}",
         f"spare cells {spares} ({share:.2f}%), tie cells {ties}, clusters {len(clusters)}",
         f"flops {flops}, farthest from a cluster {worst[0]:.1f} um ({worst[1]}, cluster c{worst[2]}), limit {REACH_UM:.0f} um",
     ]
@@ -215,7 +218,8 @@ def selftest(def_file, reference_def, cell_lef, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--reference-def", required=True, help="layout whose standard cells the share counts")
+    parser.add_argument("--reference-def", help="layout before the ECO, whose standard cells the share counts "
+                        "(default: the layout's own cells other than the spares)")
     parser.add_argument("--cell-lef", required=True, nargs="+", help="the cell LEF, then the macros' LEFs")
     parser.add_argument("--report")
     parser.add_argument("--selftest", metavar="WORK")

@@ -7,13 +7,14 @@
   pin_reach_check.py cover --lef dre.lef --pin NAME --out BAD.lef
   pin_reach_check.py strip --def TOP.def --net NAME --out BAD.def
   pin_reach_check.py detach --def TOP.def --net NAME --out BAD.def
+  pin_reach_check.py bare --lef dre.lef --out BAD.lef
 
 check passes only when the router's report has no violation and every signal pin of the abstract
 is joined by metal to a top port of its own name. With --no-antenna-repair it also passes only
 when the router found no antenna violation and added no diode and no jumper, and the antenna check
 of the routed top is clean. cover adds an obstruction over one pin, and
 strip takes the wires off one net, and detach moves one top port off its wire, so that each can be
-seen to fail.
+seen to fail. bare takes the diode area off every input pin, as on an abstract without pin diodes.
 """
 import argparse
 import os
@@ -452,6 +453,27 @@ def detach(args):
     return 0
 
 
+def bare(args):
+    text = open(args.lef).read()
+    count = 0
+
+    def without_diodes(match):
+        nonlocal count
+        if not re.search(r"DIRECTION\s+INPUT", match.group(0)):
+            return match.group(0)
+        body, removed = re.subn(r"^\s*ANTENNADIFFAREA\b[^;]*;\n", "", match.group(0), flags=re.M)
+        count += removed > 0
+        return body
+
+    text = re.sub(r"^  PIN\s+(\S+)\n.*?^  END\s+\1\s*$", without_diodes, text, flags=re.S | re.M)
+    if count == 0:
+        fail(f"no input pin with a diode area in {args.lef}")
+    with open(args.out, "w") as output:
+        output.write(text)
+    print(f"pin_reach_check: diode area taken off {count} input pins in {args.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -480,12 +502,15 @@ def main():
     detach_parser.add_argument("--def", dest="def_file", required=True)
     detach_parser.add_argument("--net", required=True)
     detach_parser.add_argument("--out", required=True)
+    bare_parser = commands.add_parser("bare")
+    bare_parser.add_argument("--lef", required=True)
+    bare_parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "check":
         antenna = (args.log, args.log_lines, args.antenna_count, args.antenna_report)
         if (args.no_antenna_repair or any(antenna)) and not all(antenna):
             parser.error("the antenna check needs --log, --log-lines, --antenna-count and --antenna-report")
-    return {"check": check, "cover": cover, "strip": strip, "detach": detach}[args.command](args)
+    return {"check": check, "cover": cover, "strip": strip, "detach": detach, "bare": bare}[args.command](args)
 
 
 if __name__ == "__main__":
