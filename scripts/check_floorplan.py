@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of dre and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed DEF of dre or dre32 and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -7,6 +7,9 @@ import re
 import sys
 
 UTILIZATION_TARGET = 52.0
+# The joint holds the tracker and the frame sequencer, which grow with the window count. Placement
+# aims at 60%, and the outline scaled evenly put 94% there at 32 windows.
+JOINT_DENSITY_LIMIT = 70.0
 HALO = 10.0
 NOTCH_KEEPOUT = 5.0
 CORNER_REACH = 20.0
@@ -120,6 +123,18 @@ def read_def(path):
 
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", special.group(1))) if special else set()
+
+    # Rows as (x, y, sites, step), and hard placement blockages
+    design["rows"] = [(int(x) / scale, int(y) / scale, int(sites), int(step) / scale) for x, y, sites, step in
+                      re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    if not design["rows"]:
+        raise CheckError("DEF has no rows")
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    design["blockages"] = []
+    for item in statements(blockages.group(1)) if blockages else []:
+        if item.startswith("- PLACEMENT") and "PARTIAL" not in item and "SOFT" not in item:
+            for x1, y1, x2, y2 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+                design["blockages"].append(tuple(int(value) / scale for value in (x1, y1, x2, y2)))
     return design
 
 
@@ -132,6 +147,23 @@ def snap_down(value, step):
 def snap_up(value, step):
     steps = value / step - 1e-6
     return round((int(steps) + (1 if steps > int(steps) else 0)) * step, 3)
+
+
+def clipped(rect, bounds):
+    x1, y1 = max(rect[0], bounds[0]), max(rect[1], bounds[1])
+    x2, y2 = min(rect[2], bounds[2]), min(rect[3], bounds[3])
+    return (x1, y1, x2, y2) if x1 < x2 and y1 < y2 else None
+
+
+def union_area(rects):
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    total = 0.0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            if any(r[0] <= x1 and x2 <= r[2] and r[1] <= y1 and y2 <= r[3] for r in rects):
+                total += (x2 - x1) * (y2 - y1)
+    return total
 
 
 def polygon_area(points):
@@ -175,6 +207,32 @@ def read_settings(flow_dir):
             order[int(index)] = clock
     result["chain_clocks"] = [order.get(index) for index in range(len(order))]
     return result
+
+
+def joint_areas(design, masters, row_height, joint, box):
+    """Standard-cell area and free row area inside the joint rectangle."""
+    blockers = [clipped(rect, joint) for rect in design["blockages"]]
+    for component in design["components"].values():
+        if masters[component["master"]]["class"] == "BLOCK" and component["status"] != "UNPLACED":
+            x1, y1, x2, y2 = box(component)
+            blockers.append(clipped((x1 - HALO, y1 - HALO, x2 + HALO, y2 + HALO), joint))
+    blockers = [rect for rect in blockers if rect]
+    free = 0.0
+    for x, y, sites, step in design["rows"]:
+        piece = clipped((x, y, x + sites * step, y + row_height), joint)
+        if piece:
+            blocked = [rect for rect in (clipped(blocker, piece) for blocker in blockers) if rect]
+            free += (piece[2] - piece[0]) * (piece[3] - piece[1]) - union_area(blocked)
+    cells = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" or component["status"] == "UNPLACED" \
+                or re.match(r"sg13g2_(fill|decap)_", component["master"]):
+            continue
+        inside = clipped(box(component), joint)
+        if inside:
+            cells += (inside[2] - inside[0]) * (inside[3] - inside[1])
+    return cells, free
 
 
 class Report:
@@ -247,9 +305,50 @@ def selftest(args):
         found = re.search(r"\( (\S+) SCD \)", source)
         return source[:found.start()] + source[found.end():]
 
+    def crowd_joint(source):
+        # Cells from outside the joint stacked onto its rows until they cover the 94% of the plan's
+        # failing case
+        masters = read_masters()
+        design = read_def(args.def_file)
+        row = read_settings(args.flow_dir)["row_height"]
+        die = design["die"]
+        joint_x = sorted({x for x, _ in die})[1]
+        patch_bottom = min(component["y"] for component in design["components"].values()
+                           if "_1P_" in component["master"])
+        joint = (0.0, 0.0, joint_x, patch_bottom - HALO)
+
+        def box(component):
+            return component_box(component, masters)
+
+        cells, free = joint_areas(design, masters, row, joint, box)
+        slots = [(x + offset, y) for x, y, sites, step in design["rows"] if y >= joint[1] and y + row <= joint[3]
+                 for offset in range(0, int(min(sites * step, joint[2] - x)) - 20, 20)]
+        if not slots:
+            raise CheckError("selftest: no whole row in the joint")
+        moves = {}
+        for name, component in design["components"].items():
+            if cells >= 0.94 * free:
+                break
+            master = masters[component["master"]]
+            if master["class"] == "BLOCK" or component["status"] != "PLACED" \
+                    or re.match(r"sg13g2_(fill|decap)_", component["master"]) or clipped(box(component), joint):
+                continue
+            moves[name] = slots[len(moves) % len(slots)]
+            cells += master["width"] * master["height"]
+        scale = design["scale"]
+
+        def place(found):
+            if found.group(2) not in moves:
+                return found.group(0)
+            x, y = moves[found.group(2)]
+            return f"{found.group(1)}{round(x * scale)} {round(y * scale)}{found.group(5)}"
+
+        return re.sub(r"^(\s*- (\S+) \S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )", place, source, flags=re.M)
+
     cases = [("macro orientation", flip_macro, "line buffer orientation"),
              ("result pin on the west edge", move_pin, "result pins"),
-             ("chain cut", break_chain, "chains")]
+             ("chain cut", break_chain, "chains"),
+             ("crowded joint", crowd_joint, "joint density")]
     faults = []
     good = run_check(args, args.def_file)
     print(f"{'PASS' if not good.failed else 'FAIL'} selftest good DEF: {good.failed} item(s) failed")
@@ -258,8 +357,13 @@ def selftest(args):
     with tempfile.TemporaryDirectory() as folder:
         for label, mutate, item in cases:
             bad = os.path.join(folder, "bad.def")
-            with open(bad, "w") as output:
-                output.write(mutate(text))
+            try:
+                with open(bad, "w") as output:
+                    output.write(mutate(text))
+            except (CheckError, AttributeError, ValueError) as error:
+                print(f"FAIL selftest {label}: no bad copy written: {error!r}")
+                faults.append(label)
+                continue
             report = run_check(args, bad)
             failed_items = [line for line in report.lines if line.startswith(f"FAIL {item}:")]
             caught = bool(failed_items)
@@ -271,7 +375,7 @@ def selftest(args):
     return 1 if faults else 0
 
 
-def check(args, report):
+def read_masters():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     platform = os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef")
@@ -281,7 +385,19 @@ def check(args, report):
                  os.path.join(platform, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
                  os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")):
         read_lef(path, masters)
+    return masters
 
+
+def component_box(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check(args, report):
+    masters = read_masters()
     design = read_def(args.def_file)
     settings = read_settings(args.flow_dir)
     components = design["components"]
@@ -333,11 +449,7 @@ def check(args, report):
 
     # Macros
     def box(component):
-        master = masters[component["master"]]
-        width, height = master["width"], master["height"]
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        return component_box(component, masters)
 
     macros = {name: component for name, component in components.items() if masters[component["master"]]["class"] == "BLOCK"}
     two_port = sorted((name for name in macros if "_2P_" in macros[name]["master"]), key=lambda name: box(macros[name])[1])
@@ -401,6 +513,23 @@ def check(args, report):
         patch_bottom = min(box(macros[name])[1] for name in one_port)
     else:
         patch_bottom = None
+
+    # Joint density
+    # The joint is the west leg under the patch store: x below the inner corner of the die (joint_x)
+    # and y below the lowest patch macro less the macro halo. Its free row area is the area of the
+    # placement rows inside it, less the macros with their halos and the hard placement blockages.
+    # The density is the area of every standard cell but fill and decap cells, each clipped to the
+    # joint, over that free row area.
+    if patch_bottom is None:
+        report.item("joint density", False, "no patch store to bound the joint")
+    else:
+        joint = (0.0, 0.0, joint_x, patch_bottom - HALO)
+        joint_cells, free = joint_areas(design, masters, row, joint, box)
+        density = 100 * joint_cells / free if free else float("inf")
+        report.item("joint density", density <= JOINT_DENSITY_LIMIT,
+                    f"{density:.1f}% of the free row area under the patch store (x < {joint_x:g} um, "
+                    f"y < {joint[3]:.2f} um): standard cells {joint_cells:.0f} um2 over {free:.0f} um2 of rows "
+                    f"less macro halos and placement blockages, limit {JOINT_DENSITY_LIMIT:.0f}%")
 
     # Keep-outs
     halo = settings["halo"]
