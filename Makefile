@@ -292,7 +292,8 @@ $(SCAN_LIST): $(FINAL_DIR)/$(LAYOUT_TOP).odb $(STITCH_REPORT) $(SHIFT_SDC) flow/
 scan-list: $(SCAN_LIST)
 
 # The list on bad copies of the database and the stitch report, each of which must fail, and on a
-# good copy with a lockup latch, which it must list
+# good copy with a lockup latch, which it must list at position 101 of chain 8 with the chain's
+# flop count unchanged
 SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
 
 scan-list-selftest: export SCAN_LIST_FILE = $(SCAN_LIST)
@@ -304,9 +305,10 @@ scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(FINAL_DIR)/$(LAYOUT_TOP).odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
 	$(call run_layout,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/lockup,$(SCAN_LIST_SELFTEST)/lockup.odb,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/lockup/list.txt)
-	@awk '$$1 == "chain" && $$2 == 8 && $$7 == 254 && $$8 == 1 { chain = 1 } \
+	@flops=$$(awk '$$1 == "chain" && $$2 == 8 { print $$7 }' $(SCAN_LIST)); \
+	awk -v flops="$$flops" '$$1 == "chain" && $$2 == 8 && $$7 == flops && $$8 == 1 { chain = 1 } \
 	  $$1 == "cell" && $$2 == 8 && $$3 == 101 && $$4 == "lockup" { cell = 1 } \
-	  END { exit !(chain && cell) }' $(SCAN_LIST_SELFTEST)/lockup/list.txt \
+	  END { exit !(flops != "" && chain && cell) }' $(SCAN_LIST_SELFTEST)/lockup/list.txt \
 	  || { echo "lockup case: no latch listed at position 101 of chain 8"; exit 1; }
 	@grep -E '^chain +8 |^cell +8 +10[012] ' $(SCAN_LIST_SELFTEST)/lockup/list.txt
 	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed, and the lockup case is listed"
@@ -336,6 +338,11 @@ VIEW_FILES = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT
   $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef \
   $(VIEWS_DIR)/$(LAYOUT_TOP)_func.sdc $(VIEWS_DIR)/$(LAYOUT_TOP)_shift.sdc $(FINAL_DIR)/$(LAYOUT_TOP).gds
 
+# Spare and pin diode lists of the stage that placed them
+SPARE_LISTS_dre_eco1 = $(ECO1_BUILD)/eco1
+SPARE_LISTS_dre32 = $(BUILD)/spares
+SPARE_LISTS = $(SPARE_LISTS_$(LAYOUT))
+
 # Views of earlier builds held one nominal SPEF and the models' SDC, which sources files of this
 # machine. Neither is handed off.
 views: $(VIEW_FILES) $(SCAN_LIST)
@@ -344,8 +351,8 @@ views: $(VIEW_FILES) $(SCAN_LIST)
 	  $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.lib \
 	  $(VIEWS_DIR)/shift_slow/$(LAYOUT_TOP)_shift_slow.lib $(VIEWS_DIR)/shift_fast/$(LAYOUT_TOP)_shift_fast.lib \
 	  $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef $(VIEWS_DIR)/fast/$(LAYOUT_TOP)_fast.spef $(VIEWS_DIR)/
-	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/spares.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_spares.txt)
-	$(if $(filter dre_eco1,$(LAYOUT)),cp $(ECO1_BUILD)/eco1/diodes.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_pin_diodes.txt)
+	$(if $(SPARE_LISTS),cp $(SPARE_LISTS)/spares.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_spares.txt)
+	$(if $(SPARE_LISTS),cp $(SPARE_LISTS)/diodes.txt $(VIEWS_DIR)/$(LAYOUT_TOP)_pin_diodes.txt)
 	python3 scripts/lef_outline.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --lef $(VIEWS_DIR)/slow/$(LAYOUT_TOP).lef \
 	  --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/$(LAYOUT_TOP).lef
 	@ls -l $(VIEWS_DIR)
@@ -362,13 +369,14 @@ pin-reach: $(if $(filter $(VIEWS_DIR)/$(LAYOUT_TOP).lef,$(PIN_REACH_LEF)),views)
 	@rm -rf $(PIN_REACH_DIR)
 	$(call run_layout,flow/pin_reach.tcl,$(PIN_REACH_DIR),)
 	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
-	  --def $(PIN_REACH_DIR)/dre_pin_reach.def --drc $(PIN_REACH_DIR)/drc.rpt --report $(PIN_REACH_DIR)/check.rpt
+	  --def $(PIN_REACH_DIR)/$(TOP)_pin_reach.def --drc $(PIN_REACH_DIR)/drc.rpt --report $(PIN_REACH_DIR)/check.rpt
 
 # Long-wire pin reach
 # The same top with every port at least 1,000 um of wire from its pin on the pin's own layer: the
 # block sits 1,001.28 um (298 common pitches of Metal2 and Metal3) from the south and west die
-# edges, and notch ports stand 1,000 um east of the notch edge. It passes only when the router
-# needs no diode and no jumper for antennas, and the antenna check of the routed top is clean.
+# edges, and notch ports stand 1,000 um east of the notch edge, inside the notch of either
+# outline (1,660 um wide at dre and 1,525 um at dre32). It passes only when the router needs no
+# diode and no jumper for antennas, and the antenna check of the routed top is clean.
 PIN_LONG_DIR ?= $(LAYOUT_BUILD)/pin_reach_long
 PIN_LONG_SETTINGS = PIN_REACH_OFFSET=1001.28 PIN_REACH_NOTCH=1000
 
@@ -378,17 +386,37 @@ pin-reach-long: $(if $(filter $(VIEWS_DIR)/$(LAYOUT_TOP).lef,$(PIN_REACH_LEF)),v
 	@rm -rf $(PIN_LONG_DIR)
 	$(call run_layout,flow/pin_reach.tcl,$(PIN_LONG_DIR),,$(PIN_LONG_SETTINGS))
 	$(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(PIN_REACH_LEF) \
-	  --def $(PIN_LONG_DIR)/dre_pin_reach.def --drc $(PIN_LONG_DIR)/drc.rpt --report $(PIN_LONG_DIR)/check.rpt \
-	  --no-antenna-repair --log $(PIN_LONG_DIR)/dre.log --log-lines $(ROUTER_ANTENNA_LINES) \
+	  --def $(PIN_LONG_DIR)/$(TOP)_pin_reach.def --drc $(PIN_LONG_DIR)/drc.rpt --report $(PIN_LONG_DIR)/check.rpt \
+	  --no-antenna-repair --log $(PIN_LONG_DIR)/$(TOP).log --log-lines $(ROUTER_ANTENNA_LINES) \
 	  --antenna-count $(PIN_LONG_DIR)/antenna_count.rpt --antenna-report $(PIN_LONG_DIR)/antenna.rpt
 
 # The pin-reach check on bad inputs: an abstract with one pin under an obstruction, the good
 # route with one net's wires taken off or with its top port moved off the wire, the lane cut
 # of the abstract with a foreign wire, and the abstract with one input pin's diode area taken
 # off or halved. Each must fail on the named pin. The long-wire route must fail on release 1.0's
-# abstract, whose inputs have no diode.
+# abstract, whose inputs have no diode. dre32 has no release without diodes, so there it must fail
+# on its own abstract with the diode area taken off every input pin.
 PIN_SELFTEST_DIR = $(BUILD)/pin_reach_selftest
 PIN_SELFTEST_PIN = res_data[5]
+
+ifeq ($(LAYOUT),dre32)
+define pin_long_without_diodes
+	$(PIN_REACH_CHECK) bare --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef --out $(PIN_SELFTEST_DIR)/bare.lef
+	@if $(MAKE) --no-print-directory pin-reach-long PIN_REACH_LEF=$(PIN_SELFTEST_DIR)/bare.lef \
+	  PIN_LONG_DIR=$(PIN_SELFTEST_DIR)/long_bare > $(PIN_SELFTEST_DIR)/long_bare.log 2>&1; then \
+	  echo "FAIL selftest long wires without diode areas: the route passed"; exit 1; fi; \
+	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_bare/check.rpt \
+	  || { echo "FAIL selftest long wires without diode areas: no antenna fault"; exit 1; }
+endef
+else
+define pin_long_without_diodes
+	@if $(MAKE) --no-print-directory pin-reach-long LAYOUT=dre PIN_LONG_DIR=$(PIN_SELFTEST_DIR)/long_release \
+	  > $(PIN_SELFTEST_DIR)/long_release.log 2>&1; then \
+	  echo "FAIL selftest long wires on release 1.0: the route passed"; exit 1; fi; \
+	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_release/check.rpt \
+	  || { echo "FAIL selftest long wires on release 1.0: no antenna fault"; exit 1; }
+endef
+endif
 
 pin-reach-selftest: pin-reach
 	@mkdir -p $(PIN_SELFTEST_DIR)
@@ -399,7 +427,7 @@ pin-reach-selftest: pin-reach
 	grep -qF '$(PIN_SELFTEST_PIN)' $(PIN_SELFTEST_DIR)/covered/check.rpt \
 	  || { echo "FAIL selftest covered pin: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }; \
 	echo "PASS selftest covered pin: $$(tail -1 $(PIN_SELFTEST_DIR)/covered/check.rpt)"
-	$(PIN_REACH_CHECK) strip --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
+	$(PIN_REACH_CHECK) strip --def $(PIN_REACH_DIR)/$(TOP)_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
 	  --out $(PIN_SELFTEST_DIR)/stripped.def
 	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef \
 	  --def $(PIN_SELFTEST_DIR)/stripped.def --drc $(PIN_REACH_DIR)/drc.rpt \
@@ -407,7 +435,7 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest stripped net: the check passed"; exit 1; fi; \
 	grep -F '$(PIN_SELFTEST_PIN): not routed' $(PIN_SELFTEST_DIR)/stripped.rpt \
 	  || { echo "FAIL selftest stripped net: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
-	$(PIN_REACH_CHECK) detach --def $(PIN_REACH_DIR)/dre_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
+	$(PIN_REACH_CHECK) detach --def $(PIN_REACH_DIR)/$(TOP)_pin_reach.def --net '$(PIN_SELFTEST_PIN)' \
 	  --out $(PIN_SELFTEST_DIR)/detached.def
 	@if $(PIN_REACH_CHECK) check --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef \
 	  --def $(PIN_SELFTEST_DIR)/detached.def --drc $(PIN_REACH_DIR)/drc.rpt \
@@ -415,20 +443,19 @@ pin-reach-selftest: pin-reach
 	  echo "FAIL selftest detached port: the check passed"; exit 1; fi; \
 	grep -F '$(PIN_SELFTEST_PIN): open' $(PIN_SELFTEST_DIR)/detached.rpt \
 	  || { echo "FAIL selftest detached port: no fault names $(PIN_SELFTEST_PIN)"; exit 1; }
-	@if $(MAKE) --no-print-directory pin-reach-long LAYOUT=dre PIN_LONG_DIR=$(PIN_SELFTEST_DIR)/long_release \
-	  > $(PIN_SELFTEST_DIR)/long_release.log 2>&1; then \
-	  echo "FAIL selftest long wires on release 1.0: the route passed"; exit 1; fi; \
-	grep -E '^router: found [1-9][0-9]* antenna violations' $(PIN_SELFTEST_DIR)/long_release/check.rpt \
-	  || { echo "FAIL selftest long wires on release 1.0: no antenna fault"; exit 1; }
+	$(pin_long_without_diodes)
 	python3 scripts/lef_outline.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --lef $(VIEWS_DIR)/slow/$(LAYOUT_TOP).lef \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
+PIN_TABLE = $(if $(filter dre32,$(LAYOUT)),doc/pins_dre32.rst,doc/pins.rst)
+PIN_TABLE_COMMAND = make pin-table$(if $(filter dre32,$(LAYOUT)), LEVEL=dre32)
+
 pin-table: $(FINAL_DIR)/$(LAYOUT_TOP).odb
-	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --out doc/pins.rst
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --out $(PIN_TABLE) --command '$(PIN_TABLE_COMMAND)'
 
 pin-table-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
-	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check doc/pins.rst
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check $(PIN_TABLE) --command '$(PIN_TABLE_COMMAND)'
 
 # Checks of the hand-off views
 # The record is the sign-off run of this layout: build/signoff/dre after make signoff, or the
@@ -441,13 +468,15 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 KIT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 views-check-sdc: views
-	python3 scripts/check_views_sdc.py --views $(VIEWS_DIR) --record $(VIEWS_RECORD) \
+	python3 scripts/check_views_sdc.py --views $(VIEWS_DIR) --design $(LAYOUT_TOP) --record $(VIEWS_RECORD) \
 	  --func-source $(FUNCTIONAL_SDC) --shift-source $(SHIFT_SDC) \
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_sdc \
 	  $(CHECK_OPTIONS)
 
+LAYOUT_LIMITS = signoff/$(if $(filter dre32,$(LAYOUT)),dre32,dre).limits.toml
+
 views-check-lib: views
-	python3 scripts/compare_views_lib.py --views $(VIEWS_DIR) --limits signoff/dre.limits.toml \
+	python3 scripts/compare_views_lib.py --views $(VIEWS_DIR) --design $(LAYOUT_TOP) --limits $(LAYOUT_LIMITS) \
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_lib \
 	  $(CHECK_OPTIONS)
 
@@ -559,18 +588,26 @@ SEED ?= 1
 CHECK_OPTIONS ?=
 
 scan-shift: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(SCAN_LIST)
-	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --chains $(SCAN_LIST) \
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --design $(LAYOUT_TOP) --chains $(SCAN_LIST) \
 	  --models $(KIT_MODELS) --simulator '$(SIM_NETLIST)' --seed $(SEED) --work $(OWN_DIR)/scan_shift \
 	  $(CHECK_OPTIONS)
 
 reset-xcheck: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v \
+	  --design $(LAYOUT_TOP) \
 	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) \
 	  --work $(OWN_DIR)/reset_xcheck $(CHECK_OPTIONS)
 
+# Release 1.0 and ECO 1 take the schedule's first table of offsets, and dre32 the table in its own
+# section of the schedule
+SKEW_SCHEDULE = doc/skew_schedule.rst
+SKEW_SECTION_dre32 = Level dre32
+SKEW_SECTION = $(SKEW_SECTION_$(LAYOUT))
+
 clock-report: $(FINAL_DIR)/$(LAYOUT_TOP).odb
-	python3 scripts/clock_report.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --spef $(FINAL_DIR)/$(LAYOUT_TOP).spef \
-	  --parasitics $(SIGNOFF_PARASITICS) --sdc $(FUNCTIONAL_SDC) --schedule doc/skew_schedule.rst \
+	python3 scripts/clock_report.py --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v --design $(LAYOUT_TOP) \
+	  --spef $(FINAL_DIR)/$(LAYOUT_TOP).spef --parasitics $(SIGNOFF_PARASITICS) --sdc $(FUNCTIONAL_SDC) \
+	  --schedule $(SKEW_SCHEDULE) $(if $(SKEW_SECTION),--section '$(SKEW_SECTION)') \
 	  --sta '$(STA_RUN)' --work $(OWN_DIR)/clock_report $(CHECK_OPTIONS)
 
 check-floorplan-final: $(FINAL_DIR)/$(LAYOUT_TOP).odb
@@ -581,11 +618,18 @@ check-floorplan-final: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 power-sources: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def
 
-power-sources-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
-	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check signoff/dre_shared.toml
+POWER_CONFIG = $(if $(filter dre32,$(LAYOUT)),signoff/dre32_power.toml,signoff/dre_shared.toml)
 
-# Antenna diodes and spare cells of ECO 1
-# On release 1.0, which has neither, both checks fail, so pin-diodes-selftest runs the first there.
+power-sources-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check $(POWER_CONFIG)
+
+# Antenna diodes and spare cells of ECO 1 and of dre32
+# On release 1.0, which has neither, both checks fail, so at ECO 1 pin-diodes-selftest runs the
+# first there. At dre32 it takes the diode off one protected input of a copy of the layout. ECO 1's
+# spares count against the cells of release 1.0, and dre32's, designed in before the clock tree,
+# against the layout's own other cells.
+SPARES_REFERENCE = $(if $(filter dre32,$(LAYOUT)),,$(BUILD)/final/$(TOP).def)
+
 MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
@@ -593,6 +637,11 @@ pin-diodes: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --report $(FINAL_DIR)/pin_diodes.rpt
 
+ifeq ($(LAYOUT),dre32)
+pin-diodes-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb
+	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	  --selftest $(OWN_DIR)/pin_diodes_selftest
+else
 pin-diodes-selftest: $(BUILD)/final/$(TOP).odb
 	@mkdir -p $(OWN_DIR)
 	@if python3 scripts/check_pin_diodes.py --def $(BUILD)/final/$(TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
@@ -601,19 +650,24 @@ pin-diodes-selftest: $(BUILD)/final/$(TOP).odb
 	grep -q 'no diode on the net' $(OWN_DIR)/pin_diodes_release.log \
 	  || { echo "FAIL selftest pin diodes: no missing diode named"; exit 1; }; \
 	echo "PASS selftest pin diodes: release 1.0 fails, $$(tail -1 $(OWN_DIR)/pin_diodes_release.log)"
+endif
 
-spares-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --reference-def $(BUILD)/final/$(TOP).def \
+spares-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$(BUILD)/final/$(TOP).odb)
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(if $(SPARES_REFERENCE),--reference-def $(SPARES_REFERENCE)) \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --report $(FINAL_DIR)/spares.rpt
 
-spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --reference-def $(BUILD)/final/$(TOP).def \
+spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$(BUILD)/final/$(TOP).odb)
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(if $(SPARES_REFERENCE),--reference-def $(SPARES_REFERENCE)) \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --selftest $(OWN_DIR)/spares_selftest
 
 # Every own check runs, and any failure fails the target
+# The compares with release 1.0 leave out dre32, whose outline and pins are its own.
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
-  pin-table-check views-check-sdc views-check-lib views-compare-pins views-compare-models $(OWN_CHECKS_$(LAYOUT))
-OWN_CHECKS_dre_eco1 = pin-diodes spares-check pin-reach-long
+  pin-table-check views-check-sdc views-check-lib $(OWN_CHECKS_$(LAYOUT))
+RELEASE_COMPARES = views-compare-pins views-compare-models
+OWN_CHECKS_dre = $(RELEASE_COMPARES)
+OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
+OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long
 
 own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
@@ -626,14 +680,17 @@ own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 # Each own check on its bad inputs
 own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
-	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib views-compare-pins \
-	  views-compare-models; do \
+	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib \
+	  $(filter $(RELEASE_COMPARES),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
-	if [ "$(LAYOUT)" = dre_eco1 ]; then \
+	if [ "$(LAYOUT)" = dre_eco1 ] || [ "$(LAYOUT)" = dre32 ]; then \
 	  $(MAKE) --no-print-directory pin-diodes-selftest || failed="$$failed pin-diodes"; \
 	  $(MAKE) --no-print-directory spares-check-selftest || failed="$$failed spares-check"; \
+	fi; \
+	if [ "$(LAYOUT)" = dre32 ]; then \
+	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
