@@ -652,12 +652,16 @@ pin-diodes-selftest: $(BUILD)/final/$(TOP).odb
 	echo "PASS selftest pin diodes: release 1.0 fails, $$(tail -1 $(OWN_DIR)/pin_diodes_release.log)"
 endif
 
+# The hand-off lists must give every spare and pin diode where the final layout has it.
+SPARES_OPTIONS = $(if $(SPARES_REFERENCE),--reference-def $(SPARES_REFERENCE)) \
+  $(if $(SPARE_LISTS),--lists $(SPARE_LISTS)/spares.txt $(SPARE_LISTS)/diodes.txt)
+
 spares-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$(BUILD)/final/$(TOP).odb)
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(if $(SPARES_REFERENCE),--reference-def $(SPARES_REFERENCE)) \
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(SPARES_OPTIONS) \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --report $(FINAL_DIR)/spares.rpt
 
 spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$(BUILD)/final/$(TOP).odb)
-	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(if $(SPARES_REFERENCE),--reference-def $(SPARES_REFERENCE)) \
+	python3 scripts/check_spares.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def $(SPARES_OPTIONS) \
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --selftest $(OWN_DIR)/spares_selftest
 
 # Every own check runs, and any failure fails the target

@@ -11,6 +11,9 @@ KINDS = {"inv": "sg13g2_inv_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_",
          "or2": "sg13g2_or2_", "xor2": "sg13g2_xor2_", "mux2": "sg13g2_mux2_", "flop": "sg13g2_sdfrbpq_"}
 FLOP = re.compile(r"sg13g2_s?df\w*")
 TIE = "sg13g2_tielo"
+DIODE = "sg13g2_antennanp"
+DIODE_PREFIX = "pin_diode_"
+LIST_TOLERANCE_UM = 0.005
 FANOUT_LIMIT = 8
 SHARE_RANGE = (1.0, 2.0)
 REACH_UM = 250.0
@@ -85,7 +88,47 @@ def standard_cells(components, cells):
     return count
 
 
-def check(def_file, reference_def, cell_lef, report):
+def read_list(path, columns):
+    """Instance, cell and lower-left corner of each row of a hand-off list."""
+    rows = {}
+    lines = open(path).read().splitlines()
+    if not lines:
+        raise CheckError(f"{path} is empty")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        try:
+            name = fields[columns["instance"]]
+            rows[name] = (fields[columns["cell"]] if "cell" in columns else DIODE,
+                          float(fields[columns["x"]]), float(fields[columns["y"]]))
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}, line {number}: unparsed line: {line}")
+    return rows
+
+
+def check_lists(lists, components):
+    """The hand-off lists name every spare and pin diode of the DEF, each where the DEF places it."""
+    spare_path, diode_path = lists
+    listed = read_list(spare_path, {"instance": 1, "cell": 2, "x": 3, "y": 4})
+    listed.update(read_list(diode_path, {"instance": 1, "x": 2, "y": 3}))
+    placed = {name for name in components if SPARE.match(name) or name.startswith(DIODE_PREFIX)}
+    faults = [f"{name} is not in the lists" for name in sorted(placed - set(listed))]
+    moved = []
+    for name, (cell, x, y) in sorted(listed.items()):
+        if name not in components:
+            faults.append(f"listed {name} is not in the DEF")
+            continue
+        placed_cell, placed_x, placed_y = components[name]
+        if placed_cell != cell:
+            faults.append(f"listed {name} is a {cell}, the DEF's a {placed_cell}")
+        elif abs(placed_x - x) > LIST_TOLERANCE_UM or abs(placed_y - y) > LIST_TOLERANCE_UM:
+            moved.append(name)
+            faults.append(f"listed {name} at ({x:.2f} {y:.2f}), placed at ({placed_x:.2f} {placed_y:.2f})")
+    line = (f"lists {len(listed)} instances, {len(moved)} of them not where the DEF places them, "
+            f"{len(placed - set(listed))} of the DEF's spares and pin diodes missing")
+    return line, faults
+
+
+def check(def_file, reference_def, cell_lef, report, lists=None):
     cells = read_cells(cell_lef)
     components, nets, terminals = read_def(def_file)
     # Spares designed in from the first layout count against the layout's own other cells, and
@@ -171,6 +214,10 @@ def check(def_file, reference_def, cell_lef, report):
         f"spare cells {spares} ({share:.2f}%), tie cells {ties}, clusters {len(clusters)}",
         f"flops {flops}, farthest from a cluster {worst[0]:.1f} um ({worst[1]}, cluster c{worst[2]}), limit {REACH_UM:.0f} um",
     ]
+    if lists:
+        line, list_faults = check_lists(lists, components)
+        lines.append(line)
+        faults += list_faults
     lines += faults[:40]
     if len(faults) > 40:
         lines.append(f"... {len(faults) - 40} faults more")
@@ -182,8 +229,9 @@ def check(def_file, reference_def, cell_lef, report):
     return not faults
 
 
-def selftest(def_file, reference_def, cell_lef, work):
-    """Bad copies of the DEF, each of which must fail: one cluster left alone, and an output tied to a net."""
+def selftest(def_file, reference_def, cell_lef, work, lists=None):
+    """Bad copies of the DEF, each of which must fail: one cluster left alone, an output tied to a net,
+    and with the lists, one spare moved by a site from its listed place."""
     import os
     os.makedirs(work, exist_ok=True)
     text = open(def_file).read()
@@ -212,6 +260,39 @@ def selftest(def_file, reference_def, cell_lef, work):
             passed = False
         else:
             print(f"PASS selftest {label}: failed as it must")
+    if lists:
+        passed = list_selftest(def_file, reference_def, cell_lef, work, lists, spare.group(1), text) and passed
+    return passed
+
+
+def list_selftest(def_file, reference_def, cell_lef, work, lists, spare, text):
+    """Lists rewritten at the good DEF's places must pass, and fail once one spare moves by a site."""
+    import os
+    components = read_def(def_file)[0]
+    good = [os.path.join(work, "spares.txt"), os.path.join(work, "diodes.txt")]
+    for source, target, columns in ((lists[0], good[0], (3, 4)), (lists[1], good[1], (2, 3))):
+        lines = open(source).read().splitlines()
+        with open(target, "w") as out:
+            out.write(lines[0] + "\n")
+            for line in lines[1:]:
+                fields = line.split()
+                if fields and fields[1] in components:
+                    fields[columns[0]], fields[columns[1]] = (f"{value:.2f}" for value in components[fields[1]][1:])
+                out.write(" ".join(fields) + "\n")
+    print("selftest: lists at the good DEF's places")
+    passed = check(def_file, reference_def, cell_lef, None, good)
+    print(f"{'PASS' if passed else 'FAIL'} selftest lists at the good DEF's places")
+    placed = re.search(rf"^(\s*- {re.escape(spare)} \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)", text, re.M)
+    if not placed:
+        raise CheckError(f"selftest: {spare} is not placed")
+    path = os.path.join(work, "spare_moved.def")
+    with open(path, "w") as out:
+        out.write(text[:placed.start(2)] + str(int(placed.group(2)) + 480) + text[placed.end(2):])
+    print("selftest: spare moved off its listed place")
+    if check(path, reference_def, cell_lef, None, good):
+        print("FAIL selftest spare moved off its listed place: the bad DEF passes")
+        return False
+    print("PASS selftest spare moved off its listed place: failed as it must")
     return passed
 
 
@@ -221,13 +302,15 @@ def main():
     parser.add_argument("--reference-def", help="layout before the ECO, whose standard cells the share counts "
                         "(default: the layout's own cells other than the spares)")
     parser.add_argument("--cell-lef", required=True, nargs="+", help="the cell LEF, then the macros' LEFs")
+    parser.add_argument("--lists", nargs=2, metavar=("SPARES", "DIODES"),
+                        help="hand-off lists of the spares and the pin diodes, held to the DEF")
     parser.add_argument("--report")
     parser.add_argument("--selftest", metavar="WORK")
     args = parser.parse_args()
     try:
         if args.selftest:
-            return 0 if selftest(args.def_file, args.reference_def, args.cell_lef, args.selftest) else 1
-        return 0 if check(args.def_file, args.reference_def, args.cell_lef, args.report) else 1
+            return 0 if selftest(args.def_file, args.reference_def, args.cell_lef, args.selftest, args.lists) else 1
+        return 0 if check(args.def_file, args.reference_def, args.cell_lef, args.report, args.lists) else 1
     except (OSError, CheckError) as error:
         print(f"FAIL spares: {error}")
         return 1
