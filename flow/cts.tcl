@@ -464,5 +464,27 @@ foreach name {clock.rpt timing.rpt timing_shift.rpt} {
   close $file
 }
 
+# Pin diodes on the clock ports
+# The tree builder takes a diode on a clock port's net for one of its sinks and moves it onto a
+# leaf. Each goes back onto its port's net, where it guards the pin.
+foreach bterm [$block getBTerms] {
+  set diode [$block findInst pin_diode_[string map {[ _ ] {}} [$bterm getName]]]
+  if {$diode eq "NULL"} {
+    continue
+  }
+  set iterm [$diode findITerm A]
+  set net [$bterm getNet]
+  if {[$iterm getNet] ne $net} {
+    puts "pin diode [$diode getName] back from [[$iterm getNet] getName] onto [$net getName]"
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $diode setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $diode setDoNotTouch 1
+    $net setDoNotTouch $kept
+  }
+}
+
 write_stage $design_top
 write_verilog $output_dir/$design_top.v

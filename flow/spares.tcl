@@ -186,12 +186,13 @@ foreach cluster [lsort -integer -index 1 [lsort -integer -index 0 $clusters]] {
 global_connect
 
 # Legal places for the new cells
-# The cells placed before keep their places where they can, and the new ones are kept from
-# repair in the later stages.
+# The cells placed before keep their places where they can. The new ones are kept from repair
+# and fixed in place, so that the lists below stay true of the final layout.
 detailed_placement
 check_placement -verbose
 foreach inst $new_cells {
   $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1
