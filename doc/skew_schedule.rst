@@ -97,3 +97,26 @@ Macro                          Slow       Fast
 In the same run the latest ``clk_core`` sink arrived at 2.474 ns at slow and 1.088 ns at fast, the
 flops' skew was 0.238 ns at slow and 0.156 ns at fast, and the 1,052 hold buffers of the clock
 tree stage and the ECO stage took 0.76% of the standard-cell area.
+
+Level dre32
+-----------
+
+dre32 is built by the same clock tree stage, on its own outline, with 10,016 flops and the same
+eight macros. Its groups and offsets at slow are those of ``dre``. The offset at fast is planned as
+1.00 ns scaled by the ratio of the flops' mean latencies at fast and slow, 0.929 ns against
+2.158 ns in sign-off's extraction of the layout of commit 87e7d07 (0.43).
+
+=========== ======================================= ============== ============== =====================================
+Group       Sinks                                   Offset at slow Offset at fast Reason
+=========== ======================================= ============== ============== =====================================
+flops       every ``clk_core`` flop, ungated or     0.00 ns        0.00 ns        reference of the schedule
+            behind the five unit clock gates
+sram_clk    A_CLK and B_CLK of the four line        -1.00 ns       -0.43 ns       as for ``dre``
+            buffers, A_CLK of the four patch
+            macros (12 pins)
+=========== ======================================= ============== ============== =====================================
+
+The clock pins stand 135 um further east than in ``dre``, at the notch's inner corner, and the
+line buffers have not moved, so their branches are shorter. The slowest branch needed a root delay
+of 0.557 ns at the clock tree stage of commit 81822a9, against 0.68 ns in ``dre``. The tree stage also gives a leaf
+buffer of its own to any sinks that lie across a patch macro from their leaf's driver (runs/dre32_closure.rst).

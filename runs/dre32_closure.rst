@@ -30,7 +30,8 @@ only Metal5 runs, east to west, so the leaf's wire ran round them to the macros'
 back. ``dre`` has a leaf of the same kind, but its worst clock slew at typical is 83 ps
 (release run of 8ca5137). The clock tree stage now gives every sink across a macro from its leaf's
 driver a buffer of its own on its side (``CTS_SPLIT_LEAVES``, set for dre32 only, so that release
-1.0's tree stays as signed off). At dre32 it added two buffers:
+1.0's tree stays as signed off). At dre32 it added two buffers (clock tree stage of 87e7d07; the leaf numbers change from build to
+build):
 
 ::
 
@@ -49,3 +50,22 @@ Hold, fast                                 +0.131 ns    +0.130 ns
 ========================================== ============ ============
 
 The drop in setup is one leaf buffer's worth on three read registers.
+
+Clock pin diodes and moved spares
+---------------------------------
+
+The own checks on the layout of commit 0484d85 found two faults of the spares stage.
+
+* ``make pin-diodes LEVEL=dre32`` protected 73 of 76 inputs. The diodes of ``clk_core``,
+  ``clk_pix`` and ``clk_cfg`` had been placed on their ports' nets before the clock tree, and the
+  tree builder took each for a sink and moved it onto a leaf (``clknet_leaf_285_clk_core`` and
+  the like), so the clock pins had no diode. The long-wire pin reach then needed one jumper on
+  ``clk_core``. The clock tree stage now moves each pin diode back onto its port's net once the tree
+  is built.
+* ``make spares-check LEVEL=dre32`` found 64 of the 1,912 rows of the hand-off spare and diode
+  lists away from the final DEF's places: the later stages' legal placement had moved 62 spares and
+  two diodes by up to 27 um. The spares stage now fixes its cells in place once they are legal.
+
+On the layout of commit 81822a9 both checks pass: 76 of 76 inputs protected, and 0 of 1,912 list
+rows off. Setup at slow after the ECO stage moved from +1.549 to +1.557 ns and hold at fast from
++0.148 to +0.135 ns (the flow's own timer).
