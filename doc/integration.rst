@@ -409,6 +409,51 @@ Known limitations of the views:
   these figures as waived.
 * There is no typical corner in the views.
 
+Derivative dre32
+----------------
+
+``dre32`` is the engine at 32 windows as a block of its own (specification, Derivative dre32). Its
+ports, clocks, modes, registers, pin sides and pin order are those of ``dre``, and so is all of the
+above unless this section says otherwise. Its top module is ``dre32``, and the engine's cell names
+carry the prefix ``u_dre.``.
+
+Its outline is the polygon (0,0), (0,2200), (1295,2200), (1295,980), (2820,980), (2820,0) in um: a
+bounding box of 2,820 x 2,200 um (6.204 mm2) with a notch of 1,525 x 1,220 um (30.0%), 4.344 mm2 in
+all. The core and keep-outs stand as for ``dre``. The pins lie on the same edges in the same order.
+The notch pins sit on its inner edge at x = 1,295 um, ``clk_core`` and ``rst_core_n`` at y = 986
+and 990 um, the results from y = 1,730 to 2,003 um, and the register pins reach up to y = 600 um,
+under the patch store. doc/pins_dre32.rst lists every pin (``make pin-table LEVEL=dre32``).
+
+The supply is as for ``dre``, on TopMetal1 straps over the whole L. The IR check is fed at the 805
+crossings of the assumed TopMetal2 grid with those straps (signoff/dre32_power.toml).
+
+Pin diodes and spares are part of dre32's own flow from its first layout, by the rules of release
+1.1 (Antenna protection of the inputs, Spare cells and metal-only changes). Every one of the 76
+signal inputs has its sg13g2_antennanp within 14 um of its pin, and 1,377 spares and 459 tie cells
+stand in 99 clusters, 1.79% of the final layout's standard cells, every flop within 221 um of a
+cluster (``make spares-check LEVEL=dre32`` on commit 81822a9). They are fixed in place and
+dont_touch.
+
+``make views LEVEL=dre32`` writes the same set of views as for release 1.1 into build/dre32/views/,
+named after the top: dre32.gds, dre32.lef, dre32.v, dre32.def, dre32_slow.spef, dre32_fast.spef,
+dre32_slow.lib, dre32_fast.lib, dre32_shift_slow.lib, dre32_shift_fast.lib, dre32_func.sdc,
+dre32_shift.sdc, dre32_scan_chains.txt, dre32_spares.txt and dre32_pin_diodes.txt. The view checks
+are ``views-check-sdc`` and ``views-check-lib``. The compares with release 1.0 do not apply, since
+the outline differs.
+
+The clock latencies to allow for are the sign-off command's mean clock arrivals in the whole run of
+commit 81822a9:
+
+============ ============ ============ ===========================================
+Clock        Slow         Fast         Where it is measured
+============ ============ ============ ===========================================
+clk_core     2.110 ns     0.908 ns     mean over the 10,016 flops, from the pin
+clk_pix      0.527 ns     0.227 ns     mean over the 254 flops
+clk_cfg      0.622 ns     0.283 ns     mean over the 79 flops
+============ ============ ============ ===========================================
+
+The skew schedule's dre32 section gives the SRAM branches' latencies.
+
 Known limitations
 -----------------
 

@@ -120,3 +120,35 @@ The clock pins stand 135 um further east than in ``dre``, at the notch's inner c
 line buffers have not moved, so their branches are shorter. The slowest branch needed a root delay
 of 0.557 ns at the clock tree stage of commit 81822a9, against 0.68 ns in ``dre``. The tree stage also gives a leaf
 buffer of its own to any sinks that lie across a patch macro from their leaf's driver (runs/dre32_closure.rst).
+
+Achieved latencies of dre32
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the whole sign-off run of commit 81822a9 and the clock report on its extraction
+(``make clock-report LEVEL=dre32``), measured as for ``dre`` above.
+
+====== ============= ================ ================= =================
+Corner Flops' mean   sram_clk planned Worst pin against Offset achieved
+                                      the plan
+====== ============= ================ ================= =================
+slow   2.110 ns      1.110 ns         +0.042 ns         -0.998 ns
+fast   0.908 ns      0.478 ns         -0.027 ns         -0.443 ns
+====== ============= ================ ================= =================
+
+============================== ========== ==========
+Macro                          Slow       Fast
+============================== ========== ==========
+``u_sobel.u_lb_sobel``         1.152 ns   0.494 ns
+``u_ring.u_lb_ring0``          1.118 ns   0.468 ns
+``u_ring.u_lb_ring1``          1.084 ns   0.452 ns
+``u_ring.u_lb_ring2``          1.099 ns   0.459 ns
+``u_patch_store.u_ps_b0m0``    1.101 ns   0.453 ns
+``u_patch_store.u_ps_b0m1``    1.117 ns   0.459 ns
+``u_patch_store.u_ps_b1m0``    1.091 ns   0.453 ns
+``u_patch_store.u_ps_b1m1``    1.128 ns   0.470 ns
+============================== ========== ==========
+
+The latest ``clk_core`` sink arrived at 2.512 ns at slow and 1.102 ns at fast, within the budget of
+2.58 ns in the specification's dre32 section. It is a patch read register behind one of the leaf
+buffers for sinks across a macro. The flops' skew was 0.405 ns at slow and 0.211 ns at fast, and
+the 696 hold buffers took 0.43% of the standard-cell area.

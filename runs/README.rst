@@ -30,6 +30,11 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  3d9a2c7   ECO sign-off  +1.859    0.0      +0.130  n/a        0     1.083     eco1.rst
 2026-12-23  843278f   ECO release   +1.859    0.0      +0.130  n/a        0     1.083     eco1.rst
 2026-12-23  843278f   pin reach 1mm n/a       n/a      n/a     0          0     n/a       eco1.rst
+2026-12-23  0b1e405   dre32 synth   n/a       n/a      n/a     n/a        n/a   1.010     dre32_first_layout.rst
+2026-12-23  0b1e405   dre32 place   +1.343    0.0      -0.638  n/a        n/a   1.201     dre32_first_layout.rst
+2026-12-23  0484d85   dre32 partial +1.643    0.0      +0.131  n/a        n/a   1.265     dre32_closure.rst
+2026-12-23  87e7d07   dre32 partial +1.636    0.0      +0.130  n/a        n/a   n/a       dre32_closure.rst
+2026-12-23  81822a9   dre32 whole   +1.617    0.0      +0.104  n/a        0     1.263     dre32_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The scan chain list and the scan shift check that reads it were run on the build of 7d225a4

@@ -9,7 +9,8 @@ captured into one of two SRAM banks, and a refinement lane fits a circle to it w
 pattern streams in. The block is one flat level in IHP SG13G2: about 56,400 cells, eight SRAM
 macros, three asynchronous clocks (`clk_core` 115 MHz, `clk_pix` 100 MHz, `clk_cfg` 20 MHz), full
 scan with ten chains, clock gating and a written skew schedule, on an L-shaped outline of
-2,820 x 2,010 um with a 1,660 x 1,030 um notch in the northeast.
+2,820 x 2,010 um with a 1,660 x 1,030 um notch in the northeast. The derivative `dre32` runs the
+planned 32 windows, about 66,400 cells, in an L of its own (see Derivative dre32).
 
 <img src="doc/layout.png" width="480" alt="Routed layout: patch store in the west leg, line buffers in the south leg, notch in the northeast">
 
@@ -19,19 +20,25 @@ scan with ten chains, clock gating and a written skew schedule, on an L-shaped o
 signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` calls it, then runs the testbench's `random_start` run from random start states
-(`make bench-random`, seven seeds), builds through placement (`make place`), proves the placed netlist equal
-to the RTL (`make equiv`), runs `signoff run signoff/dre.toml --early` on the placed DEF and holds the
-placed design to the floorplan and scan targets (`make check-floorplan`, with its self-test on bad
-inputs). `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off command and
-then the project's own checks (scan shift, four-state reset, clock latencies and skew schedule,
-floorplan on the routed design, IR feed points, pin reach and pin table, hand-off views).
-`make views` writes the
+`.ci/run` calls it, then runs dre32's lock, design file and testbench
+(`signoff run signoff/dre32.toml --only lock,design,bench`) and checks that dre32's constraints are
+still those derived from `dre`'s (`make level-sdc-check`). It runs the testbench's `random_start` run
+from random start states (`make bench-random`, seven seeds), and for each level builds through
+placement (`make place LEVEL=...`), checks that every name in both modes' constraints matches the
+stitched design and that the other level's constraints do not (`make sdc-match`, with its
+self-test), checks the placed design in both modes, proves the placed netlist equal to the RTL
+(`make equiv`), runs `signoff run --early` on the placed DEF and holds it to the floorplan and scan
+targets (`make check-floorplan`, with its self-test on bad inputs). `make signoff` rebuilds from a
+clean checkout to GDS and signs off `dre`, ECO 1 and `dre32` in turn, each with the whole sign-off
+command and then the project's own checks (scan shift, four-state reset, clock latencies and skew
+schedule, floorplan on the routed design, IR feed points, pin reach and pin table, hand-off views,
+and for ECO 1 and dre32 the pin diodes, spares and the long-wire pin reach). `make views` writes the
 hand-off views, among them the scan chain list traced from the final database, and
 `make views-check` reads them back against the sign-off run of the same layout
 (doc/integration.rst, runs/handoff_views.rst). `make pin-reach` routes a wire from outside the L
-to every signal pin of the abstract (runs/pin_reach.rst). From a
-clean clone of a1b888b with an empty HOME, `.ci/run` passed its ten steps in 14 minutes on 4 cores.
+to every signal pin of the abstract (runs/pin_reach.rst). From a clean clone of 8fc3b1d with an
+empty HOME, `.ci/run` passed its 23 steps in 21 minutes on 4 cores, while a whole sign-off run
+of dre32 shared the machine.
 
 ## Tools
 
@@ -76,6 +83,61 @@ both with 5% OCV.
 | Hand-off SDCs against sign-off | within 2% | setup and hold within 2% | `make views-check-sdc`, 8ca5137 |
 | Timing models against the block | within 30 ps | within 30 ps | `make views-check-lib`, 8ca5137 |
 | Pins reached from outside the L | all 184 | 184, 0 router violations | `make pin-reach`, 8ca5137 |
+
+## Derivative dre32
+
+`dre32` is the engine at the planned 32 windows as a block of its own: top module `dre32`
+(dre32/dre32.sv), with exactly `dre`'s ports, holding the same RTL at `WINDOWS` = 32 as `u_dre`, in
+an L of 2,820 x 2,200 um with a 1,525 x 1,220 um notch (specification, Derivative dre32). Its design
+file is dre32/design.json, its constraints are derived from `dre`'s with the instance prefix
+(`make level-sdc`), and it has its own sign-off configuration, signoff/dre32.toml, and build folder,
+build/dre32. `make final LEVEL=dre32` builds it to GDS, `make views LEVEL=dre32` writes its views,
+`make own-checks LEVEL=dre32` runs its own checks, and `make signoff-dre32` does all three with the
+whole sign-off. Pin diodes and spares are designed into its flow (flow/spares.tcl). Releases 1.0
+and 1.1 are unchanged: their layouts are byte for byte the same after every change made for dre32.
+
+`signoff run signoff/dre32.toml --record` on commit 81822a9 gave `SIGNOFF PASS` with 29 checks
+passed, the kit's extra DRC rules included (runs/dre32_signoff.rst), and every own check passed
+after it on the same build. Its release run waits until its outline is in the locked limits; until
+then the outline stands as a `die_area_um2` goal in signoff/dre32.toml.
+
+<img src="doc/layout_dre32.png" width="480" alt="Routed layout of dre32: patch store in the west leg above a taller joint, line buffers in the south leg">
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, func, slow | >= 0 | +1.617 ns | sign-off, 81822a9 |
+| Hold, func and shift, fast | >= 0 | +0.104 ns | sign-off, 81822a9 |
+| Setup, shift, slow | >= 0 | +16.35 ns | sign-off, 81822a9 |
+| Cells | planned about 66,500, ceiling 133,000 | 66,429 synthesized | sign-off, 81822a9 |
+| Die area (bounding box) | <= 6,204,000 um2 (goal) | 6,204,000 um2 | sign-off goal, 81822a9 |
+| Utilization of the L's core | 52% | 51.5% placed, 53.0% routed | `make check-floorplan` on 0b1e405, `check-floorplan-final` on 81822a9 |
+| Joint density | <= 70% | 40.0% placed, 42.0% routed | same |
+| Windows with a record in every frame | >= 32 | 32 | bench `workload`, sign-off 81822a9 |
+| Disk cycles, pass gap, dropped frames | <= 2,112, <= 96, 0 | 1,986, 75, 0 | bench `workload`, sign-off 81822a9 |
+| `clk_core` insertion, every sink | <= 2.7 ns | 2.512 ns (slow) | `make clock-report LEVEL=dre32`, 81822a9 |
+| Flop skew outside the schedule | <= 0.6 ns | 0.405 ns (slow) | same |
+| `sram_clk` against its plan | within 100 ps | +0.042 ns (slow), -0.027 ns (fast) | same |
+| Hold buffers | < 10% of cell area | 0.43% | same |
+| Static IR drop | <= 1.5% | 0.052% | sign-off, 81822a9 |
+| Power on the workload | (no limit) | 76.2 mW | sign-off, 81822a9 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | sign-off, 81822a9 |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | sign-off, 81822a9 |
+| Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 95.0% | sign-off, 81822a9 |
+| Twelve bench runs together | < 40 s | 32.0 s | sign-off, 81822a9 |
+| Inputs with a diode joined no higher than their gates | 76 | 76 | `make pin-diodes LEVEL=dre32`, 81822a9 |
+| Spares, share and reach | 1% to 2%, <= 250 um | 1.79%, 220.3 um | `make spares-check LEVEL=dre32`, 81822a9 |
+| Pin reach, plain and with 1,000 um top wires | clean, no antenna repair | clean, 0 repairs | `make pin-reach`, `pin-reach-long`, 81822a9 |
+| Scan chains | 10, none mixing clocks | 10, lengths 1,210 to 1,211, 254, 79 | `make scan-shift LEVEL=dre32`, 81822a9 |
+
+Open for dre32:
+
+* Mutants 0, 8, 18, 19 and 110 of its draw survive. None has been shown to reach a port, and the
+  reasons in the testbench README are arguments, not proofs.
+* 343 of 32,513 RTL compare points rest on random cycles, and the other notes of the sign-off
+  command listed under Status hold for dre32 too.
+* The compares of the hand-off views with release 1.0 do not apply to its outline.
+* Its clock tree stage gives sinks across a patch macro a leaf buffer of their own, a step that
+  release 1.0's tree does not take (runs/dre32_closure.rst).
 
 ## Release 1.1 (ECO 1)
 
