@@ -35,6 +35,7 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  0484d85   dre32 partial +1.643    0.0      +0.131  n/a        n/a   1.265     dre32_closure.rst
 2026-12-23  87e7d07   dre32 partial +1.636    0.0      +0.130  n/a        n/a   n/a       dre32_closure.rst
 2026-12-23  81822a9   dre32 whole   +1.617    0.0      +0.104  n/a        0     1.263     dre32_signoff.rst
+2026-12-23  81822a9   dre32 clock   n/a       n/a      n/a     n/a        n/a   n/a       dre32_clock_plan.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The scan chain list and the scan shift check that reads it were run on the build of 7d225a4
