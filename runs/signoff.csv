@@ -2,6 +2,7 @@ name,figure,value
 dre,bench_disk_cycles,1986
 dre,bench_dropped_frames,0
 dre,bench_pass_gap_cycles,75
+dre,bench_windows,17
 dre,cell_area_um2,1.0594e+06
 dre,core_area_um2,5.56687e+06
 dre,die_area_um2,5.6682e+06
@@ -35,6 +36,7 @@ dre32,wire_length_um,4.41496e+06
 dre_eco1,bench_disk_cycles,1986
 dre_eco1,bench_dropped_frames,0
 dre_eco1,bench_pass_gap_cycles,75
+dre_eco1,bench_windows,17
 dre_eco1,cell_area_um2,1.0826e+06
 dre_eco1,core_area_um2,5.56687e+06
 dre_eco1,die_area_um2,5.6682e+06
