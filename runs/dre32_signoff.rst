@@ -61,3 +61,18 @@ Left out or only estimated, by the sign-off command's own notes:
 Mutants 0, 8, 18, 19 and 110 of dre32's draw survive. The testbench README gives the reasoning for
 each, which is not a proof, and notes that mutant 8 changes an exact division by one LSB in three
 entries of a matrix inverse without reaching any record of the cases.
+
+Releases 1.0 and 1.1 on the same main
+-------------------------------------
+
+The final layouts of ``dre`` and ``dre_eco1`` were rebuilt after the last flow change of dre32
+and are byte for byte those signed off before. The first release run of ``dre`` on this main failed
+only its record check, because the workload run now also prints ``FIGURE windows``:
+
+::
+
+    FAIL  record       17 of 18 items passed
+        fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_windows
+
+``--only bench --record`` added ``bench_windows`` = 17 for both, and on commit 207630e the release
+runs gave ``SIGNOFF PASS dre: 30 passed`` and ``SIGNOFF PASS dre_eco1: 31 passed``.

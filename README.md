@@ -99,7 +99,10 @@ and 1.1 are unchanged: their layouts are byte for byte the same after every chan
 `signoff run signoff/dre32.toml --record` on commit 81822a9 gave `SIGNOFF PASS` with 29 checks
 passed, the kit's extra DRC rules included (runs/dre32_signoff.rst), and every own check passed
 after it on the same build. Its release run waits until its outline is in the locked limits; until
-then the outline stands as a `die_area_um2` goal in signoff/dre32.toml.
+then the outline stands as a `die_area_um2` goal in signoff/dre32.toml. On commit 207630e the release runs
+`signoff run signoff/dre.toml --release` and `signoff run signoff/dre_eco1.toml --release` gave
+`SIGNOFF PASS` with 30 and 31 checks passed and the record compared, after `--only bench --record`
+had added the new `bench_windows` figure (17) of both to runs/signoff.csv.
 
 <img src="doc/layout_dre32.png" width="480" alt="Routed layout of dre32: patch store in the west leg above a taller joint, line buffers in the south leg">
 
