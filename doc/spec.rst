@@ -646,8 +646,8 @@ that much. That alone would leave the notch at 32.6% of the bounding box. Its we
 135 um further east to bring it back to 30%, which widens the joint and the strip east of the patch
 store, where the patch writes and read registers run. The south leg keeps the 980 um that the line
 buffers and their channel need. The joint grows from 0.510 mm2 to 0.816 mm2. The outline was fixed
-from the first placed scan netlist and stands as a ``die_area_um2`` goal of 6,204,000 um2 in dre32's
-sign-off configuration.
+from the first placed scan netlist and is now frozen in dre32's locked limits as the goal
+``die_area_um2`` of at most 6,204,000 um2 (the bounding box), from release 1.2 on.
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -86,3 +86,9 @@ max = 0
 [[goal]]
 figure = "bench_windows"           # FIGURE windows: windows that returned a record in every frame of the workload run
 min = 32
+
+# outline, fixed from the first placed scan netlist at 32 windows for 52% utilization: an L of
+# 2,820 x 2,200 um with a 1,525 x 1,220 um notch in the northeast; the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 6204000

@@ -81,10 +81,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_pix_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "test_mode passes each reset straight to its domain, so the tester drives it as a timed input"
-
-# Outline, fixed from the first placed scan netlist: an L of 2,820 x 2,200 um with a 1,525 x
-# 1,220 um notch in the northeast; the figure counts the bounding box. It stands here until the
-# locked limits carry it.
-[[goal]]
-figure = "die_area_um2"
-max = 6204000
