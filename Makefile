@@ -458,6 +458,20 @@ pin-table: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 pin-table-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check $(PIN_TABLE) --command '$(PIN_TABLE_COMMAND)'
 
+# Worst paths of a sign-off run, one timer session a corner and mode
+# Setup is read at slow in functional mode, hold at fast in both modes.
+WORST_PATHS_RUN ?= build/signoff/$(LAYOUT)
+WORST_PATHS_DIR = $(BUILD)/worst_paths
+worst_paths = SIGNOFF_RUN=$(WORST_PATHS_RUN) PATH_CORNER=$(1) PATH_MODE=$(2) PATH_SDC=$(3) PATH_LIBS="$(4)" \
+  PATH_REPORTS=$(WORST_PATHS_DIR) SIGNOFF_CORNER=$(1) SIGNOFF_MODE=$(2) \
+  $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/worst_paths.tcl
+
+worst-paths:
+	@test -f $(WORST_PATHS_RUN)/layout/final.odb || { echo "no sign-off layout in $(WORST_PATHS_RUN)"; exit 1; }
+	$(call worst_paths,slow_1p08V_125C,func,$(FUNCTIONAL_SDC),$(SLOW_LIBS))
+	$(call worst_paths,fast_1p32V_m40C,func,$(FUNCTIONAL_SDC),$(FAST_LIBS))
+	$(call worst_paths,fast_1p32V_m40C,shift,$(SHIFT_SDC),$(FAST_LIBS))
+
 # Checks of the hand-off views
 # The record is the sign-off run of this layout: build/signoff/dre after make signoff, or the
 # folder given to the sign-off command's --out.
@@ -822,7 +836,7 @@ clean:
 
 FORCE:
 
-.PHONY: congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: worst-paths congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
