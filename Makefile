@@ -773,6 +773,15 @@ bench-random-probe: $(BENCH_BUILD)/probe
 	  grep PROBE $(BENCH_BUILD)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
 	done
 
+# Equivalence proofs of the surviving mutants, and their bad mutations, each of which must fail
+mutant-proofs:
+	python3 tests/proofs/prove.py --out build/proofs
+
+mutant-proofs-selftest:
+	python3 tests/proofs/prove.py --bad --out build/proofs_selftest
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
 # Sign-off: release 1.0, then ECO 1 on it, then dre32, each as the command and then the own checks,
 # all run whatever fails
 # Each command's exit status waits in a file, so that its line holds no recursive make and a dry

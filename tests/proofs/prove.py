@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Sequential equivalence of the RTL and its surviving mutants, unit by unit."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+from proofs import PROOFS
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+PROVED = "proved"
+COUNTEREXAMPLE = "counterexample"
+UNDECIDED = "undecided"
+
+
+class ProofError(Exception):
+    pass
+
+
+def run(command, log_path, timeout):
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def edit_copy(source, edits, folder):
+    """A copy of one RTL file with its mutation, each edit held to the text that it replaces."""
+    with open(os.path.join(ROOT, source)) as handle:
+        lines = handle.read().split("\n")
+    for line, old, new in edits:
+        text = lines[line - 1]
+        if old not in text:
+            raise ProofError(f"{source}:{line} does not hold '{old}': {text.strip()}")
+        lines[line - 1] = text.replace(old, new, 1)
+    path = os.path.join(folder, os.path.basename(source))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return path
+
+
+def side_script(proof, side, sources, mutation, folder):
+    # Each side is flattened and renamed on its own, so that both can stand in one design
+    parameters = "".join(f" -G {name}={value}" for name, value in proof.get("parameters", {}).items())
+    lines = [f"read_slang --ignore-assertions --top {proof['unit']}{parameters} {' '.join(sources)}",
+             "proc",
+             "flatten",
+             f"hierarchy -top {proof['unit']}"]
+    lines += mutation
+    lines += [f"rename {proof['unit']} {side}",
+              f"write_rtlil {os.path.join(folder, side + '.il')}"]
+    return "\n".join(lines) + "\n"
+
+
+def miter_script(proof, folder):
+    lines = [f"read_rtlil {os.path.join(folder, 'gold.il')}",
+             f"read_rtlil {os.path.join(folder, 'mutant.il')}",
+             "miter -equiv -flatten -ignore_gold_x gold mutant miter",
+             "hierarchy -top miter"]
+    lines += proof.get("model", ["async2sync", "dffunmap"])
+    lines += ["opt_clean",
+              "setundef -undriven -init -zero",
+              "techmap",
+              "opt_clean",
+              "aigmap",
+              "opt_clean",
+              f"write_aiger -zinit {os.path.join(folder, 'miter.aig')}"]
+    return "\n".join(lines) + "\n"
+
+
+def verdict(log_path):
+    with open(log_path) as handle:
+        text = handle.read()
+    if re.search(r"^Networks are equivalent\.", text, re.M):
+        return PROVED
+    if re.search(r"^Networks are not equivalent\.", text, re.M | re.I) \
+            or re.search(r"^Output \d+ of miter .* was asserted in frame \d+\.", text, re.M):
+        return COUNTEREXAMPLE
+    return UNDECIDED
+
+
+def prove(name, proof, bad, out, seconds):
+    folder = os.path.join(out, name + ("_bad" if bad else ""))
+    os.makedirs(folder, exist_ok=True)
+    change = proof["bad"] if bad else proof["mutant"]
+
+    # Mutant sources are edited copies, the rest is read from rtl/
+    sources = list(proof["sources"])
+    edited = {}
+    for source, line, old, new in change.get("edits", []):
+        edited.setdefault(source, []).append((line, old, new))
+    for source, edits in edited.items():
+        sources[sources.index(source)] = edit_copy(source, edits, folder)
+
+    scripts = {
+        "gold": side_script(proof, "gold", proof["sources"], [], folder),
+        "mutant": side_script(proof, "mutant", sources, change.get("yosys", []), folder),
+        "miter": miter_script(proof, folder),
+    }
+    for step, script in scripts.items():
+        path = os.path.join(folder, step + ".ys")
+        with open(path, "w") as handle:
+            handle.write(script)
+        status = run(["yosys", "-q", "-l", os.path.join(folder, step + ".log"), path],
+                     os.path.join(folder, step + ".out"), 300)
+        if status != 0:
+            raise ProofError(f"{name}: yosys {step} exit {status}, see {folder}/{step}.log")
+
+    # The engine gets its own limit, and the process a little more, so that a hang is also seen
+    engine = f"read_aiger {os.path.join(folder, 'miter.aig')}; print_stats; strash; " \
+             f"{proof.get('engine', 'dprove')} -T {seconds}"
+    log_path = os.path.join(folder, "engine.log")
+    start = time.monotonic()
+    status = run(["yosys-abc", "-c", engine], log_path, seconds + 30)
+    elapsed = time.monotonic() - start
+    if status is None:
+        return UNDECIDED, elapsed
+    return verdict(log_path), elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--bad", action="store_true",
+                        help="apply each proof's bad mutation, which must give a counterexample")
+    parser.add_argument("--seconds", type=int, default=120)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(PROOFS)
+    expected = COUNTEREXAMPLE if arguments.bad else PROVED
+    failed = []
+    for name in names:
+        if name not in PROOFS:
+            print(f"FAIL {name}: no such proof")
+            failed.append(name)
+            continue
+        try:
+            result, elapsed = prove(name, PROOFS[name], arguments.bad, arguments.out,
+                                    arguments.seconds)
+        except ProofError as error:
+            print(f"FAIL {error}")
+            failed.append(name)
+            continue
+        word = "PASS" if result == expected else "FAIL"
+        print(f"{word} {name}: {result} in {elapsed:.1f} s")
+        if result != expected:
+            failed.append(name)
+
+    if failed:
+        print(f"{len(failed)} of {len(names)} failed: {' '.join(failed)}")
+        return 1
+    print(f"all {len(names)} gave {expected}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
