@@ -53,6 +53,8 @@ def side_script(proof, side, sources, mutation, folder):
              "proc",
              "flatten",
              f"hierarchy -top {proof['unit']}"]
+    if proof.get("cut"):
+        lines.append("expose -cut " + " ".join(f"w:{wire}" for wire in proof["cut"]))
     lines += mutation
     lines += [f"rename {proof['unit']} {side}",
               f"write_rtlil {os.path.join(folder, side + '.il')}"]
