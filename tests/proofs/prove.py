@@ -46,19 +46,43 @@ def edit_copy(source, edits, folder):
     return path
 
 
-def side_script(proof, side, sources, mutation, folder):
-    # Each side is flattened and renamed on its own, so that both can stand in one design
-    parameters = "".join(f" -G {name}={value}" for name, value in proof.get("parameters", {}).items())
-    lines = [f"read_slang --ignore-assertions --top {proof['unit']}{parameters} {' '.join(sources)}",
-             "proc",
-             "flatten",
-             f"hierarchy -top {proof['unit']}"]
+def read_script(proof, sources):
+    options = "".join(f" -G {name}={value}" for name, value in proof.get("parameters", {}).items())
+    if proof.get("boxes"):
+        options += " --keep-hierarchy"
+    lines = [f"read_verilog -sv -lib {library}" for library in proof.get("libraries", [])]
+    lines.append(f"read_slang --ignore-assertions --top {proof['unit']}{options} {' '.join(sources)}")
+
+    # A boxed unit is cut at its pins, so both sides share its outputs and compare its inputs
+    if proof.get("boxes"):
+        lines.append("blackbox " + " ".join(proof["boxes"]))
+    lines += ["proc",
+              "flatten",
+              f"hierarchy -top {proof['unit']}",
+              "memory_collect",
+              "memory_map"]
+    for box in proof.get("boxes", []) + proof.get("library_boxes", []):
+        lines.append(f"expose -evert t:{box}")
     if proof.get("cut"):
         lines.append("expose -cut " + " ".join(f"w:{wire}" for wire in proof["cut"]))
-    lines += mutation
-    lines += [f"rename {proof['unit']} {side}",
-              f"write_rtlil {os.path.join(folder, side + '.il')}"]
-    return "\n".join(lines) + "\n"
+    lines.append("opt_clean")
+    return lines
+
+
+def finish_script(proof, side, folder):
+    # Each side is renamed on its own, so that both can stand in one design
+    return [f"rename {proof['unit']} {side}",
+            f"write_rtlil {os.path.join(folder, side + '.il')}"]
+
+
+def yosys(name, folder, step, lines):
+    path = os.path.join(folder, step + ".ys")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    status = run(["yosys", "-q", "-l", os.path.join(folder, step + ".log"), path],
+                 os.path.join(folder, step + ".out"), 600)
+    if status != 0:
+        raise ProofError(f"{name}: yosys {step} exit {status}, see {folder}/{step}.log")
 
 
 def miter_script(proof, folder):
@@ -74,7 +98,7 @@ def miter_script(proof, folder):
               "aigmap",
               "opt_clean",
               f"write_aiger -zinit {os.path.join(folder, 'miter.aig')}"]
-    return "\n".join(lines) + "\n"
+    return lines
 
 
 def verdict(log_path):
@@ -101,19 +125,24 @@ def prove(name, proof, bad, out, seconds):
     for source, edits in edited.items():
         sources[sources.index(source)] = edit_copy(source, edits, folder)
 
-    scripts = {
-        "gold": side_script(proof, "gold", proof["sources"], [], folder),
-        "mutant": side_script(proof, "mutant", sources, change.get("yosys", []), folder),
-        "miter": miter_script(proof, folder),
-    }
-    for step, script in scripts.items():
-        path = os.path.join(folder, step + ".ys")
-        with open(path, "w") as handle:
-            handle.write(script)
-        status = run(["yosys", "-q", "-l", os.path.join(folder, step + ".log"), path],
-                     os.path.join(folder, step + ".out"), 300)
-        if status != 0:
-            raise ProofError(f"{name}: yosys {step} exit {status}, see {folder}/{step}.log")
+    yosys(name, folder, "gold", read_script(proof, proof["sources"]) + finish_script(proof, "gold", folder))
+
+    # A mutated cell with a private name is looked up first, and must be exactly one
+    mutation = change.get("yosys", [])
+    if "find" in change:
+        found = os.path.join(folder, "found.txt")
+        read = os.path.join(folder, "mutant_read.il")
+        yosys(name, folder, "mutant_read", read_script(proof, sources)
+              + [f"tee -q -o {found} select -list {change['find']}", f"write_rtlil {read}"])
+        with open(found) as handle:
+            cells = [line.strip().split("/", 1)[1] for line in handle if "/" in line]
+        if len(cells) != 1:
+            raise ProofError(f"{name}: '{change['find']}' selects {len(cells)} cells, not one")
+        mutation = [command.replace("{cell}", cells[0]) for command in mutation]
+        yosys(name, folder, "mutant", [f"read_rtlil {read}"] + mutation + finish_script(proof, "mutant", folder))
+    else:
+        yosys(name, folder, "mutant", read_script(proof, sources) + mutation + finish_script(proof, "mutant", folder))
+    yosys(name, folder, "miter", miter_script(proof, folder))
 
     # The engine gets its own limit, and the process a little more, so that a hang is also seen
     engine = f"read_aiger {os.path.join(folder, 'miter.aig')}; print_stats; strash; " \
