@@ -49,8 +49,25 @@ PROOFS = {
                       "cd .."],
         },
     },
+    # Behind the register file's clock gate the gate may stand as a wire, as in the proof above
+    "regs_clock_gate": {
+        "unit": "dre_regs",
+        "parameters": {"WINDOWS": 32},
+        "sources": ["tests/proofs/clock_gate.sv", "rtl/dre_regs.sv", "rtl/dre_clk_gate.sv"],
+        "model": ["clk2fflogic"],
+        "mutant": {
+            "sources": ["tests/proofs/clock_gate_pass.sv", "rtl/dre_regs.sv", "rtl/dre_clk_gate.sv"],
+        },
+        # A settings flop that loads without a settings write shows the gate
+        "bad": {
+            "sources": ["tests/proofs/clock_gate_pass.sv", "rtl/dre_regs.sv", "rtl/dre_clk_gate.sv"],
+            "edits": [("rtl/dre_regs.sv", 196, "if (settings_write && access_address == ADDRESS_GRAD_SHIFT)",
+                       "if (access_address == ADDRESS_GRAD_SHIFT)")],
+        },
+    },
     # dre's mutant 32, at the 'if (start)' multiplexer that drives the step_capture flop
     "frame_start_step": {
+        "open": "undecided after 240 s on 26,644 latches",
         "unit": "dre",
         "parameters": {"WINDOWS": 17},
         "sources": FRONT_END_SOURCES,

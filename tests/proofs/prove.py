@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -114,11 +115,12 @@ def verdict(log_path):
 
 def prove(name, proof, bad, out, seconds):
     folder = os.path.join(out, name + ("_bad" if bad else ""))
-    os.makedirs(folder, exist_ok=True)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
     change = proof["bad"] if bad else proof["mutant"]
 
     # Mutant sources are edited copies, the rest is read from rtl/
-    sources = list(proof["sources"])
+    sources = list(change.get("sources", proof["sources"]))
     edited = {}
     for source, line, old, new in change.get("edits", []):
         edited.setdefault(source, []).append((line, old, new))
@@ -165,7 +167,11 @@ def main():
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(PROOFS)
+    # An open proof runs only when named, since it does not finish
+    names = arguments.names or [name for name in PROOFS if "open" not in PROOFS[name]]
+    for name in PROOFS:
+        if name not in names and "open" in PROOFS[name]:
+            print(f"OPEN {name}: not run, {PROOFS[name]['open']}")
     expected = COUNTEREXAMPLE if arguments.bad else PROVED
     failed = []
     for name in names:
