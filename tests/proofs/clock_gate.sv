@@ -1,3 +1,5 @@
+// Kit clock gate as a latch open while CLK is low, for proofs that run on free clock waveforms
+
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
