@@ -1,0 +1,16 @@
+// Kit clock gate as a latch open while CLK is low, for proofs that run on free clock waveforms
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
