@@ -23,6 +23,11 @@ BAD_MATRIX = (0.5, 1.25, 1.0, 0.75)
 # every entry of the lane's inverse divides without remainder. M11 has the radix-4 digit 3 in
 # its leading digits, and bit 7 of M01 is clear.
 EXACT_MATRIX = tuple(value / 16384 for value in (17008, 518, 496, 15798))
+# (2^14 + k, -k, k, 2^14 - k) has a determinant of exactly 2^28 for every k, and the first row
+# of its inverse sums to 2^14. An x step with t0 = t1 then lands exactly on a rounding boundary
+# of the center, so that an inverse entry one unit short moves the center. k = 152 puts such a
+# step into six of the work0 fits.
+EXACT_B_MATRIX = tuple(value / 16384 for value in (16384 + 152, -152, 152, 16384 - 152))
 
 
 def q14(value):
@@ -287,6 +292,11 @@ def settings_exact():
     return register_writes(5, 3, 4, EXACT_MATRIX, enable_first(32), origins)
 
 
+def settings_exact_b():
+    origins = [centered_origin(point) for point in work_lattice()]
+    return register_writes(5, 3, 4, EXACT_B_MATRIX, enable_first(32), origins)
+
+
 def settings_clampme():
     origins = [(2, 2), (250, 2), (2, 250), (250, 250), (2, 120), (250, 120), (120, 2), (120, 250)]
     origins += [centered_origin(point) for point in work_lattice()[len(origins):]]
@@ -324,6 +334,7 @@ SETTINGS = {
     "shift6": settings_shift(6),
     "shift7": settings_shift(7),
     "exact": settings_exact,
+    "exact_b": settings_exact_b,
 }
 
 
@@ -455,6 +466,10 @@ exact     The work windows with the matrix (M00 17008, M01 518, M10 496, M11 157
           units of 2^-14), whose determinant is exactly 1, so that the inverse divides
           without remainder. M11 has the radix-4 digit 3 in its leading digits and bit 7 of
           M01 is clear.
+exact_b   The work windows with the matrix (M00 16536, M01 -152, M10 152, M11 16232),
+          also of determinant exactly 1. The first row of the inverse (16232, 152) sums to
+          2^14, so an x step with equal t0 and t1 ends exactly on a rounding boundary of the
+          center. Six of the work0 fits take such a step.
 ========= ==================================================================================
 
 Statuses
