@@ -24,7 +24,7 @@ module dre_tb;
   localparam int IMAGE_LATTICE = 7;
   localparam int IMAGE_RIM = 8;
 
-  localparam int SETTINGS = 15;
+  localparam int SETTINGS = 16;
   localparam int SET_WORK = 0;
   localparam int SET_WORK_B = 1;
   localparam int SET_EDGE = 2;
@@ -40,13 +40,14 @@ module dre_tb;
   localparam int SET_SHIFT6 = 12;
   localparam int SET_SHIFT7 = 13;
   localparam int SET_EXACT = 14;
+  localparam int SET_EXACT_B = 15;
 
   localparam string CASES = "tests/cases";
   string image_names [IMAGES] = '{"work0", "work1", "work2", "edge", "clip", "corner", "flat",
                                   "lattice", "rim"};
   string settings_names [SETTINGS] = '{"work", "work_b", "edge", "clip", "corner", "overlap",
                                        "badmatrix", "clampme", "wide", "narrow", "shift0", "shift1",
-                                       "shift6", "shift7", "exact"};
+                                       "shift6", "shift7", "exact", "exact_b"};
 
   localparam int PIXELS = 65536;
   localparam int CLOSING_STEPS = 257;
@@ -2099,7 +2100,7 @@ module dre_tb;
 
   // Settings changed between frames by APPLY in mid-frame
   task automatic run_change();
-    deadline_ns = 5.5e6;
+    deadline_ns = 6.5e6;
     load_image(IMAGE_WORK0);
     load_image(IMAGE_WORK1);
     load_image(IMAGE_LATTICE);
@@ -2122,6 +2123,8 @@ module dre_tb;
         send_frame(IMAGE_WORK0);
         expect_frame(6, IMAGE_WORK1);
         send_frame(IMAGE_WORK1);
+        expect_frame(7, IMAGE_WORK0);
+        send_frame(IMAGE_WORK0);
       end
       begin
         await_load(1);
@@ -2144,6 +2147,11 @@ module dre_tb;
         wait_pixel(5, 30000);
         apply_settings(SET_EXACT);
         await_load(6);
+
+        // An x step with equal t0 and t1 ends on a rounding boundary of the center
+        wait_pixel(6, 30000);
+        apply_settings(SET_EXACT_B);
+        await_load(7);
       end
     join
     drain();
