@@ -24,9 +24,9 @@ BAD_MATRIX = (0.5, 1.25, 1.0, 0.75)
 # its leading digits, and bit 7 of M01 is clear.
 EXACT_MATRIX = tuple(value / 16384 for value in (17008, 518, 496, 15798))
 # (2^14 + k, -k, k, 2^14 - k) has a determinant of exactly 2^28 for every k, and the first row
-# of its inverse sums to 2^14. An x step with t0 = t1 then lands exactly on a rounding boundary
-# of the center, so that an inverse entry one unit short moves the center. k = 152 puts such a
-# step into six of the work0 fits.
+# of its inverse sums to 2^14. An x step with t0 = t1, even and positive, then lands exactly on a
+# rounding boundary of the center, so that an inverse entry one unit short moves the center.
+# k = 152 puts such a step into six of the work0 fits.
 EXACT_B_MATRIX = tuple(value / 16384 for value in (16384 + 152, -152, 152, 16384 - 152))
 
 
@@ -468,8 +468,8 @@ exact     The work windows with the matrix (M00 17008, M01 518, M10 496, M11 157
           M01 is clear.
 exact_b   The work windows with the matrix (M00 16536, M01 -152, M10 152, M11 16232),
           also of determinant exactly 1. The first row of the inverse (16232, 152) sums to
-          2^14, so an x step with equal t0 and t1 ends exactly on a rounding boundary of the
-          center. Six of the work0 fits take such a step.
+          2^14, so an x step with equal, even and positive t0 and t1 ends exactly on a
+          rounding boundary of the center. Six of the work0 fits take such a step.
 ========= ==================================================================================
 
 Statuses
