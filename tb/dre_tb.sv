@@ -2148,7 +2148,7 @@ module dre_tb;
         apply_settings(SET_EXACT);
         await_load(6);
 
-        // An x step with equal t0 and t1 ends on a rounding boundary of the center
+        // Equal, even and positive x steps t0 and t1 end on a rounding boundary of the center
         wait_pixel(6, 30000);
         apply_settings(SET_EXACT_B);
         await_load(7);
