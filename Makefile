@@ -514,13 +514,16 @@ views-compare-models: views
 	python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
 	  --work $(VIEWS_DIR)/compare_models $(CHECK_OPTIONS)
 
+# The compares hold a layout of 1.0's outline to release 1.0, so they leave dre32 out.
+VIEW_CHECKS = views-check-sdc views-check-lib $(filter $(RELEASE_COMPARES),$(OWN_CHECKS))
+
 views-check:
 	@failed=""; \
-	for check in views-check-sdc views-check-lib views-compare-pins views-compare-models; do \
+	for check in $(VIEW_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi; \
-	echo "view checks passed"
+	echo "view checks passed: $(VIEW_CHECKS)"
 
 # Constraints of both modes on the stitched database of global placement
 # The timer warns where a name matches nothing and where an exception is left with an empty list,
