@@ -414,7 +414,14 @@ Derivative dre32
 
 ``dre32`` is the engine at 32 windows as a block of its own (specification, Derivative dre32). Its
 ports, clocks, modes, registers, pin sides and pin order are those of ``dre``, and so is all of the
-above unless this section says otherwise. Its top module is ``dre32``, and the engine's cell names
+above unless this section says otherwise.
+
+Release 1.2 is ``dre32`` as the release run of commit 18b69ee signed it off: setup +1.617 ns at
+slow and hold +0.104 ns at fast in both modes, shift setup +16.35 ns, a static drop of 0.052%,
+76.2 mW on the workload at the typical corner, and DRC, LVS, antennas and routing clean
+(runs/release_1_2.rst). Its worst paths and their budgets are in runs/worst_paths.rst. A faster
+``clk_core`` would first be limited at about 7.08 ns by the frame's window select, with three
+paths of the lane within 60 ps of it. Its top module is ``dre32``, and the engine's cell names
 carry the prefix ``u_dre.``.
 
 Its outline is the polygon (0,0), (0,2200), (1295,2200), (1295,980), (2820,980), (2820,0) in um: a
@@ -431,18 +438,19 @@ Pin diodes and spares are part of dre32's own flow from its first layout, by the
 1.1 (Antenna protection of the inputs, Spare cells and metal-only changes). Every one of the 76
 signal inputs has its sg13g2_antennanp within 14 um of its pin, and 1,377 spares and 459 tie cells
 stand in 99 clusters, 1.79% of the final layout's standard cells, every flop within 221 um of a
-cluster (``make spares-check LEVEL=dre32`` on commit 81822a9). They are fixed in place and
+cluster (``make spares-check LEVEL=dre32`` in the release run of 1.2). They are fixed in place and
 dont_touch.
 
 ``make views LEVEL=dre32`` writes the same set of views as for release 1.1 into build/dre32/views/,
 named after the top: dre32.gds, dre32.lef, dre32.v, dre32.def, dre32_slow.spef, dre32_fast.spef,
 dre32_slow.lib, dre32_fast.lib, dre32_shift_slow.lib, dre32_shift_fast.lib, dre32_func.sdc,
 dre32_shift.sdc, dre32_scan_chains.txt, dre32_spares.txt and dre32_pin_diodes.txt. The view checks
-are ``views-check-sdc`` and ``views-check-lib``. The compares with release 1.0 do not apply, since
-the outline differs.
+are ``views-check-sdc`` and ``views-check-lib``, which ``make views-check LEVEL=dre32`` runs. The
+compares with release 1.0 do not apply, since the outline differs. Both checks passed on the views
+of release 1.2 (runs/release_1_2.rst).
 
-The clock latencies to allow for are the sign-off command's mean clock arrivals in the whole run of
-commit 81822a9:
+The clock latencies to allow for are the sign-off command's mean clock arrivals in the release run
+of 1.2 on commit 18b69ee, equal to those of the whole run of 81822a9:
 
 ============ ============ ============ ===========================================
 Clock        Slow         Fast         Where it is measured
@@ -454,6 +462,37 @@ clk_cfg      0.622 ns     0.283 ns     mean over the 79 flops
 
 The skew schedule's dre32 section gives the SRAM branches' latencies.
 
+Releases
+--------
+
+Each release is a layout that ``make`` rebuilds from the commit named here, and the views of each
+are written by ``make views`` with the setting in the table. The layouts of 1.0 and 1.1 have not
+changed since they were released: every later commit rebuilds their final DEFs byte for byte, and
+the release run of 1.2 signed all three off again.
+
+======== ========== ================ ============================ ===============================
+Release  Top        Build folder     Views                        Release runs
+======== ========== ================ ============================ ===============================
+1.0      ``dre``    build/dre        ``make views LAYOUT=dre``    8ca5137, and again on 18b69ee
+1.1      ``dre``    build/dre_eco1   ``make views``               843278f, and again on 18b69ee
+1.2      ``dre32``  build/dre32      ``make views LEVEL=dre32``   18b69ee
+======== ========== ================ ============================ ===============================
+
+Release 1.0 is the engine at 17 windows. Its release run froze the outline in the locked limits
+and brought the ECO stage on the routed database, decap cells in the rows, the hand-over latency
+specified and checked, the reset tests from random start states and across the FIFO's crossing,
+and the hand-off views of this page (runs/release_1_0.rst).
+
+Release 1.1 is ECO 1 on 1.0's final database. It adds an antenna diode beside each of the 76 signal
+inputs and 1,242 spare cells in 89 clusters, with no cell of 1.0 moved, resized or removed. Its
+models move against 1.0's by up to 157 ps on some output arcs, so a chip that takes 1.1 times the
+block with the 1.1 models (runs/eco1.rst).
+
+Release 1.2 is ``dre32``, the engine at 32 windows in an outline of its own (Derivative dre32
+below), with the pin diodes and spares of 1.1 designed into its flow. It was signed off from a
+clean checkout of commit 18b69ee by ``make signoff`` with the release bars
+(runs/release_1_2.rst).
+
 Known limitations
 -----------------
 
@@ -463,8 +502,8 @@ Known limitations
   and the inside of the kit's SRAM macros, which are black boxes.
 * Several pixel and register inputs use nearly all of their antenna allowance inside the block
   (see Pin access). The chip's router has to break or diode long wires to them.
-* Power (68.0 mW in the release run of 8ca5137) comes from the workload's activity and leaves
-  out glitches.
+* Power (68.0 mW for ``dre`` and 76.2 mW for ``dre32`` in the release run of 1.2, runs/power.rst)
+  comes from the workload's activity at the typical corner and leaves out glitches.
 * The place-and-route tool's timer reads hold up to about 26 ps more hopeful than the sign-off
   timer on scan data inputs, which is why the ECO stage repairs hold with a margin of 0.11 ns
   (runs/eco_hold.rst). The chip should time the block with its own sign-off timer.

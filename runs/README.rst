@@ -36,9 +36,16 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-23  87e7d07   dre32 partial +1.636    0.0      +0.130  n/a        n/a   n/a       dre32_closure.rst
 2026-12-23  81822a9   dre32 whole   +1.617    0.0      +0.104  n/a        0     1.263     dre32_signoff.rst
 2026-12-23  81822a9   dre32 clock   n/a       n/a      n/a     n/a        n/a   n/a       dre32_clock_plan.rst
+2026-12-24  18b69ee   1.2 dre       +1.861    0.0      +0.129  n/a        0     1.059     release_1_2.rst
+2026-12-24  18b69ee   1.2 dre_eco1  +1.859    0.0      +0.130  n/a        0     1.083     release_1_2.rst
+2026-12-24  18b69ee   1.2 dre32     +1.617    0.0      +0.104  n/a        0     1.263     release_1_2.rst
+2026-12-24  18b69ee   worst paths   +1.617    0.0      +0.104  n/a        n/a   n/a       worst_paths.rst
+2026-12-24  18b69ee   power         n/a       n/a      n/a     n/a        n/a   n/a       power.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
-The scan chain list and the scan shift check that reads it were run on the build of 7d225a4
+The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
+clean clone, and the worst-path and power rows read that run's sign-off folders. The
+scan chain list and the scan shift check that reads it were run on the build of 7d225a4
 without a new layout (scan_chain_list.rst). The slack-only rows are sign-off runs with
 ``--only slack,clocks`` and a few more checks, made to judge the ECO stage and the SRAM branches.
 
