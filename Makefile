@@ -790,6 +790,55 @@ bench-random-probe: $(BENCH_BUILD)/probe
 	  grep PROBE $(BENCH_BUILD)/probe.$$seed.log || { echo "no probe lines for seed $$seed"; exit 1; }; \
 	done
 
+# Bench of the lane's divider alone, against vectors that the reference model computes at run
+# time. The self-test puts each mutation of tb/div_mutate.py into a copy of the divider and must
+# see the bench fail on every one.
+DIV_BUILD = build/div
+DIV_BENCH = tb/dre_lane_div_tb.sv
+DIV_VECTORS = $(DIV_BUILD)/vectors.txt
+DIV_SEED ?= 1
+
+# A divider bench run passes when it exits 0, prints its pass line and no error: $(call div_verdict,LOG)
+define div_verdict
+grep -q '^DIV BENCH PASS' $(1) && ! grep -q 'DIV BENCH FAIL\|DIV BENCH ERROR\|%Error\|%Fatal' $(1)
+endef
+
+$(DIV_BUILD)/bench: rtl/dre_lane_div.sv $(DIV_BENCH) Makefile
+	@mkdir -p $(DIV_BUILD)
+	$(VERILATOR_BENCH) --Mdir $(DIV_BUILD)/obj --top-module dre_lane_div_tb -o ../bench \
+	  rtl/dre_lane_div.sv $(DIV_BENCH) > $(DIV_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(DIV_BUILD)/build.log; exit 1; }
+
+div-vectors:
+	@mkdir -p $(DIV_BUILD)
+	python3 tb/div_vectors.py --seed $(DIV_SEED) --out $(DIV_VECTORS)
+
+div-bench: $(DIV_BUILD)/bench div-vectors
+	@status=0; $(DIV_BUILD)/bench +vectors=$(DIV_VECTORS) > $(DIV_BUILD)/run.log 2>&1 || status=$$?; \
+	grep '^DIV BENCH' $(DIV_BUILD)/run.log | tail -12; \
+	if [ $$status = 0 ] && $(call div_verdict,$(DIV_BUILD)/run.log); then echo "div-bench passed"; \
+	else echo "div-bench failed, exit $$status, see $(DIV_BUILD)/run.log"; exit 1; fi
+
+div-bench-selftest: div-bench
+	@failed=""; \
+	for mutation in $$(python3 tb/div_mutate.py --list); do \
+	  dir=$(DIV_BUILD)/selftest/$$mutation; rm -rf $$dir; mkdir -p $$dir; \
+	  python3 tb/div_mutate.py $$mutation rtl/dre_lane_div.sv $$dir/dre_lane_div.sv \
+	    || { failed="$$failed $$mutation"; continue; }; \
+	  $(VERILATOR_BENCH) --Mdir $$dir/obj --top-module dre_lane_div_tb -o ../bench \
+	    $$dir/dre_lane_div.sv $(DIV_BENCH) > $$dir/build.log 2>&1 \
+	    || { echo "$$mutation: build failed, see $$dir/build.log"; failed="$$failed $$mutation"; continue; }; \
+	  status=0; $$dir/bench +vectors=$(DIV_VECTORS) > $$dir/run.log 2>&1 || status=$$?; \
+	  if $(call div_verdict,$$dir/run.log); then echo "$$mutation: the bench passed"; failed="$$failed $$mutation"; \
+	  elif grep -q '^DIV BENCH FAIL' $$dir/run.log; then \
+	    echo "$$mutation: caught, exit $$status"; grep -m 1 '^DIV BENCH ERROR' $$dir/run.log; grep '^DIV BENCH FAIL' $$dir/run.log; \
+	  else echo "$$mutation: the bench stopped without a verdict, see $$dir/run.log"; failed="$$failed $$mutation"; fi; \
+	done; \
+	test -z "$$failed" || { echo "div-bench-selftest failed for$$failed"; exit 1; }; \
+	echo "div-bench-selftest passed: every mutation caught"
+
+.PHONY: div-vectors div-bench div-bench-selftest
+
 # Equivalence proofs of the surviving mutants, and their bad mutations, each of which must fail
 mutant-proofs:
 	python3 tests/proofs/prove.py --out build/proofs
