@@ -31,7 +31,8 @@ signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` calls it and then checks both levels: dre32's lock, design file and testbench, the
-derived constraints of dre32, the testbench from random start states, the mutant proofs, and for
+derived constraints of dre32, the testbench from random start states, the mutant proofs, the
+divider bench, and for
 each level the flow through placement with the constraint names, the placed design in both modes,
 equivalence of the placed netlist with the RTL, `signoff run --early` and the floorplan check
 with its self-test. From a clean clone of the release commit of 1.2 with an empty
@@ -94,7 +95,8 @@ freeze stands at `WINDOWS` = 17 for `dre`, and `dre32` holds the same RTL at 32 
 Closed in 1.2: dre32's outline frozen in the locked limits; mutant 8 of dre32's draw caught by a
 new case (`change`, case exact_b); mutants 110 and 19 of dre32's draw proved equal to the RTL by
 `make mutant-proofs` (19 given the specification's minimum reset length and a clock gate model
-written from the kit cell's function); the worst paths of dre32 (runs/worst_paths.rst) and its
+written from the kit cell's function); a bench of the lane's divider alone against the model's
+division (`make div-bench`, 62,671 vectors), which fails on mutant 8 and five other mutations; the worst paths of dre32 (runs/worst_paths.rst) and its
 power by group and by unit beside `dre`'s (runs/power.rst).
 
 Open:
