@@ -96,7 +96,8 @@ Closed in 1.2: dre32's outline frozen in the locked limits; mutant 8 of dre32's 
 new case (`change`, case exact_b); mutants 110 and 19 of dre32's draw proved equal to the RTL by
 `make mutant-proofs` (19 given the specification's minimum reset length and a clock gate model
 written from the kit cell's function); a bench of the lane's divider alone against the model's
-division (`make div-bench`, 62,671 vectors), which fails on mutant 8 and five other mutations; the worst paths of dre32 (runs/worst_paths.rst) and its
+division (`make div-bench`, 62,671 vectors, added after the release commit and run in CI), which
+fails on mutant 8 and five other mutations; the worst paths of dre32 (runs/worst_paths.rst) and its
 power by group and by unit beside `dre`'s (runs/power.rst).
 
 Open:
