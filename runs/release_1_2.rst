@@ -13,7 +13,9 @@ The run took 75 minutes (4,517 s) and ended with exit status 2. Each level was s
 held to the own checks. The sign-off command passed at every level. The one own check that
 failed is the model compare of 1.1, which signoff/pending lists, and it alone set the exit
 status. A clean clone of the same commit ran ``.ci/run`` beside it with an empty HOME and passed
-its 25 steps in 20.0 minutes (1,199 s) on 4 cores.
+its 25 steps in 20.0 minutes (1,199 s) on 4 cores. After the divider bench had joined CI, a
+clean clone of 939ebd8 passed its 27 steps in 1,198 s on the same 4 cores, with the machine
+otherwise idle.
 
 Verdicts
 --------
