@@ -50,10 +50,51 @@ if {$env(WINDOWS) ne ""} {
 }
 read_rtl -top $top {*}$parameters $rtl_files
 
-read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC)
+# Clock gating is inferred only where the level asks for it (CLOCK_GATING 1, dre32 from release
+# 1.3). Inference takes an enable only behind a reset that the synthesis timer can time from an
+# input. With test_mode held by case analysis, the core's resets come from the synchronizers'
+# flops, and the reset ports carry exceptions, so no enable qualifies. For inference the
+# constraints are read without those three lines, and test_mode and the resets are timed as
+# inputs with a period's margin, so that none of their paths limits synthesis. Layout and
+# sign-off read the constraints as written.
+set gating [expr {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING) eq "1"}]
+if {$gating} {
+  set source [open $env(SDC)]
+  set lines {}
+  set dropped 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_case_analysis 0 \[get_ports test_mode\]} $line]
+        || [regexp {^set_(max_delay|false_path) .*-from \[get_ports rst_\*_n\]} $line]} {
+      incr dropped
+      continue
+    }
+    lappend lines $line
+  }
+  close $source
+  if {$dropped != 3} {
+    error "clock gating: $dropped of the three lines to leave out found in $env(SDC)"
+  }
+  lappend lines "set_input_delay -8.0 -clock clk_core \[get_ports {test_mode rst_core_n}\]"
+  lappend lines "set_input_delay -8.0 -clock clk_pix \[get_ports rst_pix_n\]"
+  lappend lines "set_input_delay -8.0 -clock clk_cfg \[get_ports rst_cfg_n\]"
+  set gating_sdc $out_dir/gating.sdc
+  set sink [open $gating_sdc w]
+  puts $sink [join $lines \n]
+  close $sink
+  read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $gating_sdc
+} else {
+  read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC)
+}
 
 # Instantiated clock gates stay, also one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
+
+# Inferred gates: the kit's scan-enabled latch gate, for sets of at least CLOCK_GATING_MIN_BITS
+# bits, none for the registers that CLOCK_GATING_EXCEPT names. Their test enables are tied low
+# here and joined to scan_en by the scan stage.
+if {$gating} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $env(CLOCK_GATING_MIN_BITS) -except $env(CLOCK_GATING_EXCEPT)
+}
 
 synthesize
 
@@ -61,6 +102,11 @@ report_results > $out_dir/$top.synth.rpt
 report_checks -path_count 20 > $out_dir/$top.paths.rpt
 report_cell_usage > $out_dir/$top.cells.rpt
 write_netlist $out_dir/$top.synth.v
+# Hints for the equivalence checker and the register record, with the gate before each register
+if {$gating} {
+  write_hints $out_dir/hints
+  write_register_record $out_dir/$top.registers.tsv
+}
 
 # Cells per unit
 # Registers, macros and named cells carry their unit in the name. Logic that synthesis named
