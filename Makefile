@@ -43,6 +43,17 @@ LEVEL_RTL_dre32 = dre32/dre32.sv
 ENGINE_PREFIX_dre32 = u_dre.
 ENGINE_PREFIX = $(ENGINE_PREFIX_$(LEVEL))
 
+# Clock gating inferred by synthesis, dre32 alone from release 1.3 (specification, Power recovery
+# of dre32). Left out: the Sobel unit and the correlator, the pixel FIFO (both sides), the reset
+# synchronizers, the register bridge (its flops are crossing flops or synchronizer stages) and the
+# register file's read data that crosses to clk_cfg.
+CLOCK_GATING_dre32 = 1
+CLOCK_GATING = $(CLOCK_GATING_$(LEVEL))
+CLOCK_GATING_MIN_BITS = 4
+CLOCK_GATING_EXCEPT_dre32 = u_dre.u_sobel.* u_dre.u_ring.* u_dre.u_fifo.* u_dre.u_rst_core.* u_dre.u_rst_pix.* \
+  u_dre.u_rst_cfg.* u_dre.u_bridge.* u_dre.u_regs.access_read_data*
+CLOCK_GATING_EXCEPT = $(CLOCK_GATING_EXCEPT_$(LEVEL))
+
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl
@@ -74,7 +85,7 @@ $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(RTL_LIST).new
 	@if cmp -s $(RTL_LIST).new $(RTL_LIST); then rm $(RTL_LIST).new; else mv $(RTL_LIST).new $(RTL_LIST); fi
-	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),TOP=$(TOP) WINDOWS=$(WINDOWS))
+	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),TOP=$(TOP) WINDOWS=$(WINDOWS)$(if $(CLOCK_GATING), CLOCK_GATING=$(CLOCK_GATING) MIN_BITS=$(CLOCK_GATING_MIN_BITS) EXCEPT=$(CLOCK_GATING_EXCEPT)))
 
 $(BUILD)/floorplan/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC),)

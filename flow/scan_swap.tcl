@@ -58,4 +58,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan swap: $swapped flops"
+# Clock gates take their test enable from scan_en, so that every flop is clocked in shift. The
+# instantiated gates have it from the RTL; gates that synthesis inferred come with it tied low and
+# are found here by their cell.
+set gates 0
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+  }
+}
+puts "scan swap: $swapped flops; $gates clock gates, $joined of them joined to scan_en"
