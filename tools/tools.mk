@@ -161,27 +161,42 @@ tool-versions:
 
 .PHONY: tool-versions
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed (equiv) or synthesized (equiv-synth) netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below. The scan outputs leave both sides,
-# and scan_en is held at 0 in the job file. Only exit 0 passes.
+# and scan_en is held at 0 in the job file. Where synthesis inferred clock gates, the job takes
+# a library gate for the enable it stands for (clock_gates: as_enables) and reads synthesis's
+# hints. Only exit 0 passes.
 EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-equiv: $(BUILD)/place/$(TOP).odb tools/equiv_place.yaml scripts/drop_port.py
-	@mkdir -p $(BUILD)/equiv
-	@set -e; dir=$$(realpath $(BUILD)/equiv); test -n "$$dir"; \
+# $(call run_equiv,FOLDER,NETLIST,WHAT)
+define run_equiv
+	@mkdir -p $(1)
+	@set -e; dir=$$(realpath $(1)); test -n "$$dir"; \
 	rm -rf "$$dir/in" "$$dir/out"; mkdir -p "$$dir/in" "$$dir/out"; \
 	cp $(EQUIV_LIBS) "$$dir/in/"; \
 	echo "reference of the RTL"; \
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(WINDOWS),-G WINDOWS=$(WINDOWS)) --remove-port scan_out \
 	  --findings "$$dir/in/findings.txt" -o "$$dir/in/ref.v" $(RTL_FILES) \
 	  > "$$dir/out/ref.log" 2>&1 || { tail -20 "$$dir/out/ref.log"; exit 1; }; \
-	python3 scripts/drop_port.py scan_out < $(BUILD)/place/$(TOP).v > "$$dir/in/place.v"; \
+	python3 scripts/drop_port.py scan_out < $(2) > "$$dir/in/place.v"; \
 	sed 's/@TOP@/$(TOP)/' tools/equiv_place.yaml > "$$dir/job.yaml"; \
-	echo "equivalence of the placed netlist in $$dir"; \
+	if [ "$(CLOCK_GATING)" = 1 ]; then \
+	  test -f $(SYNTH_DIR)/hints/hints.lec || { echo "no clock gating hints in $(SYNTH_DIR)/hints"; exit 1; }; \
+	  cp -r $(SYNTH_DIR)/hints "$$dir/in/hints"; \
+	  printf '%s\n' 'clock_gates: as_enables' "hints: ['in/hints']" >> "$$dir/job.yaml"; \
+	fi; \
+	echo "equivalence of the $(3) netlist in $$dir"; \
 	status=0; (cd "$$dir" && $(LEC) --config job.yaml > out/run.log 2>&1) || status=$$?; \
 	tail -5 "$$dir/out/run.log"; echo "equivalence exit $$status"; test $$status = 0
+endef
 
-.PHONY: equiv
+equiv: $(BUILD)/place/$(TOP).odb tools/equiv_place.yaml scripts/drop_port.py
+	$(call run_equiv,$(BUILD)/equiv,$(BUILD)/place/$(TOP).v,placed)
+
+equiv-synth: $(SYNTH_NETLIST) tools/equiv_place.yaml scripts/drop_port.py
+	$(call run_equiv,$(BUILD)/equiv_synth,$(SYNTH_NETLIST),synthesized)
+
+.PHONY: equiv equiv-synth
