@@ -63,6 +63,8 @@ CTS_INPUT_dre = $(BUILD)/place/$(TOP).odb
 CTS_INPUT_dre32 = $(BUILD)/spares/$(TOP).odb
 CTS_INPUT = $(CTS_INPUT_$(LEVEL))
 CTS_SPLIT_LEAVES_dre32 = 1
+CTS_SRAM_ROUTE_SHIFT_dre32 = 0.0
+CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))$(if $(CTS_SRAM_ROUTE_SHIFT_$(LEVEL)), CTS_SRAM_ROUTE_SHIFT=$(CTS_SRAM_ROUTE_SHIFT_$(LEVEL)))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl
@@ -100,7 +102,7 @@ $(BUILD)/spares/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/place/$(TOP).odb $(SPARES_SCRIPTS),)
 
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(CTS_INPUT) $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL)))
+	$(call content_stamp,$@,$(CTS_INPUT) $(CTS_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),$(CTS_SETTINGS))
 
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/cts/$(TOP).odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
@@ -141,7 +143,7 @@ $(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
 
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUT)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
-	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(CTS_INPUT),CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL)))
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts,$(CTS_INPUT),$(CTS_SETTINGS))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
