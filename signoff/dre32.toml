@@ -81,3 +81,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_pix_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "test_mode passes each reset straight to its domain, so the tester drives it as a timed input"
+
+# Power recovery of release 1.3: at most 61.0 mW on the workload at the typical corner, 20% below
+# release 1.2's 76.24 mW (specification, Power recovery of dre32)
+[[goal]]
+figure = "power_mw"
+max = 61.0
