@@ -122,6 +122,10 @@ $(BUILD)/final/inputs.sha256: FORCE
 # Stages
 synth: $(SYNTH_NETLIST)
 
+# Clock gates of the synthesized netlist: inferred and unit gates, widths and gated flops by unit
+gating-report: $(SYNTH_NETLIST) scripts/gating_report.py
+	python3 scripts/gating_report.py $(SYNTH_NETLIST) $(if $(ENGINE_PREFIX),--prefix $(ENGINE_PREFIX)) | tee $(SYNTH_DIR)/gating.rpt
+
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan,)
@@ -910,7 +914,7 @@ clean:
 
 FORCE:
 
-.PHONY: worst-paths congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: gating-report worst-paths congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
