@@ -65,5 +65,9 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top.name)
 output_top.copy_tree(top)
-output.write(gds_file)
+# No build time in the library and structure headers, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+output.write(gds_file, options)
 print("wrote %s: %d cells, %d macros" % (gds_file, len(list(output.each_cell())), len(macros)))
