@@ -94,6 +94,11 @@ endef
 SIM_RTL = $(SIM) sim --threads 4 -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
 SIM_NETLIST = $(SIM) sim --threads 4 -nospecify -DFUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
 
+# Workload of the register activity, on the RTL with the bench defines. The plusarg puts unpacked
+# arrays into the value dump, which leaves them out by default.
+SIM_ACTIVITY = $(SIM) sim --threads 4 -DFUNCTIONAL $(BENCH_DEFINES) -f {files} --top {top} --seed {seed} \
+  +vcd_arrays {plusargs}
+
 # Testbench in the simulator
 # The bench runs in four states. For random_start the engine alone runs in two states, its flops and
 # SRAM words drawn from each seed (--two-state=random:SEED on every instance of dre), and the
