@@ -650,6 +650,21 @@ check-floorplan-final: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
 	  --flow-dir flow --report $(FINAL_DIR)/check_floorplan.rpt
 
+# Register activity on the power workload, from a value dump of the RTL, by unit and variable.
+# Only dre32 has a register record, which its synthesis writes with the inferred clock gates.
+ACTIVITY_DESIGN = $(if $(filter dre32,$(LEVEL)),dre32/design.json,design.json)
+ACTIVITY_POWER_CONFIG = $(if $(filter dre32,$(LEVEL)),signoff/dre32_power.toml,signoff/dre_shared.toml)
+ACTIVITY_TABLE = runs/$(LEVEL)_activity.rst
+
+enable-activity: $(SYNTH_NETLIST) scripts/register_activity.py
+	@test -f $(SYNTH_DIR)/$(TOP).registers.tsv || { echo "$(LEVEL): synthesis wrote no register record"; exit 1; }
+	python3 scripts/register_activity.py --record $(SYNTH_DIR)/$(TOP).registers.tsv --prefix '$(ENGINE_PREFIX)' \
+	  --files $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) --design $(ACTIVITY_DESIGN) \
+	  --power-config $(ACTIVITY_POWER_CONFIG) --simulator '$(SIM_ACTIVITY)' --level $(LEVEL) \
+	  --work $(BUILD)/activity --out $(ACTIVITY_TABLE)
+
+.PHONY: enable-activity
+
 # IR feed points of the sign-off configuration against the layout's TopMetal1 straps
 power-sources: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def
