@@ -665,6 +665,12 @@ enable-activity: $(SYNTH_NETLIST) scripts/register_activity.py
 
 .PHONY: enable-activity
 
+# Parser of the power split on a small design of its own, and bad copies of its inputs that must fail
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest build/power_breakdown_selftest
+
+.PHONY: power-breakdown-selftest
+
 # IR feed points of the sign-off configuration against the layout's TopMetal1 straps
 power-sources: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def
