@@ -669,3 +669,203 @@ in sign-off, of which 0.68 ns was the delay chain at the root, and the latest si
   0.12 ns against the limit of 2.7 ns.
 
 The achieved latencies are in the skew schedule's dre32 section.
+
+Power recovery of dre32
+-----------------------
+
+Release 1.3 of ``dre32`` is release 1.2's block with fine clock gating. The RTL, the ports, the
+outline, the limits and the testbench stay as they are, and synthesis infers the gates on the
+enables that the RTL already has. Levels ``dre`` and ``dre_eco1`` are synthesized without inference,
+so releases 1.0 and 1.1 rebuild unchanged.
+
+Release 1.2 draws 76.24 mW on the workload at the typical corner (runs/power.rst): 42.58 mW in the
+registers, 16.72 mW in the clock tree, 12.40 mW in the macros and 4.54 mW in logic. Almost all of
+the register power is internal power at the clock pin, which a flop draws at every edge that
+reaches it whether or not its data moves. Only five unit gates stand in 1.2 (Sobel unit,
+correlator and tracker on the engine enable, the lane while a disk is in flight, the register file
+on its write strobe), so most of the 10,169 flops see every edge. The goal for 1.3 is at most
+61.0 mW on the same workload, 20% below 1.2, with every limit of ``dre32`` still met.
+
+Register activity
+~~~~~~~~~~~~~~~~~
+
+We measured how often each register group changes with ``make enable-activity LEVEL=dre32``, which
+runs the power workload on the RTL with a value dump of every flop that synthesis keeps. The
+workload run lasts 2,569.7 us, or 295,505 ``clk_core`` cycles. The front end takes a pixel in
+196,608 of them (66.5%), and most of the rest is the lane's work on the last frame. A group is one RTL variable of a unit,
+and a cycle counts for the group when any of its bits takes a new value at that edge. The group
+share is therefore the least share of cycles in which one gate over the whole group must be open.
+A register written with its old value has its enable on without a change, so the enables can be on
+more often than this. The full table by variable is runs/dre32_activity.rst.
+
+================= ======= ============= ============== ========================
+Unit              Flops   Group share   1.2 registers  Flops behind an inferred
+                                        (mW)           gate (first synthesis)
+================= ======= ============= ============== ========================
+``u_track``       2,130   13.6%         9.82           1,820
+``u_frame``       1,645   1.2%          7.76           1,443
+``u_lane``        2,155   16.7%         7.40           1,433
+``u_patch_store`` 326     6.1%          1.48           0
+``u_result``      131     0.03%         0.64           129
+``u_regs``        719     0.01%         0.48           646
+``u_ring``        2,138   57.1%         11.61          0
+``u_sobel``       344     51.2%         1.85           0
+``u_fifo``        299     70.5%         1.24           0
+``u_bridge``      123     0.09%         0.28           0
+``u_rst_*``       6       under 0.1%    0.02           0
+total             10,016                               5,471
+================= ======= ============= ============== ========================
+
+The group share of a unit is weighted by the flops of its groups, each at its own clock (the
+FIFO's write side and the bridge's host side run on ``clk_pix`` and ``clk_cfg``). The flop counts
+are those of synthesis, without the 153 spare flops of the layout.
+
+Most of the state of the tracker, the frame sequencer, the register file, the result port and the
+lane holds its data for most of the run:
+
+* The frame sequencer's settings copies (1,234 flops) change three times in the run and hold for
+  up to 218,320 cycles (1.9 ms). Only its pixel and position counters (34 flops) move with the
+  stream.
+* The tracker's peak tables (1,472 flops) change in 0.6% of cycles, one window's entry at a time,
+  while its score history (336 flops) moves with every pixel.
+* The register file's settings change only when the host writes, in 0.01% of cycles, and the
+  result port's 131 flops change twice for each record.
+* The lane is busy in 64.5% of the cycles (96 disks). Its geometry pipeline changes in about half
+  of all cycles and its accumulators in about a quarter, while its sequencer and solver fields hold
+  for whole passes.
+
+The correlator and the Sobel unit advance with every pixel, as expected.
+
+Inferred clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis puts a gate on every group of flops that is loaded under a condition and is at least
+4 bits wide. The gate is the kit's scan-enabled latch gate ``sg13g2_slgcp_1``, the same cell that
+``dre_clk_gate`` wraps, and it replaces the enable multiplexers of its flops. The first synthesis
+of 1.3 (commit ff82af0) inferred 1,176 gates for 5,471 flops and left 95 flops in sets below the
+minimum width ungated. It gave 55,803 cells with the gates, against 66,429 in release 1.2. The
+cells-per-unit report of synthesis gives 54,627, because it does not read the inferred gates'
+names and so leaves the 1,176 gates out.
+
+============= ====== ======================= ============================
+Unit          Gates  Flops behind the gates  Gates under a unit gate
+============= ====== ======================= ============================
+``u_track``   390    1,820                   390 (tracker's gate)
+``u_lane``    307    1,433                   253 (lane's gate)
+``u_frame``   294    1,443                   0
+``u_regs``    159    646                     151 (write-strobe gate)
+``u_result``  26     129                     0
+total         1,176  5,471                   794
+============= ====== ======================= ============================
+
+The patch store gets no gate, because its read registers and patch word load on every cycle in the
+RTL and so have no enable to infer from.
+
+These flops are left out of inference and keep the clock that they have:
+
+=================================== ===========================================================
+Flops                               Reason
+=================================== ===========================================================
+Sobel unit and correlator           They advance with every pixel, so at most the idle share of
+                                    their clock power is at stake. They already sit under unit
+                                    gates whose branches also carry the line buffers' scheduled
+                                    clocks, and a second stage there buys little.
+Pixel FIFO, both sides              Its words and pointers are the crossing to ``clk_core``, and
+                                    its read side is never gated.
+Register bridge                     Every flop is a crossing flop or a synchronizer stage.
+Register file read data             ``access_read_data`` is held for ``clk_cfg`` and is named in
+(``u_regs.access_read_data``)       the crossing table.
+Reset synchronizers                 They must see every edge to release a reset.
+=================================== ===========================================================
+
+Every flop that the crossing table of ``dre32``'s sign-off configuration names is in one of these
+rows. Macro clock pins are not gated by inference and keep their scheduled branches in
+``sram_clk``.
+
+Test
+~~~~
+
+Synthesis ties the test enable of an inferred gate low. The scan stage then connects the test
+enable of every gate cell, found by a query on the cell, to ``scan_en``, as the RTL does for the
+unit gates (1,176 joined at ``dre32``, none at ``dre``). With ``scan_en`` high every gate is open, so
+every flop is clocked in shift, and in capture the functional enables work as in operation. The
+chains keep their counts and clock domains. The scan shift simulation through every chain fails on
+any flop that does not shift.
+
+Clock plan
+~~~~~~~~~~
+
+The inferred gates stand in the flops' group of the schedule, below the root, and are placed near
+their flops. The tree is balanced through them, so a gate's delay replaces buffering instead of
+adding to it. The limits are those of ``dre32``:
+
+================================ ============ ================ ====================================
+Figure at slow                   Limit        Release 1.2      Release 1.3
+================================ ============ ================ ====================================
+Latest ``clk_core`` sink         2.7 ns       2.512 ns         Achieved: see
+                                                               runs/dre32_power_recovery.rst
+Flop skew                        0.6 ns       0.405 ns         Achieved: see
+                                                               runs/dre32_power_recovery.rst
+``sram_clk`` pins against plan   100 ps       +42 ps worst     Achieved: see the skew schedule
+================================ ============ ================ ====================================
+
+The insertion budget is the risk. A gate and its local tree take about 0.3 to 0.5 ns at slow, and
+1.2's latest sink leaves only 188 ps to the limit. A gate cascaded under a unit gate adds a stage,
+which is the case for the 794 gates under the tracker's, the lane's and the register file's gates.
+In 1.2 the latest sink is a patch store read register in the west leg and the earliest is the
+correlator's score bank. The patch store gets no inferred gate, so its branch keeps the stages
+that it has. The clock tree stage must show the latest sink within 2.7 ns and the flop skew within
+0.6 ns before routing, with the tracker and lane cascades checked first. A gate stage can also
+come out of the shared root delay chain, with padding only on the ungated flops, so that
+``sram_clk`` keeps its lead.
+
+A gate's enable must arrive before the gate's own clock edge, which is earlier than its flops' edge
+by the gate and the local tree below it. The gating checks are timed in both modes at slow and fast
+like any other path. The enables that come out of deep logic (the tracker's peak compare, the
+frame's window select, the divider's saturation) are the first suspects. Hold at the gate enables
+counts toward the hold-buffer limit (1.2: 0.43% of cell area).
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+A gate replaces the enable multiplexers of its flops, about 18 um2 for each gated flop against
+about 27 um2 for a gate shared by four or more. Cell area falls by roughly 0.1 mm2, and the
+utilization of the frozen L by about two points, to near 50%. The outline stays frozen and
+nothing is added to fill it, so for 1.3 the floorplan check holds the core to a ceiling of 54% and
+the joint to its own density limit, and records the figure. Achieved: see
+runs/dre32_power_recovery.rst.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+We estimate 1.3 from 1.2's power by unit and the activity above. The estimate counts only the
+units whose flops get inferred gates and whose data holds:
+
+================================== ============= ============ =========================================
+Part                               1.2 (mW)      Saving (mW)  Basis
+================================== ============= ============ =========================================
+Tracker, frame sequencer, result   19.70         about 16     four fifths of their register power
+port and patch store registers
+Lane registers                     7.40          about 3      two fifths, since its pipeline moves in
+                                                              most of the cycles in which it is busy
+Clock tree leaves                  16.72 (tree)  2 to 4       leaf buffers below a closed gate do not
+                                                              switch
+New gates                          -             about -3     the gates' own power
+Total                              76.24         about 19     about 57 mW for 1.3
+================================== ============= ============ =========================================
+
+The estimate leaves out the FIFO, the crossing flops of the bridge and the register file. Both
+sides of the FIFO and every crossing flop keep their clocks, and the register file already sits
+behind its write-strobe gate, so none of their power is counted as saved. The correlator and the
+Sobel unit are left out of inference, and the macros and logic are taken as in 1.2.
+
+Two findings of the first synthesis move the estimate a little. The patch store gets no inferred
+gate, so its 1.2 mW of the saving cannot appear, and 646 register file flops do get gates under the
+write-strobe gate, of which the estimate counts nothing. The estimate is therefore about 58 mW,
+still below the goal of 61.0 mW.
+
+The power figure is the sign-off command's, which runs the workload on the final netlist, so the
+gated clocks count. It is an estimate in the same sense as 1.2's, since it rests on the typical
+corner alone and on the macros' abstract models. Achieved: see runs/power.rst, which gives 1.3
+against 1.2 by group and by unit (``scripts/power_breakdown.py --gates``), with the clock gates
+as a group of their own and the share of flops behind an inferred gate in each unit.
