@@ -114,3 +114,38 @@ D4   Scaling the whole L evenly gives the joint   medium The legs keep the width
      all 0.177 mm2 of new cells: 94% density in          check holds the joint's density too.         congestion map and placed timing at slow.
      the joint.
 ==== ============================================ ====== ============================================ ==========================================
+
+Review of the power recovery of dre32
+-------------------------------------
+
+==== ============================================ ====== ============================================ ==========================================
+Row  Failing case                                 Sev.   Fix                                          Covered by
+==== ============================================ ====== ============================================ ==========================================
+P1   Inference gates every register that is       high   The Sobel unit and the correlator are left   Clock tree stage's latest sink and skew at
+     written under a condition, so a gate and            out of inference. The clock plan gives the   slow in the run record
+     its local tree (0.3 to 0.5 ns at slow)              latest sink and the skew with the gates      (runs/dre32_power_recovery.rst); the
+     land on branches that have 188 ps left to           in before routing, with the patch store's    project's clock report at sign-off
+     the 2.7 ns limit. 1.2's latest sink is the          read registers and the tracker and lane      (``make clock-report LEVEL=dre32``):
+     patch store's read register in the west             cascades first.                              latest sink at most 2.7 ns, flop skew at
+     leg (2.512 ns), so a gate stage there                                                            most 0.6 ns, ``sram_clk`` within 100 ps
+     fails the limit unless the balancer takes                                                        of plan.
+     it out of the buffering above. The Sobel
+     unit and correlator advance on every
+     pixel, under unit gates that also feed the
+     line buffers' scheduled branches, so gating
+     them buys little.
+P2   About 5,800 flops lose their enable          medium For 1.3 the floorplan check holds the core   Floorplan check in CI on the placed dre32,
+     multiplexer (about 18 um2 each), so cell            to a ceiling of 54% and the joint to its     seen to fail once on an input above the
+     area falls by about 0.1 mm2 and the frozen          own limit, and records the figure. The       ceiling; utilization in the run record
+     core drops to about 49.7%. The floorplan            outline stays frozen and nothing is added    (runs/dre32_power_recovery.rst).
+     check's band of 52% +- 2% then fails in CI          to fill it.
+     on every landing with nothing wrong.
+P3   The estimate counted savings from the        low    The estimate leaves out the FIFO, the        Power by unit of 1.3 against 1.2 in the
+     FIFO's write side and the register file,            crossing flops and the register file (about  power record (runs/power.rst); sign-off
+     but the FIFO words are the crossing, which          57 mW instead of 55). Both sides of the      crossings check of dre32.
+     stays ungated, and the register file                FIFO and every crossing flop keep their
+     already sits behind its write-strobe gate.          clocks.
+     About 1 mW of the promised saving cannot
+     appear, and the report by unit would miss
+     it.
+==== ============================================ ====== ============================================ ==========================================
