@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Clock gates of a gate netlist: gates, widths and the gated share of flops by unit.
 
-A flop counts behind a gate when its clock pin is on the gate's GCLK net. Gates named in the
+A flop counts behind a gate when its clock pin is on the gate's GCLK net, so the report is for a
+synthesized netlist: after the clock tree stage, buffers stand between gates and flops. Gates named in the
 RTL (an instance path ending in u_cell, behind dre_clk_gate) are unit gates; the others were
 inferred by synthesis. Flops carry their unit in their name (after the level's prefix).
 Synthesis gates a set of registers that share an enable when it has at least the minimum width,
