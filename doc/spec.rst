@@ -689,8 +689,8 @@ on its write strobe), so most of the 10,169 flops see every edge. The goal for 1
 Register activity
 ~~~~~~~~~~~~~~~~~
 
-We measured how often each register group changes with ``make enable-activity LEVEL=dre32``, which
-runs the power workload on the RTL with a value dump of every flop that synthesis keeps. The
+How often each register group changes was measured with ``make enable-activity LEVEL=dre32``,
+which runs the power workload on the RTL with a value dump of every flop that synthesis keeps. The
 workload run lasts 2,569.7 us, or 295,505 ``clk_core`` cycles. The front end takes a pixel in
 196,608 of them (66.5%), and most of the rest is the lane's work on the last frame. A group is one RTL variable of a unit,
 and a cycle counts for the group when any of its bits takes a new value at that edge. The group
@@ -838,7 +838,7 @@ runs/dre32_power_recovery.rst.
 Power estimate
 ~~~~~~~~~~~~~~
 
-We estimate 1.3 from 1.2's power by unit and the activity above. The estimate counts only the
+The estimate of 1.3 starts from 1.2's power by unit and the activity above. The estimate counts only the
 units whose flops get inferred gates and whose data holds:
 
 ================================== ============= ============ =========================================
