@@ -7,6 +7,10 @@ import re
 import sys
 
 UTILIZATION_TARGET = 52.0
+# From release 1.3 dre32 is held to a ceiling instead of the band. Its outline is frozen and the
+# inferred clock gates took out the enable multiplexers, so its core sits near 50% with nothing
+# wrong, and nothing is added to fill it (specification, Power recovery of dre32).
+UTILIZATION_CEILING = {"dre32": 54.0}
 # The joint holds the tracker and the frame sequencer, which grow with the window count. Placement
 # aims at 60%, and the outline scaled evenly put 94% there at 32 windows.
 JOINT_DENSITY_LIMIT = 70.0
@@ -65,6 +69,10 @@ def read_def(path):
         raise CheckError("DEF has no UNITS")
     scale = float(units.group(1))
     design["scale"] = scale
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if not name:
+        raise CheckError("DEF has no DESIGN")
+    design["name"] = name.group(1)
 
     die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text)
     if not die:
@@ -345,10 +353,65 @@ def selftest(args):
 
         return re.sub(r"^(\s*- (\S+) \S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )", place, source, flags=re.M)
 
+    def resize_cells(pattern, target):
+        # Masters of the matching cells swapped one by one for the given master until the
+        # utilization reaches the target, taken from the good DEF's figures
+        masters = read_masters()
+        found = re.search(r"([\d.]+)% of the L's core \(([\d.]+) mm2\)", good.lines[1])
+        if not good.lines[1].startswith("PASS utilization:") or not found:
+            raise CheckError("selftest: no utilization figure of the good DEF")
+        change = (target(float(found.group(1))) - float(found.group(1))) / 100 * float(found.group(2)) * 1e6
+
+        def area(name):
+            return masters[name]["width"] * masters[name]["height"]
+
+        def swap(match):
+            nonlocal change
+            old = match.group(2)
+            new = pattern(old)
+            step = area(new) - area(old) if new else 0.0
+            if not step or abs(change) < 1e-6 or step * change < 0:
+                return match.group(0)
+            change -= step
+            if change * step < 0:
+                change = 0.0
+            return match.group(1) + new + match.group(3)
+
+        result = re.sub(r"^(\s*- \S+ )(sg13g2_\w+)( \+ )", swap, source_text(), flags=re.M)
+        if change:
+            raise CheckError(f"selftest: {change:.0f} um2 of cell area left to change")
+        return result
+
+    def largest_size(master):
+        family = re.fullmatch(r"(sg13g2_(?:buf|inv))_\d+", master)
+        return family and f"{family.group(1)}_16"
+
+    def grow_cells(_source):
+        # Buffers and inverters at their largest size until the core is one point above the ceiling
+        return resize_cells(largest_size, lambda _utilization: UTILIZATION_CEILING[design_name] + 1)
+
+    # The diode stands in for a smaller cell because the chain trace follows no pin of it, where
+    # inverters in place of logic gates would close loops that the trace runs around forever.
+    def logic_gate(master):
+        return "sg13g2_antennanp" if re.fullmatch(r"sg13g2_(a|o|nand|nor|xor|xnor|and|or|mux)\w*_\d+", master) else None
+
+    def shrink_cells(_source):
+        # Logic gates swapped for diode cells until the core is at 48%, below the band of dre
+        return resize_cells(logic_gate, lambda _utilization: 48.0)
+
+    def source_text():
+        return text
+
+    design_name = read_def(args.def_file)["name"]
     cases = [("macro orientation", flip_macro, "line buffer orientation"),
              ("result pin on the west edge", move_pin, "result pins"),
              ("chain cut", break_chain, "chains"),
              ("crowded joint", crowd_joint, "joint density")]
+    # The ceiling must catch a fuller core, and a core below the old band must pass
+    passing = []
+    if design_name in UTILIZATION_CEILING:
+        cases.append(("cells above the utilization ceiling", grow_cells, "utilization"))
+        passing.append(("core below the band of dre", shrink_cells, "utilization"))
     faults = []
     good = run_check(args, args.def_file)
     print(f"{'PASS' if not good.failed else 'FAIL'} selftest good DEF: {good.failed} item(s) failed")
@@ -370,6 +433,21 @@ def selftest(args):
             print(f"{'PASS' if caught else 'FAIL'} selftest {label}: "
                   + (failed_items[0] if caught else f"item '{item}' did not fail"))
             if not caught:
+                faults.append(label)
+        for label, mutate, item in passing:
+            copy = os.path.join(folder, "copy.def")
+            try:
+                with open(copy, "w") as output:
+                    output.write(mutate(text))
+            except (CheckError, AttributeError, ValueError) as error:
+                print(f"FAIL selftest {label}: no copy written: {error!r}")
+                faults.append(label)
+                continue
+            report = run_check(args, copy)
+            lines = [line for line in report.lines if line.startswith(("PASS", "FAIL")) and f" {item}:" in line]
+            held = bool(lines) and lines[0].startswith(f"PASS {item}:")
+            print(f"{'PASS' if held else 'FAIL'} selftest {label}: " + (lines[0] if lines else f"no item '{item}'"))
+            if not held:
                 faults.append(label)
     print(f"{'FAIL' if faults else 'PASS'} floorplan selftest: {len(faults)} case(s) wrong")
     return 1 if faults else 0
@@ -442,10 +520,15 @@ def check(args, report):
     utilization = 100 * (cell_area + macro_area) / core_area
     bounding_area = (right - left) * (top - bottom)
     report.item("placement", not unplaced, f"{len(unplaced)} unplaced instance(s)" + (f", such as {unplaced[0]}" if unplaced else ""))
-    report.item("utilization", abs(utilization - UTILIZATION_TARGET) <= args.utilization_tolerance,
-                f"{utilization:.1f}% of the L's core ({core_area / 1e6:.3f} mm2): cells {cell_area / 1e6:.3f} mm2, "
-                f"macros {macro_area / 1e6:.3f} mm2, target {UTILIZATION_TARGET:.0f}% +/- {args.utilization_tolerance:g} "
-                f"({100 * (cell_area + macro_area) / bounding_area:.1f}% over the core's bounding box)")
+    ceiling = UTILIZATION_CEILING.get(design["name"])
+    figures = f"{utilization:.1f}% of the L's core ({core_area / 1e6:.3f} mm2): cells {cell_area / 1e6:.3f} mm2, " \
+              f"macros {macro_area / 1e6:.3f} mm2, "
+    bounding = f"({100 * (cell_area + macro_area) / bounding_area:.1f}% over the core's bounding box)"
+    if ceiling is None:
+        report.item("utilization", abs(utilization - UTILIZATION_TARGET) <= args.utilization_tolerance,
+                    figures + f"target {UTILIZATION_TARGET:.0f}% +/- {args.utilization_tolerance:g} " + bounding)
+    else:
+        report.item("utilization", utilization <= ceiling, figures + f"ceiling {ceiling:g}% " + bounding)
 
     # Macros
     def box(component):
@@ -529,7 +612,8 @@ def check(args, report):
         report.item("joint density", density <= JOINT_DENSITY_LIMIT,
                     f"{density:.1f}% of the free row area under the patch store (x < {joint_x:g} um, "
                     f"y < {joint[3]:.2f} um): standard cells {joint_cells:.0f} um2 over {free:.0f} um2 of rows "
-                    f"less macro halos and placement blockages, limit {JOINT_DENSITY_LIMIT:.0f}%")
+                    f"less macro halos and placement blockages, {'limit' if ceiling is None else 'ceiling'} "
+                    f"{JOINT_DENSITY_LIMIT:.0f}%")
 
     # Keep-outs
     halo = settings["halo"]
