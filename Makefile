@@ -305,11 +305,12 @@ $(SCAN_LIST): export SCAN_LIST_FILE = $(SCAN_LIST)
 $(SCAN_LIST): export STITCH_REPORT := $(STITCH_REPORT)
 $(SCAN_LIST): $(FINAL_DIR)/$(LAYOUT_TOP).odb $(STITCH_REPORT) $(SHIFT_SDC) flow/scan_list.tcl
 	$(call run_layout,flow/scan_list.tcl,$(VIEWS_DIR)/scan_list,$(FINAL_DIR)/$(LAYOUT_TOP).odb)
-	@tail -12 $(VIEWS_DIR)/scan_list/$(LAYOUT_TOP).log
+	@tail -13 $(VIEWS_DIR)/scan_list/$(LAYOUT_TOP).log
 
 scan-list: $(SCAN_LIST)
 
-# The list on bad copies of the database and the stitch report, each of which must fail, and on a
+# The list on bad copies of the database and the stitch report, each of which must fail (a clock
+# gate's test enable on a tie cell among them, and a gate of chain 2 moved to clk_pix), and on a
 # good copy with a lockup latch, which it must list at position 101 of chain 8 with the chain's
 # flop count unchanged
 SCAN_LIST_SELFTEST = $(OWN_DIR)/scan_list_selftest
@@ -321,6 +322,11 @@ scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/cut,$(SCAN_LIST_SELFTEST)/bad_cut.odb,breaks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/cut/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/loop,$(SCAN_LIST_SELFTEST)/bad_loop.odb,form a loop,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/loop/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/fork,$(SCAN_LIST_SELFTEST)/bad_fork.odb,forks after,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/fork/list.txt)
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/gate,$(SCAN_LIST_SELFTEST)/bad_gate_enable.odb,takes SCE from,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/gate/list.txt)
+	@gate=$$(cat $(SCAN_LIST_SELFTEST)/bad_gate_enable.txt); \
+	grep -qF "clock gate $$gate takes SCE from" $(SCAN_LIST_SELFTEST)/gate/$(TOP).log \
+	  || { echo "gate case: no problem names the gate $$gate"; exit 1; }
+	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/domain,$(SCAN_LIST_SELFTEST)/bad_domain.odb,chain 2 has clocks,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/domain/list.txt)
 	$(call run_layout_fails,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/length,$(FINAL_DIR)/$(LAYOUT_TOP).odb,stitched with,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/length/list.txt STITCH_REPORT=$(SCAN_LIST_SELFTEST)/bad_length.rpt)
 	$(call run_layout,flow/scan_list.tcl,$(SCAN_LIST_SELFTEST)/lockup,$(SCAN_LIST_SELFTEST)/lockup.odb,SCAN_LIST_FILE=$(SCAN_LIST_SELFTEST)/lockup/list.txt)
 	@flops=$$(awk '$$1 == "chain" && $$2 == 8 { print $$7 }' $(SCAN_LIST)); \
@@ -329,7 +335,7 @@ scan-list-selftest: $(SCAN_LIST) flow/scan_defects.tcl
 	  END { exit !(flops != "" && chain && cell) }' $(SCAN_LIST_SELFTEST)/lockup/list.txt \
 	  || { echo "lockup case: no latch listed at position 101 of chain 8"; exit 1; }
 	@grep -E '^chain +8 |^cell +8 +10[012] ' $(SCAN_LIST_SELFTEST)/lockup/list.txt
-	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork and length cases failed, and the lockup case is listed"
+	@echo "SCAN LIST SELF-TEST PASS: the cut, loop, fork, gate enable, gate domain and length cases failed, and the lockup case is listed"
 
 # Stand-alone constraints, one file a mode
 $(VIEWS_DIR)/func/written.sdc $(VIEWS_DIR)/shift/written.sdc: export VIEW_SLOW_SPEF = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.spef

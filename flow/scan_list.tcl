@@ -110,6 +110,36 @@ proc source_of {iterm} {
   return $answer
 }
 
+# Clock gate behind a clock pin, through buffers, delay cells and inverters, or none
+set gate_of [dict create]
+proc gate_behind {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[dict exists $::gate_of $net]} {
+    return [dict get $::gate_of $net]
+  }
+  lassign [driver_of $net] kind driver
+  set answer {}
+  if {$kind eq "cell"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$} $master]} {
+      set answer [gate_behind [$inst findITerm A]]
+    } elseif {[regexp {^sg13g2_\w*lgcp_\d+$} $master]} {
+      set answer $inst
+    }
+  }
+  dict set ::gate_of $net $answer
+  return $answer
+}
+
+# The RTL's own gates are the cells of its gate wrapper, and synthesis inferred the rest.
+proc is_inferred_gate {inst} {
+  expr {![string match *.u_cell [netlist_name $inst]]}
+}
+
 # Chain items that a net reaches through buffers, delay cells and inverters
 # An item is a scan flop's SCD pin, a latch's D pin or a scan_out port, as {kind object inversion}.
 proc scan_loads {net inversion} {
@@ -151,6 +181,7 @@ proc scan_loads {net inversion} {
 # Chains from scan_in to scan_out
 set chain_of [dict create]
 set chains [dict create]
+set gated [dict create]
 foreach chain [lsort -integer [dict keys $stitched]] {
   lassign [dict get $stitched $chain] stitched_clock stitched_flops
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -208,11 +239,20 @@ foreach chain [lsort -integer [dict keys $stitched]] {
   }
 
   # Clock, edge and shift enable of every flop
+  # The clock is traced through any clock gates to its port, so a flop behind a gate of another
+  # domain shows up as a second clock of the chain.
   set clocks [dict create]
+  set gated_flops 0
+  set inferred_flops 0
   foreach item $items {
     lassign $item kind inst
     if {$kind ne "flop"} {
       continue
+    }
+    set gate [gate_behind [$inst findITerm CLK]]
+    if {$gate ne ""} {
+      incr gated_flops
+      incr inferred_flops [is_inferred_gate $gate]
     }
     lassign [source_of [$inst findITerm CLK]] source clock inversions
     if {$source ne "port"} {
@@ -242,6 +282,30 @@ foreach chain [lsort -integer [dict keys $stitched]] {
     problem "chain $chain: the shift constraints give [lindex $clock_edge 0] no period"
   }
   dict set chains $chain [list $clock_edge $flop_count $out_inversion $items]
+  dict set gated $chain [list $gated_flops $inferred_flops]
+}
+
+# Test enables of the clock gates
+# Every gate, instantiated or inferred, must take SCE from scan_en as the flops do, or the flops
+# behind it are not clocked in shift.
+set gate_count 0
+set inferred_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_\w*lgcp_\d+$} $master]} {
+    continue
+  }
+  incr gate_count
+  incr inferred_count [is_inferred_gate $inst]
+  set test_enable [$inst findITerm SCE]
+  if {$test_enable eq "NULL"} {
+    problem "clock gate [netlist_name $inst] ($master) has no test enable"
+    continue
+  }
+  lassign [source_of $test_enable] source enable inversions
+  if {$source ne "port" || $enable ne "scan_en" || $inversions % 2} {
+    problem "clock gate [netlist_name $inst] takes SCE from $source $enable"
+  }
 }
 
 # Scan flops on no chain, and loops among them
@@ -376,10 +440,12 @@ puts $out "end   $total_flops flops $total_lockups lockups"
 close $out
 file rename -force $temporary $list_file
 
-puts [format "%-6s %-10s %-8s %8s %8s %9s" chain clock edge flops lockups inverted]
+puts [format "%-6s %-10s %-8s %8s %8s %9s %8s %9s" chain clock edge flops lockups inverted gated inferred]
 dict for {chain record} $chains {
   lassign $record clock_edge flop_count out_inversion items
-  puts [format "%-6d %-10s %-8s %8d %8d %9d" $chain {*}$clock_edge $flop_count \
-    [expr {[llength $items] - $flop_count}] $out_inversion]
+  puts [format "%-6d %-10s %-8s %8d %8d %9d %8d %9d" $chain {*}$clock_edge $flop_count \
+    [expr {[llength $items] - $flop_count}] $out_inversion {*}[dict get $gated $chain]]
 }
+puts "clock gates checked: $gate_count ([expr {$gate_count - $inferred_count}] instantiated, $inferred_count inferred),\
+  each with SCE from scan_en"
 puts "scan list: $total_flops flops and $total_lockups lockups on [dict size $chains] chains, $list_file"
