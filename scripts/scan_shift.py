@@ -321,6 +321,15 @@ def check_structure(netlist, scan_list):
         problems += [f"chain {index}: {text}" for text in chain_problems]
     scan_flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP_CELL.match(cell)]
 
+    # Every clock gate, instantiated or inferred, takes its test enable from scan_en as the flops do,
+    # or the flops behind it stop in shift.
+    gates = sorted(name for name, (cell, _) in netlist.cells.items() if CLOCK_GATE_CELL.match(cell))
+    for name in gates:
+        enable = netlist.source(netlist.cells[name][1].get("SCE", ""))
+        if enable[:2] != ("port", "scan_en") or enable[2] != 0:
+            problems.append(f"clock gate {name} takes its test enable from {enable[1]}")
+    print(f"scan shift: {len(gates)} clock gates checked for their test enable")
+
     # A spare flop, whose clock and shift enable a tie cell holds low, takes no part in shift
     def tied_low(name, pin):
         kind, source, _ = netlist.source(netlist.cells[name][1].get(pin, ""))
@@ -470,6 +479,40 @@ def swap_scan_inputs(netlist, first, second, path):
         out.write(text)
 
 
+# A bad netlist for the self-test: the test enable of the first inferred gate in front of a flop of
+# the chain, or of the RTL's own gate where the level has no other, moved to a tie-low net
+def tie_gate_enable(netlist, scan_list, chain, path):
+    ties = [pins["L_LO"] for cell, pins in netlist.cells.values() if cell == "sg13g2_tielo" and "L_LO" in pins]
+    if not ties:
+        raise CheckError("self-test: no tie-low cell with a net")
+    gates = []
+    for name in scan_list["chains"][chain]["flops"]:
+        net = netlist.cells[name][1].get("CLK", "")
+        for _ in range(100):
+            driver = netlist.driver.get(net)
+            if driver is None:
+                break
+            cell, pins = netlist.cells[driver[0]]
+            if CLOCK_GATE_CELL.match(cell):
+                gates.append(driver[0])
+                break
+            if not (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)):
+                break
+            net = pins.get("A", "")
+    inferred = [name for name in gates if not name.endswith(".u_cell")]
+    if not gates:
+        raise CheckError(f"self-test: no flop of chain {chain} behind a clock gate")
+    gate = (inferred or gates)[0]
+    start, end = netlist.spans[gate]
+    statement, count = re.subn(r"\.SCE\s*\([^()]*\)", lambda _: f".SCE({Netlist.reference(ties[0])})",
+                               netlist.text[start:end])
+    if count != 1:
+        raise CheckError(f"self-test: no single SCE connection on {gate}")
+    with open(path, "w") as out:
+        out.write(netlist.text[:start] + statement + netlist.text[end:])
+    return gate
+
+
 # Bad lists for the self-test, written from the good one
 def write_list_with(path, source, edit):
     with open(source) as handle:
@@ -571,6 +614,14 @@ def selftest(args):
         swap_scan_inputs(netlist, first, second, path)
         runs.append((label, f"scan inputs of {first} and {second} swapped in the netlist", path, args.chains, work))
 
+    # A clock gate whose test enable is tied low, against the good list
+    work = os.path.join(args.work, f"selftest_{len(runs) + 1}")
+    os.makedirs(work, exist_ok=True)
+    path = os.path.join(work, f"{args.design}_gate_tied.v")
+    gate = tie_gate_enable(netlist, scan_list, 3, path)
+    runs.append(("gate test enable", f"test enable of clock gate {gate} on a tie-low net in the netlist", path,
+                 args.chains, work))
+
     # Bad lists against the good netlist
     lists = [
         ("list order", "positions 300 and 301 of chain 6 swapped in the list",
@@ -627,7 +678,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--shifts", type=int, default=0, help="shift cycles (default twice the longest chain)")
     parser.add_argument("--selftest", action="store_true",
-                        help="run on two netlists with swapped scan inputs, two bad lists and a lockup latch")
+                        help="run on two netlists with swapped scan inputs, one with a gate's test enable tied low, "
+                        "two bad lists and a lockup latch")
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains] + args.models:
