@@ -126,12 +126,15 @@ def run_timer(args, parasitics, dump):
 def read_dump(path):
     sinks = []
     cells = []
+    gates = []
     for line in open(path):
         fields = line.split()
-        if fields and fields[0] == "sink" and len(fields) == 7:
+        if fields and fields[0] == "sink" and len(fields) == 8 and fields[7] in ("none", "unit", "inferred"):
             corner, clock, kind, pin = fields[1:5]
             sinks.append({"corner": corner, "clock": clock, "kind": kind, "pin": pin,
-                          "early": float(fields[5]), "late": float(fields[6])})
+                          "early": float(fields[5]), "late": float(fields[6]), "gate": fields[7]})
+        elif fields and fields[0] == "gate" and len(fields) == 3 and fields[1] in ("unit", "inferred"):
+            gates.append({"kind": fields[1], "name": fields[2]})
         elif fields and fields[0] == "cells" and len(fields) == 5:
             cells.append({"master": fields[1], "hold": fields[2] == "1", "count": int(fields[3]),
                           "area": float(fields[4])})
@@ -139,7 +142,23 @@ def read_dump(path):
             raise CheckError(f"{path}: unparsed line: {line.strip()}")
     if not sinks or not cells:
         raise CheckError(f"{path}: no arrivals or no cells")
-    return sinks, cells
+    gate_cells = sum(cell["count"] for cell in cells if re.match(r"sg13g2_\w*lgcp_\d+$", cell["master"]))
+    if gate_cells != len(gates):
+        raise CheckError(f"{path}: {len(gates)} clock gates listed, {gate_cells} in the cell count")
+    return sinks, cells, gates
+
+
+# Clock gates, and the flops of each clock behind them, from the first corner's sinks
+def gating_rows(sinks, gates):
+    rows = [f"clock gates: {len(gates)} ({sum(gate['kind'] == 'unit' for gate in gates)} instantiated, "
+            f"{sum(gate['kind'] == 'inferred' for gate in gates)} inferred), none of them counted as a sink"]
+    flops = [sink for sink in sinks if sink["corner"] == CORNERS[0] and sink["kind"] == "flop"]
+    rows.append(f"{'clock':<10} {'flops':>6} {'ungated':>8} {'unit gate':>10} {'inferred gate':>14}")
+    for clock in sorted({sink["clock"] for sink in flops}):
+        here = [sink for sink in flops if sink["clock"] == clock]
+        counts = [sum(sink["gate"] == kind for sink in here) for kind in ("none", "unit", "inferred")]
+        rows.append(f"{clock:<10} {len(here):>6} {counts[0]:>8} {counts[1]:>10} {counts[2]:>14}")
+    return rows
 
 
 # Targets
@@ -208,7 +227,7 @@ def evaluate(sinks, cells, offsets, limits):
     return rows, pin_rows
 
 
-def print_report(rows, pin_rows, source):
+def print_report(rows, pin_rows, source, gate_rows):
     print(f"parasitics: {source}")
     print("insertion is the late arrival; skew and latencies are midway between early and late\n")
     print(f"{'corner':<6} {'item':<48} {'figure':>15} {'limit':>17}  result  where")
@@ -219,6 +238,9 @@ def print_report(rows, pin_rows, source):
     for corner, pin, latency, late, planned, miss, passed in pin_rows:
         print(f"{corner:<6} {pin:<44} {latency:>8.3f} {late:>8.3f} {planned:>8.3f} {miss:>+8.3f}"
               f"{'' if passed else '  FAIL'}")
+    print("\nflops by the nearest clock gate in front of their clock pin")
+    for line in gate_rows:
+        print(line)
     return all(row[4] is not False for row in rows)
 
 
@@ -262,15 +284,15 @@ def main():
             parasitics, source = pick_parasitics(args.parasitics, args.spef, args.netlist)
             dump = os.path.join(args.work, "arrivals.txt")
             run_timer(args, parasitics, dump)
-        sinks, cells = read_dump(dump)
+        sinks, cells, gates = read_dump(dump)
 
         if args.selftest:
-            return selftest(args, sinks, cells, offsets, source)
+            return selftest(args, sinks, cells, offsets, source, dump)
         rows, pin_rows = evaluate(sinks, cells, offsets, args)
     except CheckError as error:
         print(f"CLOCK REPORT FAIL: {error}")
         return 1
-    if not print_report(rows, pin_rows, source):
+    if not print_report(rows, pin_rows, source, gating_rows(sinks, gates)):
         print("\nCLOCK REPORT FAIL")
         return 1
     print("\nCLOCK REPORT PASS")
@@ -278,7 +300,7 @@ def main():
 
 
 # Each target judged once against a bad input: the plan 0.2 ns off, or a limit just under the figure
-def selftest(args, sinks, cells, offsets, source):
+def selftest(args, sinks, cells, offsets, source, dump):
     rows, _ = evaluate(sinks, cells, offsets, args)
     if any(row[4] is False for row in rows):
         raise CheckError("self-test needs a design that passes")
@@ -304,6 +326,18 @@ def selftest(args, sinks, cells, offsets, source):
             print(f"  FAIL {corner:<5} {text:<48} {figure:>12} {limit:>17}  {where}")
         if not any(item in row[1] for row in failed):
             survivors.append(label)
+    # Arrivals with one clock gate left out of the gate list, which no longer match the cell count
+    lines = open(dump).read().splitlines(True)
+    gate_lines = [number for number, line in enumerate(lines) if line.startswith("gate ")]
+    short = os.path.join(args.work, "arrivals_short.txt")
+    with open(short, "w") as out:
+        out.writelines(line for number, line in enumerate(lines) if number not in gate_lines[:1])
+    print("\nself-test: one clock gate left out of the gate list")
+    try:
+        read_dump(short)
+        survivors.append("a gate left out of the list")
+    except CheckError as error:
+        print(f"  FAIL {error}")
     print()
     if survivors:
         print(f"SELF-TEST FAIL: passed with {', '.join(survivors)}")

@@ -21,13 +21,53 @@ set_propagated_clock [all_clocks]
 
 set dump [open $::env(CLOCK_DUMP) w]
 
+# Clock gates, the RTL's own (cells of its gate wrapper) and those that synthesis inferred
+proc gate_kind {cell} {
+  expr {[string match *.u_cell [get_full_name $cell]] ? "unit" : "inferred"}
+}
+
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  puts $dump [format "gate %s %s" [gate_kind $cell] [get_full_name $cell]]
+}
+
+# Nearest clock gate in front of a clock pin, back through buffers and inverters
+set gate_of_net [dict create]
+proc gate_behind {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return none
+  }
+  set key [get_full_name $net]
+  if {[dict exists $::gate_of_net $key]} {
+    return [dict get $::gate_of_net $key]
+  }
+  set answer none
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_\w*lgcp_\d+$} $master]} {
+      set answer [gate_kind $cell]
+    } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$} $master]} {
+      set answer [gate_behind [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  dict set ::gate_of_net $key $answer
+  return $answer
+}
+
 # Rising-edge arrival at every register clock pin, early and late
+# A clock gate is no sink, whatever the timer takes for a register, and the flops behind it are.
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set rise [lindex [$clock waveform] 0]
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^sg13g2_\w*lgcp_\d+$} $cell]} {
+      continue
+    }
     set kind [expr {[string match RM_* $cell] ? "macro" : "flop"}]
+    set gate [expr {$kind eq "flop" ? [gate_behind $pin] : "none"}]
     foreach corner {slow fast} {
       sta::redirect_string_begin
       report_arrival -scene $corner -digits 4 $pin
@@ -35,8 +75,8 @@ foreach clock [all_clocks] {
       if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no rising $clock_name arrival at [get_full_name $pin] at $corner"
       }
-      puts $dump [format "sink %s %s %s %s %.4f %.4f" $corner $clock_name $kind [get_full_name $pin] \
-        [expr {$early - $rise}] [expr {$late - $rise}]]
+      puts $dump [format "sink %s %s %s %s %.4f %.4f %s" $corner $clock_name $kind [get_full_name $pin] \
+        [expr {$early - $rise}] [expr {$late - $rise}] $gate]
     }
   }
 }
