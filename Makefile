@@ -883,6 +883,26 @@ div-bench-selftest: div-bench
 
 .PHONY: div-vectors div-bench div-bench-selftest
 
+# Clock gating setup and hold checks of a stage's database (cts, route or final), in both modes at
+# slow and fast
+STAGE ?= final
+GATING_DIR = $(LAYOUT_BUILD)/gating_checks/$(STAGE)
+
+gating-checks: $(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb flow/gating_checks.tcl flow/reports.tcl flow/eco_procs.tcl
+	$(call run_layout,flow/gating_checks.tcl,$(GATING_DIR),$(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb,GATING_STAGE=$(STAGE) GATING_CORNERS='slow fast')
+	@tail -1 $(GATING_DIR)/$(TOP).log
+
+# The checks on a copy whose gates all have their enables on a tie cell, which must fail
+GATING_SELFTEST_DIR = $(LAYOUT_BUILD)/gating_checks/selftest
+
+gating-checks-selftest: $(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb flow/gating_checks.tcl flow/gating_defects.tcl
+	$(call run_layout,flow/gating_defects.tcl,$(GATING_SELFTEST_DIR),$(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb)
+	@tail -1 $(GATING_SELFTEST_DIR)/$(TOP).log
+	$(call run_layout_fails,flow/gating_checks.tcl,$(GATING_SELFTEST_DIR)/tied,$(GATING_SELFTEST_DIR)/tied_enables.odb,no gating check found,\
+	  GATING_STAGE=$(STAGE) GATING_CORNERS='slow fast' SDC_FILE=$(SDC) FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) TOOL_SETTINGS=$(LAYOUT_SETTINGS))
+
+.PHONY: gating-checks gating-checks-selftest
+
 # Equivalence proofs of the surviving mutants, and their bad mutations, each of which must fail
 mutant-proofs:
 	python3 tests/proofs/prove.py --out build/proofs
