@@ -390,8 +390,8 @@ def selftest(args):
         # Buffers and inverters at their largest size until the core is one point above the ceiling
         return resize_cells(largest_size, lambda _utilization: UTILIZATION_CEILING[design_name] + 1)
 
-    # The diode stands in for a smaller cell because the chain trace follows no pin of it, where
-    # inverters in place of logic gates would close loops that the trace runs around forever.
+    # The diode stands in for a smaller cell because the chain trace follows no pin of it, so the
+    # copy keeps its chains as they were.
     def logic_gate(master):
         return "sg13g2_antennanp" if re.fullmatch(r"sg13g2_(a|o|nand|nor|xor|xnor|and|or|mux)\w*_\d+", master) else None
 
@@ -768,10 +768,14 @@ def check_chains(design, masters, settings, report):
     report.item("chain settings", expected == CHAIN_CLOCKS, f"flow chains by clock: {expected}")
 
     # Scan inputs and outputs behind a net, through repair buffers and inverters
+    # A loop of buffers and inverters is walked once, where it would otherwise hold the check forever.
     def reach(net):
-        scan_inputs, ports, pending = [], [], [net]
+        scan_inputs, ports, pending, seen = [], [], [net], set()
         while pending:
             current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
             for instance, pin in loads.get(current, []):
                 if instance == "PIN":
                     ports.append(pin)
