@@ -740,7 +740,7 @@ OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-so
 RELEASE_COMPARES = views-compare-pins views-compare-models
 OWN_CHECKS_dre = $(RELEASE_COMPARES)
 OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
-OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long
+OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
 
 own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
@@ -764,6 +764,7 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	fi; \
 	if [ "$(LAYOUT)" = dre32 ]; then \
 	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
+	  $(MAKE) --no-print-directory gating-checks-selftest || failed="$$failed gating-checks"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
