@@ -16,8 +16,10 @@ corner. Its planned latency at a corner is the flops' mean at that corner plus t
 =========== ======================================= ============== ============== =====================================
 Group       Sinks                                   Offset at slow Offset at fast Reason
 =========== ======================================= ============== ============== =====================================
-flops       every ``clk_core`` flop, ungated or     0.00 ns        0.00 ns        reference of the schedule
-            behind the five unit clock gates
+flops       every ``clk_core`` flop, ungated,       0.00 ns        0.00 ns        reference of the schedule
+            behind the five unit clock gates or,
+            from release 1.3, behind an inferred
+            gate
 sram_clk    A_CLK and B_CLK of the four line        -1.00 ns       -0.44 ns       macro reads gain the time, and the
             buffers, A_CLK of the four patch                                      early edge covers most of the hold
             macros (12 pins)                                                      at the macro inputs
@@ -109,8 +111,10 @@ eight macros. Its groups and offsets at slow are those of ``dre``. The offset at
 =========== ======================================= ============== ============== =====================================
 Group       Sinks                                   Offset at slow Offset at fast Reason
 =========== ======================================= ============== ============== =====================================
-flops       every ``clk_core`` flop, ungated or     0.00 ns        0.00 ns        reference of the schedule
-            behind the five unit clock gates
+flops       every ``clk_core`` flop, ungated,       0.00 ns        0.00 ns        reference of the schedule
+            behind the five unit clock gates or,
+            from release 1.3, behind an inferred
+            gate
 sram_clk    A_CLK and B_CLK of the four line        -1.00 ns       -0.43 ns       as for ``dre``
             buffers, A_CLK of the four patch
             macros (12 pins)
@@ -152,3 +156,44 @@ The latest ``clk_core`` sink arrived at 2.512 ns at slow and 1.102 ns at fast, w
 2.58 ns in the specification's dre32 section. It is a patch read register behind one of the leaf
 buffers for sinks across a macro. The flops' skew was 0.405 ns at slow and 0.211 ns at fast, and
 the 696 hold buffers took 0.43% of the standard-cell area.
+
+Release 1.3 of dre32
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the groups and offsets above. Its 1,176 inferred clock gates stand in the flops'
+group, and the tree is built through them (specification, Power recovery of dre32). Behind the
+gates the flops' mean latency rises only about 0.05 ns from the clock tree stage to the routed
+layout, against 0.15 ns in 1.0, so the tree stage of dre32 tunes the SRAM branches to the plan
+itself, without the 0.07 ns routing shift that 1.0 and 1.2 take (``CTS_SRAM_ROUTE_SHIFT``). With
+the shift, the first gated layout (commit ff82af0) put ``u_ring.u_lb_ring0`` 0.124 ns late at
+slow, over the tolerance.
+
+From the clock report on the final layout of commit 81d5682 (``make clock-report LEVEL=dre32``),
+whose layout the whole sign-off run of release 1.3 signed off (runs/dre32_power_recovery.rst):
+
+====== ============= ================ ================= =================
+Corner Flops' mean   sram_clk planned Worst pin against Offset achieved
+                                      the plan
+====== ============= ================ ================= =================
+slow   2.109 ns      1.109 ns         -0.045 ns         -1.003 ns
+fast   0.909 ns      0.479 ns         -0.013 ns         -0.435 ns
+====== ============= ================ ================= =================
+
+============================== ========== ==========
+Macro                          Slow       Fast
+============================== ========== ==========
+``u_sobel.u_lb_sobel``         1.064 ns   0.467 ns
+``u_ring.u_lb_ring0``          1.122 ns   0.478 ns
+``u_ring.u_lb_ring1``          1.116 ns   0.475 ns
+``u_ring.u_lb_ring2``          1.087 ns   0.467 ns
+``u_patch_store.u_ps_b0m0``    1.122 ns   0.479 ns
+``u_patch_store.u_ps_b0m1``    1.121 ns   0.479 ns
+``u_patch_store.u_ps_b1m0``    1.135 ns   0.482 ns
+``u_patch_store.u_ps_b1m1``    1.116 ns   0.478 ns
+============================== ========== ==========
+
+The latest ``clk_core`` sink arrived at 2.548 ns at slow and 1.131 ns at fast, within the limit of
+2.7 ns. It is the register file's read data (``u_regs.access_read_data``), left out of inference
+as a crossing flop and clocked from the tree with no gate. The patch store's read
+registers, 1.2's latest sinks, have no inferred gate. The flops' skew was 0.428 ns at slow and
+0.210 ns at fast, and the 1,940 hold buffers took 1.16% of the standard-cell area.
