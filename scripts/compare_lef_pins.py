@@ -199,13 +199,16 @@ def selftest(lef, reference, work, pin):
 
 
 def main():
+    global MACRO
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the layout under test")
     parser.add_argument("--reference", required=True, help="abstract whose pins it must keep")
     parser.add_argument("--work", help="folder for the self-test's bad copies")
     parser.add_argument("--pin", default=SELFTEST_PIN, help="pin that the self-test changes")
     parser.add_argument("--selftest", action="store_true", help="compare bad copies of the abstract, which must fail")
+    parser.add_argument("--macro", default="dre", help="the block's macro name (dre or dre32)")
     args = parser.parse_args()
+    MACRO = args.macro
 
     try:
         if args.selftest:
