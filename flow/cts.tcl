@@ -125,6 +125,16 @@ if {[info exists ::env(CTS_SPLIT_LEAVES)] && $::env(CTS_SPLIT_LEAVES) eq "1"} {
     set cell [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
       -buffer_name leaf_split -net_name leaf_split]
     lappend split_cells $cell
+    # The new buffer stands beside the leaf buffer, on the leaf buffer's input, so that its sinks
+    # keep the leaves' depth. Behind the leaf buffer, at dre32 from release 1.3 two register file
+    # flops arrived 0.24 ns after every other sink, 2.767 ns at slow in sign-off's extraction, over
+    # the limit of 2.7 ns (commit eddc84c).
+    set leaf_input [[$driver getInst] findITerm A]
+    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+      set split_input [[$block findInst [get_full_name $cell]] findITerm A]
+      $split_input disconnect
+      $split_input connect [$leaf_input getNet]
+    }
     puts [format "leaf %s: %d sinks across a macro get %s at (%.1f %.1f)" [$net getName] [llength $across] \
       [get_full_name $cell] $x $y]
   }
