@@ -63,8 +63,7 @@ CTS_INPUT_dre = $(BUILD)/place/$(TOP).odb
 CTS_INPUT_dre32 = $(BUILD)/spares/$(TOP).odb
 CTS_INPUT = $(CTS_INPUT_$(LEVEL))
 CTS_SPLIT_LEAVES_dre32 = 1
-CTS_SRAM_ROUTE_SHIFT_dre32 = 0.0
-CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))$(if $(CTS_SRAM_ROUTE_SHIFT_$(LEVEL)), CTS_SRAM_ROUTE_SHIFT=$(CTS_SRAM_ROUTE_SHIFT_$(LEVEL)))
+CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl

@@ -369,13 +369,7 @@ puts [format "root delay %.3f ns, sram_clk planned at %.3f ns at slow" $root_shi
 # From this stage to sign-off's slow extraction, with its 1.12 times the capacitance, the flops'
 # mean latency rose 0.15 ns and the branches only about 0.07 ns, so the branches landed 0.07 ns
 # early against the plan on average (run of commit f8342fd). They are tuned that much later here.
-# dre32 from release 1.3 sets its own shift: with most leaves behind clock gates next to their
-# flops, the flops' mean rose only 0.05 ns from this stage to the routed layout and the branches
-# 0.08 ns, so the branches landed 0.08 ns late with 0.07 (run of commit ff82af0).
 set sram_route_shift 0.07
-if {[info exists ::env(CTS_SRAM_ROUTE_SHIFT)] && $::env(CTS_SRAM_ROUTE_SHIFT) ne ""} {
-  set sram_route_shift $::env(CTS_SRAM_ROUTE_SHIFT)
-}
 set sram_tuned [expr {$sram_target + $sram_route_shift}]
 
 # Branches and pads to their latency
