@@ -20,19 +20,19 @@ dre32,bench_disk_cycles,1986
 dre32,bench_dropped_frames,0
 dre32,bench_pass_gap_cycles,75
 dre32,bench_windows,32
-dre32,cell_area_um2,1.23202e+06
+dre32,cell_area_um2,1.23286e+06
 dre32,core_area_um2,6.09604e+06
 dre32,die_area_um2,6.204e+06
 dre32,excepted_endpoints,452
 dre32,exceptions,36
-dre32,hold_slack_ns,0.118508
+dre32,hold_slack_ns,0.129363
 dre32,max_delays_ns,48.695
 dre32,period_ns,8.695
-dre32,power_mw,59.9819
-dre32,setup_slack_ns,1.39692
+dre32,power_mw,59.9846
+dre32,setup_slack_ns,1.83539
 dre32,synth_cells,55795
 dre32,timed_endpoints,56332
-dre32,wire_length_um,4.23926e+06
+dre32,wire_length_um,4.24352e+06
 dre_eco1,bench_disk_cycles,1986
 dre_eco1,bench_dropped_frames,0
 dre_eco1,bench_pass_gap_cycles,75
