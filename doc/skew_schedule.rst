@@ -161,39 +161,38 @@ Release 1.3 of dre32
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 keeps the groups and offsets above. Its 1,176 inferred clock gates stand in the flops'
-group, and the tree is built through them (specification, Power recovery of dre32). Behind the
-gates the flops' mean latency rises only about 0.05 ns from the clock tree stage to the routed
-layout, against 0.15 ns in 1.0, so the tree stage of dre32 tunes the SRAM branches to the plan
-itself, without the 0.07 ns routing shift that 1.0 and 1.2 take (``CTS_SRAM_ROUTE_SHIFT``). With
-the shift, the first gated layout (commit ff82af0) put ``u_ring.u_lb_ring0`` 0.124 ns late at
-slow, over the tolerance.
+group, and the tree is built through them (specification, Power recovery of dre32). The tree stage
+tunes the SRAM branches with the same routing shift of 0.07 ns as for 1.0 and 1.2. A trial without
+the shift (commit 81d5682), judged on the flow's own extraction, left the branches 0.08 ns early in
+sign-off's extraction, the worst pin 0.105 ns early at slow. The leaf buffer that the tree stage
+gives to sinks across a macro now stands beside its leaf buffer rather than behind it: behind it,
+two register file flops had arrived at 2.767 ns at slow, over the limit.
 
-From the clock report on the final layout of commit 81d5682 (``make clock-report LEVEL=dre32``),
-whose layout the whole sign-off run of release 1.3 signed off (runs/dre32_power_recovery.rst):
+From the own clock report on sign-off's extraction of the final layout of commit a38f59c (``make
+clock-report LEVEL=dre32``), the layout that the whole sign-off run of release 1.3 signed off
+(runs/dre32_power_recovery.rst):
 
 ====== ============= ================ ================= =================
 Corner Flops' mean   sram_clk planned Worst pin against Offset achieved
                                       the plan
 ====== ============= ================ ================= =================
-slow   2.109 ns      1.109 ns         -0.045 ns         -1.003 ns
-fast   0.909 ns      0.479 ns         -0.013 ns         -0.435 ns
+slow   2.202 ns      1.202 ns         +0.039 ns         -0.992 ns
+fast   0.941 ns      0.511 ns         -0.022 ns         -0.434 ns
 ====== ============= ================ ================= =================
 
 ============================== ========== ==========
 Macro                          Slow       Fast
 ============================== ========== ==========
-``u_sobel.u_lb_sobel``         1.064 ns   0.467 ns
-``u_ring.u_lb_ring0``          1.122 ns   0.478 ns
-``u_ring.u_lb_ring1``          1.116 ns   0.475 ns
-``u_ring.u_lb_ring2``          1.087 ns   0.467 ns
-``u_patch_store.u_ps_b0m0``    1.122 ns   0.479 ns
-``u_patch_store.u_ps_b0m1``    1.121 ns   0.479 ns
-``u_patch_store.u_ps_b1m0``    1.135 ns   0.482 ns
-``u_patch_store.u_ps_b1m1``    1.116 ns   0.478 ns
+``u_sobel.u_lb_sobel``         1.209 ns   0.512 ns
+``u_ring.u_lb_ring0``          1.216 ns   0.510 ns
+``u_ring.u_lb_ring1``          1.241 ns   0.514 ns
+``u_ring.u_lb_ring2``          1.209 ns   0.504 ns
+``u_patch_store.u_ps_b0m0``    1.169 ns   0.488 ns
+``u_patch_store.u_ps_b0m1``    1.188 ns   0.502 ns
+``u_patch_store.u_ps_b1m0``    1.191 ns   0.498 ns
+``u_patch_store.u_ps_b1m1``    1.221 ns   0.516 ns
 ============================== ========== ==========
 
-The latest ``clk_core`` sink arrived at 2.548 ns at slow and 1.131 ns at fast, within the limit of
-2.7 ns. It is the register file's read data (``u_regs.access_read_data``), left out of inference
-as a crossing flop and clocked from the tree with no gate. The patch store's read
-registers, 1.2's latest sinks, have no inferred gate. The flops' skew was 0.428 ns at slow and
-0.210 ns at fast, and the 1,940 hold buffers took 1.16% of the standard-cell area.
+The latest ``clk_core`` sink arrived at 2.541 ns at slow and 1.122 ns at fast, within the limit of
+2.7 ns. It is again a patch read register, which has no inferred gate. The flops' skew was 0.335 ns
+at slow and 0.185 ns at fast, and the 1,993 hold buffers took 1.20% of the standard-cell area.

@@ -41,6 +41,13 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  18b69ee   1.2 dre32     +1.617    0.0      +0.104  n/a        0     1.263     release_1_2.rst
 2026-12-24  18b69ee   worst paths   +1.617    0.0      +0.104  n/a        n/a   n/a       worst_paths.rst
 2026-12-24  18b69ee   power         n/a       n/a      n/a     n/a        n/a   n/a       power.rst
+2026-12-24  ff82af0   1.3 synthesis n/a       n/a      n/a     n/a        n/a   n/a       dre32_power_recovery.rst
+2026-12-24  ff82af0   1.3 power     n/a       n/a      n/a     n/a        n/a   n/a       dre32_power_recovery.rst
+2026-12-24  81d5682   1.3 whole     +1.397    0.0      +0.119  n/a        0     1.232     dre32_power_recovery.rst
+2026-12-24  2069f33   1.3 slack     +1.769    0.0      +0.135  n/a        n/a   n/a       dre32_power_recovery.rst
+2026-12-24  a38f59c   1.3 clock     +1.972    0.0      +0.100  n/a        n/a   n/a       dre32_power_recovery.rst
+2026-12-24  a38f59c   1.3 slack     +1.835    0.0      +0.129  n/a        n/a   n/a       dre32_power_recovery.rst
+2026-12-24  a38f59c   1.3 whole     +1.835    0.0      +0.129  n/a        0     1.233     dre32_power_recovery.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
