@@ -763,7 +763,7 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	fi; \
 	if [ "$(LAYOUT)" = dre32 ]; then \
 	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
-	  $(MAKE) --no-print-directory gating-checks-selftest || failed="$$failed gating-checks"; \
+	  $(MAKE) --no-print-directory gating-checks-selftest STAGE=cts || failed="$$failed gating-checks"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
@@ -892,7 +892,9 @@ gating-checks: $(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb flow/gating_checks.tcl
 	$(call run_layout,flow/gating_checks.tcl,$(GATING_DIR),$(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb,GATING_STAGE=$(STAGE) GATING_CORNERS='slow fast')
 	@tail -1 $(GATING_DIR)/$(TOP).log
 
-# The checks on a copy whose gates all have their enables on a tie cell, which must fail
+# The checks on a copy whose gates all have their enables on a tie cell, which must fail. The
+# own self-tests run it on the clock tree stage's database: on a routed one the rejoined pins
+# leave wires that extraction refuses (RCX-0577), so the check would fail for that instead.
 GATING_SELFTEST_DIR = $(LAYOUT_BUILD)/gating_checks/selftest
 
 gating-checks-selftest: $(LAYOUT_BUILD)/$(STAGE)/$(LAYOUT_TOP).odb flow/gating_checks.tcl flow/gating_defects.tcl
