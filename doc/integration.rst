@@ -462,20 +462,51 @@ clk_cfg      0.622 ns     0.283 ns     mean over the 79 flops
 
 The skew schedule's dre32 section gives the SRAM branches' latencies.
 
+What changes at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is ``dre32`` with 1,176 clock gates inferred by synthesis on the enables of the RTL
+(specification, Power recovery of dre32). For the chip:
+
+* Outline, pins, pin order and supply are those of 1.2. The 1.3 abstract's pins were compared
+  with those of 1.2's abstract, rebuilt from commit 18b69ee (``scripts/compare_lef_pins.py
+  --macro dre32``): all 186 pins and 295 port shapes are equal. The antenna figures of 182 pins
+  moved, since the wires inside changed; the chip's router reads them from the new abstract.
+* The netlist is new: 55,795 cells against 66,429, and the gate cells are the kit's
+  ``sg13g2_slgcp_1``, whose test enable is on ``scan_en`` like the five unit gates'. Scan keeps
+  its ten chains, counts and clock domains (1,210 or 1,211 flops on each ``clk_core`` chain, 254
+  and 79), so a chip's test program for 1.2 shifts 1.3 unchanged. Its patterns must be made
+  again from the new netlist.
+* The timing models and parasitics are new (``make views LEVEL=dre32``). Take the 1.3 models
+  with the 1.3 netlist; the port budgets are those of 1.2.
+* Power on the workload at the typical corner falls from 76.24 mW to 59.99 mW (an estimate, see
+  runs/power.rst). The clock pins' latencies move a little; the mean arrivals below are those of
+  1.3.
+
+============ ============ ============ ===========================================
+Clock        Slow         Fast         Where it is measured
+============ ============ ============ ===========================================
+clk_core     2.202 ns     0.941 ns     mean over the 9,683 flops, from the pin (own
+                                       clock report on sign-off's extraction)
+============ ============ ============ ===========================================
+
 Releases
 --------
 
 Each release is a layout that ``make`` rebuilds from the commit named here, and the views of each
 are written by ``make views`` with the setting in the table. The layouts of 1.0 and 1.1 have not
 changed since they were released: every later commit rebuilds their final DEFs byte for byte, and
-the release run of 1.2 signed all three off again.
+the release runs of 1.2 and 1.3 signed them off again. Since 1.3 the GDS carries no build dates, so
+that a rebuild gives the same bytes; 1.0's and 1.1's GDS equal the builds of 1.2 in every record but
+their dated headers (runs/release_1_3.rst).
 
 ======== ========== ================ ============================ ===============================
 Release  Top        Build folder     Views                        Release runs
 ======== ========== ================ ============================ ===============================
 1.0      ``dre``    build/dre        ``make views LAYOUT=dre``    8ca5137, and again on 18b69ee
 1.1      ``dre``    build/dre_eco1   ``make views``               843278f, and again on 18b69ee
-1.2      ``dre32``  build/dre32      ``make views LEVEL=dre32``   18b69ee
+1.2      ``dre32``  build/dre32      ``make views LEVEL=dre32``   18b69ee (build from that commit)
+1.3      ``dre32``  build/dre32      ``make views LEVEL=dre32``   d158d59
 ======== ========== ================ ============================ ===============================
 
 Release 1.0 is the engine at 17 windows. Its release run froze the outline in the locked limits
@@ -493,6 +524,10 @@ below), with the pin diodes and spares of 1.1 designed into its flow. It was sig
 clean checkout of commit 18b69ee by ``make signoff`` with the release bars
 (runs/release_1_2.rst).
 
+Release 1.3 is ``dre32`` with inferred clock gates, in the same outline and with the same pins
+(What changes at release 1.3, above). It was signed off from a clean checkout of commit d158d59
+by ``make signoff`` with the release bars (runs/release_1_3.rst).
+
 Known limitations
 -----------------
 
@@ -502,7 +537,7 @@ Known limitations
   and the inside of the kit's SRAM macros, which are black boxes.
 * Several pixel and register inputs use nearly all of their antenna allowance inside the block
   (see Pin access). The chip's router has to break or diode long wires to them.
-* Power (68.0 mW for ``dre`` and 76.2 mW for ``dre32`` in the release run of 1.2, runs/power.rst)
+* Power (68.0 mW for ``dre`` and 60.0 mW for ``dre32`` 1.3, 76.2 mW for 1.2, runs/power.rst)
   comes from the workload's activity at the typical corner and leaves out glitches.
 * The place-and-route tool's timer reads hold up to about 26 ps more hopeful than the sign-off
   timer on scan data inputs, which is why the ECO stage repairs hold with a margin of 0.11 ns

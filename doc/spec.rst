@@ -797,16 +797,15 @@ Clock plan
 
 The inferred gates stand in the flops' group of the schedule, below the root, and are placed near
 their flops. The tree is balanced through them, so a gate's delay replaces buffering instead of
-adding to it. The limits are those of ``dre32``:
+adding to it. The limits are those of ``dre32``, and the 1.3 figures are those of the released
+layout in sign-off's extraction (runs/dre32_power_recovery.rst):
 
 ================================ ============ ================ ====================================
 Figure at slow                   Limit        Release 1.2      Release 1.3
 ================================ ============ ================ ====================================
-Latest ``clk_core`` sink         2.7 ns       2.512 ns         Achieved: see
-                                                               runs/dre32_power_recovery.rst
-Flop skew                        0.6 ns       0.405 ns         Achieved: see
-                                                               runs/dre32_power_recovery.rst
-``sram_clk`` pins against plan   100 ps       +42 ps worst     Achieved: see the skew schedule
+Latest ``clk_core`` sink         2.7 ns       2.512 ns         2.541 ns
+Flop skew                        0.6 ns       0.405 ns         0.335 ns
+``sram_clk`` pins against plan   100 ps       +42 ps worst     +39 ps worst
 ================================ ============ ================ ====================================
 
 The insertion budget is the risk. A gate and its local tree take about 0.3 to 0.5 ns at slow, and
@@ -832,8 +831,9 @@ A gate replaces the enable multiplexers of its flops, about 18 um2 for each gate
 about 27 um2 for a gate shared by four or more. Cell area falls by roughly 0.1 mm2, and the
 utilization of the frozen L by about two points, to near 50%. The outline stays frozen and
 nothing is added to fill it, so for 1.3 the floorplan check holds the core to a ceiling of 54% and
-the joint to its own density limit, and records the figure. Achieved: see
-runs/dre32_power_recovery.rst.
+the joint to its own density limit, and records the figure. In 1.3 the cell area fell by 0.030
+mm2 only (1.233 against 1.263 mm2 routed, hold buffers included), and the L's core is 50.1% placed
+and 52.2% routed, within the ceiling (runs/dre32_power_recovery.rst).
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -866,6 +866,6 @@ still below the goal of 61.0 mW.
 
 The power figure is the sign-off command's, which runs the workload on the final netlist, so the
 gated clocks count. It is an estimate in the same sense as 1.2's, since it rests on the typical
-corner alone and on the macros' abstract models. Achieved: see runs/power.rst, which gives 1.3
+corner alone and on the macros' abstract models. runs/power.rst gives 1.3
 against 1.2 by group and by unit (``scripts/power_breakdown.py --gates``), with the clock gates
 as a group of their own and the share of flops behind an inferred gate in each unit.

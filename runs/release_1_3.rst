@@ -1,0 +1,71 @@
+Release 1.3
+===========
+
+Release 1.3 is ``dre32`` with clock gates inferred by synthesis, in release 1.2's outline and
+pins (runs/dre32_power_recovery.rst), on commit d158d59. That commit was built and signed off at
+all three levels from a clean clone, with build/ empty, an empty HOME and the locked limits beside
+it, by::
+
+    make signoff NUM=8 SIGNOFF_OPTIONS="--release -j 12" SIGNOFF_ECO1_OPTIONS="--release -j 12" \
+      SIGNOFF_DRE32_OPTIONS="--release -j 12"
+
+@RUN
+
+A clean clone of the same commit ran ``.ci/run`` beside it with an empty HOME and passed its 29
+steps in 21.7 minutes (1,301 s) on 4 cores, over the aim of 20 minutes by the share of the machine
+that the release run took. A clean clone of a38f59c, run beside the whole sign-off run of dre32,
+had passed the same 29 steps in 1,536 s on 3 cores.
+
+Verdicts
+--------
+
+::
+
+@VERDICTS
+
+Every record check compared the run's main figures with runs/signoff.csv and found them within
+2% (``record  19 of 19 items passed`` at ``dre`` and ``dre_eco1``@REC32).
+
+dre and dre_eco1 against release 1.2
+------------------------------------
+
+Their RTL, constraints and flow are those of release 1.2; only the GDS writer changed, which now
+writes no build dates. The final DEFs of this run are byte for byte those of a build of 18b69ee
+made from a clean clone on the same day, and the GDS are equal to that build's in every record but
+the dates in their library and structure headers (``python3 scripts/gds_compare.py``):
+
+======================== ================================================================ ===========================
+File                     SHA-256 of this run                                              Against the build of 18b69ee
+======================== ================================================================ ===========================
+build/dre/final/dre.def  4c40cb064b816a36616e8b421714d72197ce878f5b332f343f6ac00baf0d9097  same SHA-256
+build/dre_eco1/final/    cfce8af97b7af928f35b803bd751dfe438386758223e2f858d6e8e0a7948564a  same SHA-256
+dre.def
+build/dre/final/dre.gds  37d178a71fc2df157be3db7477da6b68549eb90202c33b9aaa7c013e0d5bce87  9c1b5fc5...; equal without
+                                                                                           the dates of 356 headers
+build/dre_eco1/final/    c0dc813254fcc5d0a17ef8e1e82287823fa16317400b05715a768279b0210904  451d99fa...; equal without
+dre.gds                                                                                    the dates of 357 headers
+======================== ================================================================ ===========================
+
+The SHA-256 of 1.2's GDS with the dates set to zero is the SHA-256 of this run's GDS, since this
+run's headers carry zero dates. Their sign-off figures are those of 1.2's release run: setup
++1.861 and +1.859 ns, hold +0.129 and +0.130 ns, power 67.98 and 67.99 mW; the twelve bench runs
+took 21.2 and 29.7 s.
+
+dre32 against release 1.2
+-------------------------
+
+@DRE32
+
+Unchecked and open
+------------------
+
+* The model compare of 1.1 (signoff/pending), unchanged: 99 of 1,442 arcs beyond 10 ps.
+* The release bars run the kit's main DRC rules only; the extra rules passed on the released
+  layout of dre32 in its whole run (runs/dre32_power_recovery.rst). Density is not checked, the
+  SRAM macros are black boxes, part of the RTL compare rests on random cycles, and glitch power
+  is left out, as the sign-off command's notes say.
+* The own self-tests of dre32 (``make own-checks-selftest LEVEL=dre32``) ran on the build of
+  d158d59 in the working tree, not in this run. All passed but the gating checks' self-test, which
+  on the final database failed for an extraction fault of its rewired copy; it passes on the clock
+  tree stage's database, where it now runs (commit after d158d59).
+* Dynamic drop was not analysed.

@@ -8,19 +8,23 @@ ring correlator find each disk's coarse position, the window's gradient patch is
 one of two SRAM banks, and a refinement lane fits a circle to it while the next pattern streams
 in. Each level is one flat block in IHP SG13G2 with eight SRAM macros, three asynchronous clocks
 (`clk_core` 115 MHz, `clk_pix` 100 MHz, `clk_cfg` 20 MHz), full scan with ten chains, clock gating
-and a written skew schedule, on an L-shaped outline.
+(fine-grained at `dre32` from 1.3) and a written skew schedule, on an L-shaped outline.
 
 | Release | Level | Windows | Cells | Outline (bounding box, notch) | Release run on |
 |---|---|---|---|---|---|
 | 1.0 | `dre` | 17 | 56,403 | 2,820 x 2,010 um, 1,660 x 1,030 um | 8ca5137 |
 | 1.1 | `dre_eco1`, ECO 1 on 1.0 | 17 | 56,403 + 1,656 spares and ties | as 1.0 | 843278f |
 | 1.2 | `dre32` | 32 | 66,429 | 2,820 x 2,200 um, 1,525 x 1,220 um | 18b69ee |
+| 1.3 | `dre32`, inferred clock gates | 32 | 55,795 | as 1.2 | d158d59 |
 
 Release 1.1 adds an antenna diode on every input and 1,242 spare cells to 1.0's final database
 (runs/eco1.rst). `dre32` is the engine at the planned 32 windows as a block of its own, with
-exactly `dre`'s ports (specification, Derivative dre32). The layouts of 1.0 and 1.1 are rebuilt
-byte for byte by every later commit. The release commit of 1.2 is 18b69ee, and no release is
-tagged in the repository.
+exactly `dre`'s ports (specification, Derivative dre32). Release 1.3 is the same `dre32` with
+1,176 clock gates inferred by synthesis, 21% less power, and the same outline and pins
+(specification, Power recovery of dre32; runs/dre32_power_recovery.rst). The final DEFs of 1.0 and
+1.1 are rebuilt byte for byte by every later commit, and their GDS in every record but the header
+dates (runs/release_1_3.rst). The release commit of 1.3 is d158d59, and no release is tagged in
+the repository; 1.2 stays buildable from 18b69ee.
 
 <img src="doc/layout_dre32.png" width="400" alt="Routed layout of dre32: patch store in the west leg, line buffers in the south leg, notch in the northeast">
 
@@ -32,11 +36,10 @@ signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` calls it and then checks both levels: dre32's lock, design file and testbench, the
 derived constraints of dre32, the testbench from random start states, the mutant proofs, the
-divider bench, and for
-each level the flow through placement with the constraint names, the placed design in both modes,
-equivalence of the placed netlist with the RTL, `signoff run --early` and the floorplan check
-with its self-test. From a clean clone of the release commit of 1.2 with an empty
-HOME it passed its 25 steps in 20 minutes on 4 cores, beside the release run.
+divider bench, the power split's self-test, and for each level the flow through placement with the
+constraint names, the placed design in both modes, equivalence of the placed netlist with the RTL,
+`signoff run --early` and the floorplan check with its self-test, and dre32's clock gate report.
+From a clean clone of the release commit of 1.3 with an empty HOME it passed its 29 steps in 21.7 minutes on 4 cores, beside the release run.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, ECO 1 included, and runs the
 sign-off command and then the project's own checks on `dre`, `dre_eco1` and `dre32` in turn
@@ -52,53 +55,51 @@ KLayout serve the pictures, the own timing and clock reports, the mutant proofs 
 
 ## Targets and results
 
-Every figure below comes from the release run of 1.2, `make signoff` on a clean checkout of
-commit 18b69ee (runs/release_1_2.rst), which built all three levels and signed each off with
-`signoff run ... --release` and then the own checks, unless its row names another run. Slow is
-1.08 V and 125 C with 1.12 times the nominal wire capacitance, fast is 1.32 V and -40 C with 0.88
-times, both with 5% OCV.
+Every figure below comes from the release run of 1.3, `make signoff` on a clean checkout of
+commit d158d59 (runs/release_1_3.rst), which built all three levels and signed each off with
+`signoff run ... --release` and then the own checks, unless its row names another run. Release
+1.2's figures are in runs/release_1_2.rst. Slow is 1.08 V and 125 C with 1.12 times the nominal
+wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 
-| Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.2 `dre32` |
+| Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.3 `dre32` |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks |
-| Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.617 ns |
-| Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.104 ns |
-| Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +16.35 ns |
+| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | @V3 |
+| Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.835 ns |
+| Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.129 ns |
+| Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +18.23 ns |
 | Disk refinement, pass gap, frames dropped | <= 2,112 cycles, <= 96, 0 | 1,986, 75, 0 | 1,986, 75, 0 | 1,986, 75, 0 |
 | Windows with a record in every frame | all | 17 | 17 | 32 |
-| Cells synthesized | <= 64,000 at 17 windows, <= 133,000 at 32 | 56,403 | 56,403, then 1,656 spares and ties | 66,429 |
+| Cells synthesized | <= 64,000 at 17 windows, <= 133,000 at 32 | 56,403 | 56,403, then 1,656 spares and ties | 55,795 (1.2: 66,429) |
+| Clock gates | no limit | 5 | 5 | 5 and 1,176 inferred, over 54.6% of the flops |
 | Die area, bounding box of the L | locked goal | 5,668,200 um2 | 5,668,200 um2 | 6,204,000 um2 |
-| Utilization of the L's core, routed | 52% +- 2 | 52.9% | 53.5% | 53.0% |
-| `clk_core` latest sink, flop skew, slow | <= 2.7 ns, <= 0.6 ns | 2.474, 0.238 ns | 2.477, 0.240 ns | 2.512, 0.405 ns |
-| `sram_clk` against its plan, slow and fast | +-0.1 ns | -0.055, -0.027 ns | -0.056, -0.027 ns | +0.042, -0.027 ns |
-| Hold buffers | < 10% of cell area | 0.76% | 0.74% | 0.43% |
-| Static IR drop | <= 1.5% | 0.105% | 0.105% | 0.052% |
-| Power on the workload, typical (estimate) | none | 67.98 mW | 67.99 mW | 76.24 mW |
+| Utilization of the L's core, routed | 52% +- 2 (dre32 from 1.3: <= 54%) | 52.9% | 53.5% | 52.2% |
+| `clk_core` latest sink, flop skew, slow | <= 2.7 ns, <= 0.6 ns | 2.474, 0.238 ns | 2.477, 0.240 ns | 2.541, 0.335 ns |
+| `sram_clk` against its plan, slow and fast | +-0.1 ns | -0.055, -0.027 ns | -0.056, -0.027 ns | +0.039, -0.022 ns |
+| Hold buffers | < 10% of cell area | 0.76% | 0.74% | 1.20% |
+| Static IR drop | <= 1.5% | 0.105% | 0.105% | 0.042% |
+| Power on the workload, typical (estimate) | dre32 from 1.3: <= 61.0 mW | 67.98 mW | 67.99 mW | 59.99 mW (1.2: 76.24) |
 | DRC (main rules), LVS, antennas, router | clean | clean | clean | clean |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | 96.7%, 95.0% | 90.0%, 95.0% |
-| Testbench, twelve runs together | < 40 s | 19.1 s | 21.1 s | 28.1 s |
+| Testbench, twelve runs together | < 40 s | 21.2 s | 29.7 s | @B3 |
 | Scan chains, all flops, none mixing clocks | 10 | 10 (1,028 to 1,029, 254, 79) | as 1.0, 138 spare flops off the chains | 10 (1,210 to 1,211, 254, 79) |
 | Inputs with a diode joined no higher than their gates | 76 | not checked (no diodes) | 76 | 76 |
-| Spares, share and farthest flop | 1% to 2%, <= 250 um | none | 1.88%, 197.8 um | 1.79%, 220.3 um |
+| Spares, share and farthest flop | 1% to 2%, <= 250 um | none | 1.88%, 197.8 um | 1.81%, 219.2 um |
 | Pins reached from outside the L | all 184 | 184 | 184, and with 1,000 um wires no antenna repair | 184, and with 1,000 um wires no antenna repair |
 | Hand-off SDCs and timing models against the block | within 2%, 30 ps | pass | pass | pass |
 | Models against 1.0's | within 10 ps | equal | 99 of 1,442 arcs beyond (listed) | does not apply |
 
 ## Status
 
-Signed off: the release run of 1.2 gave `SIGNOFF PASS` with the release bars at all three
-levels, and every own check passed apart from the model compare of 1.1, which signoff/pending
-lists. `make signoff` took 75 minutes and exited with status 2, on that one listed miss. RTL
-freeze stands at `WINDOWS` = 17 for `dre`, and `dre32` holds the same RTL at 32 windows.
+Signed off: @STATUS
 
-Closed in 1.2: dre32's outline frozen in the locked limits; mutant 8 of dre32's draw caught by a
-new case (`change`, case exact_b); mutants 110 and 19 of dre32's draw proved equal to the RTL by
-`make mutant-proofs` (19 given the specification's minimum reset length and a clock gate model
-written from the kit cell's function); a bench of the lane's divider alone against the model's
-division (`make div-bench`, 62,671 vectors, added after the release commit and run in CI), which
-fails on mutant 8 and five other mutations; the worst paths of dre32 (runs/worst_paths.rst) and its
-power by group and by unit beside `dre`'s (runs/power.rst).
+Closed in 1.3: dre32's clock gates inferred by synthesis on the kit's scan-enabled latch gate
+(1,176 gates, sets of at least 4 bits, the Sobel unit, correlator, FIFO, bridge, reset
+synchronizers and crossing flops left out), proved equal to the RTL at synthesis and placement
+with synthesis's hints; every gate's test enable on `scan_en`, checked by the chain check and the
+scan shift; the tree built through the gates within its insertion budget; the gating checks timed
+in both modes (`make gating-checks`); the floorplan check's ceiling for dre32; power 59.99 mW
+against the goal of 61.0 mW at the first attempt (runs/dre32_power_recovery.rst, runs/power.rst).
 
 Open:
 
@@ -106,10 +107,12 @@ Open:
   the largest 157 ps, because ECO 1 routed the input nets again (runs/eco1.rst).
 * Surviving mutants: `dre`'s 32 and 93 and dre32's 0 and 18 are argued to change no port in the
   testbench README, and none has a finished proof (tests/proofs/README.rst).
+* The patch store has no enables in the RTL, so it gets no gate, and 1.3 draws 1.6 mW there as in
+  1.2; the ECO stage of 1.3 needs 1,762 hold buffers against 1.2's few hundred, not yet analysed.
 * The sign-off command's own notes: at a release it runs the kit's main DRC rules only (the extra
-  rules passed in the whole runs of 310a426, 3d9a2c7 and 81822a9), checks no density and not the
-  inside of the SRAM macros, proves part of the RTL compare only over random cycles, and leaves out
-  glitch power. Dynamic drop was not analysed.
+  rules passed in the whole runs of 310a426, 3d9a2c7, 81822a9 and a38f59c), checks no density and
+  not the inside of the SRAM macros, proves part of the RTL compare only over random cycles, and
+  leaves out glitch power. Dynamic drop was not analysed.
 * The hand-off timing models leave out exceptions with `-through` or `-to` and lump each clock
   port's wire (doc/integration.rst).
 
