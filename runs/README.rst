@@ -48,6 +48,9 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  a38f59c   1.3 clock     +1.972    0.0      +0.100  n/a        n/a   n/a       dre32_power_recovery.rst
 2026-12-24  a38f59c   1.3 slack     +1.835    0.0      +0.129  n/a        n/a   n/a       dre32_power_recovery.rst
 2026-12-24  a38f59c   1.3 whole     +1.835    0.0      +0.129  n/a        0     1.233     dre32_power_recovery.rst
+2026-12-24  d158d59   1.3 dre       +1.861    0.0      +0.129  n/a        0     1.059     release_1_3.rst
+2026-12-24  d158d59   1.3 dre_eco1  +1.859    0.0      +0.130  n/a        0     1.083     release_1_3.rst
+2026-12-24  d158d59   1.3 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_3.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a

@@ -9,7 +9,10 @@ it, by::
     make signoff NUM=8 SIGNOFF_OPTIONS="--release -j 12" SIGNOFF_ECO1_OPTIONS="--release -j 12" \
       SIGNOFF_DRE32_OPTIONS="--release -j 12"
 
-@RUN
+The run took 90 minutes (5,407 s) and ended with exit status 2. Each level was synthesized, laid
+out to GDS (ECO 1 on 1.0's final database for ``dre_eco1``), signed off with the release bars, and
+then held to the own checks. The sign-off command passed at every level. The one own check that
+failed is the model compare of 1.1, which signoff/pending lists, and it alone set the exit status.
 
 A clean clone of the same commit ran ``.ci/run`` beside it with an empty HOME and passed its 29
 steps in 21.7 minutes (1,301 s) on 4 cores, over the aim of 20 minutes by the share of the machine
@@ -21,10 +24,23 @@ Verdicts
 
 ::
 
-@VERDICTS
+    SIGNOFF PASS dre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    dre: sign-off command exit 0, own checks exit 0
+
+    SIGNOFF PASS dre_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    own checks failed: views-compare-models
+    dre_eco1: sign-off command exit 0, own checks exit 2
+
+    SIGNOFF PASS dre32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks passed: scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
+      pin-reach pin-table-check views-check-sdc views-check-lib check-floorplan pin-diodes spares-check
+      pin-reach-long gating-checks
+    dre32: sign-off command exit 0, own checks exit 0
+
+    sign-off of dre exit 0, of dre_eco1 exit 2, of dre32 exit 0
 
 Every record check compared the run's main figures with runs/signoff.csv and found them within
-2% (``record  19 of 19 items passed`` at ``dre`` and ``dre_eco1``@REC32).
+2% (``record  19 of 19 items passed`` at ``dre`` and ``dre_eco1`` and at ``dre32``, against the record of its whole run).
 
 dre and dre_eco1 against release 1.2
 ------------------------------------
@@ -54,7 +70,35 @@ took 21.2 and 29.7 s.
 dre32 against release 1.2
 -------------------------
 
-@DRE32
+The release run's figures of dre32 against those of release 1.2's release run
+(runs/release_1_2.rst) and of 1.3's whole run on the same layout (runs/dre32_power_recovery.rst).
+The final DEF of this run has the SHA-256 of the whole run's layout (6019b21a...), and its figures
+equal the whole run's:
+
+======================================== ============================ ================ ================
+Figure                                   Limit or goal                1.2, 18b69ee     1.3, d158d59
+======================================== ============================ ================ ================
+Setup, func, slow                        >= 0                         +1.617 ns        +1.835 ns
+Setup, func, typical and fast            >= 0                         +3.084, +3.737   +3.444, +4.028
+Setup, shift, slow                       >= 0                         +16.348 ns       +18.232 ns
+Hold, fast, func and shift               >= 0                         +0.104 ns        +0.129 ns
+Power on the workload, typical           61.0 mW (own goal from 1.3)  76.24 mW         59.98 mW
+Cells (sign-off count)                   <= 133,000                   66,429           55,795
+Standard-cell area                                                    1.263 mm2        1.233 mm2
+Wire length                                                           4.415 m          4.244 m
+Static IR drop                           <= 1.5%                      0.052%           0.042%
+DRC (590 main rules), LVS, antennas      clean                        clean            clean
+Coverage, lines and branches             >= 90%                       99.6%, 99.2%     99.6%, 99.2%
+Mutants, all and control                 >= 85%, >= 70%               90.0%, 95.0%     90.0%, 95.0%
+Twelve bench runs                        < 40 s                       28.1 s           23.8 s
+======================================== ============================ ================ ================
+
+The own checks' figures of dre32 (own clock report on sign-off's extraction, floorplan check,
+spares): latest ``clk_core`` sink 2.541 ns at slow, flop skew 0.335 ns, ``sram_clk`` +0.039 /
+-0.033 ns at slow and -0.022 / +0.005 ns at fast, hold buffers 1.20%, 52.2% of the core routed
+(ceiling 54%), spares 1.81% with the farthest flop 219.2 um, 76 of 76 inputs with their diode, and
+1,181 gating checks of each kind with none negative. ``views-check`` passed on the views of this run (``make views LEVEL=dre32`` is part of
+the own checks).
 
 Unchecked and open
 ------------------

@@ -63,7 +63,7 @@ wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 
 | Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.3 `dre32` |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | @V3 |
+| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks |
 | Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.835 ns |
 | Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.129 ns |
 | Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +18.23 ns |
@@ -81,7 +81,7 @@ wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 | DRC (main rules), LVS, antennas, router | clean | clean | clean | clean |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | 96.7%, 95.0% | 90.0%, 95.0% |
-| Testbench, twelve runs together | < 40 s | 21.2 s | 29.7 s | @B3 |
+| Testbench, twelve runs together | < 40 s | 21.2 s | 29.7 s | 23.8 s |
 | Scan chains, all flops, none mixing clocks | 10 | 10 (1,028 to 1,029, 254, 79) | as 1.0, 138 spare flops off the chains | 10 (1,210 to 1,211, 254, 79) |
 | Inputs with a diode joined no higher than their gates | 76 | not checked (no diodes) | 76 | 76 |
 | Spares, share and farthest flop | 1% to 2%, <= 250 um | none | 1.88%, 197.8 um | 1.81%, 219.2 um |
@@ -91,14 +91,13 @@ wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 
 ## Status
 
-Signed off: @STATUS
+Signed off: the release run of 1.3 gave `SIGNOFF PASS` with the release bars at all three
+levels, and every own check passed apart from the model compare of 1.1, which signoff/pending
+lists. `make signoff` took 90 minutes and exited with status 2, on that one listed miss.
 
-Closed in 1.3: dre32's clock gates inferred by synthesis on the kit's scan-enabled latch gate
-(1,176 gates, sets of at least 4 bits, the Sobel unit, correlator, FIFO, bridge, reset
-synchronizers and crossing flops left out), proved equal to the RTL at synthesis and placement
-with synthesis's hints; every gate's test enable on `scan_en`, checked by the chain check and the
-scan shift; the tree built through the gates within its insertion budget; the gating checks timed
-in both modes (`make gating-checks`); the floorplan check's ceiling for dre32; power 59.99 mW
+Closed in 1.3: 1,176 clock gates inferred on dre32, proved equal to the RTL with synthesis's
+hints, their test enables on `scan_en` (chain check, scan shift), the tree built through them
+within budget, the gating checks timed (`make gating-checks`), the floorplan ceiling, and 59.99 mW
 against the goal of 61.0 mW at the first attempt (runs/dre32_power_recovery.rst, runs/power.rst).
 
 Open:
@@ -107,8 +106,8 @@ Open:
   the largest 157 ps, because ECO 1 routed the input nets again (runs/eco1.rst).
 * Surviving mutants: `dre`'s 32 and 93 and dre32's 0 and 18 are argued to change no port in the
   testbench README, and none has a finished proof (tests/proofs/README.rst).
-* The patch store has no enables in the RTL, so it gets no gate, and 1.3 draws 1.6 mW there as in
-  1.2; the ECO stage of 1.3 needs 1,762 hold buffers against 1.2's few hundred, not yet analysed.
+* The patch store has no enables in the RTL and gets no gate (1.6 mW as in 1.2); the ECO stage of
+  1.3 adds 1,762 hold buffers against 1.2's few hundred, not analysed.
 * The sign-off command's own notes: at a release it runs the kit's main DRC rules only (the extra
   rules passed in the whole runs of 310a426, 3d9a2c7, 81822a9 and a38f59c), checks no density and
   not the inside of the SRAM macros, proves part of the RTL compare only over random cycles, and
@@ -124,4 +123,4 @@ Open:
 * Skew schedule: [doc/skew_schedule.rst](doc/skew_schedule.rst)
 * Integration notes, hand-off views and releases: [doc/integration.rst](doc/integration.rst)
 * Testbench: [tb/README.rst](tb/README.rst); reference model: [model/README.rst](model/README.rst); mutant proofs: [tests/proofs/README.rst](tests/proofs/README.rst)
-* Runs and their records: [runs/README.rst](runs/README.rst), with the releases in runs/release_1_0.rst, runs/eco1.rst and runs/release_1_2.rst, worst paths in runs/worst_paths.rst and power in runs/power.rst
+* Runs and their records: [runs/README.rst](runs/README.rst), with the releases in runs/release_1_0.rst, runs/eco1.rst, runs/release_1_2.rst and runs/release_1_3.rst, worst paths in runs/worst_paths.rst and power in runs/power.rst
