@@ -96,7 +96,12 @@ if {$gating} {
   set_clock_gating -cells sg13g2_slgcp_1 -min_bits $env(CLOCK_GATING_MIN_BITS) -except $env(CLOCK_GATING_EXCEPT)
 }
 
-synthesize
+# Effort where the level asks for more than the default (dre32_150, for its faster core clock)
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort
 
 report_results > $out_dir/$top.synth.rpt
 report_checks -path_count 20 > $out_dir/$top.paths.rpt
