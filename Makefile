@@ -1,23 +1,24 @@
-# Disk registration engine, levels dre and dre32
+# Disk registration engine, levels dre, dre32 and dre32_150
 
 NUM ?= 8
 
 # Layout of the hand-off views and own checks: dre is release 1.0 as built by the stages below,
 # dre_eco1 is ECO 1 on its final database, and dre32 is the derivative at 32 windows, built by
-# the same stages with LEVEL=dre32
+# the same stages with LEVEL=dre32, as is its speed grade dre32_150 with clk_core at 150 MHz
+OWN_LAYOUT_LEVELS = dre32 dre32_150
 ifeq ($(origin LEVEL),undefined)
-LEVEL := $(if $(filter dre32,$(LAYOUT)),dre32,dre)
+LEVEL := $(or $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),dre)
 endif
-LAYOUT ?= $(if $(filter dre32,$(LEVEL)),dre32,dre_eco1)
-ifneq ($(filter dre32,$(LEVEL) $(LAYOUT)),)
-ifneq ($(LEVEL) $(LAYOUT),dre32 dre32)
-$(error LEVEL=$(LEVEL) and LAYOUT=$(LAYOUT) do not go together: dre32 is its own level and layout)
+LAYOUT ?= $(or $(filter $(OWN_LAYOUT_LEVELS),$(LEVEL)),dre_eco1)
+ifneq ($(filter $(OWN_LAYOUT_LEVELS),$(LEVEL) $(LAYOUT)),)
+ifneq ($(LEVEL),$(LAYOUT))
+$(error LEVEL=$(LEVEL) and LAYOUT=$(LAYOUT) do not go together: $(filter $(OWN_LAYOUT_LEVELS),$(LEVEL) $(LAYOUT)) is its own level and layout)
 endif
 endif
 
 # Top module of the level and of the layout, which names every file of their stages
 TOP = $(LEVEL)
-LAYOUT_TOP = $(if $(filter dre32,$(LAYOUT)),dre32,dre)
+LAYOUT_TOP = $(or $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),dre)
 
 # dre32 sets the window count in its own top
 WINDOWS_dre = 17
@@ -38,9 +39,11 @@ RTL_LIST = $(SYNTH_DIR)/rtl.f
 # Packages first, then the rest in name order, then the level's own top
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(LEVEL_RTL_$(LEVEL))
 LEVEL_RTL_dre32 = dre32/dre32.sv
+LEVEL_RTL_dre32_150 = dre32_150/dre32_150.sv
 
 # Instance path of the engine in the level's top
 ENGINE_PREFIX_dre32 = u_dre.
+ENGINE_PREFIX_dre32_150 = u_dre.
 ENGINE_PREFIX = $(ENGINE_PREFIX_$(LEVEL))
 
 # Clock gating inferred by synthesis, dre32 alone from release 1.3 (specification, Power recovery
@@ -52,7 +55,14 @@ CLOCK_GATING = $(CLOCK_GATING_$(LEVEL))
 CLOCK_GATING_MIN_BITS = 4
 CLOCK_GATING_EXCEPT_dre32 = u_dre.u_sobel.* u_dre.u_ring.* u_dre.u_fifo.* u_dre.u_rst_core.* u_dre.u_rst_pix.* \
   u_dre.u_rst_cfg.* u_dre.u_bridge.* u_dre.u_regs.access_read_data*
+CLOCK_GATING_dre32_150 = 1
+CLOCK_GATING_EXCEPT_dre32_150 = $(CLOCK_GATING_EXCEPT_dre32)
 CLOCK_GATING_EXCEPT = $(CLOCK_GATING_EXCEPT_$(LEVEL))
+
+# Synthesis effort, the tool's default but at dre32_150, whose core clock asks for the more
+# thorough search
+SYNTH_EFFORT_dre32_150 = high
+SYNTH_EFFORT = $(SYNTH_EFFORT_$(LEVEL))
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_GLOBAL_SCRIPTS = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl
@@ -61,8 +71,10 @@ SPARES_SCRIPTS = flow/setup.tcl flow/spares.tcl
 CTS_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/cts.tcl
 CTS_INPUT_dre = $(BUILD)/place/$(TOP).odb
 CTS_INPUT_dre32 = $(BUILD)/spares/$(TOP).odb
+CTS_INPUT_dre32_150 = $(BUILD)/spares/$(TOP).odb
 CTS_INPUT = $(CTS_INPUT_$(LEVEL))
 CTS_SPLIT_LEAVES_dre32 = 1
+CTS_SPLIT_LEAVES_dre32_150 = 1
 CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
@@ -86,7 +98,7 @@ $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(RTL_LIST).new
 	@if cmp -s $(RTL_LIST).new $(RTL_LIST); then rm $(RTL_LIST).new; else mv $(RTL_LIST).new $(RTL_LIST); fi
-	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),TOP=$(TOP) WINDOWS=$(WINDOWS)$(if $(CLOCK_GATING), CLOCK_GATING=$(CLOCK_GATING) MIN_BITS=$(CLOCK_GATING_MIN_BITS) EXCEPT=$(CLOCK_GATING_EXCEPT)))
+	$(call content_stamp,$@,$(RTL_FILES) $(RTL_LIST) $(SYNTH_SCRIPT) $(SDC),TOP=$(TOP) WINDOWS=$(WINDOWS)$(if $(CLOCK_GATING), CLOCK_GATING=$(CLOCK_GATING) MIN_BITS=$(CLOCK_GATING_MIN_BITS) EXCEPT=$(CLOCK_GATING_EXCEPT))$(if $(SYNTH_EFFORT), EFFORT=$(SYNTH_EFFORT)))
 
 $(BUILD)/floorplan/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC),)
@@ -364,6 +376,7 @@ VIEW_FILES = $(VIEWS_DIR)/slow/$(LAYOUT_TOP)_slow.lib $(VIEWS_DIR)/fast/$(LAYOUT
 # Spare and pin diode lists of the stage that placed them
 SPARE_LISTS_dre_eco1 = $(ECO1_BUILD)/eco1
 SPARE_LISTS_dre32 = $(BUILD)/spares
+SPARE_LISTS_dre32_150 = $(BUILD)/spares
 SPARE_LISTS = $(SPARE_LISTS_$(LAYOUT))
 
 # Views of earlier builds held one nominal SPEF and the models' SDC, which sources files of this
@@ -422,7 +435,7 @@ pin-reach-long: $(if $(filter $(VIEWS_DIR)/$(LAYOUT_TOP).lef,$(PIN_REACH_LEF)),v
 PIN_SELFTEST_DIR = $(BUILD)/pin_reach_selftest
 PIN_SELFTEST_PIN = res_data[5]
 
-ifeq ($(LAYOUT),dre32)
+ifneq ($(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),)
 define pin_long_without_diodes
 	$(PIN_REACH_CHECK) bare --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef --out $(PIN_SELFTEST_DIR)/bare.lef
 	@if $(MAKE) --no-print-directory pin-reach-long PIN_REACH_LEF=$(PIN_SELFTEST_DIR)/bare.lef \
@@ -471,8 +484,9 @@ pin-reach-selftest: pin-reach
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --selftest
 
 # Pin table of the integration notes, from the routed DEF
-PIN_TABLE = $(if $(filter dre32,$(LAYOUT)),doc/pins_dre32.rst,doc/pins.rst)
-PIN_TABLE_COMMAND = make pin-table$(if $(filter dre32,$(LAYOUT)), LEVEL=dre32)
+# dre32_150 has dre32's pins, so its check holds it to dre32's table.
+PIN_TABLE = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),doc/pins_dre32.rst,doc/pins.rst)
+PIN_TABLE_COMMAND = make pin-table$(if $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)), LEVEL=dre32)
 
 pin-table: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/pin_table.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --out $(PIN_TABLE) --command '$(PIN_TABLE_COMMAND)'
@@ -510,7 +524,7 @@ views-check-sdc: views
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta '$(STA_RUN)' --work $(VIEWS_DIR)/check_sdc \
 	  $(CHECK_OPTIONS)
 
-LAYOUT_LIMITS = signoff/$(if $(filter dre32,$(LAYOUT)),dre32,dre).limits.toml
+LAYOUT_LIMITS = signoff/$(LAYOUT_TOP).limits.toml
 
 views-check-lib: views
 	python3 scripts/compare_views_lib.py --views $(VIEWS_DIR) --design $(LAYOUT_TOP) --limits $(LAYOUT_LIMITS) \
@@ -552,7 +566,7 @@ views-check:
 # and any such line fails the check. The self-test reads the other level's constraints, whose
 # cell names lack or carry the instance prefix, and must fail.
 SDC_MATCH_DIR = $(BUILD)/sdc_match
-OTHER_LEVEL = $(if $(filter dre32,$(LEVEL)),dre,dre32)
+OTHER_LEVEL = $(if $(filter dre,$(LEVEL)),dre32,dre)
 
 define sdc_match
 	$(call run_layout,flow/sdc_match.tcl,$(1),$(BUILD)/place_global/$(TOP).odb,MATCH_FUNCTIONAL_SDC=$(2) MATCH_SHIFT_SDC=$(3))
@@ -574,16 +588,22 @@ sdc-match-selftest: $(BUILD)/place_global/$(TOP).odb flow/sdc_match.tcl
 sdc-match-other:
 	$(call sdc_match,$(SDC_MATCH_DIR)_other,constraints/$(OTHER_LEVEL)_func.sdc,constraints/$(OTHER_LEVEL)_shift.sdc)
 
-# Derived constraints of dre32 against dre's
+# Derived constraints of dre32 and dre32_150 against dre's
+# dre32_150's functional clk_core runs at 150 MHz with 3% of setup uncertainty (specification,
+# Speed grade dre32_150); its shift mode is dre32's.
+LEVEL_SDC_OPTIONS_dre32_150_func = --core-period 6.666 --core-setup-uncertainty 0.20
+
 level-sdc:
-	for mode in func shift; do \
+	for level in $(OWN_LAYOUT_LEVELS); do for mode in func shift; do \
+	  options=""; [ $$level-$$mode = dre32_150-func ] && options="$(LEVEL_SDC_OPTIONS_dre32_150_func)"; \
 	  python3 scripts/level_sdc.py --source constraints/dre_$$mode.sdc --prefix $(ENGINE_PREFIX_dre32) \
-	    --out constraints/dre32_$$mode.sdc; done
+	    --out constraints/$${level}_$$mode.sdc $$options || exit 1; done; done
 
 level-sdc-check:
-	@for mode in func shift; do \
+	@for level in $(OWN_LAYOUT_LEVELS); do for mode in func shift; do \
+	  options=""; [ $$level-$$mode = dre32_150-func ] && options="$(LEVEL_SDC_OPTIONS_dre32_150_func)"; \
 	  python3 scripts/level_sdc.py --source constraints/dre_$$mode.sdc --prefix $(ENGINE_PREFIX_dre32) \
-	    --out constraints/dre32_$$mode.sdc --check || exit 1; done
+	    --out constraints/$${level}_$$mode.sdc --check $$options || exit 1; done; done
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place_global: $(BUILD)/place_global/$(TOP).odb
@@ -642,13 +662,14 @@ scan-shift: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(SCAN_LIST)
 reset-xcheck: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) --netlist $(FINAL_DIR)/$(LAYOUT_TOP).v \
 	  --design $(LAYOUT_TOP) \
-	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) \
+	  --simulator '$(SIM_RTL)' --netlist-simulator '$(SIM_NETLIST)' --seed $(SEED) --core-period $(CORE_PERIOD_NS) \
 	  --work $(OWN_DIR)/reset_xcheck $(CHECK_OPTIONS)
 
 # Release 1.0 and ECO 1 take the schedule's first table of offsets, and dre32 the table in its own
 # section of the schedule
 SKEW_SCHEDULE = doc/skew_schedule.rst
 SKEW_SECTION_dre32 = Level dre32
+SKEW_SECTION_dre32_150 = Level dre32_150
 SKEW_SECTION = $(SKEW_SECTION_$(LAYOUT))
 
 clock-report: $(FINAL_DIR)/$(LAYOUT_TOP).odb
@@ -663,8 +684,8 @@ check-floorplan-final: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 
 # Register activity on the power workload, from a value dump of the RTL, by unit and variable.
 # Only dre32 has a register record, which its synthesis writes with the inferred clock gates.
-ACTIVITY_DESIGN = $(if $(filter dre32,$(LEVEL)),dre32/design.json,design.json)
-ACTIVITY_POWER_CONFIG = $(if $(filter dre32,$(LEVEL)),signoff/dre32_power.toml,signoff/dre_shared.toml)
+ACTIVITY_DESIGN = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LEVEL)),$(LEVEL)/design.json,design.json)
+ACTIVITY_POWER_CONFIG = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LEVEL)),signoff/dre32_power.toml,signoff/dre_shared.toml)
 ACTIVITY_TABLE = runs/$(LEVEL)_activity.rst
 
 enable-activity: $(SYNTH_NETLIST) scripts/register_activity.py
@@ -686,7 +707,7 @@ power-breakdown-selftest:
 power-sources: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def
 
-POWER_CONFIG = $(if $(filter dre32,$(LAYOUT)),signoff/dre32_power.toml,signoff/dre_shared.toml)
+POWER_CONFIG = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),signoff/dre32_power.toml,signoff/dre_shared.toml)
 
 power-sources-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --check $(POWER_CONFIG)
@@ -696,7 +717,7 @@ power-sources-check: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 # first there. At dre32 it takes the diode off one protected input of a copy of the layout. ECO 1's
 # spares count against the cells of release 1.0, and dre32's, designed in before the clock tree,
 # against the layout's own other cells.
-SPARES_REFERENCE = $(if $(filter dre32,$(LAYOUT)),,$(BUILD)/final/$(TOP).def)
+SPARES_REFERENCE = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),,$(BUILD)/final/$(TOP).def)
 
 MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -705,7 +726,7 @@ pin-diodes: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --report $(FINAL_DIR)/pin_diodes.rpt
 
-ifeq ($(LAYOUT),dre32)
+ifneq ($(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),)
 pin-diodes-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --selftest $(OWN_DIR)/pin_diodes_selftest
@@ -740,6 +761,7 @@ RELEASE_COMPARES = views-compare-pins views-compare-models
 OWN_CHECKS_dre = $(RELEASE_COMPARES)
 OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
 OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
+OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32)
 
 own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
@@ -757,11 +779,11 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
-	if [ "$(LAYOUT)" = dre_eco1 ] || [ "$(LAYOUT)" = dre32 ]; then \
+	if [ "$(LAYOUT)" = dre_eco1 ] || [ -n "$(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT))" ]; then \
 	  $(MAKE) --no-print-directory pin-diodes-selftest || failed="$$failed pin-diodes"; \
 	  $(MAKE) --no-print-directory spares-check-selftest || failed="$$failed spares-check"; \
 	fi; \
-	if [ "$(LAYOUT)" = dre32 ]; then \
+	if [ -n "$(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT))" ]; then \
 	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
 	  $(MAKE) --no-print-directory gating-checks-selftest STAGE=cts || failed="$$failed gating-checks"; \
 	fi; \
@@ -782,8 +804,10 @@ SEEDS ?= 1 2 10 11 12 13 16
 
 # The bench's module under test, the window count that it expects and the engine's path inside it
 BENCH_DEFINES_dre32 = -DBENCH_DUT=dre32 -DBENCH_WINDOWS=32 -DBENCH_ENGINE=dut.u_dre
+BENCH_DEFINES_dre32_150 = -DBENCH_DUT=dre32_150 -DBENCH_WINDOWS=32 -DBENCH_ENGINE=dut.u_dre
 BENCH_DEFINES = $(BENCH_DEFINES_$(LEVEL))
-CORE_PERIOD_NS = 8.695
+CORE_PERIOD_NS_dre32_150 = 6.666
+CORE_PERIOD_NS = $(or $(CORE_PERIOD_NS_$(LEVEL)),8.695)
 
 # A run passes when it exits 0, printed its seed, and its last BENCH line is BENCH PASS:
 # $(call bench_verdict,LOG,SEED)
@@ -914,7 +938,7 @@ mutant-proofs-selftest:
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 
-# Sign-off: release 1.0, then ECO 1 on it, then dre32, each as the command and then the own checks,
+# Sign-off: release 1.0, then ECO 1 on it, then dre32 and dre32_150, each as the command and then the own checks,
 # all run whatever fails
 # Each command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
@@ -951,12 +975,25 @@ signoff-dre32:
 	echo "dre32: sign-off command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0
 
+# dre32_150, the speed grade of dre32 with clk_core at 150 MHz, from synthesis on
+SIGNOFF_DRE32_150_OPTIONS ?=
+
+signoff-dre32_150:
+	@$(MAKE) --no-print-directory LEVEL=dre32_150 final
+	@mkdir -p build/dre32_150/own; rm -f build/dre32_150/own/signoff.status
+	$(SIGNOFF) run signoff/dre32_150.toml $(SIGNOFF_DRE32_150_OPTIONS); echo $$? > build/dre32_150/own/signoff.status
+	@$(MAKE) --no-print-directory own-checks LEVEL=dre32_150; checks=$$?; \
+	command=$$(cat build/dre32_150/own/signoff.status 2>/dev/null || echo missing); \
+	echo "dre32_150: sign-off command exit $$command, own checks exit $$checks"; \
+	test "$$command" = 0 && test "$$checks" = 0
+
 signoff:
 	@$(MAKE) --no-print-directory signoff-dre; first=$$?; \
 	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
 	$(MAKE) --no-print-directory signoff-dre32; third=$$?; \
-	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second, of dre32 exit $$third"; \
-	test "$$first" = 0 && test "$$second" = 0 && test "$$third" = 0
+	$(MAKE) --no-print-directory signoff-dre32_150; fourth=$$?; \
+	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second, of dre32 exit $$third, of dre32_150 exit $$fourth"; \
+	test "$$first" = 0 && test "$$second" = 0 && test "$$third" = 0 && test "$$fourth" = 0
 
 clean:
 	rm -rf $(BUILD)
@@ -964,6 +1001,6 @@ clean:
 FORCE:
 
 .PHONY: gating-report worst-paths congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
-  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 \
+  scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest

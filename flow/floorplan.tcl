@@ -18,7 +18,8 @@ proc snap_up {value step} {
 # The serializer's notch takes the northeast corner, 30% of the bounding box. The L is sized for
 # 52% utilization of its core by the scan netlist's cells and the macros. At 32 windows the
 # joint under the patch store is 190 um taller, and the notch's west edge stands 135 um further
-# east to keep it at 30%. The patch store moves up with the joint.
+# east to keep it at 30%. The patch store moves up with the joint. The speed grade dre32_150
+# keeps dre32's outline.
 switch $design_top {
   dre {
     set die_width 2820.0
@@ -28,7 +29,8 @@ switch $design_top {
     set patch_bottom 440.0
     set patch_top 1500.0
   }
-  dre32 {
+  dre32 -
+  dre32_150 {
     set die_width 2820.0
     set die_height 2200.0
     set notch_width 1525.0

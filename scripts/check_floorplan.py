@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of dre or dre32 and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed DEF of dre, dre32 or dre32_150 and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -10,7 +10,9 @@ UTILIZATION_TARGET = 52.0
 # From release 1.3 dre32 is held to a ceiling instead of the band. Its outline is frozen and the
 # inferred clock gates took out the enable multiplexers, so its core sits near 50% with nothing
 # wrong, and nothing is added to fill it (specification, Power recovery of dre32).
-UTILIZATION_CEILING = {"dre32": 54.0}
+# The speed grade dre32_150 keeps dre32's outline and gets four more points for the sizing and
+# buffering of the faster clock (specification, Speed grade dre32_150).
+UTILIZATION_CEILING = {"dre32": 54.0, "dre32_150": 56.0}
 # The joint holds the tracker and the frame sequencer, which grow with the window count. Placement
 # aims at 60%, and the outline scaled evenly put 94% there at 32 windows.
 JOINT_DENSITY_LIMIT = 70.0

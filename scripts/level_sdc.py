@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Derive a level's constraints from dre's by giving every cell name the level's instance prefix."""
+"""Derive a level's constraints from dre's by giving every cell name the level's instance prefix.
+
+With --core-period, the functional clk_core of a speed grade takes the new period and setup
+uncertainty, and every bound of one core period (set_max_delay) the new period.
+"""
 
 import argparse
 import re
@@ -34,15 +38,50 @@ def derive(text, prefix, source):
     return header + out + ("\n" if not out.endswith("\n") else ""), count
 
 
+CORE_CLOCK = re.compile(r"^(create_clock -name clk_core -period )(\S+)( .*)$", re.M)
+CORE_SETUP = re.compile(r"^(set_clock_uncertainty -setup )(\S+)( \[get_clocks clk_core\])$", re.M)
+CORE_BOUND = "set_max_delay {} -ignore_clock_latency"
+
+
+def speed_grade(text, period, uncertainty, source):
+    clock = CORE_CLOCK.findall(text)
+    if len(clock) != 1:
+        raise SystemExit(f"{source}: {len(clock)} clk_core clocks, not one")
+    old = clock[0][1]
+    setup = CORE_SETUP.findall(text)
+    if len(setup) != 1:
+        raise SystemExit(f"{source}: {len(setup)} setup uncertainties of clk_core, not one")
+    text = CORE_CLOCK.sub(lambda m: m.group(1) + period + m.group(3), text)
+    text = CORE_SETUP.sub(lambda m: m.group(1) + uncertainty + m.group(3), text)
+    bounds = text.count(CORE_BOUND.format(old))
+    if bounds == 0:
+        raise SystemExit(f"{source}: no bound of one core period ({old} ns)")
+    text = text.replace(CORE_BOUND.format(old), CORE_BOUND.format(period))
+    left = [line for line in text.splitlines() if old in line and not line.startswith("#")]
+    if left:
+        raise SystemExit(f"{source}: the old period {old} is left in: {left[0]}")
+    return text, bounds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
+    parser.add_argument("--core-period", help="functional clk_core period of a speed grade, in ns")
+    parser.add_argument("--core-setup-uncertainty", help="its setup uncertainty, in ns")
     args = parser.parse_args()
 
     text, count = derive(open(args.source).read(), args.prefix, args.source)
+    if args.core_period:
+        if not args.core_setup_uncertainty:
+            raise SystemExit("--core-period needs --core-setup-uncertainty")
+        text, bounds = speed_grade(text, args.core_period, args.core_setup_uncertainty, args.source)
+        lines = text.split("\n", 2)
+        lines[1] += (f"\n# clk_core at {args.core_period} ns with {args.core_setup_uncertainty} ns of setup uncertainty, "
+                     f"and {bounds} bounds of one core period at {args.core_period} ns")
+        text = "\n".join(lines)
     if args.check:
         try:
             current = open(args.out).read()

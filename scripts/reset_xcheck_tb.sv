@@ -4,7 +4,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD = 8.695;
+  localparam real CORE_PERIOD = `RESET_XCHECK_CORE_PERIOD;
   localparam real PIX_PERIOD = 10.0;
   localparam real CFG_PERIOD = 50.0;
   localparam real RESET_LENGTH = 250.0;
