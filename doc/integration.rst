@@ -479,7 +479,7 @@ Release 1.3 is ``dre32`` with 1,176 clock gates inferred by synthesis on the ena
   again from the new netlist.
 * The timing models and parasitics are new (``make views LEVEL=dre32``). Take the 1.3 models
   with the 1.3 netlist; the port budgets are those of 1.2.
-* Power on the workload at the typical corner falls from 76.24 mW to 59.99 mW (an estimate, see
+* Power on the workload at the typical corner falls from 76.24 mW to 59.98 mW (an estimate, see
   runs/power.rst). The clock pins' latencies move a little; the mean arrivals below are those of
   1.3.
 

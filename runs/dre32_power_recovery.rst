@@ -44,7 +44,7 @@ total             10,016 5,471            54.6%  3,465
   RTL, so there is no enable to take.
 * Cells: 55,795 in the sign-off command's count (size check of the whole run below) against
   66,429 in release 1.2, 16% fewer, because each gate replaces the enable multiplexers of its
-  flops. Standard-cell area after layout 1.232 mm2 against 1.263 mm2.
+  flops. Standard-cell area after layout 1.233 mm2 against 1.263 mm2.
 
 Equivalence of the synthesized netlist (``make LEVEL=dre32 equiv-synth``) and of the placed
 netlist (``make LEVEL=dre32 equiv``), each with synthesis's hints and library gates taken for their
@@ -185,10 +185,10 @@ Figures of the released layout against release 1.2's whole run (runs/dre32_signo
 ============================== =============== ============= =============
 Figure                         Limit or goal   1.2           1.3
 ============================== =============== ============= =============
-Power on the workload, typical 61.0 mW (own)   76.24 mW      59.99 mW
+Power on the workload, typical 61.0 mW (own)   76.24 mW      59.98 mW
 Setup, func, slow              >= 0            +1.617 ns     +1.835 ns
 Hold, func and shift, fast     >= 0            +0.104 ns     +0.129 ns
-Setup, shift, slow             >= 0            +16.35 ns     +18.23 ns
+Setup, shift, slow             >= 0            +16.35 ns     +16.72 ns
 Cells (sign-off count)         <= 133,000      66,429        55,795
 Standard-cell area                             1.263 mm2     1.233 mm2
 Wire length                                    4.415 m       4.244 m
@@ -205,5 +205,5 @@ runs/release_1_2.rst.
 Power
 -----
 
-The power goal was met by the first attempt at gating, and every layout since gave 59.97 to 59.99
+The power goal was met by the first attempt at gating, and every layout since gave 59.97 to 59.98
 mW against the goal of 61.0 mW, so no second attempt was needed. runs/power.rst gives 1.3 beside 1.2 and ``dre`` by group and by unit.

@@ -80,7 +80,7 @@ Figure                                   Limit or goal                1.2, 18b69
 ======================================== ============================ ================ ================
 Setup, func, slow                        >= 0                         +1.617 ns        +1.835 ns
 Setup, func, typical and fast            >= 0                         +3.084, +3.737   +3.444, +4.028
-Setup, shift, slow                       >= 0                         +16.348 ns       +18.232 ns
+Setup, shift, slow                       >= 0                         +16.348 ns       +16.715 ns
 Hold, fast, func and shift               >= 0                         +0.104 ns        +0.129 ns
 Power on the workload, typical           61.0 mW (own goal from 1.3)  76.24 mW         59.98 mW
 Cells (sign-off count)                   <= 133,000                   66,429           55,795
@@ -99,6 +99,67 @@ spares): latest ``clk_core`` sink 2.541 ns at slow, flop skew 0.335 ns, ``sram_c
 (ceiling 54%), spares 1.81% with the farthest flop 219.2 um, 76 of 76 inputs with their diode, and
 1,181 gating checks of each kind with none negative. ``views-check`` passed on the views of this run (``make views LEVEL=dre32`` is part of
 the own checks).
+
+Figures checked against the report
+----------------------------------
+
+The figures of dre32 at 1.3 that the README, this record, the recovery record
+(runs/dre32_power_recovery.rst), runs/power.rst, the specification (Power recovery of dre32) and
+the integration notes give by hand were compared with build/signoff/dre32/report.json of the
+whole run of a38f59c, whose inputs name the released final DEF (6019b21a...), and with the own
+checks' outputs on that layout, the own clock report evaluated again from its arrivals of that
+layout (``--dump``). The unit tables of runs/power.rst were generated again from that run's
+instance table with ``scripts/power_breakdown.py --gates`` and came out equal. Three figures
+differed and were corrected to the report's value, rounded as the text rounds:
+
+=================== ========================== ====================== ======================================== ======================
+Figure              Where written              Written                Report key or own output, value          Result
+=================== ========================== ====================== ======================================== ======================
+Setup, shift, slow  README, this record,       +18.23 ns, +18.232 ns  ``setup_slack_shift_slow_1p08V_125C_ns`` corrected to +16.72 ns
+                    recovery record                                   16.715196                                and +16.715 ns
+Power, workload     README, recovery record,   59.99 mW               ``power_mw`` 59.984607                   corrected to 59.98 mW
+                    integration notes
+Cell area           recovery record            1.232 mm2              ``cell_area_um2`` 1232864.8              corrected to 1.233 mm2
+                    (Synthesis)
+Setup and hold      README, both records       +1.835, +3.444,        ``setup_slack_func_*_ns``,               match
+                                               +4.028, +0.129 ns      ``hold_slack_ns``
+Size, wire, drop    README, both records,      55,795 cells, 1.233    ``synth_cells``, ``cell_area_um2``,      match
+                    specification, integration mm2, 4.244 m, 0.042%,  ``wire_length_um``, ``ir_drop_pct``,
+                    notes                      6,204,000 um2          ``die_area_um2``
+Bench, coverage,    README, both records       1,986, 75, 0, 32;      ``bench_*``, ``lines_percent``,          match
+mutants                                        99.6%, 99.2%; 90.0%,   ``branches_percent``,
+                                               95.0%                  ``mutants_percent``,
+                                                                      ``control_mutants_percent``
+Power by group      runs/power.rst             16.62, 26.72, 4.24,    ``clock_``, ``sequential_``,             match
+                                               12.40 mW               ``combinational_`` and
+                                                                      ``macro_power_mw``
+Mean clk_core       integration notes          2.202, 0.941 ns        ``clock_arrival_clk_core_func_*_ns``     match
+arrival                                                               2.2016, 0.9407
+Clock tree          README, both records,      2.541, 0.335 ns;       own clock report; ``clock_skew_ns``      match
+                    specification              +0.039, -0.022 ns;     0.334943
+                                               1.20%; 1,181 gates
+Gating checks       both records               2.014, 0.202, 20.47 ns gating checks on the final layout        match
+Floorplan, scan,    README, both records,      52.2%, 50.1%, 36.8%;   floorplan, chain, spares, pin diode and  match
+spares, pins        specification, integration 10 chains; 1.81%,      pin reach checks
+                    notes                      219.2 um; 76; 184
+Twelve bench runs   README, this record        23.8 s                 ``rtl_simulation_s`` 21.754              not checked
+=================== ========================== ====================== ======================================== ======================
+
+The shift setup figure of +18.23 ns was the ``setup/shift/slow_1p08V_125C`` line of the
+report's slack check (18.232 ns, ``rst_core_n`` to ``u_dre.u_fifo.u_core_alive_sync.meta``),
+which holds the data setup checks alone. The figure ``setup_slack_shift_slow_1p08V_125C_ns`` is
+the least of the setup, recovery and output setup lines, and at slow in shift mode that is a
+recovery check of 16.715 ns from ``rst_core_n`` to the reset pin of
+``u_dre.u_lane.u_geom.u_sum[30]``. Neither the flow's own shift report of the final stage
+(+17.000 ns) nor the whole run on the layout of 81d5682 (17.188 ns, 18.464 ns on its setup line)
+gives 18.23 ns. The power of 59.99 mW is the run's 59.985 mW (record of 72f58cb) rounded a
+second time, and 1.232 mm2 is the cell area of the whole run on 81d5682's layout.
+
+The bench time of 23.8 s is the wall time of the release run, whose report was not at hand, so
+it was not checked. The release run's count of 30 checks, with ``record`` passing, comes from
+its console and was not checked against this report either, which has 29 passed and ``record``
+not applicable. Release 1.2's figures in the tables were not checked again, so whether its shift
+setup of +16.348 ns counts the recovery checks as well is not known.
 
 Unchecked and open
 ------------------

@@ -66,7 +66,7 @@ wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 | Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks |
 | Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.835 ns |
 | Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.129 ns |
-| Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +18.23 ns |
+| Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +16.72 ns |
 | Disk refinement, pass gap, frames dropped | <= 2,112 cycles, <= 96, 0 | 1,986, 75, 0 | 1,986, 75, 0 | 1,986, 75, 0 |
 | Windows with a record in every frame | all | 17 | 17 | 32 |
 | Cells synthesized | <= 64,000 at 17 windows, <= 133,000 at 32 | 56,403 | 56,403, then 1,656 spares and ties | 55,795 (1.2: 66,429) |
@@ -77,7 +77,7 @@ wire capacitance, fast is 1.32 V and -40 C with 0.88 times, both with 5% OCV.
 | `sram_clk` against its plan, slow and fast | +-0.1 ns | -0.055, -0.027 ns | -0.056, -0.027 ns | +0.039, -0.022 ns |
 | Hold buffers | < 10% of cell area | 0.76% | 0.74% | 1.20% |
 | Static IR drop | <= 1.5% | 0.105% | 0.105% | 0.042% |
-| Power on the workload, typical (estimate) | dre32 from 1.3: <= 61.0 mW | 67.98 mW | 67.99 mW | 59.99 mW (1.2: 76.24) |
+| Power on the workload, typical (estimate) | dre32 from 1.3: <= 61.0 mW | 67.98 mW | 67.99 mW | 59.98 mW (1.2: 76.24) |
 | DRC (main rules), LVS, antennas, router | clean | clean | clean | clean |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | 96.7%, 95.0% | 90.0%, 95.0% |
@@ -97,7 +97,7 @@ lists. `make signoff` took 90 minutes and exited with status 2, on that one list
 
 Closed in 1.3: 1,176 clock gates inferred on dre32, proved equal to the RTL with synthesis's
 hints, their test enables on `scan_en` (chain check, scan shift), the tree built through them
-within budget, the gating checks timed (`make gating-checks`), the floorplan ceiling, and 59.99 mW
+within budget, the gating checks timed (`make gating-checks`), the floorplan ceiling, and 59.98 mW
 against the goal of 61.0 mW at the first attempt (runs/dre32_power_recovery.rst, runs/power.rst).
 
 Open:
