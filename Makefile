@@ -494,6 +494,16 @@ worst-paths:
 	$(call worst_paths,fast_1p32V_m40C,func,$(FUNCTIONAL_SDC),$(FAST_LIBS))
 	$(call worst_paths,fast_1p32V_m40C,shift,$(SHIFT_SDC),$(FAST_LIBS))
 
+# Setup endpoints of clk_core by unit and register below the given slacks, at slow in func mode, on the
+# sign-off run's own layout and extraction
+SLACK_CLASS_LIMITS ?= 1.969 2.2 2.5
+slack-classes:
+	@test -f $(WORST_PATHS_RUN)/layout/final.odb || { echo "no sign-off layout in $(WORST_PATHS_RUN)"; exit 1; }
+	SIGNOFF_RUN=$(WORST_PATHS_RUN) PATH_CORNER=slow_1p08V_125C PATH_MODE=func PATH_SDC=$(FUNCTIONAL_SDC) \
+	  PATH_LIBS="$(SLOW_LIBS)" CLASS_REPORTS=$(WORST_PATHS_DIR) CLASS_LIMITS="$(SLACK_CLASS_LIMITS)" CLASS_CLOCK=clk_core \
+	  SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_MODE=func \
+	  $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/slack_classes.tcl
+
 # Checks of the hand-off views
 # The record is the sign-off run of this layout: build/signoff/dre after make signoff, or the
 # folder given to the sign-off command's --out.
@@ -963,7 +973,7 @@ clean:
 
 FORCE:
 
-.PHONY: gating-report worst-paths congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
