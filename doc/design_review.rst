@@ -149,3 +149,48 @@ P3   The estimate counted savings from the        low    The estimate leaves out
      appear, and the report by unit would miss
      it.
 ==== ============================================ ====== ============================================ ==========================================
+
+Review of the speed grade dre32_150
+-----------------------------------
+
+The level at 150 MHz got its own review, with the kit's SRAM Liberty and 1.3's sign-off reports
+at hand, and the specification's section "Speed grade dre32_150" carries the fixes.
+
+==== ============================================ ====== ============================================ ==========================================
+Row  Failing case                                 Sev.   Fix                                          Covered by
+==== ============================================ ====== ============================================ ==========================================
+S1   The testbench is locked and the level named  high   Every bench run of dre32_150 (RTL, netlists, Sign-off bench, gate simulation and power
+     no core period for it. At the bench's               coverage, mutants, scan shift and the power  checks of dre32_150, each with
+     default of 8.695 ns the power workload of           workload) passes ``+period_ns=6.666``, which ``+period_ns=6.666`` on its command line;
+     dre32_150 reports about 60 mW and passes the        the locked bench already reads.              power near 78 mW in the level's run
+     goal of 82.0 mW, although the level draws                                                        record.
+     about 78 mW at 150 MHz. The netlist runs,
+     the FIFO at 1.5 core cycles per pixel and
+     the resets inside a crossing never run at
+     the new clock ratio.
+S2   An RTL change put behind a parameter of the  medium A changed module is a file of its own        ``signoff run --only lock`` in CI; the
+     engine edits a file of rtl/. Those 22 files         outside rtl/, listed only by the design file final DEFs of dre and dre32 byte for byte
+     are locked byte for byte, so the lock check         of dre32_150. rtl/ stays byte for byte.      those of release 1.3.
+     fails on the first such change, and the
+     netlists of dre and dre32 can move with a
+     renamed block or net.
+S3   The lane's slacks were taken from 1.2 (+1.65 medium The budgets come from 1.3's own sign-off run First placement of dre32_150 at slow with
+     to +1.68 ns), before 1.3 put inferred gates         and gating checks, with the endpoints below  the paths by class in its run record;
+     on the lane. With an enable due 0.3 to 0.5          +1.969, +2.2 and +2.5 ns counted by unit and ``make gating-checks LEVEL=dre32_150``.
+     ns early, that gives a lane deficit of up to        register (``make slack-classes``).
+     -0.52 ns at 150 MHz. 1.3's own sign-off run
+     gives +1.952 ns (geometry) and +1.972 ns
+     (divider) and +2.100 ns at the worst gate
+     enable, so the deficit is smaller, but 86
+     endpoints lie within 0.23 ns of failing.
+S4   A register stage in the window select spends high   An RTL change keeps every cycle count. It    The locked bench's latency checks, and the
+     pass gap (75 of 96), and a split divider            restructures logic within a cycle,           throughput figures 1,986 and 75 in the
+     compare spends disk cycles (1,986 of 2,112).        duplicates a register or computes a value a  sign-off bench check of dre32_150.
+     Since 1,986 is 6 x (256 + 75), both draw on         cycle earlier where its inputs allow, and
+     one reserve of 21 cycles per pass, and              adds no stage on a counted path.
+     together they give a gap of 97 and 2,118
+     cycles per disk. The locked bench is
+     stricter still, since it checks the record
+     latencies exactly (S+276, T+387, 331 per
+     pass).
+==== ============================================ ====== ============================================ ==========================================

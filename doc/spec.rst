@@ -869,3 +869,225 @@ gated clocks count. It is an estimate in the same sense as 1.2's, since it rests
 corner alone and on the macros' abstract models. runs/power.rst gives 1.3
 against 1.2 by group and by unit (``scripts/power_breakdown.py --gates``), with the clock gates
 as a group of their own and the share of flops behind an inferred gate in each unit.
+
+Speed grade dre32_150
+---------------------
+
+Level ``dre32_150`` is release 1.3 of ``dre32`` with ``clk_core`` at 150 MHz. Some cameras clock the
+chip's core faster than 115 MHz, and at 150 MHz the lane's budget for 32 disks (67,584 cycles) takes
+0.45 ms of the 0.655 ms pattern instead of 0.59 ms. A later derivative with up to 46 windows then
+keeps the full pattern rate, since 46 x 2,112 = 97,152 cycles fit in the 98,304 core cycles of a
+pattern. The top ``dre32_150`` has exactly the ports of ``dre32`` and holds the engine as ``u_dre``.
+The pins, the L outline, the macros and their places, the clock gating, scan, the modes and the
+testbench are those of ``dre32``. ``dre32`` itself stays at 115 MHz, and it, ``dre`` and
+``dre_eco1`` keep building byte for byte.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only ``clk_core`` changes. The sensor front end, the serializer and the register master stay as
+they are, so the other clocks and every port budget keep their values in ns.
+
+=============== =================== ================= ================
+Clock           Period              Setup uncertainty Hold uncertainty
+=============== =================== ================= ================
+``clk_core``    6.666 ns (150 MHz)  0.20 ns           0.05 ns
+``clk_pix``     10.0 ns             0.30 ns           0.05 ns
+``clk_cfg``     50.0 ns             1.50 ns           0.05 ns
+scan shift      40.0 ns on all      1.20 ns           0.05 ns
+=============== =================== ================= ================
+
+A core cycle is 2.029 ns shorter than at 115 MHz, and the uncertainty, 3% of the period, gives
+0.06 ns back. A full-cycle ``clk_core`` path of 1.3 therefore fails at 150 MHz when its setup slack
+at slow was below +1.969 ns. The same holds for the result port and ``res_ready``, whose delays stay
+in ns, and for the paths to and from the macros, whose ``sram_clk`` lead stays 1.0 ns. The pixel
+FIFO sees 1.5 core cycles for each pixel instead of 1.15.
+
+Paths of 1.3 at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below time the layout of 1.3 as it was signed off. ``make LEVEL=dre32 slack-classes
+WORST_PATHS_RUN=DIR`` (flow/slack_classes.tcl) reads the sign-off run's own layout and slow
+extraction with ``dre32``'s functional constraints, takes one path per ``clk_core`` endpoint and
+classes it by unit and register. A clock gate is classed by the register that drives its enable,
+and a macro by its pin bus. It was run on the whole sign-off run of the released layout (commit
+a38f59c, recorded in 72f58cb), where it finds the sign-off report's worst slack of +1.835 ns again.
+The last row below is the same run with ``SLACK_CLASS_LIMITS`` extended to 2.6. No endpoint
+below +2.6 ns is a crossing or is captured by another clock.
+
+===================================== =========== ==================================
+Setup slack at 115 MHz (func, slow)   Endpoints   Slack at 150 MHz
+===================================== =========== ==================================
+below +1.969 ns                       3           negative
+below +2.2 ns                         86          below +0.23 ns
+below +2.5 ns                         727         below +0.53 ns
+below +2.6 ns                         893         below +0.63 ns
+===================================== =========== ==================================
+
+By unit, with the worst endpoint of each:
+
+================= ============= ======= ====== ====== ========= =================
+Unit              Endpoints     <1.969  <2.2   <2.5   Worst     Worst at 150 MHz
+================= ============= ======= ====== ====== ========= =================
+``u_frame``       registers     2       4      15     +1.835    -0.134
+``u_lane``        registers     1       63     266    +1.952    -0.017
+``u_track``       registers     0       2      13     +2.024    +0.055
+``u_track``       gate enables  0       12     112    +2.100    +0.131
+``u_frame``       gate enables  0       5      48     +2.102    +0.133
+``u_ring``        registers     0       0      3      +2.220    +0.251
+``u_patch_store`` registers     0       0      257    +2.232    +0.263
+``u_regs``        registers     0       0      2      +2.374    +0.405
+``u_lane``        gate enables  0       0      10     +2.407    +0.438
+``u_result``      registers     0       0      1      +2.432    +0.463
+total                           3       86     727
+================= ============= ======= ====== ====== ========= =================
+
+Three endpoints fail outright. Two are the frame's window select (``lane_bank`` to
+``window_peak_y``, +1.835 ns), and one is the lane's geometry product (``u_geom.e_3`` to
+``u_geom.ue_4``, +1.952 ns). The divider's remainder follows at +1.972 ns, 3 ps above the line.
+Below +2.2 ns the lane holds most of the endpoints: the accumulator sums (19), the divider's
+remainder (10), the geometry sums and products and the multiply-accumulate. The tracker's pending
+flags and the gates behind its peak compare come next. Below +2.5 ns the patch store's read
+register adds its whole width (256 bits between +2.232 and +2.5 ns), and the accumulator sums
+reach 101. Synthesis and placement therefore have to move a wall of paths, not a few.
+
+The path groups that bound the new period, each at its worst endpoint:
+
+=========================================== ============ ================ ========================
+Group                                       1.3, 115 MHz At 150 MHz       Worst path
+                                                         (estimate)
+=========================================== ============ ================ ========================
+Frame's window select                       +1.835 ns    -0.13 ns         ``u_frame.lane_bank`` to
+                                                                          ``window_peak_y[7]``
+Lane's geometry product                     +1.952 ns    -0.02 ns         ``u_geom.e_3[10]`` to
+                                                                          ``u_geom.ue_4[15]``
+Divider's remainder                         +1.972 ns    +0.003 ns        ``u_frame.lane_m10[1]`` to
+                                                                          ``u_div.remainder[18]``
+Tracker's peak compare into its gates       +2.100 ns    +0.13 ns         ``u_track.in_bank`` to
+                                                                          ``clockgate$_1067``
+Patch read, ``A_DOUT`` to the read register +2.232 ns    +0.26 ns         ``u_ps_b1m1`` to
+                                                                          ``read_register[223]``
+``res_ready``                               +2.432 ns    +0.46 ns         to
+                                                                          ``u_result.record_accepted``
+Core reset recovery                         +2.510 ns    +0.54 ns         ``u_rst_core.held`` to
+                                                                          ``u_geom.u_sum[30]``
+Patch address into the macros               +2.591 ns    +0.62 ns         ``u_track.g_macro[1]`` to
+                                                                          ``u_ps_b1m1`` ``A_ADDR``
+Line buffer reads (correlator)              +2.912 ns    +0.94 ns         ``u_lb_ring1`` ``B_DOUT``
+                                                                          to ``u_ring.enter``
+Line buffer read (Sobel unit)               +3.085 ns    +1.12 ns         ``u_lb_sobel`` ``B_DOUT``
+                                                                          to ``read_above``
+=========================================== ============ ================ ========================
+
+A figure at 150 MHz is the slack at 115 MHz less 1.969 ns. It is an estimate until the first
+placement at the new period, because synthesis will choose other adder and compare structures and
+placement will size and buffer for the tighter clock.
+
+The gating checks of 1.3 (``make gating-checks LEVEL=dre32`` on the released final layout, in the
+flow's own extraction) time 1,181 gates in both modes at slow and fast, with no negative slack. Their
+worst setup check is the tracker's peak compare into ``clockgate$_1067``, +2.014 ns at slow, or
++0.045 ns at 150 MHz. Sign-off's extraction gives the same check +2.100 ns, so the two extractions
+differ by 86 ps on the enables that matter most. The Sobel unit's and the correlator's unit gates
+take their clock at the root and need their enables a whole tree latency (about 2 ns at slow)
+early, but neither appears below +2.6 ns. If an enable cannot meet its check at 6.666 ns, its
+registers can be left out of inference by name, with the reason and the power that it costs
+written in the level's run record.
+
+Macro budgets
+~~~~~~~~~~~~~
+
+The kit's Liberty at slow gives these figures at the lightest input slew and output load:
+6.417 ns of read access for the single-port 512x64 and 5.255 ns for the two-port 256x32 (either
+port), and a setup of 0.31 to 0.47 ns on ``MEN`` and ``WEN``. With ``sram_clk`` 1.0 ns ahead of
+the flops the budgets at 6.666 ns are:
+
+=============================== =================================== ============ ================
+Path                            Left for wire, setup and OCV        1.3, 115 MHz At 150 MHz
+                                                                                 (estimate)
+=============================== =================================== ============ ================
+Patch read to the read register 6.666 - 0.20 - (6.417 - 1.0) = 1.05 +2.232 ns    +0.26 ns
+Line buffer read to the window  6.666 - 0.20 - (5.255 - 1.0) = 2.21 +2.912 ns    +0.94 ns
+flops
+Flops into a macro pin          6.666 - 0.20 - 1.0 = 5.47, less the +2.591 ns    +0.62 ns
+                                pin's setup
+=============================== =================================== ============ ================
+
+The patch read is the tight one. Of its 1.05 ns, the macro's load, the wire and 5% OCV on a 6.4 ns
+access already take about 0.8 ns in 1.3's layout. The read register therefore stays at the macro's
+pin edge, and the lead must not shrink by more than about 0.2 ns. A longer lead would help the
+reads but can only come from delaying the flops' tree, and the latest sink of 1.3 (2.541 ns) leaves
+0.159 ns to the limit of 2.7 ns. The schedule therefore keeps 1.0 ns at slow unless a path report
+asks for another value within that room.
+
+Cycle counts
+~~~~~~~~~~~~
+
+Every cycle count of this specification stays exact at 150 MHz, and the locked testbench checks
+them. The bank is complete from S+276, a first disk that stops after its first pass has its
+record enter the result port at T+387, pixel n of a pass comes 331 cycles after pixel n of the pass
+before, and a fitted disk measures 1,986 cycles with pass gaps of 75. The 1,986 cycles are 6 x (256 + 75), so the budgets of
+2,112 cycles per disk and 96 per pass gap share one reserve of 21 cycles per pass, and no stage can
+be added to a counted path.
+
+Where a placed report shows that synthesis and placement cannot close a path, the RTL may change
+in only three ways: logic is restructured within its cycle, a register is duplicated to cut a
+fan-out, or a value is computed a cycle earlier where its inputs are ready a cycle earlier. The
+accumulators and chord sums still take a new term every cycle. A changed module is a file of its
+own outside rtl/, listed only by the design file of ``dre32_150``, so rtl/ and the netlists of
+``dre`` and ``dre32`` do not move. No multicycle path is used without a proof or a testbench
+assertion.
+
+The testbench takes the core period from ``+period_ns``, and every run of ``dre32_150`` (RTL,
+netlists, coverage, mutants, scan shift and the power workload) passes ``+period_ns=6.666``. The
+throughput goals are those of ``dre32`` (at most 2,112 cycles per disk and 96 per pass gap, no
+dropped frame, a record from all 32 windows in every frame).
+
+Clock plan, hold and area
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps the structure and schedule of 1.3, whose figures at slow in sign-off's
+extraction are the starting point (runs/dre32_power_recovery.rst): latest sink 2.541 ns against
+2.7 ns, flop skew 0.335 ns against 0.6 ns, and the worst ``sram_clk`` pin +39 ps against 100 ps.
+The insertion limit leaves 0.159 ns, so the tree cannot buy time for the patch reads, and any
+useful skew on the flops' side must stay within that room.
+
+Hold does not depend on the period, but a hold buffer on a path that is also near-critical for
+setup now costs setup. The ECO stage of 1.3 added 1,762 hold buffers (1.20% of cell area, 0.43% in
+1.2), and their cause was not analysed. It must be found on 1.3's reports and fixed at the cause in
+the new level's flow before closure.
+
+Sizing and buffering for the faster clock raise the cell area, perhaps by 5% to 10% (an estimate).
+1.3 has 1.233 mm2 of cells and 0.985 mm2 of macros in a core of 4.246 mm2, 52.2% routed, and the
+joint is 40.2% routed (runs/dre32_power_recovery.rst). 5% to 10% more cell area gives about 53.7%
+to 55.1%. The outline is frozen and nothing is added to fill it, so the floorplan check holds the
+core to a ceiling of 56% routed, about four points for repair, and the joint to 70%.
+
+Power and size
+~~~~~~~~~~~~~~
+
+The estimate scales each group of 1.3 (runs/power.rst, whole sign-off run of a38f59c's layout) by
+150/115. The workload and its frames are the same, so almost every group draws in proportion to
+the clock.
+
+=========== ============ ===========================
+Group       1.3 (mW)     At 150 MHz (mW, estimate)
+=========== ============ ===========================
+clock tree  16.62        21.7
+registers   26.72        34.9
+logic       4.24         5.5
+macros      12.40        16.2
+total       59.98        78.2
+=========== ============ ===========================
+
+The level should draw about 78 mW, and the project's own goal is at most 82.0 mW on
+``power_mw`` at the typical corner. The macro row is the roughest, because the line buffers work
+at the pixel rate, which does not change. The cells added for the faster clock are in no row. The
+static drop rises by the same share, from 0.042% to about 0.054%, far under 1.5%.
+
+1.3 signed off with 55,795 cells. About 10% more for the faster clock gives about 61,000 cells,
+and the level's ceiling is 122,000, twice that.
+
+Results
+~~~~~~~
+
+Figures of the first placement and the sign-off run follow in the run records.
