@@ -66,6 +66,9 @@ CTS_SPLIT_LEAVES_dre32 = 1
 CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
+# ECO_HOLD_MISSED_ONLY_<level> = 1 gives hold cells only to ends under the ECO stage's margin
+ECO_HOLD_MISSED_ONLY ?= $(ECO_HOLD_MISSED_ONLY_$(LEVEL))
+ECO_SETTINGS = $(if $(ECO_HOLD_MISSED_ONLY),ECO_HOLD_MISSED_ONLY=$(ECO_HOLD_MISSED_ONLY))
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/final.tcl
 
@@ -107,7 +110,7 @@ $(BUILD)/route/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/cts/$(TOP).odb $(ROUTE_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC)) $(LAYOUT_SETTINGS),)
 
 $(BUILD)/eco/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/route/$(TOP).odb $(ECO_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/route/$(TOP).odb $(ECO_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),$(ECO_SETTINGS))
 
 $(BUILD)/eco/before/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(BUILD)/route/$(TOP).odb $(ECO_REPORT_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
@@ -155,7 +158,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 # ECO on the routed database, with slack of both modes at the sign-off corners before and after
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
-	$(call run_layout,flow/eco.tcl,$(BUILD)/eco,$(BUILD)/route/$(TOP).odb)
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco,$(BUILD)/route/$(TOP).odb,$(ECO_SETTINGS))
 
 $(BUILD)/eco/before/slack_before.rpt: export ECO_STAGE = before
 $(BUILD)/eco/before/inputs.sha256: $(BUILD)/route/$(TOP).odb

@@ -35,9 +35,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 1000
 repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
 read_mode shift
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 
