@@ -79,6 +79,9 @@ CTS_SETTINGS = CTS_SPLIT_LEAVES=$(CTS_SPLIT_LEAVES_$(LEVEL))
 ROUTE_SCRIPTS = flow/setup.tcl flow/route.tcl flow/fill.tcl
 ECO_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco.tcl flow/fill.tcl
 # ECO_HOLD_MISSED_ONLY_<level> = 1 gives hold cells only to ends under the ECO stage's margin
+# dre32_150 takes it: at 1.3 the padding put 1,668 hold cells on ends that met the margin, and at
+# 150 MHz each cell on a path near its setup limit costs setup (runs/dre32_hold_buffers.rst).
+ECO_HOLD_MISSED_ONLY_dre32_150 = 1
 ECO_HOLD_MISSED_ONLY ?= $(ECO_HOLD_MISSED_ONLY_$(LEVEL))
 ECO_SETTINGS = $(if $(ECO_HOLD_MISSED_ONLY),ECO_HOLD_MISSED_ONLY=$(ECO_HOLD_MISSED_ONLY))
 ECO_REPORT_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/eco_procs.tcl flow/eco_report.tcl

@@ -196,3 +196,24 @@ Macro                          Slow       Fast
 The latest ``clk_core`` sink arrived at 2.541 ns at slow and 1.122 ns at fast, within the limit of
 2.7 ns. It is again a patch read register, which has no inferred gate. The flops' skew was 0.335 ns
 at slow and 0.185 ns at fast, and the 1,993 hold buffers took 1.20% of the standard-cell area.
+
+Level dre32_150
+---------------
+
+The speed grade is built by dre32's clock tree stage on dre32's outline, with the same 10,016 flops,
+the same inferred gates and the same eight macros, and with ``clk_core`` at 6.666 ns. The lead of
+the SRAM clocks stays at 1.00 ns at slow. The patch read leaves only about a quarter of a
+nanosecond at 150 MHz with that lead, so it must not shrink, and it can grow only by delaying the
+flops' tree, whose latest sink must stay under the limit of 2.7 ns (specification, Speed grade
+dre32_150). The offset at fast is planned as for dre32.
+
+=========== ======================================= ============== ============== =====================================
+Group       Sinks                                   Offset at slow Offset at fast Reason
+=========== ======================================= ============== ============== =====================================
+flops       every ``clk_core`` flop, ungated,       0.00 ns        0.00 ns        reference of the schedule
+            behind the five unit clock gates or
+            behind an inferred gate
+sram_clk    A_CLK and B_CLK of the four line        -1.00 ns       -0.43 ns       the read access of the macros takes
+            buffers, A_CLK of the four patch                                      most of the period; the lead gives
+            macros (12 pins)                                                      their reads a nanosecond more
+=========== ======================================= ============== ============== =====================================

@@ -185,7 +185,8 @@ def selftest(args, report):
         raise CheckError(f"{source}: no single test_mode case analysis to remove")
     underated = [line for line in lines if not line.startswith("set_timing_derate -late")]
     pins = reference_pins(source)
-    reason = [number for number, line in enumerate(lines) if line.startswith("#   set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_*_n]")]
+    reason = [number for number, line in enumerate(lines)
+              if re.match(r"#   set_max_delay [0-9.]+ -ignore_clock_latency -from \[get_ports rst_\*_n\]", line)]
     if len(reason) != 1:
         raise CheckError(f"{source}: no single header entry of the reset bound")
     unexplained = [line for number, line in enumerate(lines) if number not in (reason[0] + 1, reason[0] + 2)]
