@@ -34,12 +34,23 @@ the repository; 1.2 stays buildable from 18b69ee.
 signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` calls it and then checks both levels: dre32's lock, design file and testbench, the
-derived constraints of dre32, the testbench from random start states, the mutant proofs, the
-divider bench, the power split's self-test, and for each level the flow through placement with the
-constraint names, the placed design in both modes, equivalence of the placed netlist with the RTL,
-`signoff run --early` and the floorplan check with its self-test, and dre32's clock gate report.
-From a clean clone of the release commit of 1.3 with an empty HOME it passed its 29 steps in 21.7 minutes on 4 cores, beside the release run.
+`.ci/run` calls it and then checks every level: the lock, design file and testbench of dre32 and
+dre32_150, the derived constraints of both, the testbench from random start states, the mutant
+proofs, the divider bench, the power split's self-test, and for each level the flow through
+placement with the constraint names, the placed design in both modes, equivalence of the placed
+netlist with the RTL, `signoff run --early` and the floorplan check with its self-test, and the
+clock gate reports of dre32 and dre32_150. The levels run side by side, each in its own build
+folder and with its own logs in build/ci, beside dre's source checks and the checks that build no
+level. Every step's console and the verdicts are printed in a fixed order once all have ended, and
+`CI_JOBS` sets the threads of each step (4 by default).
+
+From a clean clone of the release commit of 1.3 with an empty HOME, CI passed its 29 steps in 21.7
+minutes on 4 cores, beside the release run. With dre32_150 it has 40 steps. A clean clone of the
+commit that added dre32_150 to CI ran them with an empty HOME in 12.9 minutes (775 s), beside a
+sign-off run and layout runs of other work, with a load average of 10 to 23 on 15 cores. 39
+passed, and the source checks of dre32_150 failed in the bench run `reset_min` at the level's
+6.666 ns period (FIFO sweep of `rst_pix_n` missed core cycle 2). The step stays in CI as a listed
+miss.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, ECO 1 included, and runs the
 sign-off command and then the project's own checks on `dre`, `dre_eco1` and `dre32` in turn
@@ -102,6 +113,8 @@ against the goal of 61.0 mW at the first attempt (runs/dre32_power_recovery.rst,
 
 Open:
 
+* dre32_150's bench run `reset_min` fails at 6.666 ns: its FIFO sweep of `rst_pix_n` misses core
+  cycle 2, so CI fails in the level's source checks.
 * The model compare of 1.1 (signoff/pending): 99 of 1,442 arcs move more than 10 ps against 1.0,
   the largest 157 ps, because ECO 1 routed the input nets again (runs/eco1.rst).
 * Surviving mutants: `dre`'s 32 and 93 and dre32's 0 and 18 are argued to change no port in the
