@@ -854,6 +854,21 @@ bench-random: $(BENCH_BUILD)/bench
 	done; \
 	test -z "$$failed" || { echo "random_start failed for seeds$$failed"; exit 1; }
 
+# reset_min once a seed with a raised error limit, so that a seed whose FIFO sweep misses a core
+# cycle still runs the good frame after it. Every fail must be a sweep-coverage fail, and the seeds
+# together must hit core cycles 0 to 6 with both resets.
+RESET_SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_SWEEP_JOBS ?= 4
+RESET_SWEEP_DIR = $(BENCH_BUILD)/reset_sweep
+
+reset-sweep: $(BENCH_BUILD)/bench scripts/reset_sweep.py
+	python3 scripts/reset_sweep.py --bench $(BENCH_BUILD)/bench --period-ns $(CORE_PERIOD_NS) \
+	  --work $(RESET_SWEEP_DIR) --seeds $(RESET_SWEEP_SEEDS) --jobs $(RESET_SWEEP_JOBS)
+
+# Bad copies of the logs that reset-sweep left, each of which must fail for its own reason
+reset-sweep-selftest: scripts/reset_sweep.py
+	python3 scripts/reset_sweep.py --selftest --work $(RESET_SWEEP_DIR) --seeds $(RESET_SWEEP_SEEDS)
+
 # Engine state at the start of random_start for each seed, read inside the engine by a wrapper
 # of the bench, to show that the random draw reaches its flops and SRAM words
 $(BENCH_BUILD)/probe: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/dre_random_probe.sv
@@ -1016,4 +1031,4 @@ FORCE:
 .PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
-  bench-random bench-random-probe pin-diodes pin-diodes-selftest spares-check spares-check-selftest
+  bench-random bench-random-probe reset-sweep reset-sweep-selftest pin-diodes pin-diodes-selftest spares-check spares-check-selftest
