@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-in check of the reset_min FIFO sweep over several seeds.
-
-We run the bench's reset_min test once a seed with a raised error limit, so that a seed whose sweep
-misses a core cycle still runs the good frame after the sweep. A seed passes when every fail of its
-run is a sweep-coverage fail and the good frame was checked, and the seeds together must hit core
-cycles 0 to 6 with both resets. --selftest checks bad copies of the logs that a run left.
-"""
+"""Runs reset_min over several seeds and checks its FIFO sweep, each seed and all together."""
 import argparse
 import os
 import re
