@@ -52,6 +52,7 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  d158d59   1.3 dre_eco1  +1.859    0.0      +0.130  n/a        0     1.083     release_1_3.rst
 2026-12-24  d158d59   1.3 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_3.rst
 2026-12-24  25475fb   hold ECO      +1.836    0.0      +0.082  n/a        n/a   1.220     dre32_hold_buffers.rst
+2026-12-24  e8d28fc   reset sweep   n/a       n/a      n/a     n/a        n/a   n/a       dre32_150_reset_sweep.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
@@ -61,6 +62,8 @@ without a new layout (scan_chain_list.rst). The slack-only rows are sign-off run
 ``--only slack,clocks`` and a few more checks, made to judge the ECO stage and the SRAM branches.
 The hold ECO row is dre32's 1.3 route database taken through the ECO stage with
 ``ECO_HOLD_MISSED_ONLY=1`` and the final stage, and signed off with ``--only slack``.
+The reset sweep row runs only the testbench, at dre32_150 and dre32, for the FIFO sweep of
+reset_min.
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. The hand-off
 row is the layout of the RTL of commit 7d225a4, timed from the hand-off views alone, and its
