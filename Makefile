@@ -566,8 +566,20 @@ views-compare-models: views
 	python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
 	  --work $(VIEWS_DIR)/compare_models $(CHECK_OPTIONS)
 
+# A speed grade keeps the pins of the level it grades: its abstract's pins are held to that
+# level's abstract, built first where it is missing.
+GRADE_REFERENCE_dre32_150 = dre32
+GRADE_REFERENCE = $(GRADE_REFERENCE_$(LAYOUT))
+
+views-compare-grade: views
+	@test -n "$(GRADE_REFERENCE)" || { echo "$(LAYOUT) is no speed grade of another level"; exit 1; }
+	$(MAKE) --no-print-directory LEVEL=$(GRADE_REFERENCE) views
+	python3 scripts/compare_lef_pins.py --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef \
+	  --reference build/$(GRADE_REFERENCE)/views/$(GRADE_REFERENCE).lef --macro $(LAYOUT_TOP) \
+	  --reference-macro $(GRADE_REFERENCE) --work $(VIEWS_DIR)/compare_grade $(CHECK_OPTIONS)
+
 # The compares hold a layout of 1.0's outline to release 1.0, so they leave dre32 out.
-VIEW_CHECKS = views-check-sdc views-check-lib $(filter $(RELEASE_COMPARES),$(OWN_CHECKS))
+VIEW_CHECKS = views-check-sdc views-check-lib $(filter $(VIEW_COMPARES),$(OWN_CHECKS))
 
 views-check:
 	@failed=""; \
@@ -774,10 +786,11 @@ spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
   pin-table-check views-check-sdc views-check-lib $(OWN_CHECKS_$(LAYOUT))
 RELEASE_COMPARES = views-compare-pins views-compare-models
+VIEW_COMPARES = $(RELEASE_COMPARES) views-compare-grade
 OWN_CHECKS_dre = $(RELEASE_COMPARES)
 OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
 OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
-OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32)
+OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32) views-compare-grade reset-sweep
 
 own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
@@ -791,7 +804,7 @@ own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
 	for check in scan-shift reset-xcheck clock-report views-check-sdc views-check-lib \
-	  $(filter $(RELEASE_COMPARES),$(OWN_CHECKS)); do \
+	  $(filter $(VIEW_COMPARES),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
@@ -802,6 +815,9 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	if [ -n "$(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT))" ]; then \
 	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
 	  $(MAKE) --no-print-directory gating-checks-selftest STAGE=cts || failed="$$failed gating-checks"; \
+	fi; \
+	if [ -n "$(filter reset-sweep,$(OWN_CHECKS))" ]; then \
+	  $(MAKE) --no-print-directory reset-sweep-selftest || failed="$$failed reset-sweep"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
@@ -1031,7 +1047,7 @@ clean:
 
 FORCE:
 
-.PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
+.PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models views-compare-grade scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
   bench-random bench-random-probe reset-sweep reset-sweep-selftest pin-diodes pin-diodes-selftest spares-check spares-check-selftest

@@ -7,6 +7,8 @@ import re
 import sys
 
 MACRO = "dre"
+# The reference's macro name, where it is another level's block (dre32_150 against dre32)
+REFERENCE_MACRO = None
 DATABASE_UNITS = 1000
 SELFTEST_PIN = "pix_data[7]"
 
@@ -34,8 +36,9 @@ def units(value):
     return round(float(value) * DATABASE_UNITS)
 
 
-def read_pins(path):
+def read_pins(path, macro=None):
     """{pin: {"direction", "use", "shapes", "antenna"}} of the macro."""
+    macro = macro or MACRO
     if not os.path.isfile(path):
         raise CheckError(f"no file {path}")
     statements = tokens(open(path).read())
@@ -47,7 +50,7 @@ def read_pins(path):
     for number, words in statements:
         head = words[0]
         if not inside:
-            if words == ["MACRO", MACRO]:
+            if words == ["MACRO", macro]:
                 inside = True
             continue
         if pin is None:
@@ -56,7 +59,7 @@ def read_pins(path):
                 if pin in pins:
                     raise CheckError(f"{path} line {number}: pin {pin} given twice")
                 pins[pin] = {"direction": None, "use": None, "shapes": [], "antenna": []}
-            elif words == ["END", MACRO]:
+            elif words == ["END", macro]:
                 return pins
             continue
         entry = pins[pin]
@@ -87,7 +90,7 @@ def read_pins(path):
             pin = None
         else:
             raise CheckError(f"{path} line {number}: unparsed statement in pin {pin}: {' '.join(words)}")
-    raise CheckError(f"{path}: no complete MACRO {MACRO}")
+    raise CheckError(f"{path}: no complete MACRO {macro}")
 
 
 def describe(shape):
@@ -98,7 +101,7 @@ def describe(shape):
 def compare(lef, reference):
     """Faults of the abstract against the reference, and the pins whose antenna figures differ."""
     ours = read_pins(lef)
-    theirs = read_pins(reference)
+    theirs = read_pins(reference, REFERENCE_MACRO)
     faults = []
     for pin in sorted(set(theirs) - set(ours)):
         faults.append(f"{pin}: missing from {lef}")
@@ -199,16 +202,18 @@ def selftest(lef, reference, work, pin):
 
 
 def main():
-    global MACRO
+    global MACRO, REFERENCE_MACRO
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the layout under test")
     parser.add_argument("--reference", required=True, help="abstract whose pins it must keep")
     parser.add_argument("--work", help="folder for the self-test's bad copies")
     parser.add_argument("--pin", default=SELFTEST_PIN, help="pin that the self-test changes")
     parser.add_argument("--selftest", action="store_true", help="compare bad copies of the abstract, which must fail")
-    parser.add_argument("--macro", default="dre", help="the block's macro name (dre or dre32)")
+    parser.add_argument("--macro", default="dre", help="the block's macro name (dre, dre32 or dre32_150)")
+    parser.add_argument("--reference-macro", help="the reference's macro name, if not --macro")
     args = parser.parse_args()
     MACRO = args.macro
+    REFERENCE_MACRO = args.reference_macro
 
     try:
         if args.selftest:
