@@ -37,7 +37,7 @@ routing track of the block's grid (Metal2 every 0.48 um in x, Metal3 every 0.42 
 Pin access
 ----------
 
-We check that the chip can reach every signal pin from outside the L with ``make pin-reach``.
+``make pin-reach`` checks that the chip can reach every signal pin from outside the L.
 It places the abstract (build/dre/views/dre.lef) fixed at (50.4, 50.4) um in a top of
 2,920.8 x 2,110.8 um and gives the top one port per signal pin, on the pin's layer and facing it:
 
@@ -487,6 +487,37 @@ Release 1.3 is ``dre32`` with 1,176 clock gates inferred by synthesis on the ena
 Clock        Slow         Fast         Where it is measured
 ============ ============ ============ ===========================================
 clk_core     2.202 ns     0.941 ns     mean over the 9,683 flops, from the pin (own
+                                       clock report on sign-off's extraction)
+============ ============ ============ ===========================================
+
+Speed grade dre32_150
+---------------------
+
+``dre32_150`` is release 1.3 of ``dre32`` with ``clk_core`` at 150 MHz (specification, Speed grade
+dre32_150). Its top module is ``dre32_150``, its engine again ``u_dre``. For the chip:
+
+* Outline, pins, pin order, supply straps, pin diodes and keep-outs are those of ``dre32``. The
+  pin table check holds the final layout to doc/pins_dre32.rst, and ``make views-compare-grade
+  LEVEL=dre32_150`` holds its abstract's 186 pins and 295 port shapes to those of ``dre32``'s
+  abstract. Only the antenna figures of the pins differ, since the wires inside differ.
+* The chip's ``clk_core`` constraint changes: 6.666 ns with 0.20 ns of setup uncertainty and
+  0.05 ns of hold. Every bound of one core period in the block's constraints (the reset ports and
+  the crossings of the FIFO and the register bridge) is 6.666 ns too. ``clk_pix``, ``clk_cfg``,
+  scan shift at 25 MHz and every port budget are those of ``dre32``.
+* The netlist, timing models and parasitics are its own (``make views LEVEL=dre32_150``, named
+  after the top: dre32_150.lef, dre32_150_slow.lib and so on). Take them together; a model of
+  ``dre32`` must not stand in for this grade. Scan keeps the ten chains, counts and clock domains of
+  ``dre32``, so the test program shifts it unchanged, but its patterns must be made from its own
+  netlist.
+* Power on the workload at the typical corner is POWER_150 (an estimate, runs/power.rst), against
+  59.98 mW for 1.3.
+
+SIGNOFF_150
+
+============ ============ ============ ===========================================
+Clock        Slow         Fast         Where it is measured
+============ ============ ============ ===========================================
+clk_core     2.137 ns     0.908 ns     mean over the 9,683 flops, from the pin (own
                                        clock report on sign-off's extraction)
 ============ ============ ============ ===========================================
 

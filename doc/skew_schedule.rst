@@ -217,3 +217,43 @@ sram_clk    A_CLK and B_CLK of the four line        -1.00 ns       -0.43 ns     
             buffers, A_CLK of the four patch                                      most of the period; the lead gives
             macros (12 pins)                                                      their reads a nanosecond more
 =========== ======================================= ============== ============== =====================================
+
+The tree stage of the layout signed off for dre32_150 found the flops' mean at 1.757 ns at slow
+and a root delay of 0.238 ns for the slowest SRAM branch, and tuned the branches to 1.065 ns
+(plan 0.995 ns and the routing shift of 0.07 ns). Before routing, by the flow's own estimate
+(build/dre32_150/cts/clock.rpt), the flops' mean was 2.012 ns at slow and the latest sink 2.242 ns;
+the SRAM pins lay at 1.026 to 1.082 ns against the tuned 1.065 ns, and at fast at 0.452 to
+0.465 ns against 0.435 ns (the flops' 0.865 ns less 0.43 ns), all within 100 ps.
+
+Achieved latencies of dre32_150
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the own clock report on sign-off's extraction of the final layout (``make clock-report
+LEVEL=dre32_150`` after the whole sign-off run of commit 335dd5f, runs/dre32_150_signoff.rst):
+
+====== ============= ================ ================= =================
+Corner Flops' mean   sram_clk planned Worst pin against Offset achieved
+                                      the plan
+====== ============= ================ ================= =================
+slow   2.137 ns      1.137 ns         +0.074 ns         -0.961 ns
+fast   0.908 ns      0.478 ns         +0.030 ns         -0.423 ns
+====== ============= ================ ================= =================
+
+============================== ========== ==========
+Macro                          Slow       Fast
+============================== ========== ==========
+``u_sobel.u_lb_sobel``         1.117 ns   0.468 ns
+``u_ring.u_lb_ring0``          1.197 ns   0.488 ns
+``u_ring.u_lb_ring1``          1.211 ns   0.493 ns
+``u_ring.u_lb_ring2``          1.160 ns   0.479 ns
+``u_patch_store.u_ps_b0m0``    1.168 ns   0.481 ns
+``u_patch_store.u_ps_b0m1``    1.201 ns   0.508 ns
+``u_patch_store.u_ps_b1m0``    1.186 ns   0.485 ns
+``u_patch_store.u_ps_b1m1``    1.183 ns   0.488 ns
+============================== ========== ==========
+
+The latest ``clk_core`` sink arrived at 2.409 ns at slow (a lane geometry flop) and 1.035 ns at
+fast, within the limit of 2.7 ns. The flops' skew was 0.276 ns at slow and 0.131 ns at fast, and
+the 223 hold cells took 0.15% of the standard-cell area. The lead came out 39 ps short of 1.00 ns
+at slow, the line buffers of the correlator up to 74 ps late against the plan; the patch reads kept
++0.117 ns of setup (runs/worst_paths.rst).

@@ -108,7 +108,7 @@ These steps overlap the next frame's row 0, which produces no gradient, so they 
 bank is complete when the last score position has been seen by the tracker and every patch word is
 written.
 
-The front end has a fixed depth, so the completion is tied to the last pixel's arrival. We count
+The front end has a fixed depth, so the completion is tied to the last pixel's arrival. Counts run
 from cycle S, the core cycle that begins with the first ``clk_core`` edge at which the first flop
 of the FIFO's write pointer synchronizer holds the pointer past the frame's last pixel. In RTL
 simulation this is the first core edge after the ``clk_pix`` edge that writes the pixel, and a core
@@ -454,7 +454,7 @@ held in ``clk_core`` flops. The ``clk_cfg`` side then raises ``reg_ack``, drops 
 drops ``reg_ack`` after ``reg_req`` falls. The core side drops its acknowledge when the request is
 gone. The host sees ``reg_ack`` 4 to 5 ``clk_cfg`` cycles after it raises ``reg_req``.
 
-We use levels that return to zero rather than toggles because every reset value of a level means
+Levels that return to zero are used rather than toggles because every reset value of a level means
 idle. A toggle cleared by a reset in one domain can look like a real event to the other domain a
 cycle before the reset's own synchronized copy arrives, which either acknowledges a transfer that
 was never carried out or carries one out twice. With levels, a request that is pending during a

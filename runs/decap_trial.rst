@@ -31,10 +31,10 @@ The router check passed with its only note on non-default-rule nets held to the 
 Cause
 -----
 
-The fault could not be reproduced on this layout, with our rails and track grid. A decap cell
+The fault could not be reproduced on this layout, with this layout's rails and track grid. A decap cell
 has Metal1 in its body (the supply fingers of its capacitor), where a plain filler has only the
 rails, so a wire that the router laid over an empty site can end up next to that metal once the
-site is filled. In this layout no Metal1 wire came close enough. Nothing in our rail width or grid
+site is filled. In this layout no Metal1 wire came close enough. Nothing in the rail width or grid
 was found to cause the fault, and it would depend on where the router happens to use Metal1.
 
 Fix

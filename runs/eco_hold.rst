@@ -2,9 +2,9 @@ ECO stage for hold at the fast corner
 =====================================
 
 The signed-off layout of 05ec618 met hold at the fast corner by 51 ps, and the route stage's last
-repairs ran on the router's own estimates at nominal extraction. We added an ECO stage on the
+repairs ran on the router's own estimates at nominal extraction. An ECO stage was added on the
 routed database (flow/eco.tcl, ``make eco``) that repairs on extracted wires at the sign-off
-corners, and used it on that weakness with a target of +0.10 ns at fast on the sign-off
+corners, and it was used on that weakness with a target of +0.10 ns at fast on the sign-off
 command's extraction.
 
 What the stage does

@@ -2,8 +2,8 @@ Shift models and the compares with release 1.0
 ==============================================
 
 ECO 1 changes the released layout, so the chip needs to know that the views of 1.1 still fit the
-chip's own timing and routing of the block. We added timing models of the scan shift mode and two
-compares with the views of release 1.0, and ran them on the layout of release 1.0 (8ca5137). The
+chip's own timing and routing of the block. Timing models of the scan shift mode and two
+compares with the views of release 1.0 were added and run on the layout of release 1.0 (8ca5137). The
 views were built with ``make views LAYOUT=dre NUM=4``, the checks were run with
 ``make views-check LAYOUT=dre NUM=4`` and their self-tests with ``CHECK_OPTIONS=--selftest``, all
 with the scripts as they stand in commit da928f6. The ECO layout did not exist yet, so no compare
@@ -43,7 +43,7 @@ The first run failed on six figures of ``rst_core_n`` and ``rst_pix_n``. Each re
 reaches a synchronizer of another domain through its reset copy (``u_fifo.u_core_alive_sync`` and
 ``u_fifo.u_pixel_alive_sync``), and the shift constraints bound these crossings with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` to the synchronizer cells.
-The model writer leaves out exceptions with ``-to``, as its log says. We timed the block again
+The model writer leaves out exceptions with ``-to``, as its log says. The block was timed again
 with those exceptions removed (all 12 of them in shift have ``-to``), and the model then agreed
 with it within 10 ps::
 
