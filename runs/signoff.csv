@@ -33,6 +33,23 @@ dre32,setup_slack_ns,1.83539
 dre32,synth_cells,55795
 dre32,timed_endpoints,56332
 dre32,wire_length_um,4.24352e+06
+dre32_150,bench_disk_cycles,1986
+dre32_150,bench_dropped_frames,0
+dre32_150,bench_pass_gap_cycles,75
+dre32_150,bench_windows,32
+dre32_150,cell_area_um2,1.2168e+06
+dre32_150,core_area_um2,6.09604e+06
+dre32_150,die_area_um2,6.204e+06
+dre32_150,excepted_endpoints,452
+dre32_150,exceptions,36
+dre32_150,hold_slack_ns,0.05444
+dre32_150,max_delays_ns,46.666
+dre32_150,period_ns,6.666
+dre32_150,power_mw,69.0949
+dre32_150,setup_slack_ns,0.085064
+dre32_150,synth_cells,54666
+dre32_150,timed_endpoints,56332
+dre32_150,wire_length_um,4.26503e+06
 dre_eco1,bench_disk_cycles,1986
 dre_eco1,bench_dropped_frames,0
 dre_eco1,bench_pass_gap_cycles,75
