@@ -509,10 +509,16 @@ dre32_150). Its top module is ``dre32_150``, its engine again ``u_dre``. For the
   ``dre32`` must not stand in for this grade. Scan keeps the ten chains, counts and clock domains of
   ``dre32``, so the test program shifts it unchanged, but its patterns must be made from its own
   netlist.
-* Power on the workload at the typical corner is POWER_150 (an estimate, runs/power.rst), against
-  59.98 mW for 1.3.
+* Power on the workload at the typical corner is 69.09 mW (an estimate, runs/power.rst), against
+  59.98 mW for 1.3, so the chip's core supply must allow for about 9 mW more.
 
-SIGNOFF_150
+The whole sign-off run of its layout (commit 335dd5f, runs/dre32_150_signoff.rst) gave setup
++0.085 ns at slow and hold +0.054 ns at fast in both modes, shift setup +16.85 ns, a static drop of
+0.051%, and DRC, LVS, antennas and routing clean. It ended SIGNOFF OPEN, not signed off: the locked
+testbench's check that its FIFO reset sweep met every core cycle fails at this period with the
+bench's seed, and the coverage and mutant runs stop behind it (signoff/pending). Until that item
+closes the grade is for evaluation, not for tape-out. Its worst paths, with what would limit a
+faster grade, are in runs/worst_paths.rst. The mean clock arrivals to allow for:
 
 ============ ============ ============ ===========================================
 Clock        Slow         Fast         Where it is measured
@@ -531,14 +537,15 @@ the release runs of 1.2 and 1.3 signed them off again. Since 1.3 the GDS carries
 that a rebuild gives the same bytes; 1.0's and 1.1's GDS equal the builds of 1.2 in every record but
 their dated headers (runs/release_1_3.rst).
 
-======== ========== ================ ============================ ===============================
-Release  Top        Build folder     Views                        Release runs
-======== ========== ================ ============================ ===============================
-1.0      ``dre``    build/dre        ``make views LAYOUT=dre``    8ca5137, and again on 18b69ee
-1.1      ``dre``    build/dre_eco1   ``make views``               843278f, and again on 18b69ee
-1.2      ``dre32``  build/dre32      ``make views LEVEL=dre32``   18b69ee (build from that commit)
-1.3      ``dre32``  build/dre32      ``make views LEVEL=dre32``   d158d59
-======== ========== ================ ============================ ===============================
+======== ============== ================ ================================ ===============================
+Release  Top            Build folder     Views                            Release runs
+======== ============== ================ ================================ ===============================
+1.0      ``dre``        build/dre        ``make views LAYOUT=dre``        8ca5137, and again on 18b69ee
+1.1      ``dre``        build/dre_eco1   ``make views``                   843278f, and again on 18b69ee
+1.2      ``dre32``      build/dre32      ``make views LEVEL=dre32``       18b69ee (build from that commit)
+1.3      ``dre32``      build/dre32      ``make views LEVEL=dre32``       d158d59, and again on fa47062
+1.4      ``dre32_150``  build/dre32_150  ``make views LEVEL=dre32_150``   fa47062, not signed off
+======== ============== ================ ================================ ===============================
 
 Release 1.0 is the engine at 17 windows. Its release run froze the outline in the locked limits
 and brought the ECO stage on the routed database, decap cells in the rows, the hand-over latency
@@ -558,6 +565,10 @@ clean checkout of commit 18b69ee by ``make signoff`` with the release bars
 Release 1.3 is ``dre32`` with inferred clock gates, in the same outline and with the same pins
 (What changes at release 1.3, above). It was signed off from a clean checkout of commit d158d59
 by ``make signoff`` with the release bars (runs/release_1_3.rst).
+
+Release 1.4 adds the speed grade ``dre32_150`` (Speed grade dre32_150, above), built beside the
+other levels, whose layouts it leaves byte for byte as they were. Its release run left it open on
+the one testbench item, so it is not signed off (runs/release_1_4.rst).
 
 Known limitations
 -----------------

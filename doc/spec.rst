@@ -1090,4 +1090,33 @@ and the level's ceiling is 122,000, twice that.
 Results
 ~~~~~~~
 
-Figures of the first placement and the sign-off run follow in the run records.
+The RTL stayed as it is: at the first placement every logic class met its path at 6.666 ns, and
+only the macro reads failed before the tree gave them the ``sram_clk`` lead (runs/
+dre32_150_first_layout.rst). Synthesis runs at high effort for this level, and its ECO stage gives
+hold cells only to ends under the margin, which took the ECO stage's hold cells from 1,536 to 36
+(runs/dre32_hold_buffers.rst). The whole sign-off run of the layout of commit 335dd5f
+(runs/dre32_150_signoff.rst) gave:
+
+===================================== ==================== ===================================
+Figure                                Result               Estimate above
+===================================== ==================== ===================================
+Setup at slow, worst path             +0.085 ns, a gate    -0.13 ns, the window select
+                                      enable of the
+                                      tracker
+Patch read                            +0.117 ns            +0.26 ns
+Hold at fast                          +0.054 ns
+Cells synthesized                     54,666               about 61,000
+Core utilization, routed              51.9%                53.7% to 55.1%
+Latest ``clk_core`` sink, skew        2.409 ns, 0.276 ns   2.541 ns, 0.335 ns as in 1.3
+Power on the workload                 69.09 mW             about 78 mW
+Static drop                           0.051%               about 0.054%
+===================================== ==================== ===================================
+
+The window select, the lane's geometry product and the divider came out between +0.24 and
++0.42 ns (runs/worst_paths.rst): synthesis and placement at the new period closed what the slacks
+of 1.3 had put below zero.
+Power stayed under the estimate mainly in the macros and registers, whose gated activity does not
+scale with the clock (runs/power.rst). The run ended SIGNOFF OPEN, not signed off: the locked
+testbench's own check that its FIFO reset sweep met every core cycle fails with its seed at this
+period, while every trial's outcome is allowed, and the coverage and mutant runs stop behind it
+(signoff/pending, runs/dre32_150_reset_sweep.rst).

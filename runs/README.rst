@@ -53,6 +53,13 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  d158d59   1.3 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_3.rst
 2026-12-24  25475fb   hold ECO      +1.836    0.0      +0.082  n/a        n/a   1.220     dre32_hold_buffers.rst
 2026-12-24  e8d28fc   reset sweep   n/a       n/a      n/a     n/a        n/a   n/a       dre32_150_reset_sweep.rst
+2026-12-24  7b12ef5   150 synth     n/a       n/a      n/a     n/a        n/a   1.926     dre32_150_first_layout.rst
+2026-12-24  7b12ef5   150 place     -0.626    -159.3   n/a     n/a        n/a   1.141     dre32_150_first_layout.rst
+2026-12-24  7b12ef5   150 clock     +0.111    0.0      +0.100  n/a        n/a   n/a       dre32_150_first_layout.rst
+2026-12-24  7b12ef5   150 ECO       +0.026    0.0      +0.141  n/a        0     n/a       dre32_150_first_layout.rst
+2026-12-24  6175a5c   150 whole     +0.085    0.0      +0.135  n/a        0     n/a       dre32_150_first_layout.rst
+2026-12-24  cc87fec   150 ECO       +0.026    0.0      +0.110  n/a        0     1.217     dre32_150_signoff.rst
+2026-12-24  335dd5f   150 whole     +0.085    0.0      +0.054  n/a        0     1.217     dre32_150_signoff.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
@@ -63,7 +70,9 @@ without a new layout (scan_chain_list.rst). The slack-only rows are sign-off run
 The hold ECO row is dre32's 1.3 route database taken through the ECO stage with
 ``ECO_HOLD_MISSED_ONLY=1`` and the final stage, and signed off with ``--only slack``.
 The reset sweep row runs only the testbench, at dre32_150 and dre32, for the FIFO sweep of
-reset_min.
+reset_min. The 150 rows are the speed grade dre32_150; its synthesis row gives the area with the
+macros, its placed row the ideal-clock slack before the SRAM clocks' lead, and the whole rows are
+sign-off runs that ended SIGNOFF OPEN on the locked testbench's sweep check alone.
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. The hand-off
 row is the layout of the RTL of commit 7d225a4, timed from the hand-off views alone, and its
