@@ -194,3 +194,19 @@ S4   A register stage in the window select spends high   An RTL change keeps eve
      latencies exactly (S+276, T+387, 331 per
      pass).
 ==== ============================================ ====== ============================================ ==========================================
+
+What the runs of dre32_150 showed, row by row (runs/dre32_150_first_layout.rst and
+runs/dre32_150_signoff.rst):
+
+* S1: in the whole sign-off run of 335dd5f the bench, the gate-level runs and the power workload
+  ran with ``+period_ns=6.666`` on their command lines. Power came out at 69.09 mW, not near 78 mW,
+  because the macros' and the gated registers' activity does not scale with the clock
+  (runs/power.rst). The runs at the new clock ratio found one fault of their own: the locked
+  bench's check that its FIFO reset sweep met every core cycle fails with its seed at this period
+  (signoff/pending, runs/dre32_150_reset_sweep.rst).
+* S2: rtl/ is unchanged, and no module of the level is changed; the lock check passes, and the
+  final DEFs of dre, dre_eco1 and dre32 are byte for byte those of release 1.3 (runs/release_1_4.rst).
+* S3: at the first placement every logic class met its path; the gating checks of the final
+  layout are none negative, the worst +0.055 ns at slow.
+* S4: no RTL change was needed. The bench's latency checks passed in the eleven runs that reached
+  them, and the workload gave 1,986 and 75.
