@@ -24,3 +24,27 @@ Verdicts
     own checks passed: scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
       pin-reach pin-table-check views-check-sdc views-check-lib views-compare-pins views-compare-models
     dre: sign-off command exit 0, own checks exit 0
+
+    SIGNOFF PASS dre_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    own checks failed: views-compare-models
+    dre_eco1: sign-off command exit 0, own checks exit 2
+
+The record checks of ``dre`` and ``dre_eco1`` compared 19 of 19 figures with runs/signoff.csv.
+The one own check that failed is the model compare of 1.1, which signoff/pending lists.
+
+Layouts of the earlier levels against release 1.3
+-------------------------------------------------
+
+======================== ================================================================ ==================
+File                     SHA-256 of this run                                              Against 1.3
+======================== ================================================================ ==================
+build/dre/final/dre.def  4c40cb064b816a36616e8b421714d72197ce878f5b332f343f6ac00baf0d9097  same SHA-256
+build/dre/final/dre.gds  37d178a71fc2df157be3db7477da6b68549eb90202c33b9aaa7c013e0d5bce87  same SHA-256
+build/dre_eco1/final/    cfce8af97b7af928f35b803bd751dfe438386758223e2f858d6e8e0a7948564a  same SHA-256
+dre.def
+build/dre_eco1/final/    c0dc813254fcc5d0a17ef8e1e82287823fa16317400b05715a768279b0210904  same SHA-256
+dre.gds
+======================== ================================================================ ==================
+
+Their figures equal those of 1.3's release run: setup +1.861 and +1.859 ns, hold +0.129 and
++0.130 ns, power 67.98 and 67.99 mW; the twelve bench runs took 21.2 and 31.0 s.
