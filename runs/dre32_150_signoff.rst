@@ -63,7 +63,7 @@ gating-checks              1,181 gates, both modes, slow and fast, none negative
                            setup +0.055 ns (the ``in_copy`` enables, flow's extraction),
                            worst hold +0.161 ns
 scan-shift                 ten chains, every flop, counts as dre32's                       pass
-reset-xcheck               RTL and netlist, every reset at its minimum length, at 6.666 ns pass
+reset-xcheck               RTL and netlist, each reset at its minimum length, at 6.666 ns  pass
 spares-check               1,269 spares (1.90%), 423 ties, 98 clusters, farthest flop      pass
                            204.1 um (250)
 pin-diodes                 76 of 76 inputs                                                 pass

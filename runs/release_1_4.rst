@@ -32,6 +32,18 @@ Verdicts
 The record checks of ``dre`` and ``dre_eco1`` compared 19 of 19 figures with runs/signoff.csv.
 The one own check that failed is the model compare of 1.1, which signoff/pending lists.
 
+dre32, as released at 1.3::
+
+    SIGNOFF PASS dre32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks passed: scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check
+      pin-reach pin-table-check views-check-sdc views-check-lib check-floorplan pin-diodes spares-check
+      pin-reach-long gating-checks
+    dre32: sign-off command exit 0, own checks exit 0
+
+Its record check compared 19 of 19 figures, and its figures are 1.3's: setup +1.835 ns, hold
++0.129 ns, shift setup +16.715 ns, 59.98 mW, coverage 99.6%, mutants 90.0%; the twelve bench runs
+took 25.5 s.
+
 Layouts of the earlier levels against release 1.3
 -------------------------------------------------
 
@@ -44,6 +56,10 @@ build/dre_eco1/final/    cfce8af97b7af928f35b803bd751dfe438386758223e2f858d6e8e0
 dre.def
 build/dre_eco1/final/    c0dc813254fcc5d0a17ef8e1e82287823fa16317400b05715a768279b0210904  same SHA-256
 dre.gds
+build/dre32/final/       6019b21aa340dea4cef63e8e3cdfb17d53bf8099612449a04e1944d03710b898  same SHA-256
+dre32.def
+build/dre32/final/       92aff8668ec17dc82ebe57074b3c0de9d38f3cade722b696ff0a8c3f722afade  same SHA-256
+dre32.gds
 ======================== ================================================================ ==================
 
 Their figures equal those of 1.3's release run: setup +1.861 and +1.859 ns, hold +0.129 and
