@@ -44,6 +44,34 @@ Its record check compared 19 of 19 figures, and its figures are 1.3's: setup +1.
 +0.129 ns, shift setup +16.715 ns, 59.98 mW, coverage 99.6%, mutants 90.0%; the twelve bench runs
 took 25.5 s.
 
+dre32_150, the speed grade::
+
+    SIGNOFF FAIL dre32_150 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+      not applicable: frozen, rebuilt, levels, faults
+
+With the release bars an open item counts as failed, so the four checks that the locked
+testbench's ``reset_min`` run holds back (signoff/pending) fail here, as they stood open in the
+whole run. Nothing else failed. The record check compared 19 of 19 figures with the whole run of
+335dd5f. The final DEF and GDS of this run are those of that whole run (SHA-256 1b31ff6f... and
+5b6eb12f...).
+
+================================== ============================ ================ ================
+Figure                             Limit or goal                dre32, 1.3       dre32_150
+================================== ============================ ================ ================
+``clk_core`` period                                             8.695 ns         6.666 ns
+Setup, func, slow                  >= 0                         +1.835 ns        +0.085 ns
+Setup, shift, slow                 >= 0                         +16.715 ns       +16.853 ns
+Hold, fast, func and shift         >= 0                         +0.129 ns        +0.054 ns
+Power on the workload, typical     61.0 / 82.0 mW (own goals)   59.98 mW         69.09 mW
+Cells (sign-off count)             <= 133,000 / 122,000         55,795           54,666
+Static IR drop                     <= 1.5%                      0.042%           0.051%
+DRC (main rules), LVS, antennas    clean                        clean            clean
+Coverage, lines and branches       >= 90%                       99.6%, 99.2%     not run
+Mutants, all and control           >= 85%, >= 70%               90.0%, 95.0%     not run
+Twelve bench runs                                               25.5 s           34.1 s, one
+                                                                                 failing
+================================== ============================ ================ ================
+
 Layouts of the earlier levels against release 1.3
 -------------------------------------------------
 
