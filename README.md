@@ -53,22 +53,19 @@ level). `make views LEVEL=...` writes the hand-off views (doc/integration.rst).
 ## Tools
 
 The sign-off command `signoff` is required: only its `SIGNOFF PASS` counts as signed off. The
-synthesis, place-and-route, simulation and equivalence tools, their versions and the step that
-each runs are in [tools/README.rst](tools/README.rst). OpenROAD, OpenSTA, Yosys with ABC, and
-KLayout serve the pictures, the own timing and clock reports, the mutant proofs and the GDS merge.
+synthesis, place-and-route, simulation and equivalence tools, their versions and steps are in
+[tools/README.rst](tools/README.rst); OpenROAD, OpenSTA, Yosys with ABC and KLayout do the rest.
 
 ## Targets and results
 
-Every figure below comes from the release run of 1.4, `make signoff` on a clean checkout of
-commit fa47062 (runs/release_1_4.rst), which built all four levels and judged each with
-`signoff run ... --release` and then the own checks, unless its row names another run. Slow is
-1.08 V and 125 C with 1.12 times the nominal wire capacitance, fast is 1.32 V and -40 C with 0.88
-times, both with 5% OCV. `clk_core` is 8.695 ns at the first three levels and 6.666 ns at
-`dre32_150`.
+Every figure comes from the release run of 1.4, `make signoff` on a clean checkout of fa47062
+(runs/release_1_4.rst), with `--release` and then the own checks at all four levels. Slow is 1.08 V,
+125 C, 1.12 times the nominal wire capacitance; fast 1.32 V, -40 C, 0.88 times; 5% OCV. `clk_core`
+is 8.695 ns, and 6.666 ns at `dre32_150`.
 
 | Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.3 `dre32` | 1.4 `dre32_150` |
 |---|---|---|---|---|---|
-| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | see runs/release_1_4.rst | see runs/release_1_4.rst | OPEN, 25 checks passed (whole run of 335dd5f) |
+| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks | FAIL: 26 passed, 4 held back by the bench item (OPEN in its whole run) |
 | Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.835 ns | +0.085 ns |
 | Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.129 ns | +0.054 ns |
 | Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +16.72 ns | +16.85 ns |
@@ -98,16 +95,16 @@ times, both with 5% OCV. `clk_core` is 8.695 ns at the first three levels and 6.
 ## Status
 
 Signed off: `dre`, `dre_eco1` and `dre32` (release 1.3), which the release run of 1.4 built byte
-for byte as released and signed off again with the release bars.
+for byte as released and signed off again with the release bars. `make signoff` took 149 minutes
+and exited with status 2, on the model compare of 1.1 and on `dre32_150`'s one item.
 
-Not signed off: `dre32_150`. Every limit of the level is met at 150 MHz, every own check passes,
-and the power is 69.09 mW against the goal of 82.0 mW, but the locked testbench's run `reset_min`
-fails its own check that the FIFO reset sweep met every core cycle: at this period, with the
-bench's seed, the sweep misses core cycle 2 of `rst_pix_n`, while all 32 trials give an allowed
-outcome. The two gate-level runs of `reset_min` fail the same way, and coverage and mutants
-cannot run behind it, so the sign-off command gives `SIGNOFF OPEN` and fails the release bars.
-signoff/pending lists the five items; `make reset-sweep` stands in, over eight seeds
-(runs/dre32_150_reset_sweep.rst). The testbench is locked, so the item needs a change to it.
+Not signed off: `dre32_150`. Every limit is met at 150 MHz and every own check passes, but the
+locked testbench's run `reset_min` fails its own check that its FIFO reset sweep met every core
+cycle (with the bench's seed it misses cycle 2 of `rst_pix_n`; all 32 trials give an allowed
+outcome). Its gate-level runs fail alike and coverage and mutants cannot run behind it: `SIGNOFF
+OPEN`, and `FAIL` with the release bars. signoff/pending lists the five items, and `make
+reset-sweep` stands in over eight seeds (runs/dre32_150_reset_sweep.rst); closing it needs a
+change to the locked testbench.
 
 Closed in 1.4: the cause of 1.3's hold cells (padding of ends that met the margin) found and
 turned off for the new level, 36 hold cells instead of 1,536 (runs/dre32_hold_buffers.rst); the
@@ -115,18 +112,16 @@ level closed at 6.666 ns with the RTL unchanged; CI runs the levels side by side
 
 Open:
 
-* `dre32_150`'s `reset_min` item and the coverage and mutant runs behind it (above).
 * The model compare of 1.1 (signoff/pending): 99 of 1,442 arcs move more than 10 ps against 1.0,
   the largest 157 ps, because ECO 1 routed the input nets again (runs/eco1.rst).
 * Surviving mutants: `dre`'s 32 and 93 and dre32's 0 and 18 are argued to change no port in the
   testbench README, and none has a finished proof (tests/proofs/README.rst).
 * `dre32_150`'s margins are thin: setup +0.085 ns (a tracker gate enable) and hold +0.054 ns (a
   scan path); the patch store has no enables and gets no gate; 1.3 keeps its 1,762 padded hold cells.
-* The sign-off command's own notes: at a release it runs the kit's main DRC rules only (the extra
-  rules passed in the whole runs of a38f59c and 335dd5f), checks no density and not the inside of
-  the SRAM macros, proves part of the RTL compare only over random cycles, and leaves out glitch
-  power. Dynamic drop was not analysed. The hand-off models leave out exceptions with `-through`
-  or `-to` and lump each clock port's wire (doc/integration.rst).
+* The sign-off command's notes: main DRC rules only at a release (extra rules passed in the whole
+  runs of a38f59c and 335dd5f), no density, SRAMs as black boxes, part of the RTL compare on
+  random cycles, no glitch power; no dynamic drop; the hand-off models leave out `-through` and
+  `-to` exceptions (doc/integration.rst).
 
 ## Documents
 
