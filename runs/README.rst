@@ -60,6 +60,10 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  6175a5c   150 whole     +0.085    0.0      +0.135  n/a        0     n/a       dre32_150_first_layout.rst
 2026-12-24  cc87fec   150 ECO       +0.026    0.0      +0.110  n/a        0     1.217     dre32_150_signoff.rst
 2026-12-24  335dd5f   150 whole     +0.085    0.0      +0.054  n/a        0     1.217     dre32_150_signoff.rst
+2026-12-24  fa47062   1.4 dre       +1.861    0.0      +0.129  n/a        0     1.059     release_1_4.rst
+2026-12-24  fa47062   1.4 dre_eco1  +1.859    0.0      +0.130  n/a        0     1.083     release_1_4.rst
+2026-12-24  fa47062   1.4 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_4.rst
+2026-12-24  fa47062   1.4 dre32_150 +0.085    0.0      +0.054  n/a        0     1.217     release_1_4.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
