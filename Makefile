@@ -790,7 +790,7 @@ VIEW_COMPARES = $(RELEASE_COMPARES) views-compare-grade
 OWN_CHECKS_dre = $(RELEASE_COMPARES)
 OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
 OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
-OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32) views-compare-grade reset-sweep
+OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32) views-compare-grade
 
 own-checks: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	@failed=""; \
@@ -815,9 +815,6 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	if [ -n "$(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT))" ]; then \
 	  $(MAKE) --no-print-directory check-floorplan-selftest || failed="$$failed check-floorplan"; \
 	  $(MAKE) --no-print-directory gating-checks-selftest STAGE=cts || failed="$$failed gating-checks"; \
-	fi; \
-	if [ -n "$(filter reset-sweep,$(OWN_CHECKS))" ]; then \
-	  $(MAKE) --no-print-directory reset-sweep-selftest || failed="$$failed reset-sweep"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
@@ -873,20 +870,25 @@ bench-random: $(BENCH_BUILD)/bench
 	done; \
 	test -z "$$failed" || { echo "random_start failed for seeds$$failed"; exit 1; }
 
-# reset_min once a seed with a raised error limit, so that a seed whose FIFO sweep misses a core
-# cycle still runs the good frame after it. Every fail must be a sweep-coverage fail, and the seeds
-# together must hit core cycles 0 to 6 with both resets.
-RESET_SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8
-RESET_SWEEP_JOBS ?= 4
-RESET_SWEEP_DIR = $(BENCH_BUILD)/reset_sweep
+# reset_min at both levels and at three probe periods on dre32_150's bench, once a seed, with a
+# table of the FIFO sweep's trials per core cycle
+SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+SWEEP_JOBS ?= 8
+SWEEP_DIR = build/sweep_table
+SWEEP_TABLE ?= $(SWEEP_DIR)/table.rst
+SWEEP_RUNS = --run dre32:build/dre32/bench/bench:8.695 --run dre32_150:build/dre32_150/bench/bench:6.666 \
+  --run dre32_150:build/dre32_150/bench/bench:6.0 --run dre32_150:build/dre32_150/bench/bench:7.5 \
+  --run dre32_150:build/dre32_150/bench/bench:10.0
 
-reset-sweep: $(BENCH_BUILD)/bench scripts/reset_sweep.py
-	python3 scripts/reset_sweep.py --bench $(BENCH_BUILD)/bench --period-ns $(CORE_PERIOD_NS) \
-	  --work $(RESET_SWEEP_DIR) --seeds $(RESET_SWEEP_SEEDS) --jobs $(RESET_SWEEP_JOBS)
+sweep-table: scripts/sweep_table.py
+	$(MAKE) --no-print-directory LEVEL=dre32 build/dre32/bench/bench
+	$(MAKE) --no-print-directory LEVEL=dre32_150 build/dre32_150/bench/bench
+	python3 scripts/sweep_table.py $(SWEEP_RUNS) --seeds $(SWEEP_SEEDS) --work $(SWEEP_DIR) \
+	  --table $(SWEEP_TABLE) --jobs $(SWEEP_JOBS)
 
-# Bad copies of the logs that reset-sweep left, each of which must fail for its own reason
-reset-sweep-selftest: scripts/reset_sweep.py
-	python3 scripts/reset_sweep.py --selftest --work $(RESET_SWEEP_DIR) --seeds $(RESET_SWEEP_SEEDS)
+# Bad copies of the first log that sweep-table left, each of which must fail for its own reason
+sweep-table-selftest: scripts/sweep_table.py
+	python3 scripts/sweep_table.py $(SWEEP_RUNS) --seeds $(SWEEP_SEEDS) --work $(SWEEP_DIR) --selftest
 
 # Engine state at the start of random_start for each seed, read inside the engine by a wrapper
 # of the bench, to show that the random draw reaches its flops and SRAM words
@@ -1050,4 +1052,4 @@ FORCE:
 .PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models views-compare-grade scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
-  bench-random bench-random-probe reset-sweep reset-sweep-selftest pin-diodes pin-diodes-selftest spares-check spares-check-selftest
+  bench-random bench-random-probe sweep-table sweep-table-selftest pin-diodes pin-diodes-selftest spares-check spares-check-selftest

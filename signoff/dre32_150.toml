@@ -87,3 +87,13 @@ reason = "test_mode passes each reset straight to its domain, so the tester driv
 [[goal]]
 figure = "power_mw"
 max = 82.0
+
+# The FIFO reset sweep's placement, seen to fail the bench's reset_min when it goes back to fixed
+# steps from the clk_pix edge or to one point of each core cycle
+[[fault]]
+patch = "tests/faults/sweep_fixed_steps.patch"
+fails = "bench:run/test=reset_min"
+
+[[fault]]
+patch = "tests/faults/sweep_one_phase.patch"
+fails = "bench:run/test=reset_min"

@@ -102,7 +102,9 @@ module dre_tb;
   localparam longint CFG_PERIOD_PS = 2 * CFG_HALF_PS;
   localparam longint RESET_MIN_PS = 250000;
 
-  longint core_half_ps = 4348;
+  // clk_core takes +period_ns to the picosecond, high for the longer half of an odd period
+  longint core_period_ps = 8695;
+  longint core_high_ps = 4348;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -248,17 +250,14 @@ module dre_tb;
 
   // Clocks
   initial begin
-    real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      core_half_ps = longint'(period_ns * 500.0 + 0.5);
     #(CORE_PHASE_PS / 1000.0);
     forever begin
       clk_core = 1'b1;
       clock_edge();
-      #(core_half_ps / 1000.0);
+      #(core_high_ps / 1000.0);
       clk_core = 1'b0;
       clock_edge();
-      #(core_half_ps / 1000.0);
+      #((core_period_ps - core_high_ps) / 1000.0);
     end
   end
 
@@ -299,12 +298,13 @@ module dre_tb;
     if (t < phase)
       return 1'b0;
     rest = (t - phase) % half;
-    return rest < 40 || rest > half - 40;
+    return rest <= 40 || rest >= half - 40;
   endfunction
 
   function automatic bit near_edge(longint t);
-    return near_clock(t, CORE_PHASE_PS, core_half_ps) || near_clock(t, PIX_PHASE_PS, PIX_HALF_PS) ||
-           near_clock(t, CFG_PHASE_PS, CFG_HALF_PS);
+    return near_clock(t, CORE_PHASE_PS, core_period_ps) ||
+           near_clock(t, CORE_PHASE_PS + core_high_ps, core_period_ps) ||
+           near_clock(t, PIX_PHASE_PS, PIX_HALF_PS) || near_clock(t, CFG_PHASE_PS, CFG_HALF_PS);
   endfunction
 
   // Reader
@@ -794,7 +794,7 @@ module dre_tb;
 
   // clk_core edges up to and including clk_pix edge number pix_edge
   function automatic longint core_edges_at(longint pix_edge);
-    return (PIX_PHASE_PS - CORE_PHASE_PS + 2 * PIX_HALF_PS * pix_edge) / (2 * core_half_ps) + 1;
+    return (PIX_PHASE_PS - CORE_PHASE_PS + 2 * PIX_HALF_PS * pix_edge) / core_period_ps + 1;
   endfunction
 
   // Holds the pixel port idle until the next pixel would reach the engine at least `cycles`
@@ -1614,13 +1614,36 @@ module dre_tb;
   endtask
 
   // One point of the reset sweep across the FIFO
-  // A pix_sof pixel is written at a clk_pix edge, and the reset falls offset_ps later while row 0
-  // goes on streaming through it. The word may be taken or discarded, but never taken twice, and
-  // no pixel of the stream may overflow the FIFO or count as a line error.
+  // A pix_sof pixel is written at a clk_pix edge, and the reset falls in core cycle `cycle` of
+  // the word's crossing while row 0 goes on streaming through it. The word may be taken or
+  // discarded, but never taken twice, and no pixel of the stream may overflow the FIFO or count as
+  // a line error.
   int          fifo_hits [2][8];
   int          fifo_taken [8];
+  longint      fifo_first [2][8];
+  longint      fifo_last [2][8];
 
-  task automatic fifo_trial(input bit core, input longint offset_ps, input int trial);
+  // First clk_core rising edge after t
+  function automatic longint next_core_rise(longint t);
+    if (t < CORE_PHASE_PS)
+      return CORE_PHASE_PS;
+    return CORE_PHASE_PS + ((t - CORE_PHASE_PS) / core_period_ps + 1) * core_period_ps;
+  endfunction
+
+  // The word waits for the clk_pix edge, of the next 16, that lies farthest from every clk_core
+  // rising edge, so that core cycle 0 holds two trials at any ratio that drifts. Trials stand at
+  // one quarter and three quarters of their core cycle, measured from the edges that bound it.
+  task automatic fifo_trial(input bit core, input int cycle_placed, input bit late, input int trial);
+    longint      pix_edge_ps;
+    longint      word_edge_ps;
+    longint      gap_ps;
+    longint      room_ps;
+    longint      best_room_ps;
+    longint      cycle_start_ps;
+    longint      cycle_length_ps;
+    longint      offset_ps;
+    longint      fall_ps;
+    int          wait_cycles;
     logic [31:0] count_before;
     logic [31:0] abort_before;
     logic [31:0] count;
@@ -1639,12 +1662,44 @@ module dre_tb;
     reg_read_word(ADDR_FRAME_COUNT, count_before);
     reg_read_word(ADDR_FRAME_ABORT, abort_before);
 
-    // The word, then the reset
+    // The word's clk_pix edge
     pix_cycle();
+    wait_cycles = 0;
+    best_room_ps = -1;
+    gap_ps = 0;
+    for (int i = 0; i < 16; i++) begin
+      pix_edge_ps = PIX_PHASE_PS + 2 * PIX_HALF_PS * (pix_edges + i);
+      room_ps = next_core_rise(pix_edge_ps) - pix_edge_ps;
+      if (core_period_ps - room_ps < room_ps)
+        room_ps = core_period_ps - room_ps;
+      if (room_ps > best_room_ps) begin
+        best_room_ps = room_ps;
+        wait_cycles = i;
+        gap_ps = next_core_rise(pix_edge_ps) - pix_edge_ps;
+      end
+    end
+    if (best_room_ps < 200)
+      fail($sformatf("fifo trial %0d: no clk_pix edge of the next 16 lies 200 ps from every clk_core edge",
+                     trial));
+    repeat (wait_cycles) pix_cycle();
+    word_edge_ps = PIX_PHASE_PS + 2 * PIX_HALF_PS * pix_edges;
+    if (cycle_placed == 0) begin
+      cycle_start_ps = 0;
+      cycle_length_ps = gap_ps;
+    end else begin
+      cycle_start_ps = gap_ps + longint'(cycle_placed - 1) * core_period_ps;
+      cycle_length_ps = core_period_ps;
+    end
+    offset_ps = cycle_start_ps + (late ? 3 : 1) * cycle_length_ps / 4;
+
+    // The word, then the reset
     drive_pixel(IMAGE_LATTICE, 0, 1'b1, 1'b1);
     @(posedge clk_pix);
     write_time = $realtime;
     write_edges = core_edges;
+    if (now_ps() != word_edge_ps)
+      fail($sformatf("fifo trial %0d: the word's clk_pix edge came at %0d ps, not at %0d ps", trial,
+                     now_ps(), word_edge_ps));
     stream_done = 1'b0;
     fork
       begin
@@ -1671,6 +1726,14 @@ module dre_tb;
     if (cycle > 7)
       cycle = 7;
     fifo_hits[core][cycle]++;
+    fall_ps = longint'(reset_offset * 1000.0) - cycle_start_ps;
+    if (cycle != cycle_placed)
+      fail($sformatf("fifo trial %0d: %s fell in core cycle %0d, placed in %0d", trial, name, cycle,
+                     cycle_placed));
+    if (fall_ps < fifo_first[core][cycle])
+      fifo_first[core][cycle] = fall_ps;
+    if (fall_ps > fifo_last[core][cycle])
+      fifo_last[core][cycle] = fall_ps;
 
     // What the reset left
     reg_read_word(ADDR_FRAME_COUNT, count);
@@ -1697,8 +1760,8 @@ module dre_tb;
         fail($sformatf("fifo trial %0d: word written %0d core cycles before rst_pix_n was not taken",
                        trial, cycle));
     end
-    note($sformatf("fifo trial %0d: %s %0d ps after the word's clk_pix edge, in core cycle %0d: %s",
-                   trial, name, longint'(reset_offset * 1000.0), cycle, outcome));
+    note($sformatf("fifo trial %0d: %s %0d ps after the word's clk_pix edge, in core cycle %0d, %0d ps into it: %s",
+                   trial, name, longint'(reset_offset * 1000.0), cycle, fall_ps, outcome));
     reg_check(ADDR_STATUS, 32'h0, $sformatf("fifo trial %0d: STATUS after %s", trial, name), 32'h703);
 
     // The FIFO afterwards: a frame start and three more pixels of row 0
@@ -1753,25 +1816,32 @@ module dre_tb;
       end
     join
 
-    // The same resets swept across a pixel word's crossing of the FIFO, at phases 4.1 ns apart
-    // from the word's clk_pix edge to seven core cycles after it
+    // The same resets swept across a pixel word's crossing of the FIFO, two trials in each core
+    // cycle from the word's clk_pix edge to seven core cycles after it
     reg_write_word(ADDR_CTRL, 32'h0);
     for (int i = 0; i < 8; i++) begin
-      fifo_hits[0][i] = 0;
-      fifo_hits[1][i] = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        fifo_hits[kind][i] = 0;
+        fifo_first[kind][i] = 64'd1 << 40;
+        fifo_last[kind][i] = -1;
+      end
       fifo_taken[i] = 0;
     end
     trial = 0;
     for (int kind = 0; kind < 2; kind++)
       for (int point = 0; point < 16; point++) begin
-        fifo_trial(kind == 1, longint'(point) * 4100, trial);
+        fifo_trial(kind == 1, point / 2, point % 2 == 1, trial);
         trial++;
       end
     for (int kind = 0; kind < 2; kind++)
-      for (int i = 0; i < 7; i++)
+      for (int i = 0; i < 8; i++) begin
         if (fifo_hits[kind][i] == 0)
           fail($sformatf("the FIFO sweep of %s missed core cycle %0d", kind ? "rst_core_n" :
                          "rst_pix_n", i));
+        else if (fifo_hits[kind][i] < 2 || fifo_last[kind][i] - fifo_first[kind][i] < 50)
+          fail($sformatf("the FIFO sweep of %s met core cycle %0d at one point only", kind ?
+                         "rst_core_n" : "rst_pix_n", i));
+      end
     for (int i = 0; i < 8; i++)
       note($sformatf("FIFO sweep, core cycle %0d: rst_pix_n %0d trials (word taken in %0d), rst_core_n %0d trials",
                      i, fifo_hits[0][i], fifo_taken[i], fifo_hits[1][i]));
@@ -2523,12 +2593,12 @@ module dre_tb;
   function automatic longint first_core_edge_after(longint t);
     if (t < CORE_PHASE_PS)
       return 1;
-    return (t - CORE_PHASE_PS) / (2 * core_half_ps) + 2;
+    return (t - CORE_PHASE_PS) / core_period_ps + 2;
   endfunction
 
   // A clk_cfg or clk_pix edge on a core edge would leave the order to the simulator
   function automatic bit on_core_edge(longint t);
-    return t >= CORE_PHASE_PS && (t - CORE_PHASE_PS) % (2 * core_half_ps) == 0;
+    return t >= CORE_PHASE_PS && (t - CORE_PHASE_PS) % core_period_ps == 0;
   endfunction
 
   function automatic longint cfg_edge_ps(longint edge_number);
@@ -2893,8 +2963,14 @@ module dre_tb;
   endtask
 
   initial begin
+    real period_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period_ps = longint'(period_ns * 1000.0);
+      core_high_ps = (core_period_ps + 1) / 2;
+    end
+    note($sformatf("clk_core period %0d ps, high %0d ps", core_period_ps, core_high_ps));
     load_cases();
     if (test_name != "random_start")
       power_up();

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Runs reset_min over seeds and clk_core periods and tabulates the FIFO sweep's trials per core cycle."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+RESETS = ("rst_pix_n", "rst_core_n")
+CYCLES = range(8)
+TRIALS_PER_RESET = 16
+RUN_TIMEOUT = 600
+
+PERIOD = re.compile(r"^0\.000 us reset_min: clk_core period (\d+) ps, high (\d+) ps$")
+TRIAL = re.compile(r"^\d+\.\d{3} us reset_min: fifo trial (\d+): (rst_pix_n|rst_core_n) (-?\d+) ps after the "
+                   r"word's clk_pix edge, in core cycle (\d+), (-?\d+) ps into it: "
+                   r"(word taken|word discarded|counters cleared)$")
+TABLE = re.compile(r"^\d+\.\d{3} us reset_min: FIFO sweep, core cycle (\d+): rst_pix_n (\d+) trials "
+                   r"\(word taken in (\d+)\), rst_core_n (\d+) trials$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def log_name(work, run):
+    return os.path.join(work, f"{run['name']}.{run['period']}ns.seed{run['seed']}.log")
+
+
+def run_bench(run, work):
+    command = [run["bench"], f"+verilator+seed+{run['seed']}", "+test=reset_min", f"+period_ns={run['period']}"]
+    with open(log_name(work, run), "w") as log:
+        log.write(f"command: {' '.join(command)}\n")
+        log.flush()
+        try:
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+        log.write(f"exit: {code}\n")
+
+
+def read_log(path, period_ps):
+    """Returns trial counts and positions by reset and cycle from one passing run's log."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"missing log: {error}")
+    if not lines or lines[-1] != "exit: 0":
+        raise CheckError(f"exit status: {lines[-1] if lines else 'empty log'}")
+    verdicts = [line for line in lines if line.startswith("BENCH")]
+    if not verdicts or verdicts[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
+        raise CheckError("bench: the run did not end in BENCH PASS alone")
+    if any("%Error" in line for line in lines):
+        raise CheckError("bench: an error line")
+    periods = [PERIOD.match(line) for line in lines if "clk_core period" in line]
+    if len(periods) != 1 or not periods[0] or int(periods[0].group(1)) != period_ps:
+        raise CheckError(f"period: the bench ran clk_core at {[line for line in lines if 'clk_core period' in line]}, "
+                         f"expected {period_ps} ps")
+
+    counts = {reset: [0] * len(CYCLES) for reset in RESETS}
+    points = {reset: [[] for _ in CYCLES] for reset in RESETS}
+    trials = [TRIAL.match(line) for line in lines if "fifo trial" in line]
+    if len(trials) != 2 * TRIALS_PER_RESET or not all(trials):
+        raise CheckError(f"trial notes: {len(trials)} lines, {sum(1 for t in trials if not t)} unparsed, "
+                         f"expected {2 * TRIALS_PER_RESET}")
+    for index, trial in enumerate(trials):
+        reset, cycle = trial.group(2), int(trial.group(4))
+        if int(trial.group(1)) != index or reset != RESETS[index // TRIALS_PER_RESET] or cycle not in CYCLES:
+            raise CheckError(f"trial notes: note {index} is trial {trial.group(1)} of {reset} in cycle {cycle}")
+        counts[reset][cycle] += 1
+        points[reset][cycle].append(int(trial.group(5)))
+    table = [TABLE.match(line) for line in lines if "FIFO sweep, core cycle" in line]
+    if len(table) != len(CYCLES) or not all(table):
+        raise CheckError("sweep table: not 8 parsed lines")
+    for row in table:
+        cycle = int(row.group(1))
+        if [int(row.group(2)), int(row.group(4))] != [counts["rst_pix_n"][cycle], counts["rst_core_n"][cycle]]:
+            raise CheckError(f"sweep table: core cycle {cycle} disagrees with the trial notes")
+    for reset in RESETS:
+        for cycle in CYCLES:
+            if counts[reset][cycle] < 2 or max(points[reset][cycle]) - min(points[reset][cycle]) < 50:
+                raise CheckError(f"coverage: {reset} core cycle {cycle} has {counts[reset][cycle]} trial(s) "
+                                 f"at {points[reset][cycle]} ps into it")
+    return counts, points
+
+
+def table_rows(runs, work):
+    """Checks every run's log and returns the table's rows and the list of faults."""
+    rows = []
+    faults = []
+    for run in runs:
+        try:
+            counts, points = read_log(log_name(work, run), round(float(run["period"]) * 1000))
+        except CheckError as error:
+            faults.append(f"{run['name']} seed {run['seed']}: {error}")
+            rows.append((run, None, None))
+            continue
+        rows.append((run, counts, points))
+    return rows, faults
+
+
+def write_table(rows, path, command):
+    with open(path, "w") as out:
+        out.write(".. Generated by scripts/sweep_table.py (make sweep-table); do not edit.\n\n")
+        out.write("FIFO reset sweep, trials per core cycle\n")
+        out.write("=======================================\n\n")
+        out.write(f"Made by ``{command}``. Each cell gives the trials of ``rst_pix_n`` and of ``rst_core_n`` "
+                  "that fell in that core cycle of the word's crossing. The last column gives the range over the "
+                  "run of the first trial of each reset in core cycle 0, in ps after the word's ``clk_pix`` "
+                  "edge.\n\n")
+        header = ["Bench", "clk_core", "Seed"] + [f"Cycle {cycle}" for cycle in CYCLES] + ["First in cycle 0"]
+        body = []
+        for run, counts, points in rows:
+            if counts is None:
+                body.append([run["name"], run["period"], str(run["seed"])] + ["fail"] * len(CYCLES) + ["-"])
+                continue
+            lengths = [points[reset][0][0] for reset in RESETS]
+            body.append([run["name"], run["period"], str(run["seed"])]
+                        + [f"{counts['rst_pix_n'][c]}/{counts['rst_core_n'][c]}" for c in CYCLES]
+                        + [f"{min(lengths)} to {max(lengths)}"])
+        widths = [max(len(row[i]) for row in [header] + body) for i in range(len(header))]
+        rule = " ".join("=" * width for width in widths)
+        out.write(rule + "\n" + " ".join(h.ljust(w) for h, w in zip(header, widths)) + "\n" + rule + "\n")
+        for row in body:
+            out.write(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+
+
+def parse_runs(specs, seeds):
+    runs = []
+    for spec in specs:
+        name, bench, period = spec.split(":")
+        runs += [{"name": name, "bench": bench, "period": period, "seed": seed} for seed in seeds]
+    return runs
+
+
+# Self-test on bad copies of one good log
+
+def selftest(runs, work):
+    rows, faults = table_rows(runs, work)
+    if faults:
+        print(f"FAIL sweep table selftest: the good logs fail: {faults[0]}")
+        return 1
+    first = runs[0]
+    lines = open(log_name(work, first)).read().splitlines()
+
+    def move_one(lines):
+        # the second trial of rst_pix_n in core cycle 1 noted as core cycle 2, table to match
+        result, moved = [], False
+        for line in lines:
+            match = TRIAL.match(line)
+            if match and match.group(2) == "rst_pix_n" and match.group(4) == "1" and not moved:
+                moved = True
+                line = line.replace("in core cycle 1,", "in core cycle 2,")
+            result.append(line)
+        return [re.sub(r"core cycle ([12]): rst_pix_n (\d+) trials",
+                       lambda m: f"core cycle {m.group(1)}: rst_pix_n {int(m.group(2)) + (1 if m.group(1) == '2' else -1)} trials",
+                       line) for line in result]
+
+    def one_point(lines):
+        return [re.sub(r"in core cycle 3, (-?\d+) ps into it", "in core cycle 3, 1000 ps into it", line)
+                for line in lines]
+
+    cases = [
+        ("a cycle with one trial", move_one, "coverage"),
+        ("a cycle's trials at one point", one_point, "coverage"),
+        ("a BENCH FAIL line", lambda ls: ls[:-2] + ["BENCH FAIL: 1.000 us reset_min: planted"] + ls[-2:], "bench"),
+        ("another period", lambda ls: [l.replace("clk_core period", "clk_core period 1") for l in ls], "period"),
+        ("exit 1", lambda ls: ls[:-1] + ["exit: 1"], "exit status"),
+        ("a trial note cut", lambda ls: [l for l in ls if "fifo trial 5:" not in l], "trial notes"),
+    ]
+    missed = 0
+    target = os.path.join(work, "selftest")
+    shutil.rmtree(target, ignore_errors=True)
+    os.makedirs(target)
+    for label, edit, reason in cases:
+        with open(log_name(target, first), "w") as log:
+            log.write("\n".join(edit(list(lines))) + "\n")
+        try:
+            read_log(log_name(target, first), round(float(first["period"]) * 1000))
+            print(f"FAIL selftest {label}: passed")
+            missed += 1
+        except CheckError as error:
+            ok = str(error).startswith(reason)
+            missed += not ok
+            print(f"{'PASS' if ok else 'FAIL'} selftest {label}: {error}")
+    print(f"{'FAIL' if missed else 'PASS'} sweep table selftest: {missed} case(s) not caught as named")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", action="append", required=True, help="NAME:BENCH:PERIOD_NS, repeated")
+    parser.add_argument("--seeds", nargs="+", type=int, required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--table", help="the table to write")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--selftest", action="store_true", help="check bad copies of the first log in --work")
+    args = parser.parse_args()
+    runs = parse_runs(args.run, args.seeds)
+    if args.selftest:
+        return selftest(runs, args.work)
+
+    os.makedirs(args.work, exist_ok=True)
+    for run in runs:
+        if os.path.exists(log_name(args.work, run)):
+            os.remove(log_name(args.work, run))
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        list(pool.map(lambda run: run_bench(run, args.work), runs))
+    rows, faults = table_rows(runs, args.work)
+    if args.table:
+        command = "make sweep-table SWEEP_SEEDS=\"" + " ".join(map(str, args.seeds)) + "\""
+        write_table(rows, args.table, command)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"{'FAIL' if faults else 'PASS'} sweep table: {len(runs) - len(faults)} of {len(runs)} runs pass with "
+          "two trials at different points in each core cycle 0 to 7 of both resets")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
