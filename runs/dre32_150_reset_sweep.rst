@@ -133,3 +133,19 @@ Open items and limits
   dre32, as described above.
 - The bench executables were built before the Makefile gained the two targets. That change leaves
   the bench's build command as it was, so the executables were touched rather than built again.
+
+Retired in release 1.4.1
+------------------------
+
+For release 1.4.1 the testbench left the lock, and commit cffe9c9 changed the sweep at its cause
+instead of working round it. Each trial now waits for the ``clk_pix`` edge, of the next 16, that
+lies farthest from every ``clk_core`` rising edge, and the reset falls a quarter or three quarters
+of the way through its placed core cycle, so each reset gets two trials at different points of
+every core cycle from 0 to 7 in one run of any seed. The bench also runs ``clk_core`` at the
+design file's period to the picosecond. A trial outside its placed cycle fails the run, and so does
+a cycle met fewer than twice or at one point only. With that bench the sign-off command's reset_min
+item passes at dre32_150, so ``make reset-sweep``, its self-test and scripts/reset_sweep.py were
+removed, together with the five pending rows that they stood in for (a row under which nothing
+fails must go). ``make sweep-table`` now runs reset_min over seeds 1 to 16 at both levels and at
+three probe periods (runs/reset_sweep_table.rst). The open items above are closed by that change,
+and the record is kept as the account of why the sweep was changed.
