@@ -45,7 +45,7 @@ dre32_150,exceptions,36
 dre32_150,hold_slack_ns,0.05444
 dre32_150,max_delays_ns,46.666
 dre32_150,period_ns,6.666
-dre32_150,power_mw,69.0949
+dre32_150,power_mw,69.1052
 dre32_150,setup_slack_ns,0.085064
 dre32_150,synth_cells,54666
 dre32_150,timed_endpoints,56332
