@@ -89,7 +89,7 @@ def yosys(name, folder, step, lines):
 def miter_script(proof, folder):
     lines = [f"read_rtlil {os.path.join(folder, 'gold.il')}",
              f"read_rtlil {os.path.join(folder, 'mutant.il')}",
-             "miter -equiv -flatten -ignore_gold_x gold mutant miter",
+             "miter -equiv -flatten gold mutant miter",
              "hierarchy -top miter"]
     lines += proof.get("model", ["async2sync", "dffunmap"])
     lines += ["opt_clean",
