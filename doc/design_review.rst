@@ -193,6 +193,14 @@ S4   A register stage in the window select spends high   An RTL change keeps eve
      stricter still, since it checks the record
      latencies exactly (S+276, T+387, 331 per
      pass).
+S5   The bench's FIFO reset sweep stands at fixed high   Each trial is placed from both clocks'       The sign-off bench item reset_min at every
+     4.1 ns steps from the word's ``clk_pix``            edges: the word waits for the ``clk_pix``    level, on the RTL and both netlists; two
+     edge. Near two-thirds of ``clk_pix`` the            edge farthest from every ``clk_core`` edge,  [[fault]]s at dre32 and dre32_150 (fixed
+     core meets two phases only, so which cycles         and the reset falls at a quarter and three   steps, one point a cycle) that must fail
+     the sweep reaches depends on the seed, and          quarters of its placed cycle. A trial out of it; ``make sweep-table`` over 16 seeds at
+     reset_min fails at dre32_150 with a right           its cycle, or a cycle met fewer than twice   both levels and at 6.0, 7.5 and 10.0 ns.
+     design. The bench also ran ``clk_core`` at          or at one point, fails the run. ``clk_core``
+     6.668 ns for 6.666.                                 runs the design file's period exactly.
 ==== ============================================ ====== ============================================ ==========================================
 
 What the runs of dre32_150 showed, row by row (runs/dre32_150_first_layout.rst and
@@ -201,12 +209,19 @@ runs/dre32_150_signoff.rst):
 * S1: in the whole sign-off run of 335dd5f the bench, the gate-level runs and the power workload
   ran with ``+period_ns=6.666`` on their command lines. Power came out at 69.09 mW, not near 78 mW,
   because the macros' and the gated registers' activity does not scale with the clock
-  (runs/power.rst). The runs at the new clock ratio found one fault of their own: the locked
-  bench's check that its FIFO reset sweep met every core cycle fails with its seed at this period
-  (signoff/pending, runs/dre32_150_reset_sweep.rst).
+  (runs/power.rst). The runs at the new clock ratio found one fault of their own: the then locked
+  bench's check that its FIFO reset sweep met every core cycle failed with its seed at this period
+  (runs/dre32_150_reset_sweep.rst). The sweep of release 1.4.1 places two trials of each reset in
+  every core cycle at any ratio and runs the exact period, and the whole run of cffe9c9 passed
+  (runs/dre32_150_signoff.rst).
 * S2: rtl/ is unchanged, and no module of the level is changed; the lock check passes, and the
   final DEFs of dre, dre_eco1 and dre32 are byte for byte those of release 1.3 (runs/release_1_4.rst).
 * S3: at the first placement every logic class met its path; the gating checks of the final
   layout are none negative, the worst +0.055 ns at slow.
 * S4: no RTL change was needed. The bench's latency checks passed in the eleven runs that reached
   them, and the workload gave 1,986 and 75.
+* S5: with the sweep of cffe9c9, reset_min passed at all four levels on the RTL and at dre32_150
+  on both netlists, both faults were caught by reset_min in the whole run of dre32_150, and all 80
+  runs of ``make sweep-table`` met every core cycle twice at different points
+  (runs/reset_sweep_table.rst). The bench's FIFO fault of the bad-input table is now caught in
+  Verilator as well as in the four-state simulator (tb/README.rst).

@@ -514,10 +514,10 @@ dre32_150). Its top module is ``dre32_150``, its engine again ``u_dre``. For the
 
 The whole sign-off run of its layout (commit 335dd5f, runs/dre32_150_signoff.rst) gave setup
 +0.085 ns at slow and hold +0.054 ns at fast in both modes, shift setup +16.85 ns, a static drop of
-0.051%, and DRC, LVS, antennas and routing clean. It ended SIGNOFF OPEN, not signed off: the locked
-testbench's check that its FIFO reset sweep met every core cycle fails at this period with the
-bench's seed, and the coverage and mutant runs stop behind it (signoff/pending). Until that item
-closes the grade is for evaluation, not for tape-out. Its worst paths, with what would limit a
+0.051%, and DRC, LVS, antennas and routing clean. It ended SIGNOFF OPEN: the testbench's check that its FIFO
+reset sweep met every core cycle failed at this period with the bench's seed, and the coverage and
+mutant runs stopped behind it. Release 1.4.1 changes only the testbench's sweep and its clock
+period, and the same layout, byte for byte, is signed off from it (runs/release_1_4_1.rst). Its worst paths, with what would limit a
 faster grade, are in runs/worst_paths.rst. The mean clock arrivals to allow for:
 
 ============ ============ ============ ===========================================
@@ -545,6 +545,7 @@ Release  Top            Build folder     Views                            Releas
 1.2      ``dre32``      build/dre32      ``make views LEVEL=dre32``       18b69ee (build from that commit)
 1.3      ``dre32``      build/dre32      ``make views LEVEL=dre32``       d158d59, and again on fa47062
 1.4      ``dre32_150``  build/dre32_150  ``make views LEVEL=dre32_150``   fa47062, not signed off
+1.4.1    ``dre32_150``  build/dre32_150  ``make views LEVEL=dre32_150``   06a2fa8
 ======== ============== ================ ================================ ===============================
 
 Release 1.0 is the engine at 17 windows. Its release run froze the outline in the locked limits
@@ -569,6 +570,11 @@ by ``make signoff`` with the release bars (runs/release_1_3.rst).
 Release 1.4 adds the speed grade ``dre32_150`` (Speed grade dre32_150, above), built beside the
 other levels, whose layouts it leaves byte for byte as they were. Its release run left it open on
 the one testbench item, so it is not signed off (runs/release_1_4.rst).
+
+Release 1.4.1 signs off the layout of 1.4's ``dre32_150``, byte for byte the same, with a testbench
+whose FIFO reset sweep meets every core cycle at any clock ratio and whose ``clk_core`` runs the
+design file's period exactly. The RTL, constraints, flow and all four layouts are 1.4's, so the
+views, models and patterns of 1.4 stand (runs/release_1_4_1.rst).
 
 Known limitations
 -----------------

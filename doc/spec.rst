@@ -1038,7 +1038,8 @@ own outside rtl/, listed only by the design file of ``dre32_150``, so rtl/ and t
 assertion.
 
 The testbench takes the core period from ``+period_ns``, and every run of ``dre32_150`` (RTL,
-netlists, coverage, mutants, scan shift and the power workload) passes ``+period_ns=6.666``. The
+netlists, coverage, mutants, scan shift and the power workload) passes ``+period_ns=6.666``.
+From release 1.4.1 the bench runs that period to the picosecond (it ran 6.668 ns before). The
 throughput goals are those of ``dre32`` (at most 2,112 cycles per disk and 96 per pass gap, no
 dropped frame, a record from all 32 windows in every frame).
 
@@ -1116,7 +1117,10 @@ The window select, the lane's geometry product and the divider came out between 
 +0.42 ns (runs/worst_paths.rst): synthesis and placement at the new period closed what the slacks
 of 1.3 had put below zero.
 Power stayed under the estimate mainly in the macros and registers, whose gated activity does not
-scale with the clock (runs/power.rst). The run ended SIGNOFF OPEN, not signed off: the locked
-testbench's own check that its FIFO reset sweep met every core cycle fails with its seed at this
-period, while every trial's outcome is allowed, and the coverage and mutant runs stop behind it
-(signoff/pending, runs/dre32_150_reset_sweep.rst).
+scale with the clock (runs/power.rst). That run ended SIGNOFF OPEN: the
+then locked testbench's own check that its FIFO reset sweep met every core cycle failed with its
+seed at this period, while every trial's outcome was allowed, and the coverage and mutant runs
+stopped behind it (runs/dre32_150_reset_sweep.rst). Release 1.4.1 places the sweep's trials from
+both clocks' edges, two in each core cycle at any ratio, and the same layout then passed: SIGNOFF
+PASS in the whole run of cffe9c9, with coverage of 99.6% and 99.2% and mutants of 90.0% and 95.0%
+(runs/dre32_150_signoff.rst).

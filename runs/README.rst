@@ -64,6 +64,10 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  fa47062   1.4 dre_eco1  +1.859    0.0      +0.130  n/a        0     1.083     release_1_4.rst
 2026-12-24  fa47062   1.4 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_4.rst
 2026-12-24  fa47062   1.4 dre32_150 +0.085    0.0      +0.054  n/a        0     1.217     release_1_4.rst
+2026-12-24  cffe9c9   sweep table   n/a       n/a      n/a     n/a        n/a   n/a       reset_sweep_table.rst
+2026-12-24  cffe9c9   bench only    n/a       n/a      n/a     n/a        n/a   n/a       release_1_4_1.rst
+2026-12-24  cffe9c9   150 whole     +0.085    0.0      +0.054  n/a        0     1.217     dre32_150_signoff.rst
+2026-12-24  5204d41   mutant proofs n/a       n/a      n/a     n/a        n/a   n/a       survivors_1_4_1.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
@@ -76,7 +80,10 @@ The hold ECO row is dre32's 1.3 route database taken through the ECO stage with
 The reset sweep row runs only the testbench, at dre32_150 and dre32, for the FIFO sweep of
 reset_min. The 150 rows are the speed grade dre32_150; its synthesis row gives the area with the
 macros, its placed row the ideal-clock slack before the SRAM clocks' lead, and the whole rows are
-sign-off runs that ended SIGNOFF OPEN on the locked testbench's sweep check alone.
+sign-off runs, those of 6175a5c and 335dd5f ended SIGNOFF OPEN on the then locked testbench's
+sweep check alone, and that of cffe9c9, with the sweep of 1.4.1, SIGNOFF PASS. The sweep table row
+runs only reset_min, over 16 seeds at both levels and three probe periods, and the bench-only row
+is ``--only bench,coverage,mutants`` at dre, dre_eco1 and dre32 with the same bench.
 
 Hold is the worst of the slow and fast corners, which is always the fast one here. The hand-off
 row is the layout of the RTL of commit 7d225a4, timed from the hand-off views alone, and its

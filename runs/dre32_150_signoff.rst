@@ -85,3 +85,33 @@ with the padding (first whole run, 6175a5c's build), and both setup runs gave +0
 padded cells bought hold margin but no setup was lost to them. The +0.054 ns end is a scan path,
 which costs no functional setup; the flow's extraction read it about 0.06 ns more hopefully than
 sign-off's does.
+
+Whole run with the sweep of 1.4.1
+---------------------------------
+
+The testbench left the lock for release 1.4.1, and commit cffe9c9 places the FIFO reset sweep
+from both clocks' edges and runs ``clk_core`` at exactly 6.666 ns (runs/dre32_150_reset_sweep.rst,
+tb/README.rst). The layout is the one above, with the same DEF and GDS. ``signoff run
+signoff/dre32_150.toml --record -j 8`` in that build took 59 minutes, with the kit's extra DRC
+rules, while ``--only`` runs of the other levels shared the machine::
+
+    PASS  bench        17 of 17 items passed, 309 s
+    PASS  coverage     3 of 3 items passed, 354 s
+    PASS  gatesim      24 of 24 items passed, 3149 s
+    PASS  mutants      2 of 2 items passed, 3422 s
+            note: survivor 0 (all): rtl/dre_frame.sv:441: u_dre.u_frame.copy_outer is never reset
+            note: survivor 18 (all): rtl/dre_sram_2p256x32.sv:16: u_dre.u_ring.u_clk_gate.gclk inverted at pin A_CLK of u_dre.u_ring.u_lb_ring2.u_macro
+            note: survivor 19 (all): rtl/dre_sync.sv:14: u_dre.u_bridge.u_request_sync.q is never reset
+            note: survivor 110 (control): rtl/dre_lane_div.sv:113: bit 3 of the value after 'end else if (start) begin' inverted, ...
+    PASS  faults       2 of 2 items passed, 125 s
+    SIGNOFF PASS dre32_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The level is signed off on this run. Its own coverage is 99.6% of lines and 99.2% of branches, and
+its own mutant figures are 90.0% of all and 95.0% of control mutants. The draw is dre32's, since
+the two designs differ only in the top module's name, and the survivors are dre32's four. Mutants
+19 and 110 are proved equal by ``make mutant-proofs`` (tests/proofs/README.rst), and 0 and 18
+stay open with the arguments in tb/README.rst. Both faults of the sweep's placement were caught by
+``reset_min``, the first by "fell in core cycle 2, placed in 1" and the second by "met core cycle 1
+at one point only". The twelve bench runs took 31.3 s. Power on the workload moved from 69.09 to
+69.11 mW (+0.015%), of the order that a workload clocked 0.03% faster gives, since the bench ran
+6.668 ns before. Every other recorded figure is unchanged. The run wrote its figures to runs/signoff.csv.
