@@ -68,6 +68,10 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-24  cffe9c9   bench only    n/a       n/a      n/a     n/a        n/a   n/a       release_1_4_1.rst
 2026-12-24  cffe9c9   150 whole     +0.085    0.0      +0.054  n/a        0     1.217     dre32_150_signoff.rst
 2026-12-24  5204d41   mutant proofs n/a       n/a      n/a     n/a        n/a   n/a       survivors_1_4_1.rst
+2026-12-25  06a2fa8   1.4.1 dre     +1.861    0.0      +0.129  n/a        0     1.059     release_1_4_1.rst
+2026-12-25  06a2fa8   1.4.1 eco1    +1.859    0.0      +0.130  n/a        0     1.083     release_1_4_1.rst
+2026-12-25  06a2fa8   1.4.1 dre32   +1.835    0.0      +0.129  n/a        0     1.233     release_1_4_1.rst
+2026-12-25  06a2fa8   1.4.1 150     +0.085    0.0      +0.054  n/a        0     1.217     release_1_4_1.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a

@@ -18,14 +18,16 @@ L-shaped outline.
 | 1.2 | `dre32` | 32 | 66,429 | 2,820 x 2,200 um, 1,525 x 1,220 um | 18b69ee |
 | 1.3 | `dre32`, inferred clock gates | 32 | 55,795 | as 1.2 | d158d59 |
 | 1.4 | `dre32_150`, `clk_core` at 150 MHz (not signed off) | 32 | 54,666 | as 1.2 | fa47062 |
+| 1.4.1 | `dre32_150` as 1.4, signed off with the testbench's new reset sweep | 32 | 54,666 | as 1.2 | 06a2fa8 |
 
 Release 1.1 adds pin diodes and spares to 1.0 (runs/eco1.rst). `dre32` is the engine at 32
 windows with `dre`'s ports (specification, Derivative dre32), and 1.3 gives it 1,176 inferred
 clock gates for 21% less power (runs/dre32_power_recovery.rst). Release 1.4 adds
 `dre32_150`, the same engine with `clk_core` at 150 MHz in `dre32`'s outline and pins, from 1.3's
-RTL (specification, Speed grade dre32_150). The final DEFs and GDS of 1.0, 1.1 and 1.3 are rebuilt
-byte for byte by the release commit of 1.4, fa47062 (runs/release_1_4.rst). No release is tagged
-in the repository; 1.2 stays buildable from 18b69ee.
+RTL (specification, Speed grade dre32_150). Release 1.4.1 signs off that layout unchanged, with a
+testbench whose FIFO reset sweep meets every core cycle at any clock ratio. The final DEFs and GDS
+of 1.0, 1.1, 1.3 and 1.4 are rebuilt byte for byte by the release commit of 1.4.1, 06a2fa8
+(runs/release_1_4_1.rst). No release is tagged in the repository; 1.2 stays buildable from 18b69ee.
 
 <img src="doc/layout_dre32_150.png" width="400" alt="Routed layout of dre32_150: patch store in the west leg, line buffers in the south leg, notch in the northeast">
 
@@ -37,13 +39,13 @@ signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` calls it and then checks every level side by side, each in its own build folder: the
 lock, design file and testbench of dre32 and dre32_150 and their derived constraints, the
-testbench from random start states, the mutant proofs, the divider bench, the power split's
-self-test, and for each level the flow through placement with the constraint names, the placed
+testbench from random start states, `reset_min` over 16 seeds and five periods, the mutant
+proofs, the divider bench, the power split's self-test, and for each level the flow through placement with the constraint names, the placed
 design in both modes, equivalence with the RTL, `signoff run --early`, the floorplan check with
 its self-test and the clock gate report (`CI_JOBS` threads a step, 4 by default). From a clean
-clone of the release commit of 1.4 with an empty HOME it passed its 40 steps in 12.6 minutes
-(754 s) beside the release run; dre32_150's source checks pass as `SIGNOFF PARTIAL`, with
-`reset_min` open in signoff/pending (Status, below).
+clone of the release commit of 1.4.1 with an empty HOME it passed its 42 steps in 23.3 minutes
+(1,395 s) beside the release run, over the 20-minute aim; the longer mutant proofs of 1.4.1 take
+about 12 minutes of it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, ECO 1 included, and runs the
 sign-off command and then the project's own checks on `dre`, `dre_eco1`, `dre32` and `dre32_150`
@@ -58,14 +60,14 @@ synthesis, place-and-route, simulation and equivalence tools, their versions and
 
 ## Targets and results
 
-Every figure comes from the release run of 1.4, `make signoff` on a clean checkout of fa47062
-(runs/release_1_4.rst), with `--release` and then the own checks at all four levels. Slow is 1.08 V,
+Every figure comes from the release run of 1.4.1, `make signoff` on a clean checkout of 06a2fa8
+(runs/release_1_4_1.rst), with `--release` and then the own checks at all four levels. Slow is 1.08 V,
 125 C, 1.12 times the nominal wire capacitance; fast 1.32 V, -40 C, 0.88 times; 5% OCV. `clk_core`
 is 8.695 ns, and 6.666 ns at `dre32_150`.
 
-| Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.3 `dre32` | 1.4 `dre32_150` |
+| Target | Limit | 1.0 `dre` | 1.1 `dre_eco1` | 1.3 `dre32` | 1.4.1 `dre32_150` |
 |---|---|---|---|---|---|
-| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks | FAIL: 26 passed, 4 held back by the bench item (OPEN in its whole run) |
+| Sign-off verdict, release bars | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | PASS, 31 checks |
 | Setup, func, slow | >= 0 | +1.861 ns | +1.859 ns | +1.835 ns | +0.085 ns |
 | Hold, func and shift, fast | >= 0 | +0.129 ns | +0.130 ns | +0.129 ns | +0.054 ns |
 | Setup, scan shift at 25 MHz, slow | >= 0 | +17.00 ns | +16.94 ns | +16.72 ns | +16.85 ns |
@@ -79,11 +81,11 @@ is 8.695 ns, and 6.666 ns at `dre32_150`.
 | `sram_clk` against its plan, slow and fast | +-0.1 ns | -0.055, -0.027 ns | -0.056, -0.027 ns | +0.039, -0.022 ns | +0.074, +0.030 ns |
 | Hold buffers | < 10% of cell area | 0.76% | 0.74% | 1.20% | 0.15% |
 | Static IR drop | <= 1.5% | 0.105% | 0.105% | 0.042% | 0.051% |
-| Power on the workload, typical (estimate) | dre32: <= 61.0 mW, dre32_150: <= 82.0 mW | 67.98 mW | 67.99 mW | 59.98 mW | 69.09 mW |
+| Power on the workload, typical (estimate) | dre32: <= 61.0 mW, dre32_150: <= 82.0 mW | 67.98 mW | 68.00 mW | 59.99 mW | 69.11 mW |
 | DRC (main rules), LVS, antennas, router | clean | clean | clean | clean | clean |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | not run (open) |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | 96.7%, 95.0% | 90.0%, 95.0% | not run (open) |
-| Testbench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 11 of 12 (`reset_min` open) |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% | 96.7%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% |
+| Testbench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Scan chains, all flops, none mixing clocks | 10 | 10 (1,028 to 1,029, 254, 79) | as 1.0, 138 spare flops off the chains | 10 (1,210 to 1,211, 254, 79) | as 1.3 |
 | Inputs with a diode joined no higher than their gates | 76 | not checked (no diodes) | 76 | 76 | 76 |
 | Spares, share and farthest flop | 1% to 2%, <= 250 um | none | 1.88%, 197.8 um | 1.81%, 219.2 um | 1.90%, 204.1 um |
@@ -94,32 +96,27 @@ is 8.695 ns, and 6.666 ns at `dre32_150`.
 
 ## Status
 
-Signed off: `dre`, `dre_eco1` and `dre32` (release 1.3), which the release run of 1.4 built byte
-for byte as released and signed off again with the release bars. `make signoff` took 149 minutes
-and exited with status 2, on the model compare of 1.1 and on `dre32_150`'s one item.
+Signed off: `dre`, `dre_eco1`, `dre32` (release 1.3) and `dre32_150` (release 1.4.1), built byte
+for byte as released and signed off with the release bars by the release run of 1.4.1, which took
+144 minutes and exited with status 2 on the model compare of 1.1 alone.
 
-Not signed off: `dre32_150`. Every limit is met at 150 MHz and every own check passes, but the
-locked testbench's run `reset_min` fails its own check that its FIFO reset sweep met every core
-cycle (with the bench's seed it misses cycle 2 of `rst_pix_n`; all 32 trials give an allowed
-outcome). Its gate-level runs fail alike and coverage and mutants cannot run behind it: `SIGNOFF
-OPEN`, and `FAIL` with the release bars. signoff/pending lists the five items, and `make
-reset-sweep` stands in over eight seeds (runs/dre32_150_reset_sweep.rst); closing it needs a
-change to the locked testbench.
-
-Closed in 1.4: the cause of 1.3's hold cells (padding of ends that met the margin) found and
-turned off for the new level, 36 hold cells instead of 1,536 (runs/dre32_hold_buffers.rst); the
-level closed at 6.666 ns with the RTL unchanged; CI runs the levels side by side (12.6 minutes).
+Closed in 1.4.1: the FIFO reset sweep places two trials of each reset in every core cycle from
+both clocks' edges, and `clk_core` runs the design file's period exactly (runs/release_1_4_1.rst);
+dre's mutant 32 is proved, and a fault of the proofs' miter was fixed (runs/survivors_1_4_1.rst).
 
 Open:
 
 * The model compare of 1.1 (signoff/pending): 99 of 1,442 arcs move more than 10 ps against 1.0,
   the largest 157 ps, because ECO 1 routed the input nets again (runs/eco1.rst).
-* Surviving mutants: `dre`'s 32 and 93 and dre32's 0 and 18 are argued to change no port in the
-  testbench README, and none has a finished proof (tests/proofs/README.rst).
+* Surviving mutants: `dre`'s 93 (proof undecided after 240 s) and dre32's and dre32_150's 0
+  (proved only at the frame sequencer's ports) and 18 (probed, not proved) are argued to change no
+  port in the testbench README (tests/proofs/README.rst).
 * `dre32_150`'s margins are thin: setup +0.085 ns (a tracker gate enable) and hold +0.054 ns (a
   scan path); the patch store has no enables and gets no gate; 1.3 keeps its 1,762 padded hold cells.
+* The FIFO sweep needs a `clk_pix` edge 200 ps clear of `clk_core`'s, which a whole-number ratio
+  such as a 2.5 ns core would not give (tb/README.rst).
 * The sign-off command's notes: main DRC rules only at a release (extra rules passed in the whole
-  runs of a38f59c and 335dd5f), no density, SRAMs as black boxes, part of the RTL compare on
+  runs of a38f59c, 335dd5f and cffe9c9), no density, SRAMs as black boxes, part of the RTL compare on
   random cycles, no glitch power; no dynamic drop; the hand-off models leave out `-through` and
   `-to` exceptions (doc/integration.rst).
 
@@ -131,4 +128,4 @@ Open:
 * Skew schedule: [doc/skew_schedule.rst](doc/skew_schedule.rst)
 * Integration notes, hand-off views and releases: [doc/integration.rst](doc/integration.rst)
 * Testbench: [tb/README.rst](tb/README.rst); reference model: [model/README.rst](model/README.rst); mutant proofs: [tests/proofs/README.rst](tests/proofs/README.rst)
-* Runs and their records: [runs/README.rst](runs/README.rst), with the releases in runs/release_1_0.rst to runs/release_1_4.rst and runs/eco1.rst, the speed grade in runs/dre32_150_*.rst, worst paths in runs/worst_paths.rst and power in runs/power.rst
+* Runs and their records: [runs/README.rst](runs/README.rst), with the releases in runs/release_1_0.rst to runs/release_1_4_1.rst and runs/eco1.rst, the speed grade in runs/dre32_150_*.rst, worst paths in runs/worst_paths.rst and power in runs/power.rst
