@@ -548,21 +548,24 @@ views-check-lib: views
 	  $(CHECK_OPTIONS)
 
 # Compares with the views of release 1.0, built with LAYOUT=dre
-# With LAYOUT=dre both sides are the same files, so the compares show only that they run.
+# They refuse the reference's own views, before building any view, because a compare of release
+# 1.0 with itself cannot fail.
 REFERENCE_VIEWS ?= build/dre/views
+COMPARES_REFERENCE = $(filter $(abspath $(REFERENCE_VIEWS)),$(abspath $(VIEWS_DIR)))
 
-define reference_note
-	@if [ "$(abspath $(VIEWS_DIR))" = "$(abspath $(REFERENCE_VIEWS))" ]; then \
-	  echo "$@: LAYOUT=$(LAYOUT) is the reference, so release 1.0 is compared with itself"; fi
+define reference_refusal
+	@if [ -n "$(COMPARES_REFERENCE)" ]; then \
+	  echo "$@: release 1.0 is the reference ($(REFERENCE_VIEWS)), so the compare does not apply to LAYOUT=$(LAYOUT)"; \
+	  exit 1; fi
 endef
 
-views-compare-pins: views
-	$(reference_note)
+views-compare-pins: $(if $(COMPARES_REFERENCE),,views)
+	$(reference_refusal)
 	python3 scripts/compare_lef_pins.py --lef $(VIEWS_DIR)/$(LAYOUT_TOP).lef --reference $(REFERENCE_VIEWS)/dre.lef \
 	  --work $(VIEWS_DIR)/compare_pins $(CHECK_OPTIONS)
 
-views-compare-models: views
-	$(reference_note)
+views-compare-models: $(if $(COMPARES_REFERENCE),,views)
+	$(reference_refusal)
 	python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
 	  --work $(VIEWS_DIR)/compare_models $(CHECK_OPTIONS)
 
@@ -578,7 +581,7 @@ views-compare-grade: views
 	  --reference build/$(GRADE_REFERENCE)/views/$(GRADE_REFERENCE).lef --macro $(LAYOUT_TOP) \
 	  --reference-macro $(GRADE_REFERENCE) --work $(VIEWS_DIR)/compare_grade $(CHECK_OPTIONS)
 
-# The compares hold a layout of 1.0's outline to release 1.0, so they leave dre32 out.
+# The layout's compares with the views of another release, none at dre and dre32
 VIEW_CHECKS = views-check-sdc views-check-lib $(filter $(VIEW_COMPARES),$(OWN_CHECKS))
 
 views-check:
@@ -782,12 +785,12 @@ spares-check-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(if $(SPARES_REFERENCE),$
 	  --cell-lef $(CELL_LEF) $(MACRO_LEFS) --selftest $(OWN_DIR)/spares_selftest
 
 # Every own check runs, and any failure fails the target
-# The compares with release 1.0 leave out dre32, whose outline and pins are its own.
+# The compares with release 1.0 run at dre_eco1 alone: dre is the reference, and dre32's outline
+# and pins are its own.
 OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-sources-check pin-reach \
   pin-table-check views-check-sdc views-check-lib $(OWN_CHECKS_$(LAYOUT))
 RELEASE_COMPARES = views-compare-pins views-compare-models
 VIEW_COMPARES = $(RELEASE_COMPARES) views-compare-grade
-OWN_CHECKS_dre = $(RELEASE_COMPARES)
 OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
 OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
 OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32) views-compare-grade

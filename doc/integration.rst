@@ -338,8 +338,9 @@ folder is given as ``VIEWS_RECORD`` (build/signoff/dre after ``make signoff``).
   (``sg13g2_buf_4``, about 1.3 ps per fF at the slow corner) by under 3 ps. An arc or pin on one
   side only, a missing model or a group the compare does not read fails.
 
-With ``LAYOUT=dre`` the two compares hold release 1.0 to itself and say so in a line of their
-output. They matter for ``LAYOUT=dre_eco1``.
+Both compares are own checks of ``dre_eco1``. With ``LAYOUT=dre`` they stop with an error
+before any view is built, because release 1.0 is the reference and a compare of it with itself
+cannot fail.
 
 Every check has a self-test on bad inputs (``CHECK_OPTIONS=--selftest``).
 runs/handoff_views.rst and runs/views_compare.rst have the figures of the last runs.

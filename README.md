@@ -91,8 +91,8 @@ is 8.695 ns, and 6.666 ns at `dre32_150`.
 | Spares, share and farthest flop | 1% to 2%, <= 250 um | none | 1.88%, 197.8 um | 1.81%, 219.2 um | 1.90%, 204.1 um |
 | Pins reached from outside the L | all 184 | 184 | 184, and with 1,000 um wires no antenna repair | 184, and with 1,000 um wires | 184, and with 1,000 um wires |
 | Hand-off SDCs and timing models against the block | within 2%, 30 ps | pass | pass | pass | pass |
-| Abstract's pins against 1.0's, or dre32's for the grade | equal | equal | equal | does not apply | equal to dre32's |
-| Models against 1.0's | within 10 ps | equal | 99 of 1,442 arcs beyond (listed) | does not apply | does not apply |
+| Abstract's pins against 1.0's, or dre32's for the grade | equal | n/a, 1.0 is the reference | equal | does not apply | equal to dre32's |
+| Models against 1.0's | within 10 ps | n/a, 1.0 is the reference | 99 of 1,442 arcs beyond (listed) | does not apply | does not apply |
 
 ## Status
 
