@@ -988,10 +988,17 @@ mutant-proofs:
 mutant-proofs-selftest:
 	python3 tests/proofs/prove.py --bad --out build/proofs_selftest
 
-.PHONY: mutant-proofs mutant-proofs-selftest
+# The proofs and their self-test for make signoff, the second run even when the first fails
+signoff-proofs:
+	@$(MAKE) --no-print-directory mutant-proofs; proofs=$$?; \
+	$(MAKE) --no-print-directory mutant-proofs-selftest; selftest=$$?; \
+	echo "mutant proofs exit $$proofs, their self-test exit $$selftest"; \
+	test "$$proofs" = 0 && test "$$selftest" = 0
+
+.PHONY: mutant-proofs mutant-proofs-selftest signoff-proofs
 
 # Sign-off: release 1.0, then ECO 1 on it, then dre32 and dre32_150, each as the command and then the own checks,
-# all run whatever fails
+# and the mutant proofs last, all run whatever fails
 # Each command's exit status waits in a file, so that its line holds no recursive make and a dry
 # run never starts it.
 SIGNOFF ?= signoff
@@ -1044,8 +1051,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
 	$(MAKE) --no-print-directory signoff-dre32; third=$$?; \
 	$(MAKE) --no-print-directory signoff-dre32_150; fourth=$$?; \
-	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second, of dre32 exit $$third, of dre32_150 exit $$fourth"; \
-	test "$$first" = 0 && test "$$second" = 0 && test "$$third" = 0 && test "$$fourth" = 0
+	$(MAKE) --no-print-directory signoff-proofs; proofs=$$?; \
+	echo "sign-off of dre exit $$first, of dre_eco1 exit $$second, of dre32 exit $$third, of dre32_150 exit $$fourth, mutant proofs exit $$proofs"; \
+	test "$$first" = 0 && test "$$second" = 0 && test "$$third" = 0 && test "$$fourth" = 0 && test "$$proofs" = 0
 
 clean:
 	rm -rf $(BUILD)

@@ -37,20 +37,22 @@ of 1.0, 1.1, 1.3 and 1.4 are rebuilt byte for byte by the release commit of 1.4.
 signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` calls it and then checks every level side by side, each in its own build folder: the
-lock, design file and testbench of dre32 and dre32_150 and their derived constraints, the
-testbench from random start states, `reset_min` over 16 seeds and five periods, the mutant
-proofs, the divider bench, the power split's self-test, and for each level the flow through placement with the constraint names, the placed
-design in both modes, equivalence with the RTL, `signoff run --early`, the floorplan check with
-its self-test and the clock gate report (`CI_JOBS` threads a step, 4 by default). From a clean
-clone of the release commit of 1.4.1 with an empty HOME it passed its 42 steps in 23.3 minutes
-(1,395 s) beside the release run, over the 20-minute aim; the longer mutant proofs of 1.4.1 take
-about 12 minutes of it.
+`.ci/run` calls it and then runs the steps below side by side, each level in its own build folder
+(`CI_JOBS` threads a step, 4 by default). `make signoff` rebuilds every level to GDS, ECO 1
+included, signs off each layout in turn and then runs the mutant proofs, each part even when an
+earlier one fails (`make signoff-dre`, `signoff-eco1`, `signoff-dre32`, `signoff-dre32_150` and
+`signoff-proofs` run one). `make views LEVEL=...` writes the hand-off views (doc/integration.rst).
 
-`make signoff` rebuilds every level from a clean checkout to GDS, ECO 1 included, and runs the
-sign-off command and then the project's own checks on `dre`, `dre_eco1`, `dre32` and `dre32_150`
-in turn (`make signoff-dre`, `signoff-eco1`, `signoff-dre32` and `signoff-dre32_150` run one
-level). `make views LEVEL=...` writes the hand-off views (doc/integration.rst).
+| Step | CI | `make signoff` |
+|---|---|---|
+| Sign-off command, then the own checks of the final layout | lock, design file and testbench of `dre`, `dre32` and `dre32_150`, coverage and mutants at `dre`, `--early` on each placed design, no own checks | whole run and own checks at all four layouts |
+| Flow, and checks of the placed design: constraint names, both modes, equivalence with the RTL, floorplan check and its self-test, clock gate report (not at `dre`) | each level through placement | to GDS, with the floorplan check among the own checks |
+| Derived constraints, testbench from random start states, `reset_min` over 16 seeds and five periods and the divider bench with their self-tests, power split's self-test | yes | no |
+| Mutant proofs and their self-test (`make signoff-proofs`) | no | after the four levels |
+
+CI passed its then 42 steps in 1,395 s from a clean clone of 06a2fa8 with an empty HOME, beside the
+release run, over the 20-minute aim. The mutant proofs and their self-test (about 6.5 and 5 minutes
+on 5204d41) have since left it, and the other 40 steps are still to be timed alone on the machine.
 
 ## Tools
 
