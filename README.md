@@ -50,9 +50,10 @@ earlier one fails (`make signoff-dre`, `signoff-eco1`, `signoff-dre32`, `signoff
 | Derived constraints, testbench from random start states, `reset_min` over 16 seeds and five periods and the divider bench with their self-tests, power split's self-test | yes | no |
 | Mutant proofs and their self-test (`make signoff-proofs`) | no | after the four levels |
 
-CI passed its then 42 steps in 1,395 s from a clean clone of 06a2fa8 with an empty HOME, beside the
-release run, over the 20-minute aim. The mutant proofs and their self-test (about 6.5 and 5 minutes
-on 5204d41) have since left it, and the other 40 steps are still to be timed alone on the machine.
+CI passed its then 42 steps in 1,395 s from a clean clone of 06a2fa8, beside the release run.
+Without the mutant proofs (about 12 minutes on 5204d41) its 40 steps passed in 552 s on fa89693,
+from an empty build folder with an empty HOME on a machine shared with other work. It has not yet
+been timed alone from a clean clone.
 
 ## Tools
 
