@@ -569,6 +569,22 @@ views-compare-models: $(if $(COMPARES_REFERENCE),,views)
 	python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
 	  --work $(VIEWS_DIR)/compare_models $(CHECK_OPTIONS)
 
+# Cause of each model arc that the layout moves more than ARC_CAUSES_PS against release 1.0: the
+# stages of its path whose delay moved, their nets' extracted load, the neighbours behind it and
+# where they run. The compare's verdict is views-compare-models' to give; here it only writes the
+# table of every arc, which the tracing must find fresh.
+ARC_CAUSES_PS ?= 10
+ARC_CAUSES_DIR = $(VIEWS_DIR)/arc_causes
+
+eco1-arc-causes: views $(BUILD)/final/$(TOP).odb
+	rm -f $(VIEWS_DIR)/compare_models/arcs.tsv
+	-python3 scripts/compare_lib_models.py --models $(VIEWS_DIR) --reference $(REFERENCE_VIEWS) \
+	  --work $(VIEWS_DIR)/compare_models > $(VIEWS_DIR)/compare_models.log
+	python3 scripts/eco1_arc_causes.py --pnr '$(PNR)' --layout $(FINAL_DIR)/$(LAYOUT_TOP).odb --views $(VIEWS_DIR) \
+	  --reference-layout $(BUILD)/final/$(TOP).odb --reference-views $(REFERENCE_VIEWS) \
+	  --def $(FINAL_DIR)/$(LAYOUT_TOP).def --start-def $(BUILD)/final/$(TOP).def --tech-lef $(TECH_LEF) \
+	  --threshold $(ARC_CAUSES_PS) --work $(ARC_CAUSES_DIR)
+
 # A speed grade keeps the pins of the level it grades: its abstract's pins are held to that
 # level's abstract, built first where it is missing.
 GRADE_REFERENCE_dre32_150 = dre32
@@ -1060,6 +1076,7 @@ clean:
 
 FORCE:
 
+.PHONY: eco1-arc-causes
 .PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models views-compare-grade scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \
