@@ -200,30 +200,33 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	$(call run_gds,flow/gds.py,$(BUILD)/final/$(TOP).def,$@)
 
 # ECO 1 on the final database of release 1.0
-# Antenna diodes at the input pins and spare cells go into free sites of the released layout,
-# and only their nets are routed again. The final stage then writes its views and timing as it
-# does for release 1.0.
+# Antenna diodes at the input pins and spare cells go into free sites of the released layout.
+# Each diode takes a via or a short stack drawn onto its input's own wire, and only the new tie
+# nets are routed, round every net of 1.0 held fixed. The final stage then writes its views and
+# timing as it does for release 1.0.
 ECO1_BUILD = build/dre_eco1
 ECO1_SCRIPTS = flow/setup.tcl flow/reports.tcl flow/fill.tcl flow/eco1.tcl
 
 $(ECO1_BUILD)/eco1/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(BUILD)/final/$(TOP).odb $(ECO1_KEEPOUT) $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
+	$(call content_stamp,$@,$(BUILD)/final/$(TOP).odb $(ECO1_KEEPOUT) $(ECO1_DIODE_PLACES) $(ECO1_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
 $(ECO1_BUILD)/final/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(ECO1_BUILD)/eco1/dre.odb $(FINAL_SCRIPTS) $(sort $(SDC) $(FUNCTIONAL_SDC) $(SHIFT_SDC)) $(LAYOUT_SETTINGS),)
 
-# Row stretches under signal metal on Metal1 and Metal2, where no new cell goes
+# Row stretches under signal metal on Metal1 and Metal2, where no spare cell goes, and the places
+# under each input's own wire where its diode takes a via
 ECO1_KEEPOUT = $(ECO1_BUILD)/keepout/keepout.txt
 ECO1_PIN_KEEPOUT = $(ECO1_BUILD)/keepout/pins.txt
+ECO1_DIODE_PLACES = $(ECO1_BUILD)/keepout/diodes.txt
 
 $(ECO1_KEEPOUT): $(BUILD)/final/$(TOP).odb scripts/eco1_keepout.py scripts/def_wires.py
 	@mkdir -p $(dir $@)
 	python3 scripts/eco1_keepout.py --def $(BUILD)/final/$(TOP).def --tech-lef $(TECH_LEF) --row-height 3780 \
-	  --layers Metal1,Metal2 --out $@ --pins-out $(ECO1_PIN_KEEPOUT)
+	  --layers Metal1,Metal2 --out $@ --pins-out $(ECO1_PIN_KEEPOUT) --diodes-out $(ECO1_DIODE_PLACES)
 
 $(ECO1_BUILD)/eco1/inputs.sha256: $(BUILD)/final/$(TOP).odb $(ECO1_KEEPOUT)
 $(ECO1_BUILD)/eco1/dre.odb: $(ECO1_BUILD)/eco1/inputs.sha256
-	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/$(TOP).odb,ECO1_KEEPOUT=$(ECO1_KEEPOUT) ECO1_PIN_KEEPOUT=$(ECO1_PIN_KEEPOUT))
+	$(call run_layout,flow/eco1.tcl,$(ECO1_BUILD)/eco1,$(BUILD)/final/$(TOP).odb,ECO1_KEEPOUT=$(ECO1_KEEPOUT) ECO1_DIODE_PLACES=$(ECO1_DIODE_PLACES))
 
 $(ECO1_BUILD)/final/inputs.sha256: $(ECO1_BUILD)/eco1/dre.odb
 $(ECO1_BUILD)/final/dre.odb: $(ECO1_BUILD)/final/inputs.sha256
@@ -769,6 +772,17 @@ SPARES_REFERENCE = $(if $(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT)),,$(BUILD)/final
 MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+# ECO 1 keeps every wire and via of release 1.0, and only the input nets gain metal, each its
+# diode's branch. The self-test's bad copies lose an input's wire, give another net a wire, and
+# give no input a branch.
+eco1-wires: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_eco_wires.py --start $(BUILD)/final/$(TOP).def --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
+	  --tech-lef $(TECH_LEF) --report $(FINAL_DIR)/eco1_wires.rpt
+
+eco1-wires-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_eco_wires.py --start $(BUILD)/final/$(TOP).def --def $(FINAL_DIR)/$(LAYOUT_TOP).def \
+	  --tech-lef $(TECH_LEF) --report $(OWN_DIR)/eco1_wires_selftest.rpt --selftest $(OWN_DIR)/eco1_wires_selftest
+
 pin-diodes: $(FINAL_DIR)/$(LAYOUT_TOP).odb
 	python3 scripts/check_pin_diodes.py --def $(FINAL_DIR)/$(LAYOUT_TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --report $(FINAL_DIR)/pin_diodes.rpt
@@ -807,7 +821,7 @@ OWN_CHECKS = scan-shift reset-xcheck clock-report check-floorplan-final power-so
   pin-table-check views-check-sdc views-check-lib $(OWN_CHECKS_$(LAYOUT))
 RELEASE_COMPARES = views-compare-pins views-compare-models
 VIEW_COMPARES = $(RELEASE_COMPARES) views-compare-grade
-OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) pin-diodes spares-check pin-reach-long
+OWN_CHECKS_dre_eco1 = $(RELEASE_COMPARES) eco1-wires pin-diodes spares-check pin-reach-long
 OWN_CHECKS_dre32 = check-floorplan pin-diodes spares-check pin-reach-long gating-checks
 OWN_CHECKS_dre32_150 = $(OWN_CHECKS_dre32) views-compare-grade
 
@@ -827,6 +841,9 @@ own-checks-selftest: $(FINAL_DIR)/$(LAYOUT_TOP).odb $(FINAL_DIR)/$(LAYOUT_TOP).g
 	  $(MAKE) --no-print-directory $$check CHECK_OPTIONS=--selftest || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-list-selftest || failed="$$failed scan-list"; \
+	if [ "$(LAYOUT)" = dre_eco1 ]; then \
+	  $(MAKE) --no-print-directory eco1-wires-selftest || failed="$$failed eco1-wires"; \
+	fi; \
 	if [ "$(LAYOUT)" = dre_eco1 ] || [ -n "$(filter $(OWN_LAYOUT_LEVELS),$(LAYOUT))" ]; then \
 	  $(MAKE) --no-print-directory pin-diodes-selftest || failed="$$failed pin-diodes"; \
 	  $(MAKE) --no-print-directory spares-check-selftest || failed="$$failed spares-check"; \
@@ -1076,7 +1093,7 @@ clean:
 
 FORCE:
 
-.PHONY: eco1-arc-causes
+.PHONY: eco1-wires eco1-wires-selftest eco1-arc-causes
 .PHONY: gating-report worst-paths slack-classes congestion-map spares sdc-match sdc-match-selftest sdc-match-other level-sdc level-sdc-check eco1 views views-check views-check-sdc views-check-lib views-compare-pins views-compare-models views-compare-grade scan-list scan-list-selftest all synth floorplan place_global place cts route eco final gds picture check-floorplan clean FORCE \
   scan-shift reset-xcheck clock-report check-floorplan-final own-checks own-checks-selftest signoff signoff-dre signoff-eco1 signoff-dre32 signoff-dre32_150 \
   check-floorplan-selftest power-sources power-sources-check pin-reach pin-reach-long pin-reach-selftest pin-table pin-table-check \

@@ -182,14 +182,10 @@ proc clear_of {row covers} {
   return $free
 }
 
-# A new cell in the free sites nearest a point
-# The fillers under the cell are taken out, and what is left of them is filled again, so that no
-# other cell moves. free holds the clear stretches of each row by row index; rows that it leaves
-# out are not searched.
-proc place_new {name master_name target_x target_y free} {
-  global block runs clean row_x row_y row_orient row_height site_width removed_fills
-  set cell [master $master_name]
-  set width [$cell getWidth]
+# Free sites of a given width nearest a point, as {row x}
+# free holds the clear stretches of each row by row index; rows that it leaves out are not searched.
+proc nearest_sites {name width target_x target_y free} {
+  global row_x row_y row_height site_width
   set order {}
   dict for {row stretches} $free {
     lappend order [list [expr {abs([lindex $row_y $row] + $row_height / 2 - $target_y)}] $row]
@@ -222,7 +218,22 @@ proc place_new {name master_name target_x target_y free} {
   if {$best eq ""} {
     error "no free sites for $name"
   }
-  lassign $best row x
+  return $best
+}
+
+proc place_new {name master_name target_x target_y free} {
+  set width [[master $master_name] getWidth]
+  lassign [nearest_sites $name $width $target_x $target_y $free] row x
+  return [place_at $name $master_name $row $x]
+}
+
+# A new cell on given sites of a row
+# The fillers under the cell are taken out, and what is left of them is filled again, so that no
+# other cell moves.
+proc place_at {name master_name row x {orient ""}} {
+  global block runs clean row_y row_orient removed_fills
+  set cell [master $master_name]
+  set width [$cell getWidth]
   set end [expr {$x + $width}]
   set clean($row) [subtract $clean($row) $x $end]
   set position -1
@@ -280,7 +291,10 @@ proc place_new {name master_name target_x target_y free} {
   set runs($row) [lreplace $runs($row) $position $position {*}$replacement]
 
   set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient [lindex $row_orient $row]
+  if {$orient eq ""} {
+    set orient [lindex $row_orient $row]
+  }
+  $inst setOrient $orient
   $inst setLocation $x [lindex $row_y $row]
   $inst setPlacementStatus FIRM
   lappend ::new_cells $inst
@@ -306,15 +320,14 @@ for {set index 0} {$index < [llength $rows]} {incr index} {
   set clean($index) [clear_of $index [dict get $blocked $y]]
 }
 
-# Each input pin's nearby rows, clear of every net's metal but its own
-set near_pins [dict create]
-set file [open $::env(ECO1_PIN_KEEPOUT)]
+# Places under each input's own wire where its diode takes a via from it, best first
+set diode_places [dict create]
+set file [open $::env(ECO1_DIODE_PLACES)]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set values [lassign $line net y]
-  dict set near_pins $net $y $values
+  dict lappend diode_places [lindex $line 0] [lrange $line 1 end]
 }
 close $file
 
@@ -334,43 +347,175 @@ global_route -start_incremental
 set touched {}
 
 # Antenna diodes at the input pins
-# Every signal input, clocks, resets and test pins included, gets the kit's diode in the free
-# sites nearest its pin, so that a chip wire of any length on the pin's net is discharged
-# through it. The port buffers stay as they are: each input pin already sees one gate, or two
-# on scan_en.
+# Every signal input, clocks, resets and test pins included, gets the kit's diode under its own
+# wire, joined by a via or a short stack of vias drawn onto that wire, so that the net keeps every
+# wire and via of release 1.0 and the router never touches it. A chip wire of any length on the
+# pin's net is then discharged through the diode. The port buffers stay as they are: each input
+# pin already sees one gate, or two on scan_en.
+proc on_fillers {row x width} {
+  global runs
+  foreach run $runs($row) {
+    if {[lindex $run 0] <= $x && [lindex $run 1] >= $x + $width} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set orients {N R0 FS MX FN MY S R180}
+set diode_width [[master sg13g2_antennanp] getWidth]
+set tech [$db getTech]
+proc via {name} {
+  set found [[[ord::get_db] getTech] findVia $name]
+  if {$found eq "NULL"} {
+    error "no via $name in the technology"
+  }
+  return $found
+}
+
+# Each segment and each via stack is a path of its own, as the router writes them
+proc path {layer x y} {
+  upvar encoder encoder tech tech
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  $encoder addPoint $x $y
+}
+# The jog's end: Via1 onto the pin, with a patch where the jog is too short for Metal2's area
+proc pin_via {x y from} {
+  upvar encoder encoder tech tech
+  $encoder newPath [$tech findLayer Metal2] ROUTED
+  $encoder addPoint $x $y
+  if {abs($y - $from) < 510} {
+    set middle [expr {(($from + $y) / 20 * 10) - $y}]
+    $encoder addRect -105 [expr {$middle - 400}] 105 [expr {$middle + 400}]
+  }
+  $encoder addTechVia [via Via1_YY]
+}
+
+# The branch: a path from the wire down to the diode's pin, appended to the net's own wire.
+# Patches bring a via stack's landings on Metal3 and Metal2 to the layers' minimum area.
+proc draw_branch {net kind via_x via_y wire_y} {
+  global block tech
+  set temp [odb::dbNet_create $block eco1_branch]
+  set wire [odb::dbWire_create $temp]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  switch $kind {
+    m2 {
+      $encoder newPath [$tech findLayer Metal2] ROUTED
+      $encoder addPoint $via_x $via_y
+      $encoder addTechVia [via Via1_YY]
+    }
+    m3 {
+      $encoder newPath [$tech findLayer Metal3] ROUTED
+      $encoder addPoint $via_x $via_y
+      $encoder addTechVia [via Via2_YX]
+      $encoder addRect -105 -400 105 400
+      $encoder addTechVia [via Via1_YY]
+    }
+    m4 {
+      $encoder newPath [$tech findLayer Metal4] ROUTED
+      $encoder addPoint $via_x $via_y
+      $encoder addTechVia [via Via3_XY]
+      $encoder addRect -400 -105 400 105
+      $encoder addTechVia [via Via2_YX]
+      $encoder addRect -105 -400 105 400
+      $encoder addTechVia [via Via1_YY]
+    }
+    m3j {
+      # A Metal2 jog from the Metal3 wire down to the pin
+      path Metal3 $via_x $wire_y
+      $encoder addTechVia [via Via2_YX]
+      path Metal2 $via_x $wire_y
+      $encoder addPoint $via_x $via_y
+      pin_via $via_x $via_y $wire_y
+    }
+    m3x {
+      # The Metal3 wire goes on past its end, then a Metal2 jog
+      lassign [split $wire_y /] start_x track
+      path Metal3 $start_x $track
+      $encoder addPoint $via_x $track
+      path Metal3 $via_x $track
+      $encoder addTechVia [via Via2_YX]
+      if {$via_y != $track} {
+        path Metal2 $via_x $track
+        $encoder addPoint $via_x $via_y
+      }
+      pin_via $via_x $via_y $track
+    }
+    m2j - m4j {
+      # A Metal3 jog from the upright wire, whose x stands in wire_y
+      if {$kind eq "m2j"} {
+        path Metal2 $wire_y $via_y
+        $encoder addTechVia [via Via2_YX]
+      } else {
+        path Metal4 $wire_y $via_y
+        $encoder addTechVia [via Via3_XY]
+      }
+      path Metal3 $wire_y $via_y
+      $encoder addPoint $via_x $via_y
+      path Metal3 $via_x $via_y
+      if {abs($via_x - $wire_y) < 600} {
+        set middle [expr {(($wire_y + $via_x) / 20 * 10) - $via_x}]
+        $encoder addRect [expr {$middle - 400}] -105 [expr {$middle + 400}] 105
+      }
+      $encoder addTechVia [via Via2_YX]
+      $encoder addRect -105 -400 105 400
+      $encoder addTechVia [via Via1_YY]
+    }
+    default {
+      error "unknown branch $kind"
+    }
+  }
+  $encoder end
+  set own [$net getWire]
+  if {$own eq "NULL"} {
+    error "[$net getName] has no wire to join its diode to"
+  }
+  $own append $wire
+  odb::dbNet_destroy $temp
+}
+
 set diode_count 0
+set branch_kinds [dict create]
+set input_nets [dict create]
 set diodes [open $output_dir/diodes.txt w]
-puts $diodes [format "%-16s %-28s %9s %9s %9s" port diode x_um y_um reach_um]
+puts $diodes [format "%-16s %-28s %9s %9s %9s %s" port diode x_um y_um reach_um branch]
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set port [$bterm getName]
   set name pin_diode_[string map {[ _ ] {}} $port]
-  if {![dict exists $near_pins [$net getName]]} {
-    error "the pin keep-out file has no rows near $port"
+  if {![dict exists $diode_places [$net getName]]} {
+    error "no place under the wire of $port takes its diode"
   }
-  set free [dict create]
-  dict for {y covers} [dict get $near_pins [$net getName]] {
+  set placed 0
+  foreach place [dict get $diode_places [$net getName]] {
+    lassign $place kind y cell_x orient via_x via_y wire_y reach
     set row [dict get $row_index $y]
-    dict set free $row [clear_of $row $covers]
+    if {![on_fillers $row $cell_x $diode_width]} {
+      continue
+    }
+    set inst [place_at $name sg13g2_antennanp $row $cell_x [dict get $orients $orient]]
+    set placed 1
+    break
   }
-  set inst [place_new $name sg13g2_antennanp $pin_x $pin_y $free]
+  if {!$placed} {
+    error "every place under the wire of $port is taken by a cell of release 1.0"
+  }
 
   # The clock nets keep the dont_touch of release 1.0 once the diode is on
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   connect $inst A $net
+  draw_branch $net $kind $via_x $via_y $wire_y
+  dict set input_nets [$net getName] 1
   $net setDoNotTouch $kept
   incr diode_count
-  lappend touched $net
+  dict incr branch_kinds $kind
   set place [$inst getBBox]
-  set reach [expr {abs(([$place xMin] + [$place xMax]) / 2 - $pin_x) + abs(([$place yMin] + [$place yMax]) / 2 - $pin_y)}]
-  puts $diodes [format "%-16s %-28s %9.2f %9.2f %9.2f" $port $name [um [$place xMin]] [um [$place yMin]] [um $reach]]
+  puts $diodes [format "%-16s %-28s %9.2f %9.2f %9s %s" $port $name [um [$place xMin]] [um [$place yMin]] $reach $kind]
 }
 close $diodes
 
@@ -383,6 +528,8 @@ set kit {
   inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1
   or2 sg13g2_or2_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbpq_1
 }
+# Cells that share a tie cell: 8, 7 and 5 inputs
+set kit_groups {{inv0 inv1 nand2 nor2 and2} {or2 xor2 mux2} {flop}}
 set spare_share 0.015
 set tile [expr {200 * $dbu}]
 set reach_limit [expr {240 * $dbu}]
@@ -449,46 +596,100 @@ while {1} {
 
 set spares [open $output_dir/spares.txt w]
 puts $spares [format "%-8s %-28s %-18s %9s %9s" cluster instance cell x_um y_um]
-set number 0
 set spare_count 0
 set tie_count 0
-foreach cluster [lsort -integer -index 1 [lsort -integer -index 0 $clusters]] {
-  lassign $cluster target_x target_y kits
+
+# One cluster of kits about a target, as {x y} of its cells' centre
+proc place_cluster {number target_x target_y kits} {
+  global block kit kit_groups spares spare_count tie_count touched
+  set sum_x 0
+  set sum_y 0
+  set placed 0
   for {set kit_number 0} {$kit_number < $kits} {incr kit_number} {
     set prefix spare_c${number}_k$kit_number
-    set inputs {}
-    foreach {kind cell} $kit {
-      set inst [place_new ${prefix}_$kind $cell $target_x $target_y [all_rows]]
-      incr spare_count
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
+
+    # Each group abuts its tie cell in one stretch of free sites, the tie in the middle, so that
+    # a tie net stays a few microns long on the lowest layers. Long tie nets on Metal3 to Metal5
+    # ran beside the port buffers' nets and moved the block's port timing.
+    set tie_number 0
+    foreach group $kit_groups {
+      set members {}
+      foreach kind $group {
+        lappend members $kind [dict get $kit $kind]
+      }
+      set half [expr {[llength $members] / 4 * 2}]
+      set members [concat [lrange $members 0 [expr {$half - 1}]] [list tie$tie_number sg13g2_tielo] \
+        [lrange $members $half end]]
+      set width 0
+      foreach {kind cell} $members {
+        incr width [[master $cell] getWidth]
+      }
+      lassign [nearest_sites ${prefix}_group$tie_number $width $target_x $target_y [all_rows]] row x
+      set inputs {}
+      set tie {}
+      foreach {kind cell} $members {
+        set inst [place_at ${prefix}_$kind $cell $row $x]
+        incr x [[master $cell] getWidth]
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr placed
+        puts $spares [format "%-8s %-28s %-18s %9.2f %9.2f" c$number [$inst getName] $cell [um [$box xMin]] [um [$box yMin]]]
+        if {$cell eq "sg13g2_tielo"} {
+          set tie $inst
+          incr tie_count
+          continue
+        }
+        incr spare_count
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+          }
         }
       }
-      set box [$inst getBBox]
-      puts $spares [format "%-8s %-28s %-18s %9.2f %9.2f" c$number [$inst getName] $cell [um [$box xMin]] [um [$box yMin]]]
-    }
 
-    # Inputs tied low, eight to a tie cell for the fanout limit
-    # The flop's clock, data, scan and reset pins are tied too, so that it draws no clock power
-    # and holds 0.
-    set tie_number 0
-    for {set first 0} {$first < [llength $inputs]} {incr first 8} {
-      set tie [place_new ${prefix}_tie$tie_number sg13g2_tielo $target_x $target_y [all_rows]]
-      incr tie_count
+      # Inputs tied low, eight at most to a tie cell for the fanout limit
+      # The flop's clock, data, scan and reset pins are tied too, so that it draws no clock power
+      # and holds 0.
+      if {[llength $inputs] > 8} {
+        error "group $group of $prefix has [llength $inputs] inputs for one tie cell"
+      }
       set net [odb::dbNet_create $block ${prefix}_low$tie_number]
       connect $tie L_LO $net
-      foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
+      foreach iterm $inputs {
         $iterm connect $net
       }
       lappend touched $net
-      set box [$tie getBBox]
-      puts $spares [format "%-8s %-28s %-18s %9.2f %9.2f" c$number [$tie getName] sg13g2_tielo [um [$box xMin]] [um [$box yMin]]]
       incr tie_number
     }
   }
+  return [list [expr {$sum_x / $placed}] [expr {$sum_y / $placed}]]
+}
+
+set number 0
+set centres {}
+foreach cluster [lsort -integer -index 1 [lsort -integer -index 0 $clusters]] {
+  lassign $cluster target_x target_y kits
+  lappend centres [list {*}[place_cluster $number $target_x $target_y $kits] $kits]
   incr number
 }
+
+# Clusters for flops still too far from where the clusters' cells went
+# A group goes into the nearest stretch wide enough for it, so a cluster's cells can lie off its
+# target, and the reach is judged again from their centres.
+set added 0
+while {1} {
+  lassign [farthest_flop $flops $centres] worst where
+  if {$worst <= $reach_limit} {
+    break
+  }
+  if {[incr added] > 20} {
+    error "20 clusters added for the reach and the flop at $where still [um $worst] um from one"
+  }
+  lappend centres [list {*}[place_cluster $number {*}$where 1] 1]
+  incr number
+}
+set clusters $centres
 close $spares
 global_connect
 
@@ -502,15 +703,21 @@ foreach net $touched {
   }
 }
 
-# Touched nets routed again
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Tie nets routed, every net of release 1.0 held as it is
+# The router treats special nets as fixed metal, so each net of 1.0 is special while it runs and
+# keeps every wire and via; the tie nets route round them on Metal1 to Metal3.
+global_route -end_incremental
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $wires_before [$net getName]] && ![$net isSpecial]} {
+    $net setSpecial
+    lappend held $net
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $output_dir/drc.rpt -verbose 1
+detailed_route -output_drc $output_dir/drc.rpt -verbose 1 -bottom_routing_layer Metal1 -top_routing_layer Metal3
+foreach net $held {
+  $net clearSpecial
+}
 check_placement -verbose
 
 # Changes against release 1.0
@@ -544,6 +751,9 @@ foreach net [$block getNets] {
   if {[dict exists $touched_names $name] || ![dict exists $wires_before $name]} {
     continue
   }
+  if {[dict exists $input_nets $name]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire eq "NULL" || [$wire getLength] != [dict get $wires_before $name]} {
     lappend rerouted $name
@@ -570,7 +780,7 @@ puts $report "pin diodes $diode_count"
 puts $report "spare cells $spare_count in [llength $clusters] clusters ([format %.2f [expr {100.0 * $spare_count / $cells}]]% of the standard cells), tie cells $tie_count"
 puts $report "fillers taken out [llength $removed_fills], fillers added $new_fills"
 puts $report "start cells moved [llength $moved], removed other than fillers [llength $removed_other]"
-puts $report "nets touched [llength $touched], other nets with changed wires [llength $rerouted]"
+puts $report "tie nets [llength $touched], input nets with a diode branch [dict size $input_nets] (by kind: $branch_kinds), other nets with changed wires [llength $rerouted]"
 puts $report "clock cells [dict size $clocks_before], changed [llength $clock_changes]"
 puts $report "router violations $violations, antenna violations $antennas"
 foreach name [lrange $rerouted 0 49] {

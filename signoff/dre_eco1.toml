@@ -36,3 +36,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The ECO routes no net of release 1.0 but the 76 signal inputs, each of which gains its diode's
+# branch and keeps every wire of 1.0, and the 423 new tie nets of the spares (141 kits, three ties
+# each): 76 + 423 = 499. Release 1.1, which routed the inputs again whole, counted 512.
+[[goal]]
+figure = "nets_rerouted"
+min = 499
+max = 499
