@@ -20,6 +20,40 @@ def rows(text, scale):
     return sorted(set(found))
 
 
+def segments(statement, scale, layers):
+    """Each wire segment of a routed net, between two points of a path, as a rectangle in DEF units."""
+    routed = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\s+", statement, maxsplit=1)
+    if len(routed) < 2:
+        return
+    for piece in re.split(r"\bNEW\s+", routed[1]):
+        tokens = re.findall(r"\(|\)|[^\s()]+", piece)
+        if not tokens or tokens[0] not in layers:
+            continue
+        half = round(layers[tokens[0]]["width"] * scale / 2)
+        points = []
+        index = 1
+        while index < len(tokens):
+            if tokens[index] == "RECT":
+                index += 7
+                continue
+            if tokens[index] != "(":
+                index += 1
+                continue
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            previous = points[-1] if points else (None, None)
+            x = previous[0] if values[0] == "*" else int(values[0])
+            y = previous[1] if values[1] == "*" else int(values[1])
+            if points:
+                x0, y0 = points[-1]
+                if y0 == y:
+                    yield tokens[0], (min(x0, x) - half, y - half, max(x0, x) + half, y + half)
+                else:
+                    yield tokens[0], (x - half, min(y0, y) - half, x + half, max(y0, y) + half)
+            points.append((x, y))
+            index = end + 1
+
+
 def row_orients(text):
     return {int(match.group(2)): match.group(3) for match in
             re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)", text, re.M)}
@@ -341,8 +375,7 @@ def main():
             if layer in ("Metal1", "Metal2", "Metal3"):
                 for key in buckets(box, scale):
                     every[key].append((layer, box, net))
-            if layer in ("Metal2", "Metal3", "Metal4") and via is None:
-                own[net].append((layer, box))
+
             if layer not in wanted:
                 continue
             shapes += 1
@@ -351,6 +384,14 @@ def main():
             for y in row_starts:
                 if y0 - margin < y + args.row_height and y1 + margin > y:
                     blocked[y].append((x0 - margin, x1 + margin, net))
+        # The inputs' own wires: segments only, since a branch that starts on a router's patch is
+        # joined to it in metal and yet open in extraction, which follows the wire's points
+        for statement in def_wires.section(text, "NETS"):
+            net = re.match(r"-\s+(\S+)", statement).group(1)
+            for layer, box in segments(statement, scale, layers):
+                if layer in ("Metal2", "Metal3", "Metal4"):
+                    own[net].append((layer, box))
+
         # Supply metal: the grid's vias from the rails up, which a diode's patch or jog must clear
         for net, layer, rect, via in def_wires.wires(def_wires.section(text, "SPECIALNETS"), scale, layers, vias, True):
             if layer in ("Metal2", "Metal3"):
