@@ -257,7 +257,7 @@ chain 9 (runs/scan_chain_list.rst).
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of release 1.1 into build/dre_eco1/views/, and
+``make views`` writes the hand-off set of release 1.5, ECO 1 as revised, into build/dre_eco1/views/, and
 ``make views LAYOUT=dre`` that of release 1.0 into build/dre/views/. Every file is made from the
 final database by make, so a changed layout gives new views without a hand step. The subfolders there
 hold the work of each step and are not part of the hand-off.
@@ -280,8 +280,9 @@ dre_shift_fast.lib   scan shift timing model at the fast corner (library dre_shi
 dre_func.sdc         functional constraints, stand-alone
 dre_shift.sdc        scan shift constraints, stand-alone
 dre_scan_chains.txt  scan chain list, traced from the final database (see Scan chain list)
-dre_spares.txt       release 1.1: every spare and tie cell with its cluster, cell and place
-dre_pin_diodes.txt   release 1.1: every input's antenna diode, its place and its distance from the pin
+dre_spares.txt       ECO 1: every spare and tie cell with its cluster, cell and place
+dre_pin_diodes.txt   ECO 1: every input's antenna diode, its place, its distance from the pin and the
+                     kind of branch that joins it
 ==================== ===========================================================================
 
 Each corner is extracted in a session of its own from the final DEF with the platform's rules.
@@ -349,8 +350,13 @@ Antenna protection of the inputs
 --------------------------------
 
 From release 1.1 every signal input, clocks, resets and test pins included, has an
-sg13g2_antennanp in the rows 12 to 30 um from its pin, joined to the pin no higher than any gate
-behind it (``make pin-diodes`` holds this on the routed DEF). The abstract gives each input pin the
+sg13g2_antennanp, joined to the pin no higher than any gate behind it (``make pin-diodes`` holds
+this on the routed DEF). From release 1.5 each diode sits under its input's own wire, anywhere
+along it, and is joined by a via or a short stack of vias drawn onto that wire (Metal2, Metal3 or
+Metal4), or, where no free site lies under the wire, by a jog of at most 10 um: 61 of the 76 take
+a via or a stack, 15 a jog. The input's wire of release 1.0 is kept as it was, so its pin
+capacitance grows by the diode's 1.08 fF (rise) or 1.16 fF (fall) and a branch of at most 0.54 fF
+(``res_ready``). The abstract gives each input pin the
 diode's 2.0154 um2 as ANTENNADIFFAREA on the layer where it joins, with the gate and metal areas
 seen from the pin. With the kit's cumulative rule this allows about 36,000 um of minimum-width
 Metal2 or Metal3 on each input before the chip needs a diode of its own, and the pin-reach route
@@ -360,11 +366,14 @@ antenna check should read the abstract's antenna data rather than assume none.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.1 holds 1,242 spare cells in 89 clusters over the L's standard-cell area, sized by the
-logic around them, so that every flop is within 250 um (Manhattan) of a cluster. A kit of nine
+Release 1.5 holds 1,269 spare cells in 92 clusters over the L's standard-cell area, sized by the
+logic around them, so that every flop is within 250 um (Manhattan) of a cluster (1.1 held 1,242
+in 89). A kit of nine
 spares is two sg13g2_inv_2 and one each of sg13g2_nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1
 and sdfrbpq_1. Every input of a spare, the flop's CLK, D, SCD, SCE and RESET_B among them, is tied
-low through an sg13g2_tielo of its kit (net ``spare_cN_kM_lowK``), and every output is open. The
+low through an sg13g2_tielo of its kit (net ``spare_cN_kM_lowK``), and every output is open. From
+release 1.5 a kit is three groups, each abutting its own tie cell in one stretch of sites: the two
+inverters, NAND2, NOR2 and AND2 on ``low0``, OR2, XOR2 and MUX2 on ``low1``, the flop on ``low2``. The
 spare flop therefore draws no clock power and holds 0. The cells are named
 ``spare_cN_kM_KIND``, and dre_spares.txt lists them with their places. Keep them dont_touch in any
 flow that reads the netlist.
@@ -558,6 +567,18 @@ Release 1.1 is ECO 1 on 1.0's final database. It adds an antenna diode beside ea
 inputs and 1,242 spare cells in 89 clusters, with no cell of 1.0 moved, resized or removed. Its
 models move against 1.0's by up to 157 ps on some output arcs, so a chip that takes 1.1 times the
 block with the 1.1 models (runs/eco1.rst).
+
+Release 1.5 is ECO 1 again on the same database, routed as a change of its own connections alone,
+and it replaces 1.1. Every wire and via of 1.0 stays as it was (``make eco1-wires``), each input
+gains only its diode's branch, and the spares' tie nets are short and on Metal1 to Metal3, away
+from the port buffers' nets that 1.1's rerouted inputs and long tie nets ran beside
+(runs/eco1_diagnosis.rst). Every arc of its four models is within 10 ps of 1.0's (the largest
++9.13 ps, ``res_data[48]``'s clock to output at slow) and every pin capacitance within 2 fF (the
+largest +1.70 fF, ``res_ready``), and its abstract's pins equal 1.0's. A chip closed with 1.0's
+models therefore keeps that timing with 1.5's: it takes 1.5's GDS, netlist, abstract, SPEF and
+spare and diode lists, and may keep 1.0's timing models or take 1.5's, which differ from them
+only within those tolerances. The stand-alone constraints are 1.0's byte for byte. The antenna figures of the abstract's input pins
+are 1.5's own, since each diode now joins its input elsewhere along the wire.
 
 Release 1.2 is ``dre32``, the engine at 32 windows in an outline of its own (Derivative dre32
 below), with the pin diodes and spares of 1.1 designed into its flow. It was signed off from a

@@ -105,3 +105,62 @@ beside port and reset nets (1.1 and trial)      stretch of free sites, so a tie 
 The router moving nets of 1.0 to make room      Follows from the first measure: with every net of 1.0 fixed, the
 (22 nets in 1.1, 49 in the trial)               router can move none.
 =============================================== ===============================================================
+
+Third attempt
+-------------
+
+The script of release 1.5 (flow/eco1.tcl, scripts/eco1_keepout.py) carries the measures above.
+Its layout, traced with the same target at a threshold of 3 ps, has 3 arcs beyond 3 ps and none
+beyond 10 ps (runs/eco1_arc_causes/release_1_5.tsv). Each of the three traces to a tie net on
+Metal3 beside a launching flop's output net for about 12 um, where a group's tie net spans its
+cells:
+
+=========================================== ======== ================================ ========== ============================ ======================
+Arc (model)                                 Moves    Stage and net that moved          Net's load Neighbour (kind)             Where they meet
+=========================================== ======== ================================ ========== ============================ ======================
+res_data[48] clock to output (slow)         +9.13    res_data[48] flop Q, +6.4 ps      +1.16 fF   spare_c80_k0_low2 (tie)      Metal3, 12.3 um at 0.22
+scan_out[4] clock to output (shift, slow)   +5.63    peak_score[4] flop Q, +4.3 ps     +1.01 fF   spare_c20_k2_low0 (tie)      Metal3, 10.9 um at 0.22
+reg_rdata[11] clock to output (slow)        +3.91    reg_rdata[11] flop Q, +2.4 ps     +1.10 fF   spare_c24_k2_low2 (tie)      Metal3, 12.3 um at 0.22
+=========================================== ======== ================================ ========== ============================ ======================
+
+131 nets of 1.0 have a load that moved by 0.5 fF or more (994 in the trial, 1,090 in 1.1), the
+largest by +2.38 fF (net4450); no tie net adds more than 1.39 fF to any one net. The widest pin
+capacitance is res_ready's at +1.70 fF, with the diode's 1.16 fF (fall) and 0.54 fF of branch, a
+5.2 um Metal3 jog from its Metal4 wire, which runs along the notch edge outside the rows.
+
+Trials on the way to this script, all on 1.0's final database and judged by the model compare,
+``make pin-diodes``, ``make spares-check`` and ``make eco1-wires`` (not kept, so not committed):
+
+============================================ ==================================================================
+Trial                                        Result
+============================================ ==================================================================
+Vias drawn at coordinates off the 5 nm grid, 29 router markers (off grid, Metal3 minimum area, Metal2 spacing
+short Metal3 jogs, a Via2 next to another    where a Via2's 0.21 um pad met another via's pad on the same wire,
+via of the same wire                         and supply vias under a jog). Places were then put on the grid,
+                                             short jogs given a patch and both kinds of neighbour checked.
+Jogs ranked by length alone                  Clean; worst arc +9.13 ps, and res_ready's pin +2.003 fF over the
+                                             2 fF: its 4.8 um Metal3 extension ran between neighbours on both
+                                             tracks. With the neighbours' metal in the rank, a 5.2 um jog
+                                             beside fewer neighbours gave +1.70 fF.
+A jog's via and wire written as one path     ``make pin-diodes`` found 12 diodes not joined: its DEF reader
+                                             keeps a path's first layer after a via. Each segment and each via
+                                             stack is now a path of its own, as the router writes them.
+A branch starting on a router's patch        The sign-off command's parasitics check found rst_core_n open in
+                                             its extraction, which follows the wire's points: the branch met
+                                             the wire only in metal. Places now come from the wire's segments
+                                             alone.
+Clusters placed once, at their targets       ``make spares-check``: a flop 284.5 um from its cluster, since
+                                             whole groups went to stretches off the target and moved the
+                                             cluster's centre. Clusters are now added from the centres of
+                                             the cells placed: 3 more, 1,269 spares, 235.3 um at most.
+Spares kept 2 um clear of the 903 nets       281 clusters, 4.50% spares, over the 2% bound: the rows near the
+within two stages of an input or three of    ports filled up.
+an output port
+The same at 1 um                             No cluster could come within 240 um of a flop at (1146.5,
+                                             1404.3) um, by the notch.
+Spares kept 2 um clear of the three nets     Groups that found no stretch within 60 um went cell by cell, with
+of the table above                           long tie nets again: worst arc +18.17 ps.
+============================================ ==================================================================
+
+The three arcs of the table stay at +9.13 ps and below: within the compare's 10 ps, with the
+smallest margin on res_data[48].

@@ -54,16 +54,16 @@ dre_eco1,bench_disk_cycles,1986
 dre_eco1,bench_dropped_frames,0
 dre_eco1,bench_pass_gap_cycles,75
 dre_eco1,bench_windows,17
-dre_eco1,cell_area_um2,1.0826e+06
+dre_eco1,cell_area_um2,1.0831e+06
 dre_eco1,core_area_um2,5.56687e+06
 dre_eco1,die_area_um2,5.6682e+06
 dre_eco1,excepted_endpoints,452
 dre_eco1,exceptions,36
-dre_eco1,hold_slack_ns,0.130067
+dre_eco1,hold_slack_ns,0.129369
 dre_eco1,max_delays_ns,48.695
 dre_eco1,period_ns,8.695
-dre_eco1,power_mw,67.9944
-dre_eco1,setup_slack_ns,1.85909
+dre_eco1,power_mw,67.9825
+dre_eco1,setup_slack_ns,1.86136
 dre_eco1,synth_cells,56403
 dre_eco1,timed_endpoints,45250
-dre_eco1,wire_length_um,3.74589e+06
+dre_eco1,wire_length_um,3.7082e+06
