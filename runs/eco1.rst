@@ -1,6 +1,10 @@
 ECO 1 on release 1.0: pin diodes and spare cells
 =================================================
 
+Release 1.1 made ECO 1 and release 1.5 made it again, with the same targets and three more, so
+that the block's timing models stay those that the chip was closed with. The sections below
+describe 1.1 first and then what 1.5 changed (Release 1.5).
+
 ECO 1 adds an antenna diode beside every signal input pin and 1,242 spare cells in 89 clusters to
 the final database of release 1.0 (commit 8ca5137), as a script on that database
 (flow/eco1.tcl, ``make eco1``, build folder build/dre_eco1). The RTL, constraints and flow of 1.0
@@ -168,3 +172,100 @@ Not checked
 * Dynamic drop, as in 1.0.
 * The keep-out looks at Metal1 and Metal2 only. The router's moves of other nets were counted
   but not prevented.
+
+Release 1.5: ECO 1 as a change of its own connections
+-----------------------------------------------------
+
+Release 1.1's models missed the compare because the ECO moved wires of 1.0, and the trial that
+kept the inputs' wires still moved 29 arcs. Both were traced arc by arc before the script was
+changed (runs/eco1_diagnosis.rst): 1.1's inputs, routed again whole, ran beside the port buffers'
+long nets, and in both layouts the tie nets ran for 40 to 120 um on Metal3 to Metal5 beside port
+and reset nets. The third attempt, release 1.5, keeps 1.1's targets and adds three:
+
+* every wire and via of 1.0 stays, and only the 76 input nets gain metal, each its diode's branch
+  (``make eco1-wires``, new, with a self-test of three bad copies of the DEF);
+* every arc of the four models within 10 ps of 1.0's, and every pin capacitance within 2 fF
+  (``make views-compare-models``);
+* the sign-off figure ``nets_rerouted`` at 499, the 76 inputs and the 423 new tie nets, as a goal in
+  signoff/dre_eco1.toml. 1.1 counted 512.
+
+The script does three things differently:
+
+* While the router runs, every net of 1.0 is a special net, which the router holds as fixed
+  metal, so it can neither rip up nor move one; only the tie nets are routed, on Metal1 to Metal3.
+* Each diode is placed under its input's own wire, where free filler sites clear of other Metal1
+  lie under it, and the script draws its branch onto that wire: a Via1 on a Metal2 wire (34
+  inputs), a Via2 and Via1 with a Metal2 patch under a Metal3 wire (17), a Via3, Via2 and Via1 with
+  patches under a Metal4 wire (10), or where no site lies under the wire, a jog of at most 10 um
+  (15), chosen by its length and by the other nets' metal on the tracks beside it.
+  scripts/eco1_keepout.py lists the places from 1.0's DEF with the spacing of every patch and jog
+  checked, and the router's own check of the finished layout found no marker.
+* Each kit of spares is three groups, each abutting its own tie cell in one stretch of free
+  sites, so that a tie net spans a few cells. Clusters are added until every flop is within 240 um
+  of the centre of a cluster's cells as placed, which took three more clusters than 1.1's 89.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 and 1.1 are as above. The 1.5 column is the whole run of ``signoff run
+signoff/dre_eco1.toml --record`` on commit 54e760d (``SIGNOFF PASS dre_eco1: 30 passed``, 36 minutes at ``-j 12``) and the own checks on the same
+layout; the clock figures are from ``make clock-report LAYOUT=dre_eco1``.
+
+=================================== ================ ================ ================ =====================
+Figure                              1.0              1.1              1.5              Bound
+=================================== ================ ================ ================ =====================
+Setup, func, slow                   +1.861 ns        +1.859 ns        +1.861 ns        record's 2%
+Hold, fast                          +0.129 ns        +0.130 ns        +0.129 ns        >= +0.10 ns
+Setup, shift, slow                  +17.00 ns        +16.94 ns        +17.00 ns        >= 0
+clk_core insertion, slow            2.474 ns         2.477 ns         2.477 ns         <= 2.7 ns
+clk_core skew, slow                 0.238 ns         0.240 ns         0.238 ns         <= 0.6 ns
+Worst SRAM pin against the schedule -0.055 / -0.027  -0.056 / -0.027  -0.055 / -0.027  +-0.1 ns
+(slow / fast)
+Hold buffers                        0.76%            0.74%            0.74%            < 10%
+IR drop                             0.105%           0.105%           0.105%           1.5%
+Power                               67.98 mW         67.99 mW         67.98 mW         none
+DRC, LVS, router, antenna           0, clean, 0, 0   0, clean, 0, 0   0, clean, 0, 0   clean
+Cells moved, removed, resized       -                0, 0, 0          0, 0, 0          0
+Cells added (sign-off count)        -                1,656            1,692            659 to 1,758
+Spares, share                       -                1,242, 1.88%     1,269, 1.92%     1% to 2%
+Farthest flop from a cluster        -                197.8 um         235.3 um         250 um
+Inputs protected                    1 of 76          76 of 76         76 of 76         76
+Pin reach, 1,000 um top wires       69 antenna       0 found,         0 found,         0, 0, 0
+                                    findings, 63     0 jumpers,       0 jumpers,
+                                    jumpers, 23      0 diodes         0 diodes
+                                    diodes
+Nets of 1.0 that lost metal         -                not counted      0                0 (``make eco1-wires``)
+Nets rerouted (sign-off count)      -                512              499              499
+Model arcs beyond 10 ps             -                99 of 1,442      0 of 1,442       0
+                                                     (+156.8 ps)      (+9.13 ps)
+Widest pin capacitance move         -                -20.6 fF         +1.70 fF         2 fF
+=================================== ================ ================ ================ =====================
+
+The three attempts
+~~~~~~~~~~~~~~~~~~
+
+=================================== ====================== ====================== ======================
+Attempt                             Arcs beyond 10 ps      Widest pin capacitance Nets of 1.0 changed
+=================================== ====================== ====================== ======================
+1.1: inputs routed again whole      99 of 1,442, +156.8 ps -20.6 fF (scan_en)     22 besides the inputs
+Trial: inputs' wires kept, branches 29, +53.1 ps           +7.26 fF (rst_core_n)  49 lost metal of 1.0
+routed by the router
+1.5: branches drawn, every net of   0, +9.13 ps            +1.70 fF (res_ready)   none
+1.0 fixed, short tie nets
+=================================== ====================== ====================== ======================
+
+The layout's picture of spares and diodes (eco1_spares.png) is made again by ``make eco1``.
+
+What 1.5 leaves open
+~~~~~~~~~~~~~~~~~~~~
+
+* The smallest margin is on ``res_data[48]``'s clock to output at slow, +9.13 ps against the 10 ps,
+  from a tie net on Metal3 for 12.3 um beside its launching flop's output (runs/eco1_diagnosis.rst).
+  Keeping the spares clear of that net, or of every net near the ports, was tried and gave worse
+  layouts; it is listed there.
+* The branches are drawn by the script, not by the router. The router's own check of the
+  finished ECO, the sign-off command's DRC and LVS in the whole run (extra rules included) and
+  ``make pin-diodes`` passed on them; no other check of them was made.
+* A metal-only change with the spares was still not tried, and dynamic drop was not analysed.
+* scripts/eco1_keepout.py still writes the rows near each input clear of other nets' metal
+  (pins.txt), by which 1.1 placed its diodes; 1.5's script no longer reads them.
