@@ -72,6 +72,11 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-25  06a2fa8   1.4.1 eco1    +1.859    0.0      +0.130  n/a        0     1.083     release_1_4_1.rst
 2026-12-25  06a2fa8   1.4.1 dre32   +1.835    0.0      +0.129  n/a        0     1.233     release_1_4_1.rst
 2026-12-25  06a2fa8   1.4.1 150     +0.085    0.0      +0.054  n/a        0     1.217     release_1_4_1.rst
+2026-12-25  3fe1e38   1.1 traced    n/a       n/a      n/a     n/a        n/a   n/a       eco1_diagnosis.rst
+2026-12-25  3fe1e38   kept traced   n/a       n/a      n/a     n/a        n/a   n/a       eco1_diagnosis.rst
+2026-12-25  54e760d   ECO 1 stage   n/a       n/a      n/a     n/a        0     1.083     eco1.rst
+2026-12-25  54e760d   1.5 traced    n/a       n/a      n/a     n/a        n/a   n/a       eco1_diagnosis.rst
+2026-12-25  54e760d   ECO whole     +1.861    0.0      +0.129  n/a        0     1.083     eco1.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
