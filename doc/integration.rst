@@ -541,9 +541,10 @@ Releases
 --------
 
 Each release is a layout that ``make`` rebuilds from the commit named here, and the views of each
-are written by ``make views`` with the setting in the table. The layouts of 1.0 and 1.1 have not
-changed since they were released: every later commit rebuilds their final DEFs byte for byte, and
-the release runs of 1.2 and 1.3 signed them off again. Since 1.3 the GDS carries no build dates, so
+are written by ``make views`` with the setting in the table. The layout of 1.0 has not changed
+since it was released: every later commit rebuilds its final DEF byte for byte. 1.1's layout was
+rebuilt so up to 1.4.1 and is replaced in build/dre_eco1 by 1.5's; 1.1 stays buildable from its
+commits. Since 1.3 the GDS carries no build dates, so
 that a rebuild gives the same bytes; 1.0's and 1.1's GDS equal the builds of 1.2 in every record but
 their dated headers (runs/release_1_3.rst).
 
@@ -556,6 +557,7 @@ Release  Top            Build folder     Views                            Releas
 1.3      ``dre32``      build/dre32      ``make views LEVEL=dre32``       d158d59, and again on fa47062
 1.4      ``dre32_150``  build/dre32_150  ``make views LEVEL=dre32_150``   fa47062, not signed off
 1.4.1    ``dre32_150``  build/dre32_150  ``make views LEVEL=dre32_150``   06a2fa8
+1.5      ``dre``        build/dre_eco1   ``make views``                   bef7b25
 ======== ============== ================ ================================ ===============================
 
 Release 1.0 is the engine at 17 windows. Its release run froze the outline in the locked limits
