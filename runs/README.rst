@@ -77,6 +77,10 @@ Date        Commit    Stage         WNS       TNS      Hold    Overflow   DRC   
 2026-12-25  54e760d   ECO 1 stage   n/a       n/a      n/a     n/a        0     1.083     eco1.rst
 2026-12-25  54e760d   1.5 traced    n/a       n/a      n/a     n/a        n/a   n/a       eco1_diagnosis.rst
 2026-12-25  54e760d   ECO whole     +1.861    0.0      +0.129  n/a        0     1.083     eco1.rst
+2026-12-25  bef7b25   1.5 dre       +1.861    0.0      +0.129  n/a        0     1.059     release_1_5.rst
+2026-12-25  bef7b25   1.5 eco1      +1.861    0.0      +0.129  n/a        0     1.083     release_1_5.rst
+2026-12-25  bef7b25   1.5 dre32     +1.835    0.0      +0.129  n/a        0     1.233     release_1_5.rst
+2026-12-25  bef7b25   1.5 150       +0.085    0.0      +0.054  n/a        0     1.217     release_1_5.rst
 =========== ========= ============= ========= ======== ======= ========== ===== ========= ======================
 
 The 1.2 rows are the three levels of the release run of release 1.2, one ``make signoff`` from a
