@@ -68,9 +68,9 @@ C1   The lane fitted frame N with the settings    high   Every bank keeps its ow
 C2   Windows closer than 16 px were dropped as    high   Windows may overlap. Every window has its    bench ``change`` on the lattice frame with
      overlapping, so a lattice of small disks            own peak register, and each patch macro has  the overlap settings, 16 windows at one
      lost most of its windows.                           pending flags for every window half.         OX; the tracker's wait and age assertions.
-C3   New settings took effect before the          high   The load point is the later of the frame's   bench ``change``: a window at origin row
-     previous frame's last score row was                 start and the end of the previous frame's    234 with settings changed for the next
-     captured.                                           closing steps.                               frame, back to back.
+C3   New settings took effect before the          high   The load point waits until the closing       bench ``change``: a window at origin row
+     previous frame's last score row was                 steps that run at the frame's start have     234 with settings changed for the next
+     captured.                                           left the frame sequencer.                    frame, back to back.
 C4   A capture cut short by a pixel reset or a    high   A pixel reset, a disable, an early start of  bench ``reset_pix``, ``disable``,
      disable left its bank never complete.               frame or a line error aborts the capture     ``frame_errors``, ``reset_min`` (FIFO
                                                          and frees its bank at once, with no record.  sweep: no bank left busy after each

@@ -155,13 +155,14 @@ period, are: pixel inputs 4.5 ns, ``res_ready`` and the result outputs 3.5 ns, t
 Resets and bring-up
 -------------------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain.
-Its minimum low time is 250 ns, and all three clocks must run while any reset is low. At power-up
-the chip holds all three resets low together for at least 250 ns and may release them in any
-order. A reset of one domain alone is allowed at any time, with the effects that the interface
-document lists: ``rst_core_n`` clears the register file, the banks, the lane and the result port,
-``rst_pix_n`` aborts the frame being captured, and ``rst_cfg_n`` clears only the register port's
-handshake. A register transfer started during ``rst_core_n`` waits until the reset has ended.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Its
+minimum low time is 250 ns, and all three clocks must run while any reset is low. At power-up the
+chip holds all three resets low together for at least 250 ns and may release them in any order. A
+reset of one domain alone is allowed at any time, with the effects that the interface document
+lists: ``rst_core_n`` clears the register file, both settings copies, the banks, the lane and the
+result port, ``rst_pix_n`` aborts the frame being captured, and ``rst_cfg_n`` clears only the
+register port's handshake. A register transfer started during ``rst_core_n`` waits until the reset
+has ended. After ``rst_core_n`` the settings must be written and applied again.
 
 Register programming
 --------------------

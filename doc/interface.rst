@@ -103,8 +103,9 @@ and, for a write, ``reg_wdata``, then raises ``reg_req``. These inputs must stay
 the host must not raise ``reg_req`` again before ``reg_ack`` is low. ``reg_rdata`` holds the read
 value while ``reg_ack`` is high after a read, and is zero at every other time.
 
-A transfer takes 4 to 5 ``clk_cfg`` cycles from ``reg_req`` rising to ``reg_ack`` rising, since
-the request and its acknowledge each pass a two-flop synchronizer.
+At the rated clock periods a transfer takes 4 to 5 ``clk_cfg`` cycles from ``reg_req`` rising to
+``reg_ack`` rising, since the request and its acknowledge each pass a two-flop synchronizer, and up
+to two cycles more when ``reg_req`` rises less than two ``clk_cfg`` cycles after ``rst_cfg_n``.
 
 Addresses not listed read as zero and ignore writes. Fields not listed read as zero.
 
@@ -125,7 +126,7 @@ Address Name             Access Reset     Fields
 0x08    APPLY_FRAME      R      0         frame number that took the last APPLY
 0x09    WINDOWS          R      WINDOWS   number of windows built
 0x0A    DISK_CYCLES_MAX  R/WC   0         longest fit of one disk, core cycles
-0x0B    PASS_GAP_MAX     R/WC   0         longest gap between two passes, core cycles
+0x0B    PASS_GAP_MAX     R/WC   0         longest gap between two passes of one disk, core cycles
 0x10    RADIUS           RW     00000305  [2:0] OUTER, [10:8] INNER
 0x11    GRAD_SHIFT       RW     4         [2:0] SHIFT
 0x12    MATRIX0          RW     00004000  [15:0] M00, [31:16] M01, signed, 2 integer and 14 fraction bits
@@ -217,10 +218,11 @@ must run while a reset is low.
 =========== ============================================================================
 Reset       Effect
 =========== ============================================================================
-rst_core_n  Clears the core domain: the register file to its reset values, the front end,
-            the banks, the lane and the result port. The FIFO's write side is cleared and
-            discards pixels until the core reset has ended. The register bridge keeps its
-            host handshake and carries out an unacknowledged request afterwards.
+rst_core_n  Clears the core domain: the register file and both settings copies to their
+            reset values, the front end, the banks, the lane and the result port. The FIFO's
+            write side is cleared and discards pixels until the core reset has ended. The
+            register bridge keeps its host handshake and carries out an unacknowledged
+            request afterwards.
 rst_pix_n   Clears the FIFO's write side. The FIFO's read side is cleared through a
             synchronizer, and the frame being captured is aborted. Everything else runs on.
 rst_cfg_n   Clears the bridge's clk_cfg side, so reg_ack falls. The core side finishes an

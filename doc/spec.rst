@@ -88,15 +88,18 @@ and its closing steps run to the end.
 A few cases at the edges are settled as follows.
 
 * A ``pix_sof`` pixel without ``pix_sol`` starts a frame, which counts and takes a bank, and the
-  line error aborts it at once.
-* A line error is flagged for a wrong ``pix_sol`` inside a captured frame and for pixels after the
-  65,536th while enabled. After an abort, a disable or a pixel reset, pixels are discarded without
+  line error aborts it at once. It loads first if its load point is its start.
+* A line error is flagged for a wrong ``pix_sol`` inside a captured or skipped frame and for pixels
+  after the 65,536th while enabled. A skipped frame is not counted in ``FRAME_ABORT``. After an
+  abort, a line error in a skipped frame, a disable or a pixel reset, pixels are discarded without
   a flag until the next ``pix_sof``.
-* A frame aborted before its load point loads nothing, and APPLY stays pending.
+* A frame aborted before its load point, or in the cycle of a load point later than its start,
+  loads nothing, and APPLY stays pending.
 * A bank freed by an abort or by the lane in the same cycle as a frame's start counts as free.
 * ``FRAME_ABORT`` counts one cycle after the abort.
-* After ``rst_pix_n`` rises, about four more ``clk_pix`` cycles of pixels are discarded, the time
-  for the reset's copy to reach the core domain and the release to come back.
+* After ``rst_pix_n`` rises, the pixels of the first four ``clk_pix`` edges are discarded, two
+  edges for the reset synchronizer and two for the synchronized copy of the core reset, which
+  releases the FIFO's write side.
 
 Closing steps
 ~~~~~~~~~~~~~
@@ -144,11 +147,12 @@ the copy of the bank it fits. A frame without APPLY points at the last loaded co
 fills the copy that the other bank does not use. So a frame is fitted with exactly the settings it
 was captured with, whatever the host writes meanwhile.
 
-A frame's load point is the later of its start and the end of the previous frame's closing steps.
-It always comes before the frame's first nonzero gradient, which needs pixel row 2. At the load
-point the bank's copy takes the programmed settings if ``APPLY.PENDING`` is set, which then clears
-and sets ``APPLY_FRAME`` to the frame's number. Otherwise the bank's copy takes the settings of the
-last frame that loaded. A skipped frame loads nothing. The load clamps OUTER into 3 to 6, then
+A frame's load point is its start or, when closing steps of an earlier frame are running at its
+start, cycle S+261 of those steps, in which the last of them leaves the frame sequencer. It always
+comes before the frame's first nonzero gradient, which needs pixel row 2. At the load point the
+bank's copy takes the programmed settings if ``APPLY.PENDING`` is set, which then clears and sets
+``APPLY_FRAME`` to the frame's number. Otherwise the bank's copy takes the settings of the last
+frame that loaded. A skipped frame loads nothing. The load clamps OUTER into 3 to 6, then
 INNER into 1 to the clamped OUTER minus 1, and each origin coordinate into 6 to 234. GRAD_SHIFT
 takes every value from 0 to 7.
 
@@ -160,14 +164,19 @@ captured. It fits every enabled window of the bank in index order and offers one
 When the last record of the bank has been accepted into the result port, the bank is free.
 
 Hand-over latency: a bank is complete from the cycle given in "Closing steps" (S+276), and it is
-being fitted from the cycle after the lane takes it until the cycle after the lane releases it.
-The lane releases a bank two cycles after the bank's last record enters the result port, so when
-that record enters in cycle r, no bank is being fitted from cycle r+3. The lane takes the oldest
-complete bank in the second core cycle after the first cycle in which that bank is complete and no
-bank is being fitted, whichever of the two comes last, and whichever bank was captured or aborted
-before. A frame that finds the lane idle is therefore taken in cycle S+278. The settings and the
-window lookup of the bank are used from the second cycle after the take, and "Timing of a disk"
-gives the cycle of the bank's first record.
+being fitted from the cycle after the lane takes it until the cycle after the lane releases it. The
+lane releases a bank two cycles after the bank's last record enters the result port, so when that
+record enters in cycle r, no bank is being fitted from cycle r+3. The lane takes the oldest complete
+bank in the second core cycle after the first cycle in which that bank is complete and no bank is
+being fitted, whichever of the two comes last, and whichever bank was captured or aborted before. A
+frame that finds the lane idle is therefore taken in cycle S+278. The settings and the window lookup
+of the bank are used from the second cycle after the take, and "Timing of a disk" gives the cycle of
+the bank's first record.
+
+A bank with a singular matrix whose last enabled window L is below WINDOWS-1 can be released up to
+WINDOWS-L+1 cycles after r+2, while the lookup passes the windows above L. A bank with no enabled window
+makes no record and is released 52 cycles after the take, or WINDOWS+6 cycles after it when its
+matrix is singular.
 
 Front end
 ---------
@@ -452,7 +461,9 @@ side copies the held transfer into its own flops when it sees the request, the r
 out the access, and an acknowledge level crosses back through a synchronizer, with the read data
 held in ``clk_core`` flops. The ``clk_cfg`` side then raises ``reg_ack``, drops its request, and
 drops ``reg_ack`` after ``reg_req`` falls. The core side drops its acknowledge when the request is
-gone. The host sees ``reg_ack`` 4 to 5 ``clk_cfg`` cycles after it raises ``reg_req``.
+gone. The host sees ``reg_ack`` 4 to 5 ``clk_cfg`` cycles after it raises ``reg_req``, unless the
+request rises while the bridge's ``clk_cfg`` side is still held by its reset synchronizer, in the
+two ``clk_cfg`` cycles after ``rst_cfg_n`` rises.
 
 Levels that return to zero are used rather than toggles because every reset value of a level means
 idle. A toggle cleared by a reset in one domain can look like a real event to the other domain a
@@ -478,10 +489,14 @@ clk_pix      10.0 ns    40 ns           port       FIFO write side
 clk_cfg      50.0 ns    40 ns           port       register bridge, host side
 ============ ========== =============== ========== ==========================================
 
-The three clocks are asynchronous to each other. Each domain's reset is asserted asynchronously and
-released through ``dre_rst_sync``, which test mode bypasses. A reset's copy into another domain
-passes a two-flop synchronizer and clears the receiving side synchronously, never asynchronously,
-so a live domain never sees a clear inside a setup window.
+The three clocks are asynchronous to each other and may have any phase. The engine works with any
+``clk_core`` at least as fast as ``clk_pix``, and the throughput figures are for the rated periods.
+The register port's cycle counts and the 250 ns minimum reset hold at the rated ``clk_cfg``.
+
+Each domain's reset is asserted asynchronously and released through ``dre_rst_sync``, which test
+mode bypasses. A reset's copy into another domain passes a two-flop synchronizer and clears the
+receiving side synchronously, never asynchronously, so a live domain never sees a clear inside a
+setup window.
 
 ================================ ========================================================
 Crossing                         Scheme
